@@ -1,0 +1,740 @@
+==================================
+Athyrium-LDPC engine specification
+==================================
+
+The engine decodes the codewords that the SSD controller's hard-decision decoders give up on, and the
+controller carries four of them. An engine takes one codeword of the quasi-cyclic code at a time as 4-bit
+channel LLRs, decodes it by layered offset min-sum (offset 1) and returns the 8,448 data bits with a
+status. When the decode fails, the engine ranks the bits that oscillated and sit in unsatisfied checks,
+and retries with up to three of them pinned, each trial starting from a replay of the channel LLRs.
+
+One block column of 96 variables moves through the datapath in every dclk cycle. The 96 update lanes work
+in check order, so the APP word passes a circulant rotator on its way in and the inverse rotator on its
+way out. An iteration visits the 12 layers in order, 25 block columns each.
+
+The block is one hardened level, ``ldpc_engine``, with about 82,000 cells and 20 SRAM macros in ASAP7 at
+1.4 GHz. We keep it flat. The main loop (APP read, rotator, lanes, check-state register file, inverse
+rotator, APP write) crosses the whole block in every cycle, so any partition boundary would cut it.
+
+The sizing parameter ``LANES`` in ``ldpc_pkg`` is 96, its highest value. A 48-lane fold (two passes per
+block column, 600 issue cycles per iteration) is the fallback in case the first synthesis lands far above
+the cell estimate. It is not built unless the count calls for it, and until then any other value stops
+elaboration.
+
+Data flow
+=========
+
+A codeword goes through these steps:
+
+* **Load.** An accepted command opens a load. Each LLR beat (one block column) passes a port register and
+  a fan-out register in the north band and is written into the APP memory, together with the start signs
+  of its variables in the flip history.
+* **Read.** In each issue cycle the schedule ROM gives a block column and its shift. The column's APP word
+  and flip history are read in natural variable order, and the flip tracker beside the macros updates
+  the history.
+* **Forward rotation.** Two register stages rotate the APP word into check order.
+* **Check update.** Each lane subtracts the old check message to get Q, stores Q in the variable-to-check
+  (V2C) FIFO and the new edge sign in the state memory, and updates its running minimum.
+* **Layer end.** The lane accumulators move into the check-state register file. The finished state is
+  stored in the state memory, and the next layer's old state is fetched from it.
+* **Write-back.** Q from the FIFO plus the new check message gives the new APP value. The inverse rotator
+  returns the word to natural order and it is written back, with the pin override.
+* **Decision.** The lanes form the parity of every check, and at each iteration boundary the control
+  decides whether the iteration has converged.
+* **Passes and trials.** An attempt that has not converged runs a parity pass. After a failed base decode,
+  a ranking pass picks the candidates and the trial scheduler runs the trials.
+* **Unload.** The start signs of block columns 0 to 87 are read from the flip history and packed into
+  33 beats of 256 bits, followed by the status.
+
+The control (sequencer, scoreboard, convergence decision, passes, ranking and trial scheduler) sits in the
+dclk domain with the command, status and replay ports. The AHB-Lite registers sit in the fclk domain.
+What the partners see at the ports is specified in *Athyrium-LDPC engine interface*.
+
+Code
+====
+
+Z = 96, and the base matrix has 12 layers (block rows) by 100 block columns, with column weight 3 and row
+weight 25. Block columns 0 to 87 carry the 8,448 data bits (1,056 bytes) and block columns 88 to 99 the
+parity. Variable v = 96c + j is lane position j of block column c, and data bit d is variable d. The
+table below is the one source of the shifts and of the column order per layer. The schedule ROM and the
+reference model's tables are generated from it by one script.
+
+.. include:: code_table.rst
+
+Arithmetic
+==========
+
+The arithmetic is bit exact against the reference model. We write sat31(x) for x limited to [-31, +31],
+and the hard decision of a value x is 1 if x < 0 and 0 otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - quantity
+     - format
+     - range
+   * - channel LLR
+     - 4-bit two's complement
+     - -8 to +7, positive means bit 0
+   * - APP
+     - 6-bit two's complement, saturating
+     - -31 to +31 (-32 never occurs)
+   * - Q
+     - 6-bit two's complement, saturating
+     - -31 to +31
+   * - edge magnitude m
+     - 4 bits
+     - 0 to 15
+   * - check state
+     - min1 (4), min2 (4), idx (5), sgn (1)
+     - 14 bits per check and layer
+   * - check message R
+     - sign and 4-bit magnitude
+     - -14 to +14
+
+At load, APP = the sign-extended LLR. A pinned variable gets APP = +31 (pinned to bit 0) or -31 (pinned
+to bit 1) from its load to the end of the trial, and the write-back leaves it at that value.
+
+For each layer, in the layer's column order (edges k = 0 to 24), every check of the layer processes its
+edge k as follows:
+
+#. Q = sat31(APP - R_old), with edge sign s_k = (Q < 0) and magnitude m_k = min(\|Q\|, 15).
+#. The running state starts at min1 = 15, min2 = 15, idx = 0 and sgn = 0. If m_k < min1, then min2 takes
+   the old min1, min1 = m_k and idx = k. Otherwise, if m_k < min2, then min2 = m_k. In both cases
+   sgn = sgn XOR s_k. Ties therefore keep the earlier edge as idx, and two equal minima give min2 = min1.
+#. After edge 24 the state is finished. The message for edge k is formed from a state and the stored edge
+   sign s_k: mag = min2 if k = idx, else min1, then r = max(mag - 1, 0), and R = -r if sgn XOR s_k is 1,
+   else R = r.
+#. The write-back gives APP_new = sat31(Q + R_new), where R_new comes from the state just finished and
+   from s_k of this layer.
+
+R_old comes from the state and edge signs that the same layer stored in the previous iteration. In the
+first iteration of an attempt (the base decode or a trial), R_old = 0 for every edge, and a per-layer
+valid bit makes the lanes ignore the state memory.
+
+The layered order is layers 0 to 11, and the columns of each layer in the code table's order. The
+hardware overlaps layers only where the result is identical to this sequential order, which the
+scoreboard guarantees.
+
+Iterations and convergence
+==========================
+
+An attempt runs iterations n = 1 to N, with N = cmd_max_iter (0 is taken as 1). With cmd_fixed_iter = 1
+it runs exactly N iterations. Otherwise it stops after the first iteration that has converged.
+
+The parity of check i of layer l in an iteration is the XOR of the hard decisions of its 25 variables as
+they are read in layer l, before their update. Iteration n has converged when all 1,152 parities are 0
+and no later read in n (below) saw a sign that differs from the variable's start sign S. Every read in
+the iteration then saw the same hard decision, which is a codeword, and the decoded word is S.
+
+Flip tracking
+=============
+
+The flip history holds two bits per variable, the start sign S and the flag F. The sign of a read is the
+hard decision of the APP value as read. The load writes S = hard decision of the loaded APP (pinned
+values included) and F = 0.
+
+The first read of a variable in an iteration is its read in the first of its three layers in the schedule
+order, which the schedule ROM marks. In iteration n of an attempt with N iterations, the first read
+updates the history as follows, and then sets S = sign:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - iteration
+     - F at the first read
+   * - n = N
+     - F = F OR (sign != S)
+   * - n = N - 1
+     - F = 0
+   * - any other n
+     - F = (sign != S)
+
+The rule for the last two iterations keeps a flip from iteration N - 1 in F, including a flip that
+returned within that iteration. At N = 1 only the first row applies.
+
+At each later read in the same iteration, a sign that differs from S sets F = 1. A bit that flips and
+flips back within an iteration is therefore caught, and that iteration cannot converge.
+
+After an attempt, a variable oscillates when osc(v) = F OR (final sign != S). The parity pass below
+evaluates this.
+
+End of an attempt
+=================
+
+An attempt that has converged (an early stop, or a fixed run whose last iteration converged) ends in
+success, and the decoded word is S.
+
+An attempt that has not converged after N iterations lets its write-backs drain. A parity pass then reads
+every layer in schedule order with updates off. At the first read of each column in the pass, the tracker
+sets F = F OR (sign != S) and then S = sign, so S holds the final hard decision and osc(v) = F. The pass
+computes the 1,152 parities of the final hard decision.
+
+* All parities 0: success, and the decoded word is S.
+* Otherwise a base decode goes on to ranking and trials, and a trial goes on to the next trial. With
+  cmd_no_trials = 1 or a trial limit of 0, the base decode ends as FAILED with no ranking pass, and the
+  candidate list keeps its previous contents.
+
+Ranking and trials
+==================
+
+After the base decode's failed parity pass, a ranking pass reads the layers again with updates off and
+marks every variable that sits in at least one unsatisfied check of the parity pass. A candidate is a
+marked variable with osc(v) = 1. The candidates are ranked by (\|APP_final\|, v) ascending, where
+APP_final is the APP value after the base decode, and the first 8 are kept, so ties go to the lower
+variable index and each variable appears once. The list (a count of 0 to 8 and 8 entries) stays readable
+over AHB-Lite until the next ranking or a dclk reset.
+
+Trials pin the first candidates breadth first. Level L pins c0 to c(L-1), and the levels that exist are
+those with L <= min(3, count). Level L holds the trials 2^L - 1 to 2^(L+1) - 2. In trial t of level L,
+with k = t - (2^L - 1), candidate c_j is pinned to +31 if bit (L - 1 - j) of k is 0, and to -31 otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12
+
+   * - trial
+     - level
+     - c0
+     - c1
+     - c2
+   * - 1
+     - 1
+     - +31
+     -
+     -
+   * - 2
+     - 1
+     - -31
+     -
+     -
+   * - 3
+     - 2
+     - +31
+     - +31
+     -
+   * - 4
+     - 2
+     - +31
+     - -31
+     -
+   * - 5
+     - 2
+     - -31
+     - +31
+     -
+   * - 6
+     - 2
+     - -31
+     - -31
+     -
+   * - 7
+     - 3
+     - +31
+     - +31
+     - +31
+   * - 8
+     - 3
+     - +31
+     - +31
+     - -31
+   * - 9
+     - 3
+     - +31
+     - -31
+     - +31
+   * - 10
+     - 3
+     - +31
+     - -31
+     - -31
+   * - 11
+     - 3
+     - -31
+     - +31
+     - +31
+   * - 12
+     - 3
+     - -31
+     - +31
+     - -31
+   * - 13
+     - 3
+     - -31
+     - -31
+     - +31
+   * - 14
+     - 3
+     - -31
+     - -31
+     - -31
+
+The trials run in this order. Their number is min(T, limit), where T is 0, 2, 6 or 14 for 0, 1, 2 or at
+least 3 candidates, and limit is the configuration's trial_limit sampled at command acceptance (values
+above 14 act as 14).
+
+Each trial requests a replay, loads the 100 beats of the active tag with the pins applied, and decodes
+from a zero check state with the command's N and fixed flag. The first trial that succeeds, in its
+iterations or in its own parity pass, ends the search. A failed trial does not rank again. When all
+trials fail, or none is allowed, the codeword ends as FAILED with no data.
+
+Status
+======
+
+Every codeword ends with one status transfer. Decoded data (33 beats) is sent only for DECODED and
+RESCUED, and the status follows the transfer of the last data beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 28 30 16
+
+   * - sts_result
+     - outcome
+     - sts_trial
+     - sts_iterations
+     - data
+   * - 0
+     - DECODED
+     - 0
+     - iterations of the base decode (1 to N)
+     - 33 beats
+   * - 1
+     - RESCUED
+     - the successful trial (1 to 14)
+     - iterations of that trial (1 to N)
+     - 33 beats
+   * - 2
+     - FAILED
+     - trials run (0 to 14)
+     - N
+     - none
+   * - 3
+     - LOAD_ERROR
+     - 0
+     - 0
+     - none
+
+DECODED also covers a base decode that succeeds in its parity pass, and RESCUED a trial that does. Both
+then report N iterations. LOAD_ERROR applies when a load error is seen in the command's
+load or in any trial's replay, and the codeword then ends without a decode. sts_tag is always the
+command's tag.
+
+Pipeline
+========
+
+Cycles count from the APP read of a column (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - stage
+     - cycle
+     - work
+   * - RD
+     - 0
+     - schedule ROM word and scoreboard verdict (both registered a cycle ahead), APP and flip-history
+       read
+   * - ROT1, ROT2
+     - 1, 2
+     - forward rotator, the first register stage near the macros and the second near the lanes
+   * - SUB
+     - 3
+     - R_old from the register file and the stored edge sign, Q, parity, Q into the FIFO staging
+       register, new edge sign out
+   * - MIN
+     - 4
+     - running min1, min2, idx and sgn, a single-cycle loop in each lane
+   * - WB
+     - 30 for edge 0
+     - Q from the FIFO, R_new from the register file, APP_new = sat31(Q + R_new)
+   * - IROT1, IROT2
+     - WB + 1, WB + 2
+     - inverse rotator
+   * - WR
+     - WB + 3
+     - pin override, APP write
+
+The last read of layer l comes at cycle 24 of that layer and its first write lands at cycle 33. The
+read-to-write turnaround is therefore 9 cycles against the 12 allowed, which leaves three stages spare for
+wire pipelining. An RTL assertion checks the bound.
+
+A column is never in two cyclically adjacent layers, so the next layer never waits for the current one's
+write-back. A column shared by layers l and l + 2 comes early in l and late in l + 2 in the code table's
+order. With that order every such read follows the write from l by at least 17 cycles, and would still
+follow it by 14 with all three spare stages in use.
+
+A scoreboard of columns with a pending write holds RD on any read-after-write hazard that the schedule
+leaves. It should never fire, and STALL_CYCLES counts the cycles in which it does. A hold stops issue
+only, write-back keeps draining, and every stage carries a valid bit. Every hold lasts an even number of
+cycles, because the V2C FIFO alternates its write and read slots (below). Its write side has a second
+staging slot so that a write can slip by one cycle, and an RTL assertion checks that a FIFO read and write
+never meet.
+
+An iteration takes 300 issue cycles plus exactly 4 cycles of hold at the iteration boundary, plus any
+scoreboard holds, which is 304 cycles against the 330 allowed. The hold covers the convergence decision of
+the finished iteration, whose last parity is formed at SUB three cycles after the last read. The next
+iteration's first reads therefore never overwrite a start sign of a converged word. The workload run of
+the testbench measures the figure at the ports.
+
+A new load (command or replay) writes APP through the write-back's port. llr_ready, rpl_valid and
+cmd_ready therefore stay low until the scoreboard shows no pending APP write, which is about 33 cycles
+after the last read of the finished attempt.
+
+Memories
+========
+
+All 20 macros sit behind the wrappers ``sram_1r1w_128x64``, ``sram_sp_64x256`` and ``sram_sp_256x128``.
+The project writes its own simulation model of each macro, because the shipped ones are empty or have the
+wrong ports. Every macro has only a typical timing view, so every timing figure that involves a macro is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 24 42
+
+   * - memory
+     - macros
+     - word
+     - port use
+   * - APP
+     - 9 fakeregfile_128x64 (1R1W)
+     - 576 bits, one block column in natural variable order, address = block column
+     - read at RD (300 per iteration and per pass), written at WR (300 per iteration) and by the load (100)
+   * - flip history
+     - 3 fakeregfile_128x64 (1R1W)
+     - 192 bits, S and F of 96 variables, same address as APP
+     - read at RD and by the unload (88 columns), written by the load and by the tracker
+   * - V2C FIFO
+     - 5 fakeram7_64x256 (single port)
+     - 1,280 bits holding the Q of two columns (1,152 bits)
+     - one write and one read every two cycles, on opposite cycle parities
+   * - edge signs and layer state
+     - 3 fakeram_256x128 (single port)
+     - 384 bits, each macro serving 32 lanes
+     - per layer 7 edge-sign reads, 7 edge-sign writes, 4 state reads and 4 state writes
+
+The V2C FIFO runs at full port use. Column slots are packed two to a word across layer boundaries, since
+a layer's 25 columns are an odd number. A Q value waits 27 cycles between SUB and WB.
+
+The state memory holds, per layer, the edge signs (four columns to a word, seven words) and the finished
+state of 96 checks (1,344 bits in four words of eight checks per macro). It is busy in 22 of every 25
+cycles. In the first iteration of an attempt it is not read.
+
+Check-state register file
+=========================
+
+``check_state_rf`` is built of flip-flops and multiplexers only, with no latch, SRAM or timing exception.
+Each lane owns three entries of 14 bits, which is 4,032 flops in all. At a layer boundary three states
+are live: the prefetched old state of layer l + 1, the finished state of layer l and the finished state of
+layer l - 1, whose write-back is still draining. The running minimum of the current layer stays in the
+lane's loop register. The entry roles rotate by a pointer at each layer boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - port
+     - entry and width
+     - role
+   * - R0
+     - OLD entry, all 96 lanes
+     - R_old at SUB
+   * - R1
+     - FIN entry under write-back, all 96 lanes
+     - R_new at WB
+   * - R2
+     - FIN entry being stored, 24 checks a cycle
+     - finished state to the state memory
+   * - W0
+     - NEXT entry, 24 checks a cycle
+     - prefetch of the next layer's old state
+   * - W1
+     - the entry freed by OLD, all 96 checks at once
+     - lane accumulators at the end of a layer
+
+A read port for all lanes is a 3:1 multiplexer per bit in every lane (1,344 bits for each of R0 and R1),
+and its entry select fans out to all 96 lanes. The select nets of R0 and R1 are replicated per group of
+lanes to bound that fanout. R2 selects 336 bits out of one entry and one group of 24 lanes. Each flop's
+input selects between holding, W0 and W1. Every layout reports the register file's area and its worst
+setup slack per port in runs/.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - clock
+     - period
+     - setup and hold uncertainty
+     - domain
+   * - dclk
+     - 714 ps (1.4 GHz)
+     - 20 ps and 8 ps
+     - datapath, macros, LLR, replay, decoded data, command and status
+   * - fclk
+     - 2.5 ns (400 MHz)
+     - 60 ps and 8 ps
+     - AHB-Lite registers
+
+The two clocks are asynchronous. Configuration crosses from fclk to dclk as held data under a toggle
+handshake and is sampled at command acceptance. Counters, the last status and the candidate list cross
+back the same way as held snapshots. Synchronizers are two flops behind ``sync_2ff``, and clock gates
+use ``clock_gate`` (an ICG whose test enable is scan_en).
+
+The resets drst_n (dclk) and frst_n (fclk) are active low. Each passes a ``reset_sync``, which
+synchronizes both its assertion and its release through two flops, and test_mode bypasses it. All logic
+resets synchronously from the synchronized reset, since the kit's scan flops have no asynchronous reset.
+The handshake outputs (llr_ready, cmd_ready, rpl_valid, dec_valid, sts_valid and ahb_hreadyout) are gated
+by the same registered reset in the same cycle, so they change only at edges of their own clock and no
+transfer completes while the logic behind the port is in reset.
+
+Each domain's synchronized reset is synchronized again into the other domain, where it resets that side's
+half of every crossing. A reset of one domain alone does the following:
+
+* dclk alone returns the dclk side to idle. The active codeword is abandoned without a status, counters
+  and the candidate list clear, and the configuration returns to defaults until the fclk side's copy has
+  landed again. cmd_ready stays low until then.
+* fclk alone returns the registers to defaults, and the fclk side then sends its whole configuration (the
+  defaults) again. A decode in progress keeps the configuration it sampled.
+
+The partners' view of each reset, and the AHB-Lite transfers during an fclk reset, are specified in
+*Athyrium-LDPC engine interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - mode
+     - scan_en
+     - test_mode
+     - use
+   * - func
+     - 0
+     - 0
+     - normal operation at the clocks above
+   * - shift
+     - 1
+     - 1
+     - scan shift, with dclk and fclk both driven from one 200 MHz tester clock and timed together
+
+Sixteen scan chains, balanced within 5%, are stitched by location after global placement. A DLLx1 lockup
+latch sits wherever a chain passes from one clock tree to the other.
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle with the long edge north, sized for 62% starting utilization. Starting
+utilization is the scan-inserted netlist's cell area plus the macro area, over the core, at the
+floorplan. The macro areas come from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 22 20 20
+
+   * - macro
+     - count
+     - size (um)
+     - area each (um2)
+     - area (um2)
+   * - fakeregfile_128x64
+     - 12
+     - 8.36 x 33.60
+     - 280.9
+     - 3,370.8
+   * - fakeram7_64x256
+     - 5
+     - 33.25 x 46.80
+     - 1,556.1
+     - 7,780.5
+   * - fakeram_256x128
+     - 3
+     - 16.72 x 84.00
+     - 1,404.5
+     - 4,213.4
+   * - all macros
+     - 20
+     -
+     -
+     - 15,364.7
+
+With the planned 12,000 um2 of standard cells (82,000 cells at about 0.146 um2 each), cells and macros
+take 27,365 um2. At 62% the core is 44,140 um2, which as a 2:1 rectangle is about 298 x 148 um, and the
+die with its core margin is near 300 x 150 um. The 38% left (about 16,800 um2) takes the macro hold
+buffers and the growth from timing repair.
+
+Every band spans the full width, so that the local density stays near the average. From north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - band
+     - height (um)
+     - contents
+   * - north band
+     - 6
+     - LLR port registers and the fan-out stage that carries each lane to its place in the APP row, with
+       the decoded-data registers and the unload gearbox under the dec_data pins in the east
+   * - APP and flip row
+     - 36
+     - A0 A1 A2 F0 A3 A4 A5 F1 A6 A7 A8 F2 from the west, the tracker and the write multiplexers in the
+       channels
+   * - rotator band
+     - 9
+     - forward and inverse rotators
+   * - lane band
+     - 48
+     - the 96 lanes with their register file, lane 0 at the west, about 3.1 um per lane, and the control
+       and fclk logic at the west end
+   * - south row
+     - 49
+     - the five FIFO macros and the three state macros, with the FIFO and state logic
+
+The APP row holds 12 macros of 8.36 um in six pairs at a pitch of about 50 um. In each pair the west
+macro is R0 and the east one MY, so the two stand back to back and each one's pins face the channel
+beside it. The channels, about 33 um wide, take the load and write-back wiring. Each group of three APP
+macros and one flip macro serves 32 lanes, so each flip macro sits by the APP macros of its lanes.
+
+The state macros are 84 um tall, more than half the core height, so they stand upright from the south
+edge and reach into the lane band. One sits at the middle of each third of the lanes (x near 50, 149 and
+248 um), next to the 32 lanes it serves, with a register stage toward the lanes. The five FIFO macros
+(46.8 um tall) fill the south row between them in lane order, in the order FIFO0, STATE0, FIFO1, FIFO2,
+STATE1, FIFO3, STATE2, FIFO4 from the west. The FIFO macros and the state macros take 216 um of the 298 um
+width. All macros are upright (R0 or MY) and get halos for pin access, with their hold buffers just
+outside.
+
+The fakeram views block M1 to M4 over each macro. Long east-west wires therefore cross a macro only on M6,
+and use M2, M4 and M6 beside it. The two rotators are the largest east-west demand. A log shifter in
+natural lane order has stages that rotate by 1, 2, 4 up to 64 lanes, and the stage of a rotates
+2 x min(a, 96 - a) lanes across the middle of the die. That is 190 lanes of 6 bits, or 1,140 wires per
+rotator, against a minimum of 576 (96 lanes of 6 bits) for a rotation by 48.
+
+A cut through the middle of the die crosses the middle state macro. There M6 offers about 2,310 tracks
+over the full height and M4 about 1,290 over the 62 um above the macro, which is about 3,600 tracks. We
+plan with 80% of them usable after the power straps and local routing, about 2,900. Two natural-order
+shifters and about 576 wires of state, load and unload traffic would need about 2,860, so the rotator
+structure and the lane order (a folded order, for example) are chosen to come near the minimum, which
+needs about 1,730. The count of the structure that the RTL builds is recorded with the first global
+route, whose congestion map is the test. If that route still overflows, we revisit the structure first.
+A larger die is the last resort, and is reported as a miss against the outline target.
+
+The macros have 2,566 inputs driven by logic (the FIFO's 128 spare data bits and the register files'
+write masks are tied). At about five hold buffers an input, which the macros' 50 ps hold time (typical
+view) calls for at the fast corner, that is about 12,800 buffers of 0.058 um2 (HB1xp67), or about
+750 um2. This is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - edge
+     - pins
+     - ports
+   * - north
+     - 670
+     - LLR input (401), replay (2) and decoded data (267) in the buffer manager's order
+   * - west
+     - 126
+     - AHB-Lite (86), command (18) and status (22)
+   * - south
+     - 38
+     - clocks, resets, scan_en, test_mode and the 32 scan pins, at the south centre with the dclk root
+   * - east
+     - 0
+     -
+
+The 670 north pins leave about 0.44 um per pin along the edge, about nine M5 tracks each.
+
+The power grid has M1 and M2 rails, sparse M5 and M6 straps, and an M8 and M9 mesh with the block's supply
+pins on M9. Signals route on M1 to M7. Static IR drop stays within 3% per rail, with 2.5 mW per 1R1W
+macro and 3.5 mW per single-port macro added (58 mW for the 20 macros). LVT is the base library and SLVT
+is held to 32% of the cells.
+
+The sizes above are planned from the architecture's estimates. The first synthesis and placement confirm
+them, and runs/ records the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 28 34
+
+   * - figure
+     - planned
+     - confirmed by
+   * - cells and cell area
+     - 82,000 and 12,000 um2
+     - first synthesis
+   * - die
+     - near 300 x 150 um
+     - first floorplan
+   * - local density (10 um bins)
+     - near the 62% average in every band
+     - first placement
+   * - hold buffers after repair
+     - about 12,800 (estimate)
+     - first placement with hold repair
+   * - rotator crossings at the middle
+     - near 576 per rotator
+     - first global route
+   * - global route overflow
+     - none
+     - first global route
+   * - iteration cycles
+     - 304
+     - workload run
+   * - register file area and slack per port
+     - 4,032 flops, positive slack on every port
+     - every layout
+   * - static IR drop
+     - within 3% per rail (estimate)
+     - power grid analysis
+
+Timing budget
+=============
+
+A dclk stage has 714 ps. After 20 ps setup uncertainty, about 70 ps clock-to-output and 15 ps setup (the
+DFFHQNx1 flop at SS with a moderate load), 609 ps remain, and the 5% derate leaves about 580 ps for logic
+and wire. A path out of a macro starts after the macro's 218 ps access time, derated by 10% as an
+instance with only a typical view, which leaves about 420 ps. A path into a macro ends 50 ps before the
+edge, which leaves about 545 ps. Both macro figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - stage
+     - budget (ps)
+     - what fits in it
+   * - RD
+     - 545 (estimate)
+     - address and enable fan-out to 12 macros from registers that hold the ROM word and the scoreboard
+       verdict a cycle ahead
+   * - RD to ROT1
+     - 420 (estimate)
+     - macro read data and the first rotator levels, near the macros
+   * - ROT1 to ROT2
+     - 580
+     - the remaining rotator levels and the wire to the lanes, up to about 300 um
+   * - SUB
+     - 580
+     - R0 read and its select fan-out, R_old, subtraction, saturation, clipping and parity
+   * - MIN
+     - 580
+     - comparison with min1 and min2 and the update, a loop within one lane
+   * - WB
+     - 580
+     - R1 read, R_new and the saturating addition, with Q taken from a register behind the FIFO macro
+   * - IROT1, IROT2
+     - 580
+     - the inverse rotator across the die
+   * - WR
+     - 545 (estimate)
+     - pin override and write data into the APP macros
+
+RD is the tightest control stage. The rotator's seven multiplexer levels across about 300 um are split
+over two stages, and three more stages are free within the write-back turnaround if the wire needs them.
+The port budgets are given in *Athyrium-LDPC engine integration notes*, section Port budgets.
