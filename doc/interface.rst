@@ -367,9 +367,9 @@ Load rules
   dropped without being counted (a stale beat). Stale and counted beats may come in any interleaving.
 * Columns may come in any order. A counted beat with llr_col above 99, or with a column already seen in
   this load, marks a load error. It still counts as one of the 100 and is not written.
-* The load closes on its 100th counted beat. llr_ready may stay high for one more cycle after that
-  beat's transfer and is low from then until the next load opens. A beat taken in that extra cycle is
-  dropped.
+* The load closes on its 100th counted beat. llr_ready is low from the cycle after that beat's transfer
+  until the next load opens, so no further beat is taken. While a load is open, llr_ready may also fall
+  for single cycles.
 * A load with an error ends the codeword with LOAD_ERROR after its 100th counted beat, with no decode and
   no data. This holds for a trial's replay too.
 * In a replay, the buffer manager resends the same 100 beats of the active tag, in any column order. The
@@ -440,7 +440,8 @@ get an OKAY response with no wait state.
 * Only word accesses are supported (ahb_hsize = 2 with ahb_haddr[1:0] = 0). Any other access gets the
   two-cycle ERROR response (ahb_hresp high in both cycles, ahb_hreadyout low in the first), and a write
   with ERROR changes nothing.
-* Outside resets, writes complete with no wait state and reads with one.
+* Writes complete with no wait state and reads with one, except for the waits during and after a reset
+  described below.
 * A read returns the value of the last completed write to the same register, also when it directly
   follows that write.
 * Unmapped addresses read 0 and ignore writes, with OKAY. Writes to read-only registers are ignored with
@@ -505,7 +506,9 @@ get an OKAY response with no wait state.
      - number of candidates
 
 The counters, LAST_STATUS and the candidate registers read a snapshot of the dclk side (see Crossings).
-Their reset value holds after a reset of either domain until the first snapshot after the reset lands.
+While the dclk side is in reset they read their reset value. After a reset of either domain, a read of
+one of them waits (ahb_hreadyout low) until the first snapshot after the reset has landed, which takes
+well under 1 us, so a read never returns a value that the dclk side did not hold.
 
 ID (0x000)
 ----------
@@ -729,7 +732,7 @@ the resets directly.
 
 After both resets the engine is idle with the defaults. The fclk side sends the configuration, and
 cmd_ready rises once that copy has landed, within 1 us after the later reset ends. A domain's reset
-reaches the other domain within 10 ns of its pin.
+reaches the other domain within 20 ns of its pin.
 
 drst_n alone
 ------------
@@ -754,8 +757,8 @@ drst_n alone
      - sts_valid may fall without a transfer. The abandoned codeword never gets a status.
    * - AHB-Lite master
      - transfers complete normally. Once the reset has reached fclk, SYNC_STATUS reads dclk_reset = 1 and
-       config_pending = 1, and the counters, LAST_STATUS and the candidate registers read 0. CONFIG keeps its value, which is sent again when the
-       dclk side leaves reset.
+       config_pending = 1, and the counters, LAST_STATUS and the candidate registers read 0. CONFIG keeps
+       its value, which is sent again when the dclk side leaves reset.
 
 After a dclk reset the scheduler must not reuse the tag of the abandoned codeword while the buffer manager
 may still offer beats of it, or those beats would join the new load.
@@ -773,8 +776,8 @@ frst_n alone
      - the address phase of a transfer is captured by flops outside the reset. A transfer whose data phase
        falls while the registers are in reset is held with ahb_hreadyout low, and completes with OKAY once
        they have left reset, so a write lands in the default registers and a read returns the value after
-       reset. With no such transfer ahb_hreadyout is high. After the reset CONFIG reads 14, and the snapshot
-       registers read 0 until the first snapshot lands.
+       reset. With no such transfer ahb_hreadyout is high. After the reset CONFIG reads 14, and a read of a
+       snapshot register waits for the first snapshot (see Registers).
    * - scheduler, command
      - cmd_ready is low from the cycle the fclk reset reaches dclk until the default configuration copy
        has landed.
