@@ -703,8 +703,8 @@ CANDIDATE_COUNT (0x060)
      - 0
      -
 
-The list changes only at a ranking, which runs after a failed base decode unless cmd_no_trials is set or
-the trial limit is 0, and a dclk reset clears it.
+The list changes only at a ranking (*Athyrium-LDPC engine specification*, section End of an attempt),
+and a dclk reset clears it.
 
 Crossings
 =========
