@@ -33,6 +33,7 @@ module load_unit
   logic [LLR_WORD-1:0]   beat_data;
   logic                  match;
   logic                  column_in_range;
+  logic [COLUMNS-1:0]    column_select;
   logic                  seen;
   logic                  beat_error;
   logic [COUNT_BITS-1:0] count;
@@ -62,7 +63,13 @@ module load_unit
   // TAG FILTER AND COLUMN CHECK
   assign match = beat_valid & (beat_tag == load_tag);
   assign column_in_range = beat_col < COL_BITS'(COLUMNS);
-  assign seen = column_in_range & column_mask[beat_col];
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++)
+      column_select[c] = beat_col == COL_BITS'(c);
+  end
+
+  assign seen = |(column_mask & column_select);
   assign beat_error = !column_in_range | seen;
 
   // BEAT COUNT AND READY
@@ -89,8 +96,7 @@ module load_unit
       column_mask <= '0;
       error_seen <= 1'b0;
     end else if (match) begin
-      if (column_in_range)
-        column_mask[beat_col] <= 1'b1;
+      column_mask <= column_mask | column_select;
       error_seen <= error_seen | beat_error;
     end
   end

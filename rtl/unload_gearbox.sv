@@ -26,8 +26,11 @@ module unload_gearbox
   localparam int HELD_BITS = 224;
 
   logic [GROUP_BITS-1:0] group;
+  logic [GROUP_BITS-1:0] group_next;
   logic [2:0]            phase;
   logic                  beat_ends;
+  logic                  beat_ends_next;
+  logic                  beat_full_next;
   logic                  accept;
   logic                  load_beat;
   logic                  beat_full;
@@ -36,16 +39,29 @@ module unload_gearbox
 
   assign phase = group[2:0];
   assign beat_ends = (phase == 3'd2) | (phase == 3'd5) | (phase == 3'd7);
-  assign unl_ready = !beat_ends | !beat_full;
   assign accept = unl_valid & unl_ready;
   assign load_beat = accept & beat_ends;
 
-  // GROUP COUNT
+  // GROUP COUNT AND READY
+  // unl_ready is registered: a group that ends a beat is taken only when the
+  // output register will be empty in that cycle.
+  always_comb begin
+    group_next = group;
+    if (accept)
+      group_next = (group == GROUP_BITS'(DATA_COLUMNS - 1)) ? '0 : group + 1'b1;
+  end
+
+  assign beat_ends_next = (group_next[2:0] == 3'd2) | (group_next[2:0] == 3'd5) | (group_next[2:0] == 3'd7);
+  assign beat_full_next = load_beat | (beat_full & !dec_ready);
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       group <= '0;
-    else if (accept)
-      group <= (group == GROUP_BITS'(DATA_COLUMNS - 1)) ? '0 : group + 1'b1;
+      unl_ready <= 1'b1;
+    end else begin
+      group <= group_next;
+      unl_ready <= !beat_ends_next | !beat_full_next;
+    end
   end
 
   // PARTIAL BEAT
@@ -79,10 +95,8 @@ module unload_gearbox
   always_ff @(posedge clk) begin
     if (!rst_n)
       beat_full <= 1'b0;
-    else if (load_beat)
-      beat_full <= 1'b1;
-    else if (dec_ready)
-      beat_full <= 1'b0;
+    else
+      beat_full <= beat_full_next;
   end
 
   always_ff @(posedge clk) begin
