@@ -152,8 +152,8 @@ module ahb_registers
       end
       CANDIDATE_COUNT_WORD: read_value[3:0] = cand_count;
       default: begin
-        if (word[9:3] == CANDIDATE_WORD[9:3]) begin
-          read_value[31] = cand_count > {1'b0, word[2:0]};
+        if (word[9:3] == CANDIDATE_WORD[9:3] && cand_count > {1'b0, word[2:0]}) begin
+          read_value[31] = 1'b1;
           read_value[20:16] = cand_mag[word[2:0]];
           read_value[13:0] = cand_var[word[2:0]];
         end
