@@ -1,5 +1,5 @@
 Code table
-==========
+----------
 
 The parity-check matrix has 12 layers and 100 block columns of 96 x 96 circulants.
 A shift s at layer l and block column c connects check i of layer l to variable 96c + ((i + s) mod 96),
@@ -8,7 +8,7 @@ Every block column is in three layers, no two of them cyclically adjacent, and e
 No two block columns close a 4-cycle, so the girth is 6, and the parity part (block columns 88 to 99) is invertible over GF(2).
 
 Shifts
-------
+~~~~~~
 
 Rows are block columns and columns are layers.
 
@@ -118,7 +118,7 @@ column  0   1   2   3   4   5   6   7   8   9   10  11
 ======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
 Column order
-------------
+~~~~~~~~~~~~
 
 Each layer reads its block columns in the order below, position 0 first.
 A block column shared with layer l + 2 is read early in layer l and late in layer l + 2,

@@ -20,7 +20,7 @@ BORDER = re.compile(r"^=+( +=+)+\s*$")
 def section_lines(text, title):
     lines = text.splitlines()
     for i, line in enumerate(lines[:-1]):
-        if line.strip() == title and re.fullmatch(r"-+", lines[i + 1].strip() or "x"):
+        if line.strip() == title and re.fullmatch(r"([-=~^])\1+", lines[i + 1].strip()):
             return lines[i + 2:]
     sys.exit(f"{SOURCE}: no section '{title}'")
 

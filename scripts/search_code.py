@@ -234,7 +234,7 @@ def write_doc(path, shifts, orders):
 
     text = [
         "Code table",
-        "==========",
+        "----------",
         "",
         "The parity-check matrix has 12 layers and 100 block columns of 96 x 96 circulants.",
         "A shift s at layer l and block column c connects check i of layer l to variable 96c + ((i + s) mod 96),",
@@ -243,7 +243,7 @@ def write_doc(path, shifts, orders):
         "No two block columns close a 4-cycle, so the girth is 6, and the parity part (block columns 88 to 99) is invertible over GF(2).",
         "",
         "Shifts",
-        "------",
+        "~~~~~~",
         "",
         "Rows are block columns and columns are layers.",
         "",
@@ -252,7 +252,7 @@ def write_doc(path, shifts, orders):
     text += [
         "",
         "Column order",
-        "------------",
+        "~~~~~~~~~~~~",
         "",
         "Each layer reads its block columns in the order below, position 0 first.",
         "A block column shared with layer l + 2 is read early in layer l and late in layer l + 2,",
