@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from dataclasses import dataclass
+from multiprocessing import Pool
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+import ldpc_model as m  # noqa: E402
+
+OUTPUT = ROOT / "tests" / "cases"
+WORKERS = 4
+CLUSTER_LLR = 4
+
+
+# STIMULI
+def channel_word(seed, sigma):
+    rng = np.random.default_rng(seed)
+    word = m.encode(rng.integers(0, 2, m.DATA_BITS))
+    return word, m.channel(word, sigma, rng)
+
+
+def spread_word(seed):
+    rng = np.random.default_rng(seed)
+    word = m.encode(rng.integers(0, 2, m.DATA_BITS))
+    magnitude = rng.integers(1, m.LLR_MAX + 1, m.VARIABLES)
+    return word, np.where(word == 1, -magnitude, magnitude)
+
+
+def _neighbours():
+    found = [[] for _ in range(m.VARIABLES)]
+    for layer in range(m.LAYERS):
+        for variable, check in zip(m.LAYER_VARIABLES[layer].reshape(-1), np.tile(np.arange(m.Z), m.ROW_WEIGHT)):
+            found[variable].append((layer, int(check)))
+    return found
+
+
+NEIGHBOURS = _neighbours()
+
+
+def cluster_word(seed):
+    # A clean word of +-4 with a cluster of weak or wrong LLRs grown through shared checks
+    rng = np.random.default_rng(seed)
+    word = m.encode(rng.integers(0, 2, m.DATA_BITS))
+    cluster = [int(rng.integers(m.VARIABLES))]
+    size = int(rng.integers(3, 12))
+    while len(cluster) < size:
+        anchor = cluster[int(rng.integers(len(cluster)))]
+        layer, check = NEIGHBOURS[anchor][int(rng.integers(3))]
+        member = int(m.LAYER_VARIABLES[layer, int(rng.integers(m.ROW_WEIGHT)), check])
+        if member not in cluster:
+            cluster.append(member)
+    llr = np.full(m.VARIABLES, CLUSTER_LLR)
+    llr[cluster] = rng.integers(m.LLR_MIN, 3, size)
+    return word, np.clip(np.where(word == 1, -llr, llr), m.LLR_MIN, m.LLR_MAX)
+
+
+def stimulus(case):
+    if case.stimulus == "channel":
+        return channel_word(case.seed, case.sigma)
+    if case.stimulus == "spread":
+        return spread_word(case.seed)
+    if case.stimulus == "cluster":
+        return cluster_word(case.seed)
+    raise ValueError(case.stimulus)
+
+
+def beat_order(case):
+    order = list(np.random.default_rng(case.seed + 7919).permutation(m.COLUMNS))
+    if case.beats == "repeat":
+        order[57] = order[12]
+    elif case.beats == "beyond":
+        order[order.index(17)] = 117
+    return [int(c) for c in order]
+
+
+# CASES
+@dataclass
+class Case:
+    kind: str
+    stimulus: str
+    sigma: float
+    seed: int
+    command: m.Command
+    beats: str = "permutation"
+
+
+def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
+    return m.Command(max_iter, fixed, no_trials, limit)
+
+
+# Seeds found with --search, scanning upward from 1 (noisy), 1000 (trials), 2001 (workload) and 1 (finding 7)
+SUITES = {
+    "clean": [
+        Case("clean", "channel", 0.0, 11, command(10)),
+        Case("clean", "channel", 0.0, 12, command(10)),
+        Case("clean", "spread", 0.0, 13, command(10)),
+    ],
+    "noisy": [
+        Case("noisy 2", "channel", 0.34, 16, command(12)),
+        Case("noisy 3", "channel", 0.38, 8, command(12)),
+        Case("noisy 4", "channel", 0.40, 22, command(12)),
+        Case("noisy 5", "channel", 0.40, 2, command(12)),
+        Case("noisy 7", "channel", 0.42, 7, command(12)),
+        Case("noisy 10", "channel", 0.43, 30, command(12)),
+    ],
+    "trials": [
+        Case("level 1", "channel", 0.39, 1007, command(3)),
+        Case("level 2", "channel", 0.40, 1255, command(3)),
+        Case("level 3", "channel", 0.40, 1266, command(3)),
+        Case("finding 7", "cluster", 0.0, 60482, command(2)),
+        Case("parity pass", "channel", 0.38, 1002, command(2)),
+        Case("trial limit", "channel", 0.40, 1201, command(3, limit=2)),
+        Case("no trials", "channel", 0.39, 1011, command(3, no_trials=True)),
+        Case("unrecoverable", "channel", 0.41, 1001, command(3)),
+    ],
+    "load_error": [
+        Case("repeat", "channel", 0.0, 21, command(10), "repeat"),
+        Case("beyond", "channel", 0.0, 22, command(10), "beyond"),
+    ],
+    "workload": [Case("clean", "channel", 0.0, 31, command(2, fixed=True))]
+    + [Case("noisy", "channel", 0.40, seed, command(12)) for seed in range(2001, 2009)],
+}
+
+
+# CASE CHECKS
+def decoded_right(outcome, word):
+    return outcome.data is not None and np.array_equal(outcome.data, word[:m.DATA_BITS])
+
+
+def full_tree(case):
+    return m.Command(case.command.max_iter, case.command.fixed_iter, False, m.MAX_TRIALS)
+
+
+def describe(case, word, llr):
+    # Description of the case when it is what its kind claims, otherwise None
+    outcome = m.Engine().run(llr.reshape(m.COLUMNS, m.Z), case.command, beat_order(case))
+    base = outcome.attempts[0] if outcome.attempts else None
+    trial = outcome.trial
+    name = case.kind.split()[0]
+
+    if name == "clean" and outcome.result == m.DECODED and decoded_right(outcome, word):
+        if outcome.iterations == (case.command.max_iter if case.command.fixed_iter else 1):
+            return f"clean codeword, decoded in {outcome.iterations} iteration{'s' if outcome.iterations > 1 else ''}"
+    if name == "noisy" and outcome.result == m.DECODED and not base.by_parity_pass and decoded_right(outcome, word):
+        if len(case.kind.split()) == 1 or outcome.iterations == int(case.kind.split()[1]):
+            return f"noisy codeword, decoded in {outcome.iterations} iterations"
+    if name == "level" and outcome.result == m.RESCUED and decoded_right(outcome, word):
+        level = int(case.kind.split()[1])
+        if trial in range(m.LEVEL_FIRST_TRIAL[level - 1], 2 * m.LEVEL_FIRST_TRIAL[level - 1] + 1):
+            return f"base decode fails, rescued by trial {trial} (level {level})"
+    if name == "finding" and outcome.result == m.RESCUED and decoded_right(outcome, word):
+        if not base.success and not base.last_parity.any() and base.pass_parity.any():
+            return (f"last iteration reads see no unsatisfied check but the final decision fails "
+                    f"{int(base.pass_parity.sum())} checks, rescued by trial {trial}")
+    if name == "parity" and outcome.result == m.DECODED and base.by_parity_pass and decoded_right(outcome, word):
+        return "last iteration does not converge, the parity pass finds a codeword (DECODED)"
+    if name == "trial" and outcome.result == m.FAILED and trial == case.command.trial_limit:
+        rescue = m.Engine().run(llr.reshape(m.COLUMNS, m.Z), full_tree(case))
+        if rescue.result == m.RESCUED and rescue.trial > case.command.trial_limit:
+            return f"trial limit {case.command.trial_limit} stops the search (trial {rescue.trial} would rescue)"
+    if name == "no" and outcome.result == m.FAILED and outcome.replays == 0:
+        rescue = m.Engine().run(llr.reshape(m.COLUMNS, m.Z), full_tree(case))
+        if rescue.result == m.RESCUED:
+            return f"no trials requested, FAILED (trial {rescue.trial} would rescue)"
+    if name == "unrecoverable" and outcome.result == m.FAILED and trial == m.MAX_TRIALS:
+        return "unrecoverable, FAILED after 14 trials"
+    if name in ("repeat", "beyond") and outcome.result == m.LOAD_ERROR:
+        return {"repeat": "beat 57 repeats the column of beat 12", "beyond": "column 17 is sent as 117"}[name]
+    return None
+
+
+# SEARCH
+def _probe(job):
+    case, seed = job
+    probe = Case(case.kind, case.stimulus, case.sigma, seed, case.command, case.beats)
+    word, llr = stimulus(probe)
+    if case.kind == "finding 7":
+        # The trajectory does not depend on the iteration limit, so the first iteration that shows it sets max_iter
+        decoder = m.Decoder()
+        decoder.load(llr)
+        for n in range(1, 7):
+            converged = decoder.iteration(n, 7)
+            if converged:
+                return None
+            if not decoder.last_parity.any() and m.code_parities((decoder.app < 0).astype(np.uint8)).any():
+                probe.command = command(n)
+                break
+        else:
+            return None
+    text = describe(probe, word, llr)
+    return (seed, probe.command.max_iter, text) if text else None
+
+
+def search(case, first, count):
+    with Pool(WORKERS) as pool:
+        for found in pool.imap(_probe, [(case, seed) for seed in range(first, first + count)], chunksize=8):
+            if found:
+                print(f"seed {found[0]} max_iter {found[1]}: {found[2]}", flush=True)
+
+
+# VECTOR FILES
+def hex_word(values, bits_each, digits):
+    value = 0
+    for position, item in enumerate(values):
+        value |= (int(item) & ((1 << bits_each) - 1)) << (bits_each * position)
+    return f"{value:0{digits}x}"
+
+
+def simulated_cycles(outcome):
+    # Rough dclk cost at the ports: load and replay, iterations, parity pass and unload
+    cycles = sum(150 + 304 * attempt.iterations + (304 if attempt.by_parity_pass else 0) for attempt in outcome.attempts)
+    return cycles + (33 if outcome.data is not None else 0) + 100
+
+
+def write_suite(name, cases):
+    engine = m.Engine()
+    rows = []
+    cycles = 0
+    files = {suffix: [] for suffix in ("llr", "col", "cmd", "sts", "cand", "dec", "txt")}
+    for index, case in enumerate(cases):
+        word, llr = stimulus(case)
+        text = describe(case, word, llr)
+        if text is None:
+            sys.exit(f"{name} case {index} ({case.kind}, seed {case.seed}) is not what it claims")
+        beats = beat_order(case)
+        outcome = engine.run(llr.reshape(m.COLUMNS, m.Z), case.command, beats)
+
+        columns = llr.reshape(m.COLUMNS, m.Z)
+        files["llr"] += [hex_word(columns[c], 4, 96) for c in range(m.COLUMNS)]
+        files["col"] += [f"{c:02x}" for c in beats]
+        cmd = case.command
+        files["cmd"].append(f"{cmd.max_iter | cmd.fixed_iter << 6 | cmd.no_trials << 7 | cmd.trial_limit << 8:08x}")
+        status = outcome.result | outcome.trial << 4 | outcome.iterations << 8
+        status |= outcome.candidate_count << 16 | outcome.replays << 24
+        files["sts"].append(f"{status:08x}")
+        for slot in range(m.CANDIDATES):
+            if slot < outcome.candidate_count:
+                variable, magnitude = outcome.candidates[slot]
+                files["cand"].append(f"{variable | magnitude << 16 | 1 << 31:08x}")
+            else:
+                files["cand"].append(f"{0:08x}")
+        data = outcome.data if outcome.data is not None else np.zeros(m.DATA_BITS, dtype=np.uint8)
+        beats_of_data = data.reshape(m.DEC_BEATS, m.DEC_BEAT_BITS)
+        files["dec"] += [hex_word(beat, 1, 64) for beat in beats_of_data]
+
+        setting = {"channel": f"channel sigma {case.sigma}" if case.sigma else "noiseless channel", "spread": "clean, magnitudes 1 to 7", "cluster": "error cluster"}
+        flags = "".join([" fixed" if cmd.fixed_iter else "", " no_trials" if cmd.no_trials else ""])
+        files["txt"].append(
+            f"case {index}: {setting[case.stimulus]}, seed {case.seed}, max_iter {cmd.max_iter}{flags}, "
+            f"trial_limit {cmd.trial_limit}: {text}; expect {m.RESULT_NAMES[outcome.result]} trial {outcome.trial} "
+            f"iterations {outcome.iterations} candidates {outcome.candidate_count} replays {outcome.replays}"
+        )
+        print(f"{name} {index}: {files['txt'][-1]}")
+
+        plural = "" if outcome.iterations == 1 else "s"
+        expect = f"{m.RESULT_NAMES[outcome.result]}, trial {outcome.trial}, {outcome.iterations} iteration{plural}"
+        rows.append([str(index), text, f"{setting[case.stimulus]}, seed {case.seed}", f"max_iter {cmd.max_iter}{flags}, trial_limit {cmd.trial_limit}", expect])
+        cycles += simulated_cycles(outcome)
+
+    for suffix, lines in files.items():
+        extension = "txt" if suffix == "txt" else f"{suffix}.hex"
+        (OUTPUT / f"{name}.{extension}").write_text("\n".join(lines) + "\n")
+    return rows, cycles
+
+
+def list_table(header, rows, widths):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(str(w) for w in widths)}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines
+
+
+README_HEAD = """Vector suites
+=============
+
+These files are generated by ``scripts/gen_cases.py``, which builds each case from a seed, runs it through
+the reference model (``model/ldpc_model.py``) and writes the stimulus with the expected results. Running
+``python3 scripts/gen_cases.py`` writes them again, and it stops if a case is no longer what its description
+says, for example after a change of the code table. The seeds were found with its ``--search`` option.
+
+Stimulus
+--------
+
+* Channel words: the seed drives numpy's ``default_rng``, which draws the 8,448 data bits and then the
+  noise. The word is encoded systematically, sent as BPSK (bit 0 as +1) with Gaussian noise of standard
+  deviation sigma, and quantized as LLR = min(max(round(4y), -8), 7), so a noiseless symbol gives 4 or -4.
+* Clean words with spread magnitudes: correct signs, magnitudes drawn from 1 to 7.
+* Error cluster: a clean word of +-4 in which 3 to 11 variables, grown from one variable through shared
+  checks, get LLRs from -8 to 2 in the direction of their codeword bit. This is how the finding 7 case was
+  found. A search of 400 channel words at sigma 0.38 to 0.44 gave no such case.
+* Beat order: a permutation of 0 to 99 drawn from the seed plus 7919. The bench sends it for the command's
+  load and for every replay of the case.
+
+Each suite is run from a dclk reset, so the candidate list starts empty. The candidate count in the status
+file and the candidate list are the held values after the case, unchanged from the previous case when no
+ranking ran.
+
+Files
+-----
+
+Every value is hexadecimal, one per line, with no comment lines. Case k of a suite of N cases owns the
+lines listed below.
+
+"""
+
+FORMAT_ROWS = [
+    ["NAME.llr.hex", "100k + c", "LLRs of block column c, 96 digits, lane j at bits [4j+3:4j]"],
+    ["NAME.col.hex", "100k + i", "llr_col of beat i, 2 digits. The data of the beat is line 100k + (llr_col mod 100) of the LLR file"],
+    ["NAME.cmd.hex", "k", "[5:0] max_iter, [6] fixed_iter, [7] no_trials, [11:8] trial_limit to program in CONFIG before the case"],
+    ["NAME.sts.hex", "k", "[1:0] result, [7:4] trial, [13:8] iterations, [19:16] candidate count, [27:24] replays requested"],
+    ["NAME.cand.hex", "8k + n", "candidate n: [13:0] variable, [20:16] APP magnitude, [31] valid. Entries at or above the count are 0"],
+    ["NAME.dec.hex", "33k + b", "decoded beat b, 64 digits, bit i is data bit 256b + i. All zero for FAILED and LOAD_ERROR"],
+    ["NAME.txt", "k", "a line describing the case, for readers only"],
+]
+
+
+def write_readme(summaries):
+    lines = README_HEAD.splitlines()
+    lines += list_table(["file", "line", "content"], FORMAT_ROWS, [16, 12, 72])
+    lines += [
+        "",
+        "Suites",
+        "------",
+        "",
+        "The cycle figures are estimates of dclk cycles at the ports (about 150 per load or replay, 304 per",
+        "iteration or parity pass), to keep the bench's runs short.",
+        "",
+    ]
+    suite_rows = [[name, str(len(rows)), f"{cycles:,}"] for name, (rows, cycles) in summaries.items()]
+    lines += list_table(["suite", "cases", "cycles"], suite_rows, [30, 20, 20])
+    for name, (rows, _) in summaries.items():
+        lines += ["", f"{name}", "~" * len(name), ""]
+        lines += list_table(["case", "what it is", "stimulus", "command", "expected status"], rows, [6, 38, 20, 16, 20])
+    (OUTPUT / "README.rst").write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--search", nargs=2, metavar=("SUITE", "INDEX"), help="scan seeds for the kind of this case")
+    parser.add_argument("--first", type=int, default=1)
+    parser.add_argument("--count", type=int, default=400)
+    args = parser.parse_args()
+
+    if args.search:
+        search(SUITES[args.search[0]][int(args.search[1])], args.first, args.count)
+        return
+
+    OUTPUT.mkdir(parents=True, exist_ok=True)
+    summaries = {name: write_suite(name, cases) for name, cases in SUITES.items()}
+    write_readme(summaries)
+
+
+if __name__ == "__main__":
+    main()
