@@ -92,7 +92,8 @@ def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
     return m.Command(max_iter, fixed, no_trials, limit)
 
 
-# Seeds found with --search, scanning upward from 1 (noisy), 1000 (trials), 2001 (workload) and 1 (finding 7)
+# Seeds found with --search, scanning upward from 1 (noisy), 1000 (trials), 3000 (finding 8), 2001 (workload)
+# and 1 (finding 7)
 SUITES = {
     "clean": [
         Case("clean", "channel", 0.0, 11, command(10)),
@@ -116,6 +117,7 @@ SUITES = {
         Case("trial limit", "channel", 0.40, 1201, command(3, limit=2)),
         Case("no trials", "channel", 0.39, 1011, command(3, no_trials=True)),
         Case("unrecoverable", "channel", 0.41, 1001, command(3)),
+        Case("finding 8", "channel", 0.39, 3125, command(3)),
     ],
     "load_error": [
         Case("repeat", "channel", 0.0, 21, command(10), "repeat"),
@@ -135,6 +137,21 @@ def full_tree(case):
     return m.Command(case.command.max_iter, case.command.fixed_iter, False, m.MAX_TRIALS)
 
 
+def steady_at_first_reads(llr, max_iter, variable):
+    # The variable's sign at its first read in the last two iterations equals its final sign
+    decoder = m.Decoder()
+    decoder.load(llr)
+    first_layer = next(layer for layer in range(m.LAYERS) if variable // m.Z in m.LAYER_COLUMNS[layer])
+    signs = []
+    for n in range(1, max_iter + 1):
+        for layer in range(m.LAYERS):
+            if layer == first_layer and n >= max_iter - 1:
+                signs.append(bool(decoder.app[variable] < 0))
+            decoder.layer(layer, n, max_iter)
+    signs.append(bool(decoder.app[variable] < 0))
+    return len(set(signs)) == 1
+
+
 def describe(case, word, llr):
     # Description of the case when it is what its kind claims, otherwise None
     outcome = m.Engine().run(llr.reshape(m.COLUMNS, m.Z), case.command, beat_order(case))
@@ -152,7 +169,7 @@ def describe(case, word, llr):
         level = int(case.kind.split()[1])
         if trial in range(m.LEVEL_FIRST_TRIAL[level - 1], 2 * m.LEVEL_FIRST_TRIAL[level - 1] + 1):
             return f"base decode fails, rescued by trial {trial} (level {level})"
-    if name == "finding" and outcome.result == m.RESCUED and decoded_right(outcome, word):
+    if case.kind == "finding 7" and outcome.result == m.RESCUED and decoded_right(outcome, word):
         if not base.success and not base.last_parity.any() and base.pass_parity.any():
             return (f"last iteration reads see no unsatisfied check but the final decision fails "
                     f"{int(base.pass_parity.sum())} checks, rescued by trial {trial}")
@@ -166,6 +183,11 @@ def describe(case, word, llr):
         rescue = m.Engine().run(llr.reshape(m.COLUMNS, m.Z), full_tree(case))
         if rescue.result == m.RESCUED:
             return f"no trials requested, FAILED (trial {rescue.trial} would rescue)"
+    if case.kind == "finding 8" and outcome.result == m.RESCUED and decoded_right(outcome, word):
+        pinned = outcome.candidates[0][0]
+        if steady_at_first_reads(llr, case.command.max_iter, pinned):
+            return (f"candidate {pinned}, pinned by every trial, is flagged only by a flip and flip back inside "
+                    f"an iteration, rescued by trial {trial}")
     if name == "unrecoverable" and outcome.result == m.FAILED and trial == m.MAX_TRIALS:
         return "unrecoverable, FAILED after 14 trials"
     if name in ("repeat", "beyond") and outcome.result == m.LOAD_ERROR:
