@@ -70,7 +70,10 @@ def stimulus(case):
 
 def beat_order(case):
     order = list(np.random.default_rng(case.seed + 7919).permutation(m.COLUMNS))
-    if case.beats == "repeat":
+    if case.beats == "layer 11 first":
+        first = [int(c) for c in m.LAYER_COLUMNS[m.LAYERS - 1]]
+        order = first + [c for c in order if c not in first]
+    elif case.beats == "repeat":
         order[57] = order[12]
     elif case.beats == "beyond":
         order[order.index(17)] = 117
@@ -109,15 +112,15 @@ SUITES = {
         Case("noisy 10", "channel", 0.43, 30, command(12)),
     ],
     "trials": [
-        Case("level 1", "channel", 0.39, 1007, command(3)),
-        Case("level 2", "channel", 0.40, 1255, command(3)),
-        Case("level 3", "channel", 0.40, 1266, command(3)),
-        Case("finding 7", "cluster", 0.0, 60482, command(2)),
-        Case("parity pass", "channel", 0.38, 1002, command(2)),
-        Case("trial limit", "channel", 0.40, 1201, command(3, limit=2)),
-        Case("no trials", "channel", 0.39, 1011, command(3, no_trials=True)),
-        Case("unrecoverable", "channel", 0.41, 1001, command(3)),
-        Case("finding 8", "channel", 0.39, 3125, command(3)),
+        Case("level 1", "channel", 0.39, 1007, command(3), "layer 11 first"),
+        Case("level 2", "channel", 0.40, 1255, command(3), "layer 11 first"),
+        Case("level 3", "channel", 0.40, 1266, command(3), "layer 11 first"),
+        Case("finding 7", "cluster", 0.0, 60482, command(2), "layer 11 first"),
+        Case("parity pass", "channel", 0.38, 1002, command(2), "layer 11 first"),
+        Case("trial limit", "channel", 0.40, 1201, command(3, limit=2), "layer 11 first"),
+        Case("no trials", "channel", 0.39, 1011, command(3, no_trials=True), "layer 11 first"),
+        Case("unrecoverable", "channel", 0.41, 1001, command(3), "layer 11 first"),
+        Case("finding 8", "channel", 0.39, 3125, command(3), "layer 11 first"),
     ],
     "load_error": [
         Case("repeat", "channel", 0.0, 21, command(10), "repeat"),
@@ -315,8 +318,10 @@ Stimulus
 * Error cluster: a clean word of +-4 in which 3 to 11 variables, grown from one variable through shared
   checks, get LLRs from -8 to 2 in the direction of their codeword bit. This is how the finding 7 case was
   found. A search of 400 channel words at sigma 0.38 to 0.44 gave no such case.
-* Beat order: a permutation of 0 to 99 drawn from the seed plus 7919. The bench sends it for the command's
-  load and for every replay of the case.
+* Beat order: a permutation of 0 to 99 drawn from the seed plus 7919. In the trials suite the columns of
+  layer 11 come first, in their read order, so that a load or replay that starts right after a failed
+  attempt meets the write-backs still in flight (design review finding 1). The bench sends the order for
+  the command's load and for every replay of the case.
 
 Each suite is run from a dclk reset, so the candidate list starts empty. The candidate count in the status
 file and the candidate list are the held values after the case, unchanged from the previous case when no
