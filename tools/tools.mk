@@ -1,0 +1,18 @@
+# Commands of the tools that run the flow's steps. The rest of the build names none of them.
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+# Synthesis reads its settings from the environment.
+SYNTHESIS = SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(abspath $(BUILD))/synth \
+  SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) tools/synth.tcl
+
+# Layout stages, one Tcl script each, in the router's OpenROAD-compatible shell.
+LAYOUT = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) FLOW_THREADS=$(THREADS) $(LAYPNR) -exit
+
+# Pictures and the floorplan check read DEF in OpenROAD.
+OPENROAD_SCRIPT = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) FLOW_THREADS=$(THREADS) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
+
+SIGNOFF_RUN = $(SIGNOFF) run signoff/$(TOP).toml
