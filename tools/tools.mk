@@ -15,4 +15,7 @@ LAYOUT = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) FLOW_THREADS=$(THREA
 OPENROAD_SCRIPT = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) FLOW_THREADS=$(THREADS) \
   QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
+# Cells show only in a large picture, which is then scaled down to a small palette image.
+SHRINK_PICTURE = convert -resize 800x -colors 32
+
 SIGNOFF_RUN = $(SIGNOFF) run signoff/$(TOP).toml
