@@ -1,0 +1,262 @@
+source $::env(FLOW_ROOT)/flow/settings.tcl
+set_thread_count $threads
+
+# DESIGN
+read_libraries
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_verilog $build/synth/$top.v
+link_design $top
+read_sdc $func_sdc
+set_dont_use $dont_use_cells
+
+# DIE SIZE
+# Starting utilization counts the cells as they will be after scan insertion, with every DFFHQN flop at the area
+# of its SDFH twin, plus the macros.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([12])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+
+# A row is five sites tall, so a 2:1 die with equal margins has a core of R rows by 10 R sites plus the two
+# margins, and R follows from the core area.
+set row_height 0.270
+set site_width 0.054
+set margin_sites [expr {round(2 * $core_margin / $site_width)}]
+set rows [expr {round((-$margin_sites * $site_width + sqrt(($margin_sites * $site_width) ** 2 + 4 * 10 * $site_width * $core_target / $row_height)) / (2 * 10 * $site_width))}]
+set sites [expr {10 * $rows + $margin_sites}]
+initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_ux - $core_lx}]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+puts [format "FLOORPLAN die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
+  $die_width $die_height $core_width [expr {$core_uy - $core_ly}] $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * ($core_uy - $core_ly))}]]
+
+# MACROS
+proc on_grid {value origin step} {
+  expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+proc find_macros {pattern} {
+  set found [lsort -dictionary [lmap inst [get_cells -hierarchical $pattern] { get_full_name $inst }]]
+  if {![llength $found]} { error "no macro matches $pattern" }
+  return $found
+}
+
+proc macro_size {name} {
+  global block dbu
+  set master [[$block findInst $name] getMaster]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# APP and flip row: each flip macro follows the three APP macros of its lanes. Pairs face their pins into a
+# shared channel, the west one mirrored.
+set app [find_macros $app_pattern]
+set flip [find_macros $flip_pattern]
+set row_order {}
+foreach k {0 1 2} {
+  lappend row_order {*}[lrange $app [expr {3 * $k}] [expr {3 * $k + 2}]] [lindex $flip $k]
+}
+set pairs [expr {[llength $row_order] / 2}]
+lassign [macro_size [lindex $row_order 0]] row_macro_width row_macro_height
+set row_y [on_grid [expr {$core_uy - $north_band - $row_macro_height}] $core_ly $row_height]
+for {set p 0} {$p < $pairs} {incr p} {
+  set center [expr {$core_lx + ($p + 0.5) * $core_width / $pairs}]
+  set west_x [on_grid [expr {$center - $pair_channel / 2 - $row_macro_width}] $core_lx $site_width]
+  set east_x [on_grid [expr {$center + $pair_channel / 2}] $core_lx $site_width]
+  place_macro -macro_name [lindex $row_order [expr {2 * $p}]] -location [list $west_x $row_y] -orientation MY
+  place_macro -macro_name [lindex $row_order [expr {2 * $p + 1}]] -location [list $east_x $row_y] -orientation R0
+}
+
+# State macros stand upright on the south edge, one at the middle of each third of the lanes.
+set state [find_macros $state_pattern]
+set thirds [llength $state]
+lassign [macro_size [lindex $state 0]] state_width state_height
+set state_x {}
+for {set k 0} {$k < $thirds} {incr k} {
+  lappend state_x [on_grid [expr {$core_lx + ($k + 0.5) * $core_width / $thirds - $state_width / 2}] $core_lx $site_width]
+}
+
+# FIFO macros share the south edge with them in lane order. Every split of the FIFOs over the spaces between the
+# state macros is tried, with the FIFOs of a space spread evenly in it (or against the core edge), and the split
+# that puts them nearest the middles of their fifths is kept.
+set fifo [find_macros $fifo_pattern]
+set parts [llength $fifo]
+lassign [macro_size [lindex $fifo 0]] fifo_width fifo_height
+set spaces [list [list $core_lx [lindex $state_x 0]]]
+for {set k 0} {$k < $thirds} {incr k} {
+  set lx [expr {[lindex $state_x $k] + $state_width}]
+  set ux [expr {$k + 1 < $thirds ? [lindex $state_x [expr {$k + 1}]] : $core_ux}]
+  lappend spaces [list $lx $ux]
+}
+
+proc splits {count bins} {
+  if {$bins == 1} { return [list [list $count]] }
+  set found {}
+  for {set first 0} {$first <= $count} {incr first} {
+    foreach rest [splits [expr {$count - $first}] [expr {$bins - 1}]] { lappend found [concat $first $rest] }
+  }
+  return $found
+}
+
+set best_cost {}
+foreach split [splits $parts [llength $spaces]] {
+  set places {}
+  set cost 0.0
+  set k 0
+  foreach count $split space $spaces {
+    if {!$count} continue
+    lassign $space lx ux
+    set west_open [expr {$lx > $core_lx}]
+    set east_open [expr {$ux < $core_ux}]
+    set gap [expr {($ux - $lx - $count * $fifo_width) / ($count - 1 + $west_open + $east_open)}]
+    if {$gap < $south_gap} { set cost {}; break }
+    for {set n 0} {$n < $count} {incr n} {
+      set x [expr {$lx + $n * ($fifo_width + $gap) + ($west_open ? $gap : 0)}]
+      set wanted [expr {$core_lx + ($k + 0.5) * $core_width / $parts - $fifo_width / 2}]
+      lappend places $x
+      set cost [expr {$cost + abs($x - $wanted)}]
+      incr k
+    }
+  }
+  if {$cost ne "" && ($best_cost eq "" || $cost < $best_cost)} {
+    set best_cost $cost
+    set fifo_x $places
+  }
+}
+if {$best_cost eq ""} { error "the FIFO macros do not fit between the state macros" }
+
+# Each macro of the south row has its pins on one side edge. The macros with the most pins choose first, each
+# the side whose gap has the most width left for every pin side that faces it.
+set south_row {}
+foreach name $state x $state_x { lappend south_row [list $x $state_width $name] }
+foreach name $fifo x $fifo_x {
+  set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
+  lappend south_row [list $x $fifo_width $name]
+}
+set south_row [lsort -real -index 0 $south_row]
+set gaps {}
+set edge $core_lx
+foreach macro $south_row {
+  lappend gaps [expr {[lindex $macro 0] - $edge}]
+  set edge [expr {[lindex $macro 0] + [lindex $macro 1]}]
+}
+lappend gaps [expr {$core_ux - $edge}]
+set facing [lrepeat [llength $gaps] 0]
+set by_pins [lsort -integer -decreasing -index 1 [lmap macro $south_row {
+  list [lindex $macro 2] [llength [[[$block findInst [lindex $macro 2]] getMaster] getMTerms]]
+}]]
+foreach entry $by_pins {
+  set k [lsearch -exact -index 2 $south_row [lindex $entry 0]]
+  set west_share [expr {[lindex $gaps $k] / (1 + [lindex $facing $k])}]
+  set east_share [expr {[lindex $gaps $k+1] / (1 + [lindex $facing $k+1])}]
+  set side [expr {$west_share >= $east_share ? $k : $k + 1}]
+  lset facing $side [expr {[lindex $facing $side] + 1}]
+  dict set south_orientation [lindex $entry 0] [expr {$side == $k ? "R0" : "MY"}]
+}
+set south_used {}
+foreach macro $south_row {
+  lassign $macro x width name
+  place_macro -macro_name $name -location [list $x $core_ly] -orientation [dict get $south_orientation $name]
+  lappend south_used [list $x [expr {$x + $width}]]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# PINS
+proc spread_pins {names layers edge from to} {
+  global die_width die_height
+  set count [llength $names]
+  set step [expr {($to - $from) / $count}]
+  set layer_count [llength $layers]
+  for {set k 0} {$k < $count} {incr k} {
+    set along [expr {$from + ($k + 0.5) * $step}]
+    switch $edge {
+      north { set location [list $along $die_height] }
+      south { set location [list $along 0] }
+      west  { set location [list 0 $along] }
+    }
+    place_pin -pin_name [lindex $names $k] -layer [lindex $layers [expr {$k % $layer_count}]] \
+      -location $location -force_to_die_boundary
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set k 0} {$k < $width} {incr k} { lappend bits "$name\[$k\]" }
+  return $bits
+}
+
+# North edge in the buffer manager's order from the west corner: lane j of llr_data is bits 4j to 4j+3, so the
+# ascending bit order keeps each lane's four bits together.
+set north [concat [bus llr_data 384] [bus llr_col 7] [bus llr_tag 8] llr_valid llr_ready rpl_valid rpl_ready \
+  [bus dec_data 256] [bus dec_tag 8] dec_valid dec_ready dec_last]
+spread_pins $north {M5 M7} north $core_lx $core_ux
+
+# West edge: command and status above, AHB-Lite below, between the south row and the APP row.
+set west [concat cmd_valid cmd_ready [bus cmd_tag 8] [bus cmd_max_iter 6] cmd_fixed_iter cmd_no_trials \
+  sts_valid sts_ready [bus sts_tag 8] [bus sts_result 2] [bus sts_trial 4] [bus sts_iterations 6] \
+  ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] [bus ahb_hwdata 32] ahb_hready \
+  ahb_hreadyout ahb_hresp [bus ahb_hrdata 32]]
+set west_low $core_ly
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] / double($dbu) < $core_lx + 20.0 && [$box yMin] / double($dbu) < $row_y} {
+    set west_low [expr {max($west_low, [$box yMax] / double($dbu) + $macro_halo)}]
+  }
+}
+spread_pins [lreverse $west] {M4 M6} west $west_low [expr {$row_y - $macro_halo}]
+
+# South edge: clocks, resets and test controls in the wider gap beside the middle state macro, where the clock
+# roots can sit, and the scan ports over that macro on M5, which the macro leaves free.
+set middle_state [$block findInst [lindex $state [expr {[llength $state] / 2}]]]
+set middle_lx [expr {[[$middle_state getBBox] xMin] / double($dbu)}]
+set middle_ux [expr {[[$middle_state getBBox] xMax] / double($dbu)}]
+set controls {dclk fclk drst_n frst_n scan_en test_mode}
+set controls_width [expr {0.6 * [llength $controls]}]
+set west_room $core_lx
+set east_room $core_ux
+foreach used $south_used {
+  if {[lindex $used 1] < $middle_lx} { set west_room [expr {max($west_room, [lindex $used 1])}] }
+  if {[lindex $used 0] > $middle_ux} { set east_room [expr {min($east_room, [lindex $used 0])}] }
+}
+if {$middle_lx - $west_room >= $east_room - $middle_ux} {
+  set controls_from [expr {$middle_lx - $macro_halo - $controls_width}]
+} else {
+  set controls_from [expr {$middle_ux + $macro_halo}]
+}
+spread_pins $controls {M5} south $controls_from [expr {$controls_from + $controls_width}]
+spread_pins [concat [bus scan_in 16] [bus scan_out 16]] {M5} south $middle_lx $middle_ux
+
+# TAPS AND ROWS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+save_stage floorplan

@@ -1,0 +1,82 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set top ldpc_engine
+set func_sdc $::env(FLOW_ROOT)/constraints/ldpc_engine.func.sdc
+set macro_masters {fakeregfile_128x64 fakeram7_64x256 fakeram_256x128}
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [lmap macro $macro_masters { string cat $platform/lef/$macro.lef }]
+set corner_tags {slow SS fast FF}
+
+# FLOORPLAN
+set target_utilization 0.62
+set core_margin 2.16                   ;# 8 rows, 40 sites
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+set north_band 12.0                    ;# LLR and decoded-data registers under the pins
+set pair_channel 10.0                  ;# pin channel inside each pair of the APP and flip row
+set south_gap 4.0                      ;# least space between macros of the south row
+set app_pattern {*app*u_macro}
+set flip_pattern {*flip*u_macro}
+set fifo_pattern {*fifo*u_macro}
+set state_pattern {*state*u_macro}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# SCAN
+set scan_chains 16
+set scan_balance 0.05
+set lockup_cell DLLx1_ASAP7_75t_L
+set sync_first_stage {\.meta\$}        ;# first flop of every two-flop synchronizer
+
+# PLACEMENT
+set place_density 0.70
+set threads $::env(FLOW_THREADS)
+
+# SESSION
+# Liberty is not kept in the database, so every stage reads both corners again. The macros have a typical view
+# only, which stands in at both corners.
+proc read_libraries {} {
+  global platform corner_tags macro_masters
+  define_corners {*}[dict keys $corner_tags]
+  dict for {corner tag} $corner_tags {
+    foreach vt {LVT SLVT} {
+      foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
+        read_liberty -corner $corner $file
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+# Cells that synthesis may not use stay barred from repair too.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
+
+proc open_stage {previous} {
+  global build top func_sdc platform signal_layers clock_layers threads dont_use_cells
+  set_thread_count $threads
+  read_libraries
+  read_db $build/$previous/$top.odb
+  read_sdc $func_sdc
+  set_dont_use $dont_use_cells
+  source $platform/setRC.tcl
+  # The platform's clock wire estimate is far above M5's, which carries the tree.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {stage} {
+  global build top
+  file mkdir $build/$stage
+  write_db $build/$stage/$top.odb
+  write_def $build/$stage/$top.def
+}
