@@ -47,12 +47,9 @@ set_input_delay {*}$dclk_ports -min 0 $control_inputs
 set_output_delay {*}$dclk_ports -max 360 $control_outputs
 set_output_delay {*}$dclk_ports -min 0 $control_outputs
 
-# DCLK: SCAN
-# The chains are idle here; the tester ports get the command ports' budget so that their wires stay short.
-set_input_delay {*}$dclk_ports -max 360 [get_ports {scan_in[*]}]
-set_input_delay {*}$dclk_ports -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$dclk_ports -max 360 [get_ports {scan_out[*]}]
-set_output_delay {*}$dclk_ports -min 0 [get_ports {scan_out[*]}]
+# SCAN PORTS
+# Functional mode: the scan inputs are tied low outside the block and reach only the flops' SI pins.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # FCLK: AHB-LITE
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]

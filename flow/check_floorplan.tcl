@@ -286,8 +286,8 @@ proc clock_port {net} {
   return $port
 }
 
-# The next element of a chain is the one SI pin, lockup D pin or scan output that the net reaches through buffers
-# and inverters.
+# The next element of a chain is the one SI pin, lockup D pin or scan output that the net reaches through buffers,
+# inverters and the output gate.
 proc next_in_chain {net} {
   set found {}
   set nets [list $net]
@@ -305,12 +305,35 @@ proc next_in_chain {net} {
         lappend found [list flop $cell]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $cell]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master] || ([string match scan_out_gate_* [$cell getName]] && $pin eq "A")} {
         lappend nets [[$cell findITerm Y] getNet]
       }
     }
   }
   return $found
+}
+
+# The cell that drives a net, looked for behind buffers and inverters.
+proc driver_behind_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# The input port that a net comes from through buffers and inverters, if any.
+proc root_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 set all_flops [lsearch -all -inline -glob [lmap cell $cells { expr {[string match SDFH* [[$cell getMaster] getName]] ? $cell : ""} }] ?*]
@@ -363,6 +386,15 @@ check scan/coverage [expr {[dict size $seen] == [llength $all_flops]}] "[dict si
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 check scan/balance [expr {$longest > 0 && $longest - $shortest <= 0.05 * $longest}] "lengths $shortest to $longest"
+
+# Each scan output comes from an AND gate with scan_en, so that it stays low in functional mode.
+set ungated {}
+for {set k 0} {$k < 16} {incr k} {
+  set gate [driver_behind_buffers [[$block findBTerm "scan_out\[$k\]"] getNet]]
+  if {$gate eq "" || ![string match AND2* [[$gate getMaster] getName]]} { lappend ungated $k; continue }
+  if {[root_port [[$gate findITerm B] getNet]] ne "scan_en"} { lappend ungated $k }
+}
+check scan/output_gates [expr {![llength $ungated]}] "scan outputs not gated by scan_en: $ungated"
 
 # Scan enable: the port drives one buffer, and no net of its tree drives more than 128 pins.
 set enable_net [[$block findBTerm scan_en] getNet]

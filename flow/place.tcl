@@ -5,8 +5,6 @@ open_stage scan_swap
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
-report_design_area
-report_wns
-report_tns
+report_summary
 
 save_stage place

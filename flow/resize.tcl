@@ -26,5 +26,6 @@ report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {capacitance slew fanout}
 report_design_area
+report_summary
 
 save_stage resize

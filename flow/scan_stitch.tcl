@@ -131,6 +131,8 @@ proc remove_unloaded {net} {
 
 set lockups 0
 set lockup_master [$db findMaster $lockup_cell]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
   set previous [port_net "scan_in\[$k\]"]
@@ -152,12 +154,21 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set previous_flop $entry
   }
 
-  # The RTL ties the scan output low until the chain takes it over.
+  # The RTL ties the scan output low. The chain takes it over through an AND gate with scan_en, so that the port
+  # stays low in functional mode, as the RTL has it, and carries the chain only in shift mode.
   set bterm [$block findBTerm "scan_out\[$k\]"]
   set tie_net [$bterm getNet]
   $bterm disconnect
   if {$tie_net ne "NULL"} { remove_unloaded $tie_net }
-  $bterm connect $previous
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set out_net [odb::dbNet_create $block "scan_out_gated_$k"]
+  [$gate findITerm Y] connect $out_net
+  $bterm connect $out_net
+  lassign [lindex $chain end] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 global_connect
 

@@ -80,3 +80,27 @@ proc save_stage {stage} {
   write_db $build/$stage/$top.odb
   write_def $build/$stage/$top.def
 }
+
+# One line per stage for the run table: worst slack by clock, total negative slack, area and cells.
+proc report_summary {} {
+  set figures {}
+  foreach clock {dclk fclk} {
+    foreach {check delay} {setup max hold min} {
+      set ends [find_timing_paths -path_delay $delay -group_path_count 1 -path_group $clock]
+      set slack [expr {[llength $ends] ? [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]] : "none"}]
+      lappend figures "$clock $check $slack"
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+  }
+  puts [format "TIMING %s ps, setup TNS %.1f ps, hold TNS %.1f ps, %d cells, %.1f um2" [join $figures ", "] \
+    [total_negative_slack -max] [total_negative_slack -min] $cells $area]
+}
