@@ -73,9 +73,10 @@ check utilization/start [expr {abs($start - 100 * $target_utilization) <= 0.5}] 
 puts [format "NOTE utilization/placed: cells, taps and macros %.2f%% of the core" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # THRESHOLD VOLTAGES
-set slvt [llength [lsearch -all -glob [lmap cell $cells { [$cell getMaster] getName }] *_ASAP7_75t_SL]]
-set share [expr {100.0 * $slvt / [llength $cells]}]
-check cells/slvt [expr {$share <= 32.0}] [format "%d of %d cells SLVT, %.1f%%" $slvt [llength $cells] $share]
+set logic [lsearch -all -inline -not -exact [lmap cell $cells { [$cell getMaster] getName }] $tap_cell]
+set slvt [llength [lsearch -all -glob $logic *_ASAP7_75t_SL]]
+set share [expr {100.0 * $slvt / [llength $logic]}]
+check cells/slvt [expr {$share <= 32.0}] [format "%d of %d cells SLVT, %.1f%%" $slvt [llength $logic] $share]
 
 # MACROS
 set counts {}
