@@ -1,0 +1,112 @@
+// APP memory of nine register-file macros, with the load and write-back port and the pin override.
+module ldpc_app_memory
+  import ldpc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // READ
+  input  logic                        read_next,
+  input  logic [COL_BITS-1:0]         read_column,
+  output logic [Z*APP_BITS-1:0]       app_read,
+
+  // LOAD
+  input  logic                        load_valid,
+  input  logic [COL_BITS-1:0]         load_column,
+  input  logic [Z*LLR_BITS-1:0]       load_llr,
+
+  // WRITE-BACK
+  input  logic                        back_valid,
+  input  logic [COL_BITS-1:0]         back_column,
+  input  logic [Z*APP_BITS-1:0]       back_data,
+
+  // PINS
+  input  logic [PINS-1:0]             pin_valid,
+  input  logic [PINS-1:0][COL_BITS-1:0]  pin_column,
+  input  logic [PINS-1:0][LANE_BITS-1:0] pin_position,
+  input  logic [PINS-1:0]             pin_negative,
+
+  // WRITTEN WORD
+  output logic [Z-1:0]                load_signs,   // hard decisions of a loaded column, before the register
+  output logic [Z*APP_BITS-1:0]       write_data
+);
+
+  localparam int MACROS = 9;
+
+  // READ PORT
+  logic                  read_q;
+  logic [COL_BITS-1:0]   read_address_q;
+  logic [MACROS*64-1:0]  read_data;
+  logic [Z*APP_BITS-1:0] app_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_q <= 1'b0;
+    else
+      read_q <= read_next;
+    read_address_q <= read_column;
+    app_q <= read_data;
+  end
+
+  assign app_read = app_q;
+
+  // WRITE SOURCE
+  logic [COL_BITS-1:0]   column;
+  logic [Z*APP_BITS-1:0] word;
+
+  always_comb begin
+    column = load_valid ? load_column : back_column;
+    for (int j = 0; j < Z; j++)
+      word[j*APP_BITS +: APP_BITS] = load_valid ? APP_BITS'($signed(load_llr[j*LLR_BITS +: LLR_BITS])) : back_data[j*APP_BITS +: APP_BITS];
+  end
+
+  // PIN OVERRIDE
+  logic [PINS-1:0]       pin_hit;
+  logic [Z*APP_BITS-1:0] pinned_word;
+
+  always_comb begin
+    for (int p = 0; p < PINS; p++)
+      pin_hit[p] = pin_valid[p] & (pin_column[p] == column);
+    pinned_word = word;
+    for (int j = 0; j < Z; j++) begin
+      for (int p = 0; p < PINS; p++) begin
+        if (pin_hit[p] && pin_position[p] == LANE_BITS'(j))
+          pinned_word[j*APP_BITS +: APP_BITS] = pin_negative[p] ? -6'sd31 : 6'sd31;
+      end
+      load_signs[j] = pinned_word[j*APP_BITS + APP_BITS - 1];
+    end
+  end
+
+  // WRITE PORT
+  logic                  write_q;
+  logic [COL_BITS-1:0]   write_address_q;
+  logic [Z*APP_BITS-1:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_q <= 1'b0;
+    else
+      write_q <= load_valid | back_valid;
+    write_address_q <= column;
+    write_data_q <= pinned_word;
+  end
+
+  assign write_data = write_data_q;
+
+  // MACROS
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    sram_1r1w_128x64 u_regfile (
+      .clk        (clk),
+      .read_en    (read_q),
+      .read_addr  (read_address_q),
+      .read_data  (read_data[m*64 +: 64]),
+      .write_en   (write_q),
+      .write_addr (write_address_q),
+      .write_data (write_data_q[m*64 +: 64])
+    );
+  end
+
+  // The load port is opened only once no write-back is pending, so the two never share a cycle.
+  port_shared : assert property (@(posedge clk) disable iff (!rst_n) !(load_valid && back_valid));
+
+endmodule

@@ -1,0 +1,157 @@
+// Candidate ranking: the least (|APP|, v) among flagged variables of unsatisfied checks, one pick a pass.
+module ldpc_ranking
+  import ldpc_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // LIST CONTROL
+  input  logic                                 list_clear,
+  input  logic                                 pass_start,
+  input  logic                                 pass_append,
+  output logic                                 pass_found,
+  output logic [COL_BITS-1:0]                  found_column,
+  output logic [LANE_BITS-1:0]                 found_position,
+  output logic                                 active,
+
+  // WRITE-BACK OF A RANKING PASS
+  input  logic                                 rank_valid,
+  input  logic [COL_BITS-1:0]                  rank_column,
+  input  logic [Z*APP_BITS-1:0]                returned,     // |APP| with the check's parity on top
+  input  logic [Z-1:0]                         flags,
+
+  // LIST
+  output logic [3:0]                           cand_count,
+  output logic [CANDIDATES-1:0][VAR_BITS-1:0]  cand_var,
+  output logic [CANDIDATES-1:0][4:0]           cand_mag,
+  output logic [PINS-1:0][COL_BITS-1:0]        pin_column,
+  output logic [PINS-1:0][LANE_BITS-1:0]       pin_position
+);
+
+  localparam int LEAVES = 8;
+  localparam int BRANCHES = Z / LEAVES;
+
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] magnitude;
+    logic [6:0] position;
+  } pick_t;
+
+  function automatic pick_t lesser(pick_t low, pick_t high);
+    if (high.valid && (!low.valid || high.magnitude < low.magnitude))
+      return high;
+    return low;
+  endfunction
+
+  // FIRST TREE STAGE, EIGHT VARIABLES A BRANCH
+  pick_t [BRANCHES-1:0] branch;
+  pick_t [BRANCHES-1:0] branch_q;
+  logic                 branch_valid_q;
+  logic [COL_BITS-1:0]  branch_column_q;
+
+  always_comb begin
+    for (int b = 0; b < BRANCHES; b++) begin
+      pick_t leaf [LEAVES];
+      pick_t pair [LEAVES/2];
+      pick_t quad [LEAVES/4];
+      for (int x = 0; x < LEAVES; x++) begin
+        leaf[x].valid = flags[b*LEAVES + x] & returned[(b*LEAVES + x)*APP_BITS + APP_BITS - 1];
+        leaf[x].magnitude = returned[(b*LEAVES + x)*APP_BITS +: 5];
+        leaf[x].position = 7'(b*LEAVES + x);
+      end
+      for (int x = 0; x < LEAVES/2; x++)
+        pair[x] = lesser(leaf[2*x], leaf[2*x+1]);
+      for (int x = 0; x < LEAVES/4; x++)
+        quad[x] = lesser(pair[2*x], pair[2*x+1]);
+      branch[b] = lesser(quad[0], quad[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      branch_valid_q <= 1'b0;
+    else
+      branch_valid_q <= rank_valid;
+    branch_q <= branch;
+    branch_column_q <= rank_column;
+  end
+
+  // SECOND TREE STAGE
+  pick_t               column_pick;
+  pick_t               column_pick_q;
+  logic                column_valid_q;
+  logic [COL_BITS-1:0] column_q;
+
+  always_comb begin
+    pick_t six [6];
+    pick_t three [3];
+    for (int x = 0; x < 6; x++)
+      six[x] = lesser(branch_q[2*x], branch_q[2*x+1]);
+    for (int x = 0; x < 3; x++)
+      three[x] = lesser(six[2*x], six[2*x+1]);
+    column_pick = lesser(lesser(three[0], three[1]), three[2]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      column_valid_q <= 1'b0;
+    else
+      column_valid_q <= branch_valid_q;
+    column_pick_q <= column_pick;
+    column_q <= branch_column_q;
+  end
+
+  // BEST OF THE PASS
+  logic                 best_valid_q;
+  logic [4:0]           best_magnitude_q;
+  logic [COL_BITS-1:0]  best_column_q;
+  logic [LANE_BITS-1:0] best_position_q;
+  logic                 better;
+
+  assign better = column_valid_q & column_pick_q.valid
+                & (!best_valid_q
+                   | (column_pick_q.magnitude < best_magnitude_q)
+                   | ((column_pick_q.magnitude == best_magnitude_q)
+                      & ({column_q, column_pick_q.position} < {best_column_q, best_position_q})));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      best_valid_q <= 1'b0;
+    end else if (better) begin
+      best_valid_q <= 1'b1;
+      best_magnitude_q <= column_pick_q.magnitude;
+      best_column_q <= column_q;
+      best_position_q <= column_pick_q.position;
+    end
+  end
+
+  assign pass_found = best_valid_q;
+  assign found_column = best_column_q;
+  assign found_position = best_position_q;
+  assign active = branch_valid_q | column_valid_q;
+
+  // LIST
+  logic [VAR_BITS-1:0] best_variable;
+
+  assign best_variable = VAR_BITS'({best_column_q, 6'd0}) + VAR_BITS'({best_column_q, 5'd0}) + VAR_BITS'(best_position_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || list_clear) begin
+      cand_count <= '0;
+      cand_var <= '0;
+      cand_mag <= '0;
+    end else if (pass_append && best_valid_q && cand_count < 4'(CANDIDATES)) begin
+      cand_count <= cand_count + 4'd1;
+      cand_var[cand_count[2:0]] <= best_variable;
+      cand_mag[cand_count[2:0]] <= best_magnitude_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_append && best_valid_q && cand_count < 4'(PINS)) begin
+      pin_column[cand_count[1:0]] <= best_column_q;
+      pin_position[cand_count[1:0]] <= best_position_q;
+    end
+  end
+
+endmodule
