@@ -19,3 +19,10 @@ OPENROAD_SCRIPT = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) FLOW_THREAD
 SHRINK_PICTURE = convert -resize 800x -colors 32
 
 SIGNOFF_RUN = $(SIGNOFF) run signoff/$(TOP).toml
+
+# PROJECT CHECKS
+# The check benches run in the simulator in four states, gate netlists without their timing blocks.
+POPPY ?= poppy
+CHECK_THREADS ?= 4
+simulate = $(POPPY) sim --threads $(CHECK_THREADS) $(1) --top $(2)
+simulate_gates = $(POPPY) sim --threads $(CHECK_THREADS) -nospecify $(1) --top $(2)
