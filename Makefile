@@ -86,3 +86,4 @@ ci:
 	$(MAKE) resize
 	$(MAKE) early
 	$(MAKE) check
+include scripts/checks.mk

@@ -1,0 +1,71 @@
+# PROJECT CHECKS
+# Each check reads what the flow has already written and fails when that is missing. Run the flow first, with
+# the same BUILD.
+CHECKS_BUILD ?= build/checks
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := sim/fakeregfile_128x64.v sim/fakeram7_64x256.v sim/fakeram_256x128.v
+RUN_BENCH := python3 scripts/run_bench.py
+
+# The latest database with stitched chains.
+STITCHED_STAGES := final eco route cts resize scan_stitch
+CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
+
+.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf check-fifo check-database
+checks: check-scan check-reset-x check-reset-x-gates report-rf check-fifo
+
+check-database:
+	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
+	@echo "database $(CHECK_DATABASE)"
+
+# CELL MODELS
+# The kit ships RVT models only. The netlists use LVT and SLVT cells of the same function, so the models are
+# renamed into the build folder at run time.
+CELL_LIST := $(CHECKS_BUILD)/cells/cells.f
+
+$(CELL_LIST): scripts/map_cells.py
+	python3 scripts/map_cells.py --kit $(KIT_VERILOG) --out $(@D)
+
+# SCAN SHIFT
+SCAN_NETLIST := $(CHECKS_BUILD)/scan/$(TOP).v
+
+check-scan: check-database $(CELL_LIST)
+	@mkdir -p $(dir $(SCAN_NETLIST))
+	CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) CHECK_NETLIST=$(abspath $(SCAN_NETLIST)) \
+	  $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS_BUILD)/scan/write_netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/scan/write_netlist.log; exit 1; }
+	$(RUN_BENCH) --log $(CHECKS_BUILD)/scan/scan_shift.log --show '(CHAIN|SCAN)' -- \
+	  $(call simulate_gates,-f $(CELL_LIST) $(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb) \
+	  +scan_flops=$$(grep -c -E '^ *SDFH' $(SCAN_NETLIST))
+
+# RESET IN FOUR STATES
+check-reset-x:
+	@mkdir -p $(CHECKS_BUILD)/reset_x
+	$(RUN_BENCH) --log $(CHECKS_BUILD)/reset_x/rtl.log --show RESET_X -- \
+	  $(call simulate,$(RTL) $(MACRO_MODELS) sim/ICGx2_ASAP7_75t_L.v tb/reset_x_tb.sv,reset_x_tb)
+
+check-reset-x-gates: $(CELL_LIST)
+	@mkdir -p $(CHECKS_BUILD)/reset_x
+	@test -f $(SYNTH_NETLIST) || { echo "FAIL: no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
+	$(RUN_BENCH) --log $(CHECKS_BUILD)/reset_x/gates.log --show RESET_X -- \
+	  $(call simulate_gates,-f $(CELL_LIST) $(MACRO_MODELS) $(SYNTH_NETLIST) tb/reset_x_tb.sv,reset_x_tb)
+
+# REGISTER FILE
+report-rf: check-database
+	@mkdir -p $(CHECKS_BUILD)/rf
+	CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) $(LAYOUT) scripts/report_rf.tcl > $(CHECKS_BUILD)/rf/report_rf.log 2>&1; \
+	  status=$$?; grep -E '^RF' $(CHECKS_BUILD)/rf/report_rf.log; \
+	  test $$status -eq 0 && grep -q '^RF clocks' $(CHECKS_BUILD)/rf/report_rf.log \
+	  || { echo "FAIL: exit $$status, log $(CHECKS_BUILD)/rf/report_rf.log"; exit 1; }
+
+# V2C FIFO
+# Runs as seed and stall share in percent of the slots.
+FIFO_RUNS := 1,15 2,40 3,70
+FIFO_PLUSARGS ?=
+
+check-fifo:
+	@mkdir -p $(CHECKS_BUILD)/fifo
+	@for run in $(FIFO_RUNS); do \
+	  seed=$${run%,*}; share=$${run#*,}; \
+	  $(RUN_BENCH) --log $(CHECKS_BUILD)/fifo/seed_$$seed.log --show FIFO -- \
+	    $(call simulate,-f tb/unit/v2c_fifo.f,v2c_fifo_tb) +seed=$$seed +stall_percent=$$share $(FIFO_PLUSARGS) || exit 1; \
+	done
