@@ -28,7 +28,22 @@ set ::clock_tree_built [expr {$direct_flops == 0}]
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# A routed database is extracted, a placed one estimated. Extraction refuses a layout with shorts, and the
+# report then falls back to estimates and says so.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+set parasitics "placement parasitics"
+if {$routed} {
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "RF NOTE: extraction of the routed layout failed ($message)"
+  } else {
+    set parasitics "extracted parasitics"
+  }
+}
+if {$parasitics ne "extracted parasitics"} { estimate_parasitics -placement }
 
 # REGISTER FILE CELLS
 # Synthesis flattens the design, so the register file's flops and clock gates keep its instance name while
@@ -165,4 +180,4 @@ foreach {port role arguments skip} $ports {
   puts [format "RF %-5s %-28s %12.1f  %s -> %s" $port $role $slack $from $to]
 }
 if {$missing} { fail "$missing ports without a timed path" }
-puts "RF clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}], slow corner, placement parasitics"
+puts "RF clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}], slow corner, $parasitics"
