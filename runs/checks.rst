@@ -1,0 +1,163 @@
+Project checks
+==============
+
+The sign-off command does not trace scan chains, run the design in four states from unknown flops, report the
+check-state register file or exercise the V2C FIFO on its own. Four short checks of our own cover these, each
+from a make target in ``scripts/checks.mk``. A check reads what the flow has already written (the latest
+stitched database, the synthesized netlist) and fails when that is missing, when its tool stops with an error,
+or when its last line is not a pass.
+
+=========================== ============================================ ==========================================
+Target                      Runs                                         Reads
+=========================== ============================================ ==========================================
+``check-scan``              ``tb/scan_shift_tb.sv``, four-state, gates   netlist written from the latest stitched
+                                                                         database
+``check-reset-x``           ``tb/reset_x_tb.sv``, four-state, RTL        ``design.json`` sources, macro models
+``check-reset-x-gates``     ``tb/reset_x_tb.sv``, four-state, gates      synthesized netlist
+``report-rf``               ``scripts/report_rf.tcl``                    latest stitched database, functional SDC
+``check-fifo``              ``tb/unit/v2c_fifo_tb.sv``, three seeds      FIFO and write-back RTL
+=========================== ============================================ ==========================================
+
+Gate simulations use the kit's RVT cell models renamed to the LVT and SLVT cells at run time
+(``scripts/map_cells.py``), without timing blocks. Flops and latches get 50 ps behind their outputs and every
+other cell none, so that a flop behind a deeper clock tree cannot take its neighbour's new value.
+
+We ran every check on the flow's full-size build (synthesized netlist and routed database), with the decoder
+RTL and the flow's later stages ahead of their commits. ``make checks BUILD=build/flow/full`` passed.
+
+Scan shift
+----------
+
+Both clocks run from one 200 MHz clock with scan_en and test_mode high. A random bit stream twice the
+longest allowed chain plus 64 bits long goes into every scan input. A chain's length is the one delay at
+which every bit out equals the bit sent that many shifts earlier, inverted once per flop, since the scan flops
+have only QN and the lockup latches and the output AND gates keep the polarity. The lengths must add up to the
+scan flops in the netlist, and the longest and shortest chain may differ by 5% of the longest.
+
+=================================== ==========================================
+Figure                              Routed database
+=================================== ==========================================
+scan flops in the netlist           19,231
+chains                              16, all intact
+chain lengths                       1,201 to 1,202 shifts
+spread                              0.08% of the longest
+bits compared per chain             3,668 or 3,669
+lockup latches                      4
+=================================== ==========================================
+
+The placed database after repair gave the same lengths. Only chain 0 has the odd length of 1,201, and its
+output is the inverse of the bits sent.
+
+Four-state reset
+----------------
+
+Both resets are held from time 0 for 20 fclk cycles and released together. Every input is driven to a known
+value, and ahb_hready is high unless a data phase is under way, when it follows ahb_hreadyout. After the
+release the bench reads and writes six registers, starting in the first fclk cycle, and sends one command,
+whose load then stays open. Each control output (llr_ready, cmd_ready, rpl_valid, dec_valid, dec_last,
+sts_valid and scan_out on dclk, ahb_hreadyout and ahb_hresp on fclk) is sampled at every falling edge of its
+clock from the third rising edge on, by which the two synchronizer flops and the synchronous reset have acted.
+
+=================================== =============== =============== ===============
+Figure                              RTL             synthesized     routed netlist
+=================================== =============== =============== ===============
+judged from                         1,785 ps        1,785 ps        1,785 ps
+dclk and fclk cycles judged         3,065 and 874   3,065 and 874   3,065 and 874
+outputs ever unknown                0               0               0
+cmd_ready after release             29 cycles       29 cycles       29 cycles
+llr_ready after release             31 cycles       31 cycles       31 cycles
+=================================== =============== =============== ===============
+
+The routed netlist was run by hand with scan_en and test_mode low; it has no target of its own.
+
+The design's assertions use ``disable iff (!rst_n)``, which does not hold them off while the synchronized
+reset is still unknown. Left on, ``port_shared`` in ``ldpc_app_memory`` and ``port_single`` in
+``ldpc_v2c_fifo`` fail at the first dclk edge (357 ps). The bench therefore switches the assertions on with its
+own checks, at 1,785 ps.
+
+Register file
+-------------
+
+The report opens the database in the router's shell with the functional SDC and times the slow corner. A
+routed database is extracted. Extraction refused the routed layout, with 173 places where a net touches
+another net's metal, so these figures use placement estimates, as the report notes. The register file is
+found by its instance name ``u_decoder.u_state_rf``. Synthesis flattens it, so only its flops and clock gates
+keep that name, and the report adds the cells whose every load lies in the register file. The store mux of R2
+shares its cells with the edge-sign path into the state memory's write register and is not counted.
+
+============ =========================================================== ================
+Port         Paths                                                       Worst slack
+============ =========================================================== ================
+R0           from the OLD entry to the lanes                             163.9 ps
+R1           from the FIN entry to the lanes                             96.0 ps
+R2           from FIN and the issue stage's select into the state        90.6 ps
+             memory's write register
+W0           into NEXT, its enable registers and clock gates             356.5 ps
+W1           into FIN, its enable registers and clock gates              195.3 ps
+copy         into OLD from NEXT, its enable registers and clock gates    317.7 ps
+============ =========================================================== ================
+
+Paths from the reset port and the reset synchronizers are left out of the write ports. The cells under the
+instance name are 4,068 (1,482.2 um2), and 3,519 cells of input logic (245.4 um2) serve only them, for
+1,727.6 um2 in all. The placed database with ideal clocks gave between 91.4 ps (R2) and 377.0 ps (W0).
+
+V2C FIFO
+--------
+
+The bench drives the FIFO together with the write-back sequence that reads it, as the decoder wires them.
+Slots reach issue stage 5 one a cycle, with random stalls of 2 to 8 cycles and a hold of exactly four cycles at
+each iteration boundary, over three runs of four iterations. Every slot carries random Q and idle cycles carry
+fresh data that must not be taken. The write-back's rank read marks the cycle in which a slot's Q is summed,
+and Q must come back in issue order, each slot once. A cycle with a pair write and a pair read fails.
+
+====== =========== =============== ========================= ===================== ===============
+Seed   Stalls (%)  Slots summed    Stalls (cycles)           Pair writes and reads Meetings
+====== =========== =============== ========================= ===================== ===============
+1      15          3,600 of 3,600  548 (2,822)               1,800 and 1,800       0
+2      40          3,600 of 3,600  1,433 (7,116)             1,800 and 1,800       0
+3      70          3,600 of 3,600  2,505 (12,392)            1,800 and 1,800       0
+====== =========== =============== ========================= ===================== ===============
+
+The bench follows the FIFO and write-back ports of the working RTL (scan_en, odd_next, q_back,
+fifo_odd_next), which the earlier committed versions lack.
+
+Failures on bad inputs
+----------------------
+
+Each check was run once on an input made wrong on purpose, in the build folder, and failed as it should.
+
+=============== ======================================================== ===========================================
+Check           Bad input                                                Result
+=============== ======================================================== ===========================================
+scan shift      SI of ``u_decoder.u_app.app_q[0]`` disconnected in a     chain 11: "the pattern came out intact at 0
+                copy of the database                                     delays", BENCH FAIL
+scan shift      netlist copy in which that flop's SI takes the SI of     chain 8 one shift short, "the chains hold
+                the flop before it, so one flop leaves the chain         19,236 flops and the netlist 19,237",
+                                                                         BENCH FAIL
+scan shift      no stitched database under BUILD                         "no stitched database", make fails
+reset, RTL      ``unload_gearbox.sv`` copy with the reset of dec_last    dec_last unknown in 3,065 samples from
+                removed                                                  2 ns, BENCH FAIL
+reset, RTL      bench copy with ahb_hready tied to ahb_hreadyout         ahb_hreadyout unknown in 20 samples
+                                                                         during the reset, BENCH FAIL
+reset, gates    no synthesized netlist under BUILD                       "no synthesized netlist", make fails
+register file   database copy without the OLD entry's 1,344 flops        "an entry of the register file is
+                                                                         missing", exit 1
+register file   database path that does not exist                        the router's shell stops, exit 1
+V2C FIFO        one stall of one cycle, given as                         9 meetings, 18 slots wrong, the design's
+                ``FIFO_PLUSARGS=+odd_stall_at=100``                      port_single assertion, BENCH FAIL
+V2C FIFO        FIFO copy whose even column takes the odd half of the    1,800 slots wrong, BENCH FAIL
+                word read
+=============== ======================================================== ===========================================
+
+The reset bench with hready tied to hreadyout shows why an interconnect must drive it. The address-phase flops
+of the registers have no reset, and their data phase cannot end while hready itself is unknown.
+
+What is not checked
+-------------------
+
+- The scan check shifts with both clocks in phase, as the tester drives them. Shift timing and the lockup
+  latches' margin belong to the shift-mode timing of the sign-off command.
+- The reset check starts both resets together. Resets of one domain alone in mid-traffic are runs of the
+  top-level testbench.
+- The register-file report does not count the R2 mux, and its slack rests on placement estimates until the
+  routed layout extracts.
