@@ -10,9 +10,9 @@ RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".j
 include tools/tools.mk
 
 # STAGES
-# Each layout stage reads the database of the one before it. The clock tree, routing, ECO and final stages
-# slot in as their scripts land in flow/.
-LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch resize cts route eco final
+# Each layout stage reads the database of the one before it. An ECO works on the final database and slots in
+# once its script lands in flow/.
+LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch resize cts route final eco
 previous.pdn := floorplan
 previous.scan_swap := pdn
 previous.place := scan_swap
@@ -20,8 +20,8 @@ previous.scan_stitch := place
 previous.resize := scan_stitch
 previous.cts := resize
 previous.route := cts
-previous.eco := route
-previous.final := eco
+previous.final := route
+previous.eco := final
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 database = $(BUILD)/$(1)/$(TOP).odb
@@ -31,8 +31,8 @@ inputs.floorplan := $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl $(FUNC
 $(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES)),\
   $(eval inputs.$(stage) := $(call database,$(previous.$(stage))) flow/settings.tcl flow/$(stage).tcl $(FUNC_SDC) tools/tools.mk))
 
-.PHONY: all synth $(LAYOUT_STAGES) picture check early signoff ci FORCE
-all: resize
+.PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early signoff ci FORCE
+all: final
 
 synth: $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(call database,$(stage))))
@@ -54,36 +54,51 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha256
 $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%.sha256
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
-	@grep -h -E '^(FLOORPLAN|SCAN|TIMING)' $(@D)/$*.log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|TIMING|ROUTE)' $(@D)/$*.log || true
 
 .SECONDARY:
+.DELETE_ON_ERROR:
 FORCE:
 
 # CHECKS
 PLACED_DEF := $(BUILD)/resize/$(TOP).def
+ROUTED_DEF := $(BUILD)/route/$(TOP).def
+
+# The floorplan and scan check, on the placed design and again once it is routed.
+check = CHECK_DEF=$(1) CHECK_START_DEF=$(BUILD)/scan_swap/$(TOP).def \
+  $(OPENROAD_SCRIPT) flow/check_floorplan.tcl > $(2) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|NOTE|  |check_floorplan)' $(2); exit $$status
 
 check: $(call database,resize)
-	CHECK_DEF=$(PLACED_DEF) CHECK_START_DEF=$(BUILD)/scan_swap/$(TOP).def \
-	  $(OPENROAD_SCRIPT) flow/check_floorplan.tcl > $(BUILD)/resize/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|NOTE|  |check_floorplan)' $(BUILD)/resize/check_floorplan.log; exit $$status
+	$(call check,$(PLACED_DEF),$(BUILD)/resize/check_floorplan.log)
+
+check_routed: $(call database,route)
+	$(call check,$(ROUTED_DEF),$(BUILD)/route/check_floorplan.log)
 
 early: $(call database,resize)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF)
 
-picture: runs/placed.png
+picture: runs/placed.png runs/congestion.png
 
 runs/placed.png: $(call database,resize)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $(BUILD))/resize/placed.png PICTURE_WIDTH=2400 \
 	  $(OPENROAD_SCRIPT) flow/picture.tcl > $(BUILD)/resize/picture.log 2>&1
 	$(SHRINK_PICTURE) $(BUILD)/resize/placed.png PNG8:$@
 
-signoff:
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+runs/congestion.png: $(call database,route) flow/congestion_picture.py
+	python3 flow/congestion_picture.py --def $(BUILD)/cts/$(TOP).def --report $(BUILD)/route/congestion.rpt \
+	  --lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x128.lef --png $@
+
+signoff: $(call database,final)
 	$(SIGNOFF_RUN)
 
 # CONTINUOUS INTEGRATION
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench
-	$(MAKE) resize
+	$(MAKE) route
 	$(MAKE) early
+	$(MAKE) check_routed
 	$(MAKE) check
 include scripts/checks.mk

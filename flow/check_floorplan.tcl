@@ -131,7 +131,7 @@ set k 0
 foreach name $state {
   set box [[inst $name] getBBox]
   set middle [expr {[$core xMin] + ($k + 0.5) * [$core dx] / [llength $state]}]
-  if {[$box yMin] != [$core yMin] || [[inst $name] getOrient] ni {R0 MY} || abs(([$box xMin] + [$box xMax]) / 2.0 - $middle) > 0.06 * $dbu} {
+  if {[$box yMin] != [$core yMin] || [[inst $name] getOrient] ni {R0 MY} || abs(([$box xMin] + [$box xMax]) / 2.0 - $middle) > 0.25 * $dbu} {
     set ok 0; puts "  $name at [um [$box xMin]] [um [$box yMin]] [[inst $name] getOrient]"
   }
   incr k
@@ -254,39 +254,16 @@ check supply/grid $supply_ok "every cell on VDD and VSS, both grids connected, p
 check placement/legal [expr {![catch {check_placement} message]}] "check_placement [string range $message 0 80]"
 
 # ROUTING LAYERS
-set high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high }
-  }
-}
-check routing/layers [expr {$high == 0}] "$high signal wire shapes above M7"
+# Signal wires are read from the DEF, whose NETS section holds no supply wiring.
+set channel [open $::env(CHECK_DEF)]
+set text [read $channel]
+close $channel
+set from [string first "\nNETS " $text]
+set high [expr {$from < 0 ? 0 : [regexp -all {\m(M8|M9|Pad|VIA78|VIA89)\M} [string range $text $from end]]}]
+unset text
+check routing/layers [expr {$high == 0}] "$high signal wire shapes or vias above M7"
 
 # SCAN CHAINS
-proc clock_port {net} {
-  global clock_of
-  if {[info exists clock_of($net)]} { return $clock_of($net) }
-  set port ""
-  foreach bterm [$net getBTerms] { set port [$bterm getName] }
-  if {$port eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set cell [$iterm getInst]
-      set master [[$cell getMaster] getName]
-      if {[string match ICG* $master]} {
-        set port [clock_port [[$cell findITerm CLK] getNet]]
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        set port [clock_port [[$cell findITerm A] getNet]]
-      }
-    }
-  }
-  set clock_of($net) $port
-  return $port
-}
-
 # The next element of a chain is the one SI pin, lockup D pin or scan output that the net reaches through buffers,
 # inverters and the output gate.
 proc next_in_chain {net} {

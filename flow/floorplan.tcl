@@ -61,6 +61,12 @@ proc on_grid {value origin step} {
   expr {$origin + round(($value - $origin) / $step) * $step}
 }
 
+# Macros stand on a 0.432 um grid, the common pitch of sites and M3 and M5 tracks, at the phase where the
+# register files' 24 nm pins get plain M4 access. At other phases the router reached them through vias whose
+# M4 patches broke the end-of-line rule against the macros' own supply pins.
+set macro_pitch 0.432
+set macro_phase [expr {$core_lx + 0.270}]
+
 proc find_macros {pattern} {
   set found [lsort -dictionary [lmap inst [get_cells -hierarchical $pattern] { get_full_name $inst }]]
   if {![llength $found]} { error "no macro matches $pattern" }
@@ -86,8 +92,8 @@ lassign [macro_size [lindex $row_order 0]] row_macro_width row_macro_height
 set row_y [on_grid [expr {$core_uy - $north_band - $row_macro_height}] $core_ly $row_height]
 for {set p 0} {$p < $pairs} {incr p} {
   set center [expr {$core_lx + ($p + 0.5) * $core_width / $pairs}]
-  set west_x [on_grid [expr {$center - $pair_channel / 2 - $row_macro_width}] $core_lx $site_width]
-  set east_x [on_grid [expr {$center + $pair_channel / 2}] $core_lx $site_width]
+  set west_x [on_grid [expr {$center - $pair_channel / 2 - $row_macro_width}] $macro_phase $macro_pitch]
+  set east_x [on_grid [expr {$center + $pair_channel / 2}] $macro_phase $macro_pitch]
   place_macro -macro_name [lindex $row_order [expr {2 * $p}]] -location [list $west_x $row_y] -orientation MY
   place_macro -macro_name [lindex $row_order [expr {2 * $p + 1}]] -location [list $east_x $row_y] -orientation R0
 }
@@ -98,7 +104,7 @@ set thirds [llength $state]
 lassign [macro_size [lindex $state 0]] state_width state_height
 set state_x {}
 for {set k 0} {$k < $thirds} {incr k} {
-  lappend state_x [on_grid [expr {$core_lx + ($k + 0.5) * $core_width / $thirds - $state_width / 2}] $core_lx $site_width]
+  lappend state_x [on_grid [expr {$core_lx + ($k + 0.5) * $core_width / $thirds - $state_width / 2}] $macro_phase $macro_pitch]
 }
 
 # FIFO macros share the south edge with them in lane order. Every split of the FIFOs over the spaces between the
@@ -155,7 +161,9 @@ if {$best_cost eq ""} { error "the FIFO macros do not fit between the state macr
 set south_row {}
 foreach name $state x $state_x { lappend south_row [list $x $state_width $name] }
 foreach name $fifo x $fifo_x {
-  set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
+  set x [on_grid $x $macro_phase $macro_pitch]
+  if {$x < $core_lx} { set x [expr {$x + $macro_pitch}] }
+  if {$x + $fifo_width > $core_ux} { set x [expr {$x - $macro_pitch}] }
   lappend south_row [list $x $fifo_width $name]
 }
 set south_row [lsort -real -index 0 $south_row]

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set top ldpc_engine
+set threads $::env(FLOW_THREADS)
 set func_sdc $::env(FLOW_ROOT)/constraints/ldpc_engine.func.sdc
 set macro_masters {fakeregfile_128x64 fakeram7_64x256 fakeram_256x128}
 
@@ -29,6 +30,7 @@ set state_pattern {*state*u_macro}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set routing_adjustment 0.25            ;# share of each layer kept back in global routing
 
 # SCAN
 set scan_chains 16
@@ -38,7 +40,15 @@ set sync_first_stage {\.meta\$}        ;# first flop of every two-flop synchroni
 
 # PLACEMENT
 set place_density 0.70
-set threads $::env(FLOW_THREADS)
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30                  ;# ps, inside the port registers' window of 5% of the period
+set hold_margin 5                      ;# ps
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SESSION
 # Liberty is not kept in the database, so every stage reads both corners again. The macros have a typical view
@@ -74,6 +84,28 @@ proc open_stage {previous} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# The clock port that a net comes from, through clock gates, buffers and inverters.
+proc clock_port {net} {
+  global clock_of
+  if {[info exists clock_of($net)]} { return $clock_of($net) }
+  set port ""
+  foreach bterm [$net getBTerms] { set port [$bterm getName] }
+  if {$port eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match ICG* $master]} {
+        set port [clock_port [[$cell findITerm CLK] getNet]]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set port [clock_port [[$cell findITerm A] getNet]]
+      }
+    }
+  }
+  set clock_of($net) $port
+  return $port
+}
+
 proc save_stage {stage} {
   global build top
   file mkdir $build/$stage
@@ -81,7 +113,8 @@ proc save_stage {stage} {
   write_def $build/$stage/$top.def
 }
 
-# One line per stage for the run table: worst slack by clock, total negative slack, area and cells.
+# One line per stage for the run table: worst slack by clock, total negative slack, and the area and count of
+# cells without macros, taps and fillers.
 proc report_summary {} {
   set figures {}
   foreach clock {dclk fclk} {
@@ -97,7 +130,7 @@ proc report_summary {} {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
   }

@@ -1,0 +1,63 @@
+source $::env(FLOW_ROOT)/flow/settings.tcl
+open_stage resize
+
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well apart from the flops that talk to
+# them. Their clock pins are taken off before the tree and hung on the leaf net of the nearest flop of the same
+# clock after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  lappend leaves [list $x $y $net]
+}
+foreach entry $macro_clocks {
+  lassign $entry iterm source
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    if {[clock_port $net] ne [clock_port [$block findNet $source]]} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  $iterm connect [lindex $best 1]
+}
+
+# TIMING REPAIR
+# Port budgets now count from the mean clock arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields {capacitance slew fanout}
+report_summary
+
+save_stage cts

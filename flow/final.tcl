@@ -1,0 +1,26 @@
+source $::env(FLOW_ROOT)/flow/settings.tcl
+open_stage route
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set faults [check_wiring]
+if {$faults} { error "$faults wiring faults after routing" }
+
+# TIMING ON EXTRACTED WIRES
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields {capacitance slew fanout}
+report_summary
+
+# OUTPUTS
+save_stage final
+# The fakeram macros have an abstract view only, so their cells stay empty in the GDS.
+write_gds -tech $platform/KLayout/asap7.lyt -allow_empty {fake.*} \
+  -cells [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds] \
+  $build/final/$top.gds
