@@ -38,7 +38,7 @@ link_design $::env(SYNTH_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/$::env(SYNTH_TOP).v
 
 # REPORTS
