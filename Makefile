@@ -26,24 +26,26 @@ previous.eco := final
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 database = $(BUILD)/$(1)/$(TOP).odb
 
-inputs.synth := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-inputs.floorplan := $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC) tools/tools.mk
+inputs.synth := $(RTL) $(FUNC_SDC) tools/synth.tcl
+command.synth = $(SYNTHESIS)
+inputs.floorplan := $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC)
 $(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES)),\
-  $(eval inputs.$(stage) := $(call database,$(previous.$(stage))) flow/settings.tcl flow/$(stage).tcl $(FUNC_SDC) tools/tools.mk))
+  $(eval inputs.$(stage) := $(call database,$(previous.$(stage))) flow/settings.tcl flow/$(stage).tcl $(FUNC_SDC)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval command.$(stage) = $$(LAYOUT)))
 
-.PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early signoff ci FORCE
+.PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early equivalence signoff ci FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(call database,$(stage))))
 
 # CONTENT STAMPS
-# A stage runs again when the content of one of its inputs changes, not its date: the stamp holds their hashes
-# and is rewritten only when they differ.
+# A stage runs again when the content of one of its inputs or its tool command changes, not a date: the stamp
+# holds their hashes and is rewritten only when they differ.
 .SECONDEXPANSION:
 $(BUILD)/stamps/%.sha256: $$(inputs.$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(inputs.$*) > $@.new
+	@{ sha256sum $(inputs.$*); echo '$(command.$*)' | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha256
@@ -90,6 +92,10 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 runs/congestion.png: $(call database,route) flow/congestion_picture.py
 	python3 flow/congestion_picture.py --def $(BUILD)/cts/$(TOP).def --report $(BUILD)/route/congestion.rpt \
 	  --lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x128.lef --png $@
+
+equivalence: $(call database,final)
+	$(EQUIVALENCE) > $(BUILD)/final/equivalence.log 2>&1 || { tail -20 $(BUILD)/final/equivalence.log; exit 1; }
+	@grep -h 'Verdict' $(BUILD)/final/equivalence.log
 
 signoff: $(call database,final)
 	$(SIGNOFF_RUN)

@@ -5,34 +5,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# CLOCK DOMAINS
-# A flop belongs to the clock port that its CLK net comes from, through clock gates and buffers.
-proc clock_port {net} {
-  global clock_of
-  if {[info exists clock_of($net)]} { return $clock_of($net) }
-  set port ""
-  foreach bterm [$net getBTerms] { set port [$bterm getName] }
-  if {$port eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set cell [$iterm getInst]
-      set master [[$cell getMaster] getName]
-      if {[string match ICG* $master]} {
-        set port [clock_port [[$cell findITerm CLK] getNet]]
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        set port [clock_port [[$cell findITerm A] getNet]]
-      }
-    }
-  }
-  set clock_of($net) $port
-  return $port
-}
-
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# CLOCK DOMAINS
+# A flop belongs to the clock port that its CLK net comes from.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
