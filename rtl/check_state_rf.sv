@@ -5,6 +5,7 @@ module check_state_rf
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // R0 AND THE OLD ENTRY
   input  logic                                copy_next,      // OLD takes NEXT at the next layer's first R_old
@@ -51,20 +52,50 @@ module check_state_rf
     end
   end
 
+  // CLOCK GATES, ONE A GROUP AND WRITE PORT
+  logic [CHECK_GROUPS-1:0]                  copy_clk;
+  logic [CHECK_GROUPS-1:0]                  finish_clk;
+  logic [CHECK_GROUPS-1:0][STATE_WORDS-1:0] prefetch_clk;
+
+  for (genvar g = 0; g < CHECK_GROUPS; g++) begin : g_gate
+    clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (copy_q[g]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk[g])
+    );
+
+    clock_gate u_finish_gate (
+      .clk         (clk),
+      .enable      (finish_q[g]),
+      .test_enable (scan_en),
+      .gated_clk   (finish_clk[g])
+    );
+
+    for (genvar s = 0; s < STATE_WORDS; s++) begin : g_subset
+      clock_gate u_prefetch_gate (
+        .clk         (clk),
+        .enable      (prefetch_q[g][s]),
+        .test_enable (scan_en),
+        .gated_clk   (prefetch_clk[g][s])
+      );
+    end
+  end
+
   // ENTRIES
   for (genvar i = 0; i < Z; i++) begin : g_check
     localparam int G = i / GROUP_LANES;
     localparam int S = (i % GROUP_LANES) / SUBSET_CHECKS;
     localparam int P = i % SUBSET_CHECKS;
 
-    always_ff @(posedge clk) begin
-      if (copy_q[G])
-        old_q[i] <= next_q[i];
-      if (prefetch_q[G][S])
-        next_q[i] <= prefetch_data[G*SUBSET_BITS + P*STATE_BITS +: STATE_BITS];
-      if (finish_q[G])
-        fin_q[i] <= accumulators[i*STATE_BITS +: STATE_BITS];
-    end
+    always_ff @(posedge copy_clk[G])
+      old_q[i] <= next_q[i];
+
+    always_ff @(posedge prefetch_clk[G][S])
+      next_q[i] <= prefetch_data[G*SUBSET_BITS + P*STATE_BITS +: STATE_BITS];
+
+    always_ff @(posedge finish_clk[G])
+      fin_q[i] <= accumulators[i*STATE_BITS +: STATE_BITS];
   end
 
   assign old_states = old_q;

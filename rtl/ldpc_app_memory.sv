@@ -11,6 +11,7 @@ module ldpc_app_memory
   output logic [Z*APP_BITS-1:0]       app_read,
 
   // LOAD
+  input  logic                        load_open,
   input  logic                        load_valid,
   input  logic [COL_BITS-1:0]         load_column,
   input  logic [Z*LLR_BITS-1:0]       load_llr,
@@ -51,29 +52,46 @@ module ldpc_app_memory
   assign app_read = app_q;
 
   // WRITE SOURCE
+  // A register copy of load_open steers the port, because a load and a write-back never overlap.
+  logic                  loading_q;
   logic [COL_BITS-1:0]   column;
   logic [Z*APP_BITS-1:0] word;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      loading_q <= 1'b0;
+    else
+      loading_q <= load_open;
+  end
+
   always_comb begin
-    column = load_valid ? load_column : back_column;
+    column = loading_q ? load_column : back_column;
     for (int j = 0; j < Z; j++)
-      word[j*APP_BITS +: APP_BITS] = load_valid ? APP_BITS'($signed(load_llr[j*LLR_BITS +: LLR_BITS])) : back_data[j*APP_BITS +: APP_BITS];
+      word[j*APP_BITS +: APP_BITS] = loading_q ? APP_BITS'($signed(load_llr[j*LLR_BITS +: LLR_BITS])) : back_data[j*APP_BITS +: APP_BITS];
   end
 
   // PIN OVERRIDE
   logic [PINS-1:0]       pin_hit;
+  logic [PINS-1:0][Z-1:0] pin_place;
+  logic [Z-1:0]          forced;
+  logic [Z-1:0]          forced_negative;
   logic [Z*APP_BITS-1:0] pinned_word;
 
   always_comb begin
-    for (int p = 0; p < PINS; p++)
-      pin_hit[p] = pin_valid[p] & (pin_column[p] == column);
-    pinned_word = word;
+    for (int p = 0; p < PINS; p++) begin
+      pin_hit[p] = pin_valid[p] & (loading_q ? (pin_column[p] == load_column) : (pin_column[p] == back_column));
+      for (int j = 0; j < Z; j++)
+        pin_place[p][j] = (pin_position[p] == LANE_BITS'(j));
+    end
     for (int j = 0; j < Z; j++) begin
+      forced[j] = 1'b0;
+      forced_negative[j] = 1'b0;
       for (int p = 0; p < PINS; p++) begin
-        if (pin_hit[p] && pin_position[p] == LANE_BITS'(j))
-          pinned_word[j*APP_BITS +: APP_BITS] = pin_negative[p] ? -6'sd31 : 6'sd31;
+        forced[j] = forced[j] | (pin_hit[p] & pin_place[p][j]);
+        forced_negative[j] = forced_negative[j] | (pin_hit[p] & pin_place[p][j] & pin_negative[p]);
       end
-      load_signs[j] = pinned_word[j*APP_BITS + APP_BITS - 1];
+      pinned_word[j*APP_BITS +: APP_BITS] = forced[j] ? (forced_negative[j] ? -6'sd31 : 6'sd31) : word[j*APP_BITS +: APP_BITS];
+      load_signs[j] = forced[j] ? forced_negative[j] : load_llr[j*LLR_BITS + LLR_BITS - 1];
     end
   end
 
@@ -107,6 +125,6 @@ module ldpc_app_memory
   end
 
   // The load port is opened only once no write-back is pending, so the two never share a cycle.
-  port_shared : assert property (@(posedge clk) disable iff (!rst_n) !(load_valid && back_valid));
+  port_shared : assert property (@(posedge clk) disable iff (!rst_n) !(loading_q && back_valid) && (loading_q || !load_valid));
 
 endmodule

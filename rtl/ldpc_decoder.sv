@@ -193,9 +193,9 @@ module ldpc_decoder
 
   // WRITE-BACK CONTROL
   logic                  fifo_read_next;
+  logic                  fifo_odd_next;
   logic [EDGE_BITS-1:0]  new_edge_next;
   logic                  new_pass_next;
-  logic                  add_half_next;
   logic                  add_pass_next;
   logic [SHIFT_BITS-1:0] back_shift;
   logic                  rank_read_next;
@@ -211,9 +211,9 @@ module ldpc_decoder
     .rst_n            (rst_n),
     .finished         (stage[5]),
     .fifo_read_next   (fifo_read_next),
+    .fifo_odd_next    (fifo_odd_next),
     .new_edge_next    (new_edge_next),
     .new_pass_next    (new_pass_next),
-    .add_half_next    (add_half_next),
     .add_pass_next    (add_pass_next),
     .rotate_shift     (back_shift),
     .rank_read_next   (rank_read_next),
@@ -241,6 +241,7 @@ module ldpc_decoder
     .read_next    (fire),
     .read_column  (fire_column),
     .app_read     (app_read),
+    .load_open    (load_open),
     .load_valid   (ld_wr_valid),
     .load_column  (ld_wr_col),
     .load_llr     (ld_wr_llr),
@@ -275,6 +276,7 @@ module ldpc_decoder
     .track           (stage[2]),
     .app_read        (app_read),
     .flip_diff       (flip_diff),
+    .load_open       (load_open),
     .load_valid      (ld_wr_valid),
     .load_column     (ld_wr_col),
     .load_signs      (load_signs),
@@ -307,7 +309,7 @@ module ldpc_decoder
   logic [Z*STATE_BITS-1:0]                       accumulators;
   logic [Z*APP_BITS-1:0]                         fifo_data;
   logic [Z*8-1:0]                                sign_buffers;
-  logic [Z*2*APP_BITS-1:0]                       fifo_words;
+  logic [Z*APP_BITS-1:0]                         q_back;
   logic [Z*APP_BITS-1:0]                         app_new;
 
   ldpc_lane_array u_lanes (
@@ -326,10 +328,9 @@ module ldpc_decoder
     .sign_buffers   (sign_buffers),
     .new_edge_next  (new_edge_next),
     .new_pass_next  (new_pass_next),
-    .add_half_next  (add_half_next),
     .add_pass_next  (add_pass_next),
     .fin_states     (fin_states),
-    .fifo_words     (fifo_words),
+    .q_back         (q_back),
     .app_new        (app_new)
   );
 
@@ -342,6 +343,7 @@ module ldpc_decoder
   check_state_rf u_state_rf (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .copy_next            (stage[1].valid & stage[1].layer_first),
     .old_states           (old_states),
     .finish_next          (stage[5].valid & stage[5].layer_last),
@@ -377,12 +379,14 @@ module ldpc_decoder
   ldpc_v2c_fifo u_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (run_start),
     .write_valid (stage[5].valid),
     .write_odd   (stage[5].slot[0]),
     .lane_data   (fifo_data),
     .read_next   (fifo_read_next),
-    .fifo_words  (fifo_words)
+    .odd_next    (fifo_odd_next),
+    .q_back      (q_back)
   );
 
   // INVERSE ROTATOR
@@ -437,7 +441,8 @@ module ldpc_decoder
   assign write_idle = !issue_active & !back_active & !any_pending & !rank_active;
 
   // TURNAROUND
-  // The write register loads a cycle before the macro takes the word, so a count of 11 is the limit of 12.
+  // The APP write register loads a cycle after back_valid and the macro takes the word a cycle later, so a count
+  // of 10 here is a write landing 12 cycles after the read.
   logic [3:0] since_last_read_q;
   logic       awaiting_write_q;
 
@@ -455,6 +460,6 @@ module ldpc_decoder
     end
   end
 
-  turnaround : assert property (@(posedge clk) disable iff (!rst_n) awaiting_write_q |-> since_last_read_q <= 4'd11);
+  turnaround : assert property (@(posedge clk) disable iff (!rst_n) awaiting_write_q |-> since_last_read_q <= 4'd10);
 
 endmodule

@@ -20,6 +20,7 @@ module ldpc_flip_memory
   output logic                   flip_diff,
 
   // LOAD
+  input  logic                   load_open,
   input  logic                   load_valid,
   input  logic [COL_BITS-1:0]    load_column,
   input  logic [Z-1:0]           load_signs,
@@ -87,6 +88,8 @@ module ldpc_flip_memory
   end
 
   // WRITE PORT
+  // A register copy of load_open steers the port, because a load never meets the tracker or a flag clear.
+  logic                 loading_q;
   logic                 tracking;
   logic                 write_q;
   logic [COL_BITS-1:0]  write_address_q;
@@ -102,20 +105,22 @@ module ldpc_flip_memory
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      loading_q <= 1'b0;
       write_q <= 1'b0;
       flip_diff <= 1'b0;
     end else begin
+      loading_q <= load_open;
       write_q <= tracking | load_valid | clear_valid;
       flip_diff <= tracking & !track.first_read & (|differ);
     end
-    if (load_valid)
+    if (loading_q)
       write_address_q <= load_column;
     else if (clear_valid)
       write_address_q <= clear_column;
     else
       write_address_q <= track.column;
     for (int g = 0; g < MACROS; g++) begin
-      if (load_valid)
+      if (loading_q)
         write_data_q[g*64 +: 64] <= {32'd0, load_signs[g*32 +: 32]};
       else if (clear_valid)
         write_data_q[g*64 +: 64] <= {flags[g*32 +: 32] & ~clear_mask[g*32 +: 32], start_signs[g*32 +: 32]};

@@ -332,7 +332,27 @@ module ldpc_issue
   assign active = a_valid | b_meta.valid | c_meta.valid | stage[0].valid | stage[1].valid | stage[2].valid
                 | stage[3].valid | stage[4].valid | stage[5].valid | stage[6].valid | decided_q;
 
-  // No fresh slot reaches the flip-history write of stage 3.
-  fresh_dropped : assert property (@(posedge clk) disable iff (!rst_n) kill |-> !(stage[2].valid && stage[2].fresh));
+  // EVEN STALLS
+  logic fired_q;
+  logic gap_odd_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      fired_q <= 1'b0;
+      gap_odd_q <= 1'b0;
+    end else if (fire) begin
+      fired_q <= 1'b1;
+      gap_odd_q <= 1'b0;
+    end else if (fired_q) begin
+      gap_odd_q <= !gap_odd_q;
+    end
+  end
+
+  // Every gap between two reads of a run is even, so the FIFO's write and read parities hold.
+  gap_even : assert property (@(posedge clk) disable iff (!rst_n) fire |-> !gap_odd_q);
+
+  // No fresh slot outlives a kill, so none reaches the flip-history write of stage 3.
+  fresh_dropped : assert property (@(posedge clk) disable iff (!rst_n)
+    kill |=> !((stage[0].valid && stage[0].fresh) || (stage[1].valid && stage[1].fresh) || (stage[2].valid && stage[2].fresh)));
 
 endmodule

@@ -33,9 +33,8 @@ module ldpc_lane
   input  logic [EDGE_BITS-1:0]   new_edge,
   input  logic                   new_pass,
   input  logic [STATE_BITS-1:0]  fin_state,
-  input  logic                   add_half,
   input  logic                   add_pass,
-  input  logic [2*APP_BITS-1:0]  fifo_word,
+  input  logic [APP_BITS-1:0]    q_back,
   output logic [APP_BITS-1:0]    app_new
 );
 
@@ -139,10 +138,7 @@ module ldpc_lane
   end
 
   // WRITE-BACK SUM
-  logic [APP_BITS-1:0]      q_back;
   logic signed [APP_BITS:0] sum;
-
-  assign q_back = add_half ? fifo_word[2*APP_BITS-1:APP_BITS] : fifo_word[APP_BITS-1:0];
 
   always_comb begin
     if (new_sign_q ^ q_back[APP_BITS-1])

@@ -24,10 +24,9 @@ module ldpc_lane_array
   // WRITE-BACK SIDE, ONE STAGE AHEAD OF USE
   input  logic [EDGE_BITS-1:0]        new_edge_next,
   input  logic                        new_pass_next,
-  input  logic                        add_half_next,
   input  logic                        add_pass_next,
   input  logic [Z*STATE_BITS-1:0]     fin_states,
-  input  logic [Z*2*APP_BITS-1:0]     fifo_words,
+  input  logic [Z*APP_BITS-1:0]       q_back,
   output logic [Z*APP_BITS-1:0]       app_new
 );
 
@@ -48,7 +47,6 @@ module ldpc_lane_array
   logic [GROUPS-1:0]                min_pass_q;
   logic [GROUPS-1:0][EDGE_BITS-1:0] new_edge_q;
   logic [GROUPS-1:0]                new_pass_q;
-  logic [GROUPS-1:0]                add_half_q;
   logic [GROUPS-1:0]                add_pass_q;
 
   always_ff @(posedge clk) begin
@@ -64,7 +62,6 @@ module ldpc_lane_array
       min_pass_q[g] <= !min_next.decode;
       new_edge_q[g] <= new_edge_next;
       new_pass_q[g] <= new_pass_next;
-      add_half_q[g] <= add_half_next;
       add_pass_q[g] <= add_pass_next;
     end
   end
@@ -113,9 +110,8 @@ module ldpc_lane_array
       .new_edge     (new_edge_q[G]),
       .new_pass     (new_pass_q[G]),
       .fin_state    (fin_states[i*STATE_BITS +: STATE_BITS]),
-      .add_half     (add_half_q[G]),
       .add_pass     (add_pass_q[G]),
-      .fifo_word    (fifo_words[i*2*APP_BITS +: 2*APP_BITS]),
+      .q_back       (q_back[i*APP_BITS +: APP_BITS]),
       .app_new      (app_new[i*APP_BITS +: APP_BITS])
     );
   end

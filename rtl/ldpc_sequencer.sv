@@ -87,7 +87,7 @@ module ldpc_sequencer
   logic                  no_trials_q;
   logic [3:0]            limit_q;
 
-  assign accept = cmd_valid & cmd_ready;
+  assign accept = cmd_valid & cmd_ready_q;
   assign cmd_ready = cmd_ready_q & rst_n;
 
   always_ff @(posedge clk) begin
@@ -293,7 +293,7 @@ module ldpc_sequencer
         end
 
         REPLAY: begin
-          if (rpl_valid && rpl_ready) begin
+          if (rpl_valid_q && rpl_ready) begin
             state_q <= LOAD;
             load_start <= 1'b1;
             load_open <= 1'b1;
@@ -308,7 +308,7 @@ module ldpc_sequencer
         end
 
         STATUS: begin
-          if (sts_valid && sts_ready) begin
+          if (sts_valid_q && sts_ready) begin
             state_q <= IDLE;
             sts_valid_q <= 1'b0;
           end
@@ -317,7 +317,7 @@ module ldpc_sequencer
         default: state_q <= IDLE;
       endcase
 
-      rpl_valid_q <= (state_q == REPLAY) & write_idle & !(rpl_valid && rpl_ready);
+      rpl_valid_q <= (state_q == REPLAY) & write_idle & !(rpl_valid_q && rpl_ready);
       sts_tag <= tag_q;
     end
   end

@@ -4,6 +4,7 @@ module ldpc_v2c_fifo
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      start,
 
   // WRITE SIDE
@@ -13,23 +14,57 @@ module ldpc_v2c_fifo
 
   // READ SIDE
   input  logic                      read_next,     // read the next pair at the next edge
-  output logic [Z*2*APP_BITS-1:0]   fifo_words
+  input  logic                      odd_next,      // the odd slot of the pair is summed next
+  output logic [Z*APP_BITS-1:0]     q_back
 );
 
   localparam int MACROS = 5;
   localparam int WORD_BITS = MACROS * 256;
-  localparam int PAIR_BITS = Z * 2 * APP_BITS;
+
+  // CLOCK GATES
+  logic even_clk;
+  logic odd_clk;
+  logic current_clk;
+  logic waiting_clk;
+  logic read_capture_q;
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (write_valid & !write_odd),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (write_valid & write_odd),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (read_capture_q | odd_next),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (read_capture_q),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
 
   // STAGING SLOTS
   logic [Z*APP_BITS-1:0] even_q;
   logic [Z*APP_BITS-1:0] odd_q;
 
-  always_ff @(posedge clk) begin
-    if (write_valid & !write_odd)
-      even_q <= lane_data;
-    if (write_valid & write_odd)
-      odd_q <= lane_data;
-  end
+  always_ff @(posedge even_clk)
+    even_q <= lane_data;
+
+  always_ff @(posedge odd_clk)
+    odd_q <= lane_data;
 
   // PORT CONTROL
   logic       write_now;
@@ -39,7 +74,6 @@ module ldpc_v2c_fifo
   logic       write_q;
   logic [5:0] address_q;
   logic       read_issued_q;
-  logic       read_capture_q;
 
   assign write_now = write_valid & write_odd;
 
@@ -92,15 +126,22 @@ module ldpc_v2c_fifo
     );
   end
 
-  // OUTPUT REGISTER
-  logic [PAIR_BITS-1:0] words_q;
+  // OUTPUT REGISTERS
+  // The even column goes straight to the sum and the odd one waits a slot, which keeps a select off the sum.
+  logic [Z*APP_BITS-1:0] current_q;
+  logic [Z*APP_BITS-1:0] waiting_q;
 
-  always_ff @(posedge clk) begin
-    if (read_capture_q)
-      words_q <= read_word[PAIR_BITS-1:0];
+  always_ff @(posedge current_clk) begin
+    for (int i = 0; i < Z; i++)
+      current_q[i*APP_BITS +: APP_BITS] <= read_capture_q ? read_word[i*2*APP_BITS +: APP_BITS] : waiting_q[i*APP_BITS +: APP_BITS];
   end
 
-  assign fifo_words = words_q;
+  always_ff @(posedge waiting_clk) begin
+    for (int i = 0; i < Z; i++)
+      waiting_q[i*APP_BITS +: APP_BITS] <= read_word[i*2*APP_BITS + APP_BITS +: APP_BITS];
+  end
+
+  assign q_back = current_q;
 
   // The write and read slots fall on opposite cycle parities, so the single port is never asked twice.
   port_single : assert property (@(posedge clk) disable iff (!rst_n) !(write_now && read_next));

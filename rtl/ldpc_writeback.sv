@@ -10,11 +10,11 @@ module ldpc_writeback
 
   // FIFO
   output logic                   fifo_read_next,
+  output logic                   fifo_odd_next,
 
   // LANES, ONE STAGE AHEAD OF USE
   output logic [EDGE_BITS-1:0]   new_edge_next,
   output logic                   new_pass_next,
-  output logic                   add_half_next,
   output logic                   add_pass_next,
 
   // INVERSE ROTATOR
@@ -123,7 +123,7 @@ module ldpc_writeback
     end
   end
 
-  assign add_half_next = new_q.slot[0];
+  assign fifo_odd_next = new_q.valid & new_q.slot[0];
   assign add_pass_next = !new_q.decode;
   assign rotate_shift = add_q.shift;
 
