@@ -1,3 +1,7 @@
 run,commit,stage,dclk_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
-place-1,e8215b7,resize,29.2,0.0,-14.3,,,,,first full size; decoder RTL ahead of its commit; ideal clocks
-place-2,bba7e5e,resize,37.6,0.0,-14.3,,,13484.9,83996,scan outputs gated by scan_en; decoder RTL ahead of its commit; ideal clocks
+place-1,e8215b7*,resize,29.2,0.0,-14.3,,,,,first full size; ideal clocks
+place-2,bba7e5e*,resize,37.6,0.0,-14.3,,,13484.9,83996,scan outputs gated by scan_en; ideal clocks
+route-1,d40f052*,route,11.2,0.0,4.8,425,1067,14178.4,94675,violations at three register files; global-route estimates
+route-2,d40f052*,route,7.9,0.0,5.0,1307,0,14516.1,98774,macros on the 0.432 um grid; global-route estimates; hold -6.0 once extracted
+route-3,b8c0158*,final,10.0,0.0,5.4,,0,14699.7,101159,hold repaired on extracted wires; netlist not equivalent
+route-4,da41203*,final,19.3,0.0,5.1,1226,0,14618.6,99490,macro clocks off gated leaves; equivalent to the RTL
