@@ -57,7 +57,7 @@ module ldpc_decoder
 
   // SIZING CHECK
   if (LANES != Z) begin : g_lanes_check
-    $error("ldpc_decoder is built for LANES = 96 only");
+    $fatal(1, "ldpc_decoder is built for LANES = 96 only");
   end
 
   // SEQUENCER

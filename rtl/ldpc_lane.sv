@@ -84,8 +84,8 @@ module ldpc_lane
   assign layer_parity = sub_first ? app[APP_BITS-1] : parity_q ^ app[APP_BITS-1];
 
   always_ff @(posedge clk) begin
+    q_q <= q_value;
     if (sub_valid) begin
-      q_q <= q_value;
       parity_q <= layer_parity;
       sign_buffer_q[sub_parity][sub_slot] <= q_value[APP_BITS-1];
     end
@@ -102,25 +102,29 @@ module ldpc_lane
   logic       base_sign;
   logic [STATE_BITS-1:0] accumulator_q;
 
+  logic       new_layer;
+  logic       q_sign;
+
+  // A bubble enters the loop as magnitude 15 and sign 0, which leaves the state as it is.
   assign q_magnitude = q_q[APP_BITS-1] ? 5'(-q_q) : q_q[4:0];
-  assign m = (q_magnitude > 5'(MAG_MAX)) ? MAG_TOP : q_magnitude[3:0];
+  assign m = (!min_valid || q_magnitude > 5'(MAG_MAX)) ? MAG_TOP : q_magnitude[3:0];
+  assign q_sign = min_valid & q_q[APP_BITS-1];
+  assign new_layer = min_valid & min_first;
 
   always_comb begin
-    base_min1 = min_first ? MAG_TOP : accumulator_q[13:10];
-    base_min2 = min_first ? MAG_TOP : accumulator_q[9:6];
-    base_index = min_first ? 5'd0 : accumulator_q[5:1];
-    base_sign = min_first ? 1'b0 : accumulator_q[0];
+    base_min1 = new_layer ? MAG_TOP : accumulator_q[13:10];
+    base_min2 = new_layer ? MAG_TOP : accumulator_q[9:6];
+    base_index = new_layer ? 5'd0 : accumulator_q[5:1];
+    base_sign = new_layer ? 1'b0 : accumulator_q[0];
   end
 
   always_ff @(posedge clk) begin
-    if (min_valid) begin
-      if (m < base_min1)
-        accumulator_q <= {m, base_min1, min_edge, base_sign ^ q_q[APP_BITS-1]};
-      else if (m < base_min2)
-        accumulator_q <= {base_min1, m, base_index, base_sign ^ q_q[APP_BITS-1]};
-      else
-        accumulator_q <= {base_min1, base_min2, base_index, base_sign ^ q_q[APP_BITS-1]};
-    end
+    if (m < base_min1)
+      accumulator_q <= {m, base_min1, min_edge, base_sign ^ q_sign};
+    else if (m < base_min2)
+      accumulator_q <= {base_min1, m, base_index, base_sign ^ q_sign};
+    else
+      accumulator_q <= {base_min1, base_min2, base_index, base_sign ^ q_sign};
   end
 
   assign accumulator = accumulator_q;
