@@ -27,9 +27,8 @@ module ldpc_app_memory
   input  logic [PINS-1:0][LANE_BITS-1:0] pin_position,
   input  logic [PINS-1:0]             pin_negative,
 
-  // WRITTEN WORD
-  output logic [Z-1:0]                load_signs,   // hard decisions of a loaded column, before the register
-  output logic [Z*APP_BITS-1:0]       write_data
+  // HARD DECISIONS OF A LOADED COLUMN
+  output logic [Z-1:0]                load_signs
 );
 
   localparam int MACROS = 9;
@@ -108,8 +107,6 @@ module ldpc_app_memory
     write_address_q <= column;
     write_data_q <= pinned_word;
   end
-
-  assign write_data = write_data_q;
 
   // MACROS
   for (genvar m = 0; m < MACROS; m++) begin : g_macro

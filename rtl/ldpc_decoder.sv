@@ -231,7 +231,6 @@ module ldpc_decoder
   logic [Z*APP_BITS-1:0]               app_read;
   logic [Z*APP_BITS-1:0]               back_data;
   logic [Z-1:0]                        load_signs;
-  logic [Z*APP_BITS-1:0]               write_data;
   logic [PINS-1:0][COL_BITS-1:0]       pin_column;
   logic [PINS-1:0][LANE_BITS-1:0]      pin_position;
 
@@ -252,8 +251,7 @@ module ldpc_decoder
     .pin_column   (pin_column),
     .pin_position (pin_position),
     .pin_negative (pin_negative),
-    .load_signs   (load_signs),
-    .write_data   (write_data)
+    .load_signs   (load_signs)
   );
 
   // FLIP HISTORY
@@ -416,7 +414,7 @@ module ldpc_decoder
     .active         (rank_active),
     .rank_valid     (rank_valid),
     .rank_column    (rank_column),
-    .returned       (write_data),
+    .returned       (back_data),
     .flags          (flags),
     .cand_count     (cand_count),
     .cand_var       (cand_var),

@@ -71,12 +71,16 @@ module ldpc_issue
   logic                  advance;
   logic                  kill;
 
+  // The ROM reads its own copy of the slot number, which keeps the slot logic's load off the ROM's path.
+  logic [SLOT_BITS-1:0]  rom_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
     end else if (start) begin
       a_valid <= 1'b1;
       a_slot <= '0;
+      rom_slot <= '0;
       a_edge <= '0;
       a_layer <= '0;
       a_iteration <= ITER_BITS'(1);
@@ -88,12 +92,14 @@ module ldpc_issue
         a_parity <= !a_parity;
       if (a_slot == LAST_SLOT) begin
         a_slot <= '0;
+        rom_slot <= '0;
         a_edge <= '0;
         a_layer <= '0;
         a_iteration <= a_iteration + ITER_BITS'(1);
         a_valid <= (kind_q == RUN_DECODE) && (a_iteration < max_iter_q);
       end else begin
         a_slot <= a_slot + SLOT_BITS'(1);
+        rom_slot <= a_slot + SLOT_BITS'(1);
         a_edge <= (a_edge == LAST_EDGE) ? '0 : a_edge + EDGE_BITS'(1);
         a_layer <= (a_edge == LAST_EDGE) ? a_layer + LAYER_BITS'(1) : a_layer;
       end
@@ -107,7 +113,7 @@ module ldpc_issue
   logic                  rom_last;
 
   ldpc_schedule_rom u_rom (
-    .slot       (a_slot),
+    .slot       (rom_slot),
     .column     (rom_column),
     .shift      (rom_shift),
     .first_read (rom_first),

@@ -28,8 +28,9 @@ module ldpc_ranking
   output logic [PINS-1:0][LANE_BITS-1:0]       pin_position
 );
 
-  localparam int LEAVES = 8;
+  localparam int LEAVES = 4;
   localparam int BRANCHES = Z / LEAVES;
+  localparam int TRIO = BRANCHES / 3;
 
   typedef struct packed {
     logic       valid;
@@ -43,7 +44,7 @@ module ldpc_ranking
     return low;
   endfunction
 
-  // FIRST TREE STAGE, EIGHT VARIABLES A BRANCH
+  // FIRST TREE STAGE, FOUR VARIABLES A BRANCH
   pick_t [BRANCHES-1:0] branch;
   pick_t [BRANCHES-1:0] branch_q;
   logic                 branch_valid_q;
@@ -52,18 +53,12 @@ module ldpc_ranking
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
       pick_t leaf [LEAVES];
-      pick_t pair [LEAVES/2];
-      pick_t quad [LEAVES/4];
       for (int x = 0; x < LEAVES; x++) begin
         leaf[x].valid = flags[b*LEAVES + x] & returned[(b*LEAVES + x)*APP_BITS + APP_BITS - 1];
         leaf[x].magnitude = returned[(b*LEAVES + x)*APP_BITS +: 5];
         leaf[x].position = 7'(b*LEAVES + x);
       end
-      for (int x = 0; x < LEAVES/2; x++)
-        pair[x] = lesser(leaf[2*x], leaf[2*x+1]);
-      for (int x = 0; x < LEAVES/4; x++)
-        quad[x] = lesser(pair[2*x], pair[2*x+1]);
-      branch[b] = lesser(quad[0], quad[1]);
+      branch[b] = lesser(lesser(leaf[0], leaf[1]), lesser(leaf[2], leaf[3]));
     end
   end
 
@@ -76,29 +71,42 @@ module ldpc_ranking
     branch_column_q <= rank_column;
   end
 
-  // SECOND TREE STAGE
-  pick_t               column_pick;
+  // SECOND TREE STAGE, EIGHT BRANCHES TO ONE
+  pick_t [2:0]          trio;
+  pick_t [2:0]          trio_q;
+  logic                 trio_valid_q;
+  logic [COL_BITS-1:0]  trio_column_q;
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      pick_t quad [4];
+      for (int y = 0; y < 4; y++)
+        quad[y] = lesser(branch_q[TRIO*x + 2*y], branch_q[TRIO*x + 2*y + 1]);
+      trio[x] = lesser(lesser(quad[0], quad[1]), lesser(quad[2], quad[3]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      trio_valid_q <= 1'b0;
+    else
+      trio_valid_q <= branch_valid_q;
+    trio_q <= trio;
+    trio_column_q <= branch_column_q;
+  end
+
+  // THIRD TREE STAGE
   pick_t               column_pick_q;
   logic                column_valid_q;
   logic [COL_BITS-1:0] column_q;
-
-  always_comb begin
-    pick_t six [6];
-    pick_t three [3];
-    for (int x = 0; x < 6; x++)
-      six[x] = lesser(branch_q[2*x], branch_q[2*x+1]);
-    for (int x = 0; x < 3; x++)
-      three[x] = lesser(six[2*x], six[2*x+1]);
-    column_pick = lesser(lesser(three[0], three[1]), three[2]);
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       column_valid_q <= 1'b0;
     else
-      column_valid_q <= branch_valid_q;
-    column_pick_q <= column_pick;
-    column_q <= branch_column_q;
+      column_valid_q <= trio_valid_q;
+    column_pick_q <= lesser(lesser(trio_q[0], trio_q[1]), trio_q[2]);
+    column_q <= trio_column_q;
   end
 
   // BEST OF THE PASS
@@ -128,7 +136,7 @@ module ldpc_ranking
   assign pass_found = best_valid_q;
   assign found_column = best_column_q;
   assign found_position = best_position_q;
-  assign active = branch_valid_q | column_valid_q;
+  assign active = branch_valid_q | trio_valid_q | column_valid_q;
 
   // LIST
   logic [VAR_BITS-1:0] best_variable;

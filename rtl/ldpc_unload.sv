@@ -48,9 +48,8 @@ module ldpc_unload
   end
 
   // FIFO
+  // Entries shift toward the head, so unl_bits comes straight from a register.
   logic [DEPTH-1:0][Z-1:0] entries_q;
-  logic [1:0]              write_pointer_q;
-  logic [1:0]              read_pointer_q;
   logic [2:0]              count_q;
   logic                    push;
 
@@ -58,25 +57,26 @@ module ldpc_unload
   assign pop = unl_valid & unl_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
+    if (!rst_n)
       count_q <= '0;
-    end else begin
-      if (push)
-        write_pointer_q <= write_pointer_q + 2'd1;
-      if (pop)
-        read_pointer_q <= read_pointer_q + 2'd1;
+    else
       count_q <= count_q + 3'(push) - 3'(pop);
-    end
   end
 
   always_ff @(posedge clk) begin
-    if (push)
-      entries_q[write_pointer_q] <= start_signs;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (pop) begin
+        if (push && count_q == 3'(i + 1))
+          entries_q[i] <= start_signs;
+        else if (i < DEPTH - 1)
+          entries_q[i] <= entries_q[i + 1];
+      end else if (push && count_q == 3'(i)) begin
+        entries_q[i] <= start_signs;
+      end
+    end
   end
 
   assign unl_valid = count_q != '0;
-  assign unl_bits = entries_q[read_pointer_q];
+  assign unl_bits = entries_q[0];
 
 endmodule

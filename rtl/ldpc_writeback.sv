@@ -103,7 +103,6 @@ module ldpc_writeback
   edge_meta_t add_q;
   edge_meta_t rotate_q;
   edge_meta_t write_q;
-  edge_meta_t rank_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,7 +110,6 @@ module ldpc_writeback
       add_q <= '0;
       rotate_q <= '0;
       write_q <= '0;
-      rank_q <= '0;
     end else begin
       new_q <= sequence_q;
       new_q.column <= rom_column;
@@ -119,7 +117,6 @@ module ldpc_writeback
       add_q <= new_q;
       rotate_q <= add_q;
       write_q <= rotate_q;
-      rank_q <= write_q;
     end
   end
 
@@ -127,8 +124,8 @@ module ldpc_writeback
   assign add_pass_next = !new_q.decode;
   assign rotate_shift = add_q.shift;
 
-  assign rank_read_next = add_q.valid & add_q.rank;
-  assign rank_read_column = add_q.column;
+  assign rank_read_next = new_q.valid & new_q.rank;
+  assign rank_read_column = new_q.column;
 
   // The pending bit clears two cycles before the write lands, when a read issued on it would follow the write.
   assign clear_valid = rotate_q.valid & rotate_q.decode;
@@ -137,10 +134,10 @@ module ldpc_writeback
   assign write_valid = write_q.valid & write_q.decode;
   assign write_column = write_q.column;
 
-  assign rank_valid = rank_q.valid & rank_q.rank;
-  assign rank_column = rank_q.column;
+  assign rank_valid = write_q.valid & write_q.rank;
+  assign rank_column = write_q.column;
 
-  assign active = sequence_q.valid | new_q.valid | add_q.valid | rotate_q.valid | write_q.valid | rank_q.valid;
+  assign active = sequence_q.valid | new_q.valid | add_q.valid | rotate_q.valid | write_q.valid;
 
   // Layers are at least 25 slots apart, so one write-back sequence ends before the next begins.
   sequence_single : assert property (@(posedge clk) disable iff (!rst_n) start |-> !step);
