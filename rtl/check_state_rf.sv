@@ -83,6 +83,8 @@ module check_state_rf
   end
 
   // ENTRIES
+  // The roles stay fixed: OLD copies NEXT as the next layer's first R_old is formed, and FIN is read for the
+  // last time as the next layer's accumulators arrive, so no read port needs an entry select.
   for (genvar i = 0; i < Z; i++) begin : g_check
     localparam int G = i / GROUP_LANES;
     localparam int S = (i % GROUP_LANES) / SUBSET_CHECKS;

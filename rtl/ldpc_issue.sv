@@ -215,6 +215,8 @@ module ldpc_issue
   assign set_column = stage[1].column;
 
   // STATE MEMORY SCHEDULE
+  // Every four slots give the single port an edge-sign read, an edge-sign write and a slot for a state
+  // prefetch or store. All four are timed from issue, so that no stall can make two of them meet.
   logic [2:0] prefetch_count;
   logic [2:0] store_count;
   logic [1:0] position;
