@@ -95,8 +95,9 @@ def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
     return m.Command(max_iter, fixed, no_trials, limit)
 
 
-# Seeds found with --search, scanning upward from 1 (noisy), 1000 (trials), 3000 (finding 8), 2001 (workload)
-# and 1 (finding 7)
+# Seeds found with --search, scanning upward from 1 (noisy), 1000 (trials), 3000 (finding 8), 2001 (workload),
+# 1 (finding 7), 6000 (empty list), 9000 (shared column), 30000 (tied pair), 15000 (converging trial) and
+# 7000 (single iteration)
 SUITES = {
     "clean": [
         Case("clean", "channel", 0.0, 11, command(10)),
@@ -121,6 +122,11 @@ SUITES = {
         Case("no trials", "channel", 0.39, 1011, command(3, no_trials=True), "layer 11 first"),
         Case("unrecoverable", "channel", 0.41, 1001, command(3), "layer 11 first"),
         Case("finding 8", "channel", 0.39, 3125, command(3), "layer 11 first"),
+        Case("empty list", "channel", 0.30, 6012, command(1), "layer 11 first"),
+        Case("shared column", "channel", 0.40, 9332, command(3, limit=1), "layer 11 first"),
+        Case("tied pair", "channel", 0.46, 30506, command(3, limit=1), "layer 11 first"),
+        Case("converging trial", "channel", 0.40, 15068, command(4), "layer 11 first"),
+        Case("single iteration", "channel", 0.34, 7121, command(1), "layer 11 first"),
     ],
     "load_error": [
         Case("repeat", "channel", 0.0, 21, command(10), "repeat"),
@@ -134,6 +140,34 @@ SUITES = {
 # CASE CHECKS
 def decoded_right(outcome, word):
     return outcome.data is not None and np.array_equal(outcome.data, word[:m.DATA_BITS])
+
+
+def ranked_state(llr, command):
+    # Decoder state after a failed base decode, as the ranking sees it
+    decoder = m.Decoder()
+    decoder.load(llr)
+    attempt = decoder.attempt(max(command.max_iter, 1), command.fixed_iter)
+    return decoder, attempt
+
+
+def tied_pair(llr, command, candidates):
+    # Two listed candidates of one block column with equal |APP| whose checks in one layer are both
+    # unsatisfied, so that the ranking pass meets them in the same word and breaks the tie there
+    _, attempt = ranked_state(llr, command)
+    for layer in range(m.LAYERS):
+        variables = m.LAYER_VARIABLES[layer]
+        unsatisfied = set(int(v) for v in variables[:, attempt.pass_parity[layer]].reshape(-1))
+        for first, size in candidates:
+            for second, other_size in candidates:
+                pair = {first, second}
+                if first < second and first // m.Z == second // m.Z and size == other_size and pair <= unsatisfied:
+                    return first, second, size, layer
+    return None
+
+
+def level_three_second_negative(trial):
+    # Level-3 trials that pin the second candidate to -31
+    return trial >= m.LEVEL_FIRST_TRIAL[2] and (trial - m.LEVEL_FIRST_TRIAL[2]) & 2
 
 
 def full_tree(case):
@@ -193,6 +227,29 @@ def describe(case, word, llr):
                     f"an iteration, rescued by trial {trial}")
     if name == "unrecoverable" and outcome.result == m.FAILED and trial == m.MAX_TRIALS:
         return "unrecoverable, FAILED after 14 trials"
+    if name == "single" and case.command.max_iter == 1 and outcome.result == m.RESCUED:
+        if level_three_second_negative(trial) and decoded_right(outcome, word):
+            return (f"one iteration an attempt, base decode fails, rescued by trial {trial} "
+                    f"(level 3, second candidate pinned to -31)")
+    if name == "converging" and outcome.result == m.RESCUED and not outcome.attempts[-1].by_parity_pass:
+        if decoded_right(outcome, word):
+            return (f"rescued by trial {trial}, which converges in its own iteration {outcome.iterations} "
+                    f"(no parity pass)")
+    if name == "empty" and outcome.result == m.FAILED and outcome.candidate_count == 0 and base is not None:
+        if not case.command.no_trials and case.command.trial_limit > 0:
+            return ("base decode fails with no oscillating variable in an unsatisfied check, so the list empties "
+                    "and no trial runs")
+    if name == "shared" and outcome.result in (m.FAILED, m.RESCUED) and outcome.candidate_count > 1:
+        columns = [variable // m.Z for variable, _ in outcome.candidates]
+        shared = sorted({c for c in columns if columns.count(c) > 1})
+        if shared:
+            count = columns.count(shared[0])
+            return f"{count} of the {outcome.candidate_count} candidates lie in block column {shared[0]}"
+    if name == "tied" and outcome.result in (m.FAILED, m.RESCUED) and outcome.candidate_count > 1:
+        found = tied_pair(llr, case.command, outcome.candidates)
+        if found:
+            return (f"candidates {found[0]} and {found[1]} of block column {found[0] // m.Z}, both of APP magnitude "
+                    f"{found[2]}, meet in unsatisfied checks of layer {found[3]}, and the lower one ranks first")
     if name in ("repeat", "beyond") and outcome.result == m.LOAD_ERROR:
         return {"repeat": "beat 57 repeats the column of beat 12", "beyond": "column 17 is sent as 117"}[name]
     return None
@@ -307,6 +364,11 @@ These files are generated by ``scripts/gen_cases.py``, which builds each case fr
 the reference model (``model/ldpc_model.py``) and writes the stimulus with the expected results. Running
 ``python3 scripts/gen_cases.py`` writes them again, and it stops if a case is no longer what its description
 says, for example after a change of the code table. The seeds were found with its ``--search`` option.
+Trials cases 10, 11 and 13 also answer design faults that the testbench had missed in the sign-off
+mutant check. For cases 10 and 11 the search offered many seeds, and we took one whose outcome changes
+under such a fault. The faults are a lane's stored edge sign and the flag clear after a pick (case 10),
+the order of two candidates in the ranking tree (case 11), and the start sign written at load and the
+polarity of the second pin in level 3 (case 13).
 
 Stimulus
 --------
