@@ -3,6 +3,7 @@ BUILD ?= build
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 FUNC_SDC := constraints/$(TOP).func.sdc
+SHIFT_SDC := constraints/$(TOP).shift.sdc
 # The RTL list and its order come from the design description that sign-off reads, packages first otherwise.
 RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),\
   $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -28,12 +29,12 @@ database = $(BUILD)/$(1)/$(TOP).odb
 
 inputs.synth := $(RTL) $(FUNC_SDC) tools/synth.tcl
 command.synth = $(SYNTHESIS)
-inputs.floorplan := $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC)
+inputs.floorplan := $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES)),\
-  $(eval inputs.$(stage) := $(call database,$(previous.$(stage))) flow/settings.tcl flow/$(stage).tcl $(FUNC_SDC)))
+  $(eval inputs.$(stage) := $(call database,$(previous.$(stage))) flow/settings.tcl flow/$(stage).tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(foreach stage,$(LAYOUT_STAGES),$(eval command.$(stage) = $$(LAYOUT)))
 
-.PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early equivalence signoff ci FORCE
+.PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early flow_slack equivalence signoff ci FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -93,6 +94,13 @@ runs/congestion.png: $(call database,route) flow/congestion_picture.py
 	python3 flow/congestion_picture.py --def $(BUILD)/cts/$(TOP).def --report $(BUILD)/route/congestion.rpt \
 	  --lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x128.lef --png $@
 
+# Negative slack of the flow's final timing fails unless signoff/pending lists a slack miss.
+flow_slack: $(call database,final)
+	@grep '^TIMING' $(BUILD)/final/final.log | tail -1 | tr -d ',' | \
+	  awk -v pending="$$(grep -c '^$(TOP):slack' signoff/pending 2>/dev/null)" \
+	  '{ for (i = 2; i < NF; i++) if ($$i ~ /^(setup|hold)$$/ && $$(i + 1) + 0 < 0) missed = missed " " $$(i - 1) " " $$i " " $$(i + 1) } \
+	   END { print "flow slack:" (missed == "" ? " none negative" : missed); if (missed != "" && pending + 0 == 0) exit 1 }'
+
 equivalence: $(call database,final)
 	$(EQUIVALENCE) > $(BUILD)/final/equivalence.log 2>&1 || { tail -20 $(BUILD)/final/equivalence.log; exit 1; }
 	@grep -h 'Verdict' $(BUILD)/final/equivalence.log
@@ -103,7 +111,9 @@ signoff: $(call database,final)
 # CONTINUOUS INTEGRATION
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench
-	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) flow_slack
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check_routed
 	$(MAKE) check

@@ -55,9 +55,9 @@ foreach entry $macro_clocks {
 }
 
 # TIMING REPAIR
-# Port budgets now count from the mean clock arrival, so the constraints are read again.
+# Port budgets now count from the mean clock arrival, so the constraints are read again, with shift mode.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_constraints {func shift}
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -1,7 +1,7 @@
 source $::env(FLOW_ROOT)/flow/settings.tcl
 open_stage route
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_constraints {func shift}
 
 # FILL
 filler_placement $filler_cells

@@ -1,7 +1,7 @@
 source $::env(FLOW_ROOT)/flow/settings.tcl
 open_stage cts
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_constraints {func shift}
 
 # GLOBAL ROUTE
 # A quarter of every layer is kept back for the detailed router's vias and pin access.

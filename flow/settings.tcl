@@ -3,6 +3,7 @@ set build $::env(FLOW_BUILD)
 set top ldpc_engine
 set threads $::env(FLOW_THREADS)
 set func_sdc $::env(FLOW_ROOT)/constraints/ldpc_engine.func.sdc
+set shift_sdc $::env(FLOW_ROOT)/constraints/ldpc_engine.shift.sdc
 set macro_masters {fakeregfile_128x64 fakeram7_64x256 fakeram_256x128}
 
 # LIBRARIES
@@ -54,17 +55,33 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # Liberty is not kept in the database, so every stage reads both corners again. The macros have a typical view
 # only, which stands in at both corners.
 proc read_libraries {} {
-  global platform corner_tags macro_masters
+  global platform corner_tags macro_masters corner_libraries
   define_corners {*}[dict keys $corner_tags]
   dict for {corner tag} $corner_tags {
     foreach vt {LVT SLVT} {
       foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
         read_liberty -corner $corner $file
+        dict lappend corner_libraries $corner $file
       }
     }
     foreach macro $macro_masters {
       read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+      dict lappend corner_libraries $corner $platform/lib/NLDM/$macro.lib
     }
+  }
+}
+
+# Functional mode times every stage. Shift mode joins from the clock tree on, where its hold paths (the scan
+# inputs, QN to SI, the reset pins) become real, and gets scenes at both corners. Commands keep to func.
+proc read_constraints {modes} {
+  global func_sdc shift_sdc corner_libraries
+  read_sdc -mode func $func_sdc
+  if {"shift" in $modes} {
+    read_sdc -mode shift $shift_sdc
+    if {![llength [get_scenes -modes shift]]} {
+      dict for {corner files} $corner_libraries { define_scene shift_$corner -mode shift -liberty $files }
+    }
+    set_mode func
   }
 }
 
@@ -134,6 +151,6 @@ proc report_summary {} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
   }
-  puts [format "TIMING %s ps, setup TNS %.1f ps, hold TNS %.1f ps, %d cells, %.1f um2" [join $figures ", "] \
-    [total_negative_slack -max] [total_negative_slack -min] $cells $area]
+  puts [format "TIMING %s ps (func), worst setup %.1f, worst hold %.1f ps (all modes), setup TNS %.1f ps, hold TNS %.1f ps, %d cells, %.1f um2" \
+    [join $figures ", "] [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [total_negative_slack -min] $cells $area]
 }
