@@ -5,8 +5,12 @@ foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a faker
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply grid would cover the cells at this scale, so it is left out of the picture.
-foreach net {VDD VSS} {
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] { odb::dbSWire_destroy $swire }
+# The supply grid and its pins would cover the cells at this scale, so they are left out of the picture.
+foreach name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $name]
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  }
 }
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
