@@ -42,9 +42,9 @@ A codeword goes through these steps:
 * **Decision.** The lanes form the parity of every check, and at each iteration boundary the control
   decides whether the iteration has converged.
 * **Passes and trials.** An attempt that has not converged runs a parity pass. After a failed base decode,
-  a ranking pass picks the candidates and the trial scheduler runs the trials.
-* **Unload.** The start signs of block columns 0 to 87 are read from the flip history and packed into
-  33 beats of 256 bits, followed by the status.
+  ranking passes pick the candidates, one a pass, and the trial scheduler runs the trials.
+* **Unload.** The start signs of block columns 0 to 87 are read from the flip history into a four-entry
+  FIFO, one 96-bit group a cycle, and packed into 33 beats of 256 bits, followed by the status.
 
 The control (sequencer, scoreboard, convergence decision, passes, ranking and trial scheduler) sits in the
 dclk domain with the command, status and replay ports. The AHB-Lite registers sit in the fclk domain.
@@ -110,8 +110,8 @@ edge k as follows:
    from s_k of this layer.
 
 R_old comes from the state and edge signs that the same layer stored in the previous iteration. In the
-first iteration of an attempt (the base decode or a trial), R_old = 0 for every edge, and a per-layer
-valid bit makes the lanes ignore the state memory.
+first iteration of an attempt (the base decode or a trial), R_old = 0 for every edge, and a flag carried
+with each slot makes the lanes ignore the state memory.
 
 The layered order is layers 0 to 11, and the columns of each layer in the code table's order. The
 hardware overlaps layers only where the result is identical to this sequential order, which the
@@ -180,12 +180,20 @@ computes the 1,152 parities of the final hard decision.
 Ranking and trials
 ==================
 
-After the base decode's failed parity pass, a ranking pass reads the layers again with updates off and
-marks every variable that sits in at least one unsatisfied check of the parity pass. A candidate is a
-marked variable with osc(v) = 1. The candidates are ranked by (\|APP_final\|, v) ascending, where
-APP_final is the APP value after the base decode, and the first 8 are kept, so ties go to the lower
-variable index and each variable appears once. The list (a count of 0 to 8 and 8 entries) stays readable
-over AHB-Lite until the next ranking or a dclk reset.
+After the base decode's failed parity pass, a candidate is a variable with osc(v) = 1 that sits in at
+least one unsatisfied check of the parity pass. The candidates are ranked by (\|APP_final\|, v)
+ascending, where APP_final is the APP value after the base decode, and the first 8 are kept, so ties go
+to the lower variable index and each variable appears once. The list (a count of 0 to 8 and 8 entries)
+stays readable over AHB-Lite until the next ranking or a dclk reset.
+
+The ranking runs as a series of passes, each reading all 12 layers with updates off in about 300 issue
+cycles, and each pass picks one candidate. The passes end after 8 picks or with the first pass that finds
+none, so there are at most nine. With updates off, a check's sign product in the pass is the parity of
+the final hard decision, and the write-back returns it beside \|APP\| as the check's unsatisfied flag.
+A tree on the inverse rotator's output register takes the smallest (\|APP\|, v) of the column among the
+variables with F set and the flag set, and the pass keeps its smallest. At the end of the pass that
+variable is appended to the list, and its F bit is cleared in the flip history so that the next pass
+skips it.
 
 Trials pin the first candidates breadth first. Level L pins c0 to c(L-1), and the levels that exist are
 those with L <= min(3, count). Level L holds the trials 2^L - 1 to 2^(L+1) - 2. In trial t of level L,
@@ -324,7 +332,9 @@ command's tag.
 Pipeline
 ========
 
-Cycles count from the APP read of a column (cycle 0).
+Cycles count from the cycle in which a column's APP read address stands at the macros (cycle 0). The
+issue control registers the schedule ROM word and the scoreboard verdict ahead of that cycle, and its
+decision to issue loads the read address registers of the APP and flip-history macros.
 
 .. list-table::
    :header-rows: 1
@@ -335,53 +345,91 @@ Cycles count from the APP read of a column (cycle 0).
      - work
    * - RD
      - 0
-     - schedule ROM word and scoreboard verdict (both registered a cycle ahead), APP and flip-history
-       read
-   * - ROT1, ROT2
-     - 1, 2
-     - forward rotator, the first register stage near the macros and the second near the lanes
-   * - SUB
+     - APP and flip-history read address at the macros
+   * -
+     - 1
+     - macro outputs into their output registers, scoreboard bit of the column set
+   * - ROT1
+     - 2
+     - first rotator stage (shifts by 8, 16, 32 and 64 lanes), flip tracker
+   * - ROT2
      - 3
-     - R_old from the register file and the stored edge sign, Q, parity, Q into the FIFO staging
-       register, new edge sign out
-   * - MIN
+     - second rotator stage (shifts by 1, 2 and 4 lanes), and beside it R_old from the OLD entry and the
+       stored edge sign, flip-history write
+   * - SUB
      - 4
-     - running min1, min2, idx and sgn, a single-cycle loop in each lane
-   * - WB
-     - 30 for edge 0
-     - Q from the FIFO, R_new from the register file, APP_new = sat31(Q + R_new)
-   * - IROT1, IROT2
-     - WB + 1, WB + 2
-     - inverse rotator
-   * - WR
-     - WB + 3
-     - pin override, APP write
+     - Q = sat31(APP - R_old), parity, new edge sign into the lane's sign buffer
+   * - MIN
+     - 5
+     - running min1, min2, idx and sgn, a single-cycle loop in each lane, Q into the FIFO staging register
 
-The last read of layer l comes at cycle 24 of that layer and its first write lands at cycle 33. The
-read-to-write turnaround is therefore 9 cycles against the 12 allowed, which leaves three stages spare for
-wire pipelining. An RTL assertion checks the bound.
+Counted from a layer's first read, in a layer without holds, the last read comes at cycle 24 and the
+write-back runs as below. Edge k is the k-th column of the layer, and the write-back itself never
+stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - stage
+     - cycle
+     - work
+   * -
+     - 29
+     - MIN of the last edge, write-back sequence starts
+   * -
+     - 30
+     - the finished state goes into the FIN entry at the end of the cycle
+   * - WB
+     - 31 + k
+     - R_new of edge k from FIN
+   * - IROT1
+     - 32 + k
+     - Q of edge k from the FIFO output register, APP_new = sat31(Q + R_new), first inverse-rotator stage
+       (shifts by 1, 2 and 4 lanes)
+   * - IROT2
+     - 33 + k
+     - second inverse-rotator stage (shifts by 8, 16, 32 and 64 lanes), scoreboard bit cleared
+   * - WR
+     - 34 + k
+     - load or write-back select and pin override into the APP write register
+   * -
+     - 35 + k
+     - APP write at the macros
+
+The first write of a layer reaches the macros in cycle 35, 11 cycles after the layer's last read,
+against the 12 allowed. One stage is spare. The RTL assertion ``turnaround`` checks the bound.
 
 A column is never in two cyclically adjacent layers, so the next layer never waits for the current one's
 write-back. A column shared by layers l and l + 2 comes early in l and late in l + 2 in the code table's
-order. With that order every such read follows the write from l by at least 17 cycles, and would still
-follow it by 14 with all three spare stages in use.
+order. With that order every such read follows the write from l by at least 15 cycles, and would still
+follow it by 14 with the spare stage in use.
 
-A scoreboard of columns with a pending write holds RD on any read-after-write hazard that the schedule
-leaves. It should never fire, and STALL_CYCLES counts the cycles in which it does. A hold stops issue
-only, write-back keeps draining, and every stage carries a valid bit. Every hold lasts an even number of
-cycles, because the V2C FIFO alternates its write and read slots (below). Its write side has a second
-staging slot so that a write can slip by one cycle, and an RTL assertion checks that a FIFO read and write
-never meet.
+A scoreboard of columns with a pending write holds issue on any read-after-write hazard that the schedule
+leaves. A read sets its column's bit in cycle 1, and the write-back clears it in cycle 33 + k, two cycles
+before the write lands, because a read whose verdict sees the cleared bit reaches the macros after the
+write. With this code table the scoreboard never holds issue. STALL_CYCLES counts the cycles in which it
+does, and the testbench's ahb and workload runs read it as 0 after their decodes.
+
+A failed verdict holds issue for two cycles, after which the verdict is taken again. A hold stops issue
+only, write-back keeps draining, and every stage carries a valid bit. Every hold therefore lasts an even
+number of cycles (two for each failed verdict, four at an iteration boundary), which keeps the V2C FIFO's
+write and read slots on opposite cycle parities (below). The RTL assertion ``gap_even`` checks that every
+gap between two reads of a run is even. The stall event to the counters (ev_stall) comes from a register,
+one cycle after the hold cycle it marks, and is high for as many cycles.
 
 An iteration takes 300 issue cycles plus exactly 4 cycles of hold at the iteration boundary, plus any
-scoreboard holds, which is 304 cycles against the 330 allowed. The hold covers the convergence decision of
-the finished iteration, whose last parity is formed at SUB three cycles after the last read. The next
-iteration's first reads therefore never overwrite a start sign of a converged word. The workload run of
-the testbench measures the figure at the ports.
+scoreboard holds, which is 304 cycles against the 330 allowed. The testbench's workload run measures 304
+at the ports (FIGURE iteration_cycles 304). The convergence decision of the finished iteration comes
+6 cycles after its last read, when the hold is over and the next iteration's first two reads have been
+issued. If the iteration has converged, those two reads are dropped in their cycles 1 and 0, before they
+set a pending bit or write the flip history, so the start signs of the converged word stay as they were.
+The RTL assertion ``fresh_dropped`` checks this.
 
 A new load (command or replay) writes APP through the write-back's port. llr_ready, rpl_valid and
-cmd_ready therefore stay low until the scoreboard shows no pending APP write, which is about 33 cycles
-after the last read of the finished attempt.
+cmd_ready therefore stay low until the scoreboard shows no pending APP write and the write-back has
+ended, which is about 35 cycles after the last read of the finished attempt. The RTL assertion
+``port_shared`` checks that a load and a write-back never use the port in the same cycle.
 
 Memories
 ========
@@ -402,11 +450,13 @@ an estimate.
    * - APP
      - 9 fakeregfile_128x64 (1R1W)
      - 576 bits, one block column in natural variable order, address = block column
-     - read at RD (300 per iteration and per pass), written at WR (300 per iteration) and by the load (100)
+     - read at RD (300 per iteration and per pass), written in cycle 35 + k (300 per iteration) and by the
+       load (100)
    * - flip history
      - 3 fakeregfile_128x64 (1R1W)
      - 192 bits, S and F of 96 variables, same address as APP
-     - read at RD and by the unload (88 columns), written by the load and by the tracker
+     - read at RD, beside the write-back of a ranking pass, for the flag clear of each ranking pick and by
+       the unload (88 columns), written by the load, the tracker and the flag clear
    * - V2C FIFO
      - 5 fakeram7_64x256 (single port)
      - 1,280 bits holding the Q of two columns (1,152 bits)
@@ -414,23 +464,46 @@ an estimate.
    * - edge signs and layer state
      - 3 fakeram_256x128 (single port)
      - 384 bits, each macro serving 32 lanes
-     - per layer 7 edge-sign reads, 7 edge-sign writes, 4 state reads and 4 state writes
+     - one edge-sign read and one edge-sign write every four slots, four state reads and four state
+       writes a layer
 
-The V2C FIFO runs at full port use. Column slots are packed two to a word across layer boundaries, since
-a layer's 25 columns are an odd number. A Q value waits 27 cycles between SUB and WB.
+The V2C FIFO runs at full port use. Column slots are packed two to a word across layer boundaries, an
+even slot with the odd slot after it, since a layer's 25 columns are an odd number. Two staging
+registers, one for the even and one for the odd slot, drive the macros' write data directly, and a pair
+is written in the cycle after its odd slot's MIN stage. Since every hold is even, writes and reads keep
+opposite cycle parities through any stall, so a write never has to slip and the write side needs no
+second staging slot. On the read side the even column goes straight into the output register that feeds
+the sum, and the odd column waits one slot in a second register, which leaves one 2:1 multiplexer
+between the macro output and the sum. Without stalls a Q value is summed 28 cycles after its SUB stage.
+The RTL assertion ``port_single`` checks that a pair write and a pair read never meet.
 
-The state memory holds, per layer, the edge signs (four columns to a word, seven words) and the finished
-state of 96 checks (1,344 bits in four words of eight checks per macro). It is busy in 22 of every 25
-cycles. In the first iteration of an attempt it is not read.
+The state memory keeps the edge signs by issue slot, four consecutive slots of the iteration to a word,
+in 75 words at addresses 0 to 74. The finished state of each layer takes four words of eight checks per
+macro (112 of the 128 bits) at addresses 75 to 122. In every four slots the port serves one edge-sign
+read, which fetches the word of the next four slots, and one edge-sign write, which stores the word of
+the slots eight earlier. The other two slots of every four are open for a state prefetch and a state
+store. Each layer prefetches the next layer's old state from its third slot on and stores the previous
+layer's finished state from its seventh slot on, four words of each. Every operation is tied to cycle 0
+of its slot, so no hold can make two of them meet. The port is busy in 246 of the 300 slots of an
+iteration. In the first iteration of an attempt the memory is read only at the iteration's end, for the
+second iteration's first edge-sign word and layer 0's old state.
 
 Check-state register file
 =========================
 
-``check_state_rf`` is built of flip-flops and multiplexers only, with no latch, SRAM or timing exception.
-Each lane owns three entries of 14 bits, which is 4,032 flops in all. At a layer boundary three states
-are live: the prefetched old state of layer l + 1, the finished state of layer l and the finished state of
-layer l - 1, whose write-back is still draining. The running minimum of the current layer stays in the
-lane's loop register. The entry roles rotate by a pointer at each layer boundary.
+``check_state_rf`` stores in flip-flops and selects with multiplexers, with no storage latch, SRAM or
+timing exception on any port. Each lane owns three entries of 14 bits, which is 4,032 flops in all. The
+running minimum of the current layer stays in the lane's loop register. At a layer boundary three states
+are live: the prefetched old state of layer l + 1, the finished state of layer l and the finished state
+of layer l - 1, whose write-back is still draining. The entries keep fixed roles.
+
+* NEXT takes the next layer's old state from the state memory, one word of eight checks in each third of
+  the lanes (24 checks) a cycle.
+* OLD copies NEXT at the end of cycle 2 of the next layer's first read, just before its first R_old is
+  formed.
+* FIN takes the lane accumulators of all 96 checks at the end of cycle 30 of a layer. Without holds the
+  previous layer's last R_new reads FIN in that same cycle, so FIN is overwritten exactly as its last
+  write-back read ends. A hold only delays the overwrite.
 
 .. list-table::
    :header-rows: 1
@@ -440,26 +513,30 @@ lane's loop register. The entry roles rotate by a pointer at each layer boundary
      - entry and width
      - role
    * - R0
-     - OLD entry, all 96 lanes
-     - R_old at SUB
+     - OLD, all 96 lanes
+     - R_old in cycle 3
    * - R1
-     - FIN entry under write-back, all 96 lanes
-     - R_new at WB
+     - FIN, all 96 lanes
+     - R_new in cycle 31 + k
    * - R2
-     - FIN entry being stored, 24 checks a cycle
+     - FIN, 8 checks in each third of the lanes
      - finished state to the state memory
    * - W0
-     - NEXT entry, 24 checks a cycle
+     - NEXT, 8 checks in each third of the lanes
      - prefetch of the next layer's old state
    * - W1
-     - the entry freed by OLD, all 96 checks at once
+     - FIN, all 96 checks at once
      - lane accumulators at the end of a layer
+   * - copy
+     - OLD from NEXT, all 96 checks at once
+     - old state of the next layer
 
-A read port for all lanes is a 3:1 multiplexer per bit in every lane (1,344 bits for each of R0 and R1),
-and its entry select fans out to all 96 lanes. The select nets of R0 and R1 are replicated per group of
-lanes to bound that fanout. R2 selects 336 bits out of one entry and one group of 24 lanes. Each flop's
-input selects between holding, W0 and W1. Every layout reports the register file's area and its worst
-setup slack per port in runs/.
+Each read port therefore reads one fixed entry. R0 and R1 have no entry select, and no select net fans
+out to the lanes. R2 is a 4:1 multiplexer of 336 bits over the four state words of FIN. Each entry has a
+single write source, so its flops take their data with no hold multiplexer. The write enables are
+registered once per group of 32 lanes, and for NEXT once per state word of eight checks, and they gate
+the entries' clocks through 18 clock gates (three for OLD, three for FIN and twelve for NEXT). Every
+layout reports the register file's area and its worst setup slack per port in runs/.
 
 Clocks, resets and modes
 ========================
@@ -483,15 +560,22 @@ Clocks, resets and modes
 
 The two clocks are asynchronous. Configuration crosses from fclk to dclk as held data under a toggle
 handshake and is sampled at command acceptance. Counters, the last status and the candidate list cross
-back the same way as held snapshots. Synchronizers are two flops behind ``sync_2ff``, and clock gates
-use ``clock_gate`` (an ICG whose test enable is scan_en).
+back the same way as held snapshots. Synchronizers are two flops behind ``sync_2ff``.
+
+Clock gates use ``clock_gate``, an ICG whose test enable is scan_en, so shift opens every one of them.
+There are 26 of them. The decoder core has 22, which are the register file's 18 and four in the V2C FIFO
+(on the even and odd staging registers, the output register and the odd column's waiting register).
+Each half of the two held-data crossings has one on its held or captured data.
 
 The resets drst_n (dclk) and frst_n (fclk) are active low. Each passes a ``reset_sync``, which
 synchronizes both its assertion and its release through two flops, and test_mode bypasses it. All logic
 resets synchronously from the synchronized reset, since the kit's scan flops have no asynchronous reset.
-The handshake outputs (llr_ready, cmd_ready, rpl_valid, dec_valid, sts_valid and ahb_hreadyout) are gated
-by the same registered reset in the same cycle, so they change only at edges of their own clock and no
-transfer completes while the logic behind the port is in reset.
+The dclk handshake outputs (llr_ready, cmd_ready, rpl_valid, dec_valid and sts_valid) are gated by the
+same registered reset in the same cycle. ahb_hreadyout and ahb_hresp are formed from registers only,
+among them the registered fclk reset, and hold a data phase that falls in the reset. All of them change
+only at edges of their own clock, and no transfer completes while the logic behind the port is in reset.
+The one exception is the second cycle of an AHB-Lite ERROR response whose first cycle was shown before
+the reset, which completes because it touches no register.
 
 Each domain's synchronized reset is synchronized again into the other domain, where it resets that side's
 half of every crossing. A reset of one domain alone does the following:
@@ -614,14 +698,17 @@ natural lane order has stages that rotate by 1, 2, 4 up to 64 lanes, and the sta
 2 x min(a, 96 - a) lanes across the middle of the die. That is 190 lanes of 6 bits, or 1,140 wires per
 rotator, against a minimum of 576 (96 lanes of 6 bits) for a rotation by 48.
 
-A cut through the middle of the die crosses the middle state macro. There M6 offers about 2,310 tracks
-over the full height and M4 about 1,290 over the 62 um above the macro, which is about 3,600 tracks. We
-plan with 80% of them usable after the power straps and local routing, about 2,900. Two natural-order
-shifters and about 576 wires of state, load and unload traffic would need about 2,860, so the rotator
-structure and the lane order (a folded order, for example) are chosen to come near the minimum, which
-needs about 1,730. The count of the structure that the RTL builds is recorded with the first global
-route, whose congestion map is the test. If that route still overflows, we revisit the structure first.
-A larger die is the last resort, and is reported as a miss against the outline target.
+A cut through the middle of the die crosses the middle state macro. There M6 offers about 2,310 tracks over
+the full height and M4 about 1,290 over the 62 um above the macro, which is about 3,600 tracks. We plan with
+80% of them usable after the power straps and local routing, about 2,900. The RTL builds both rotators as
+log shifters in natural lane order. With about 576 wires of state, load and unload traffic they need about
+2,860 tracks at the middle, close to the 2,900. Runs route-2 to route-4 routed this structure with no router
+violation. Global routing left about 1,200 to 1,300 tracks above its capacity less the 25% it keeps back,
+all within the tracks that exist, and the congestion map in runs/ shows them over the middle of the APP row
+and the middle state macro. The crossing count has not been taken from a route. If a later route overflows,
+we revisit the rotator structure and the lane order first (a folded order, for example, comes near the
+minimum with about 1,730). A larger die is the last resort, and is reported as a miss against the outline
+target.
 
 The macros have 2,566 inputs driven by logic (the FIFO's 128 spare data bits and the register files'
 write masks are tied). At about five hold buffers an input, which the macros' 50 ps hold time (typical
@@ -678,8 +765,8 @@ them, and runs/ records the figures.
      - about 12,800 (estimate)
      - first placement with hold repair
    * - rotator crossings at the middle
-     - near 576 per rotator
-     - first global route
+     - about 1,140 per rotator, as built
+     - a count from a global route (not yet taken)
    * - global route overflow
      - none
      - first global route
@@ -709,32 +796,44 @@ edge, which leaves about 545 ps. Both macro figures are estimates.
    * - stage
      - budget (ps)
      - what fits in it
-   * - RD
+   * - RD (0)
      - 545 (estimate)
-     - address and enable fan-out to 12 macros from registers that hold the ROM word and the scoreboard
-       verdict a cycle ahead
-   * - RD to ROT1
+     - read address and enable from their registers to the 12 macros, wire and buffers only
+   * - 1
      - 420 (estimate)
-     - macro read data and the first rotator levels, near the macros
-   * - ROT1 to ROT2
+     - macro read data into the output registers beside the macros
+   * - ROT1 (2)
      - 580
-     - the remaining rotator levels and the wire to the lanes, up to about 300 um
-   * - SUB
+     - four rotator levels near the macros, and the flip tracker's compare
+   * - ROT2 (3)
      - 580
-     - R0 read and its select fan-out, R_old, subtraction, saturation, clipping and parity
-   * - MIN
+     - three rotator levels and the wire to the lanes, up to about 300 um, and beside them the R0 read
+       and R_old
+   * - SUB (4)
+     - 580
+     - subtraction, saturation, clipping and parity
+   * - MIN (5)
      - 580
      - comparison with min1 and min2 and the update, a loop within one lane
-   * - WB
+   * - WB (31 + k)
      - 580
-     - R1 read, R_new and the saturating addition, with Q taken from a register behind the FIFO macro
-   * - IROT1, IROT2
+     - R1 read and R_new
+   * - IROT1 (32 + k)
      - 580
-     - the inverse rotator across the die
-   * - WR
+     - the saturating addition with Q from the register behind the FIFO macros, and three inverse-rotator
+       levels
+   * - IROT2 (33 + k)
+     - 580
+     - four inverse-rotator levels across the die
+   * - WR (34 + k)
+     - 580
+     - load or write-back select and pin override into the APP write register
+   * - 35 + k
      - 545 (estimate)
-     - pin override and write data into the APP macros
+     - write data from its register into the APP macros
 
-RD is the tightest control stage. The rotator's seven multiplexer levels across about 300 um are split
-over two stages, and three more stages are free within the write-back turnaround if the wire needs them.
-The port budgets are given in *Athyrium-LDPC engine integration notes*, section Port budgets.
+The issue control takes the ROM word and the scoreboard verdict from registers ahead of RD, so the read
+address registers drive the macros with wire and buffers only. The rotator's seven multiplexer levels
+are split over two stages each way, and one more stage is free within the write-back turnaround if the
+wire needs it. The port budgets are given in *Athyrium-LDPC engine integration notes*, section Port
+budgets.
