@@ -323,8 +323,11 @@ registers.
      - 1500 (shift)
      - scan chain outputs
 
-Every port input is registered before any logic of depth, and every port output comes from a register,
-at most followed by an AND with the registered reset.
+Every port input is registered before any logic of depth. Every port output comes from a register, at
+most followed by an AND with the registered reset, with two exceptions. ahb_hreadyout and ahb_hresp are
+formed by a few gates from registers only (the response registers, the data-phase flag and the
+registered fclk reset), so they too change only at fclk edges. Each scan_out bit is the last flop of its
+chain ANDed with scan_en, so it is low in func mode.
 
 Handshakes
 ==========
@@ -362,14 +365,14 @@ Load rules
 ==========
 
 * A load opens at a command transfer or a replay transfer, and llr_ready is low whenever no load is open.
-  Beats offered early, including beats of the next codeword's tag, wait at the port.
 * An accepted beat whose llr_tag equals the active tag is counted. A beat with any other tag is taken and
   dropped without being counted (a stale beat). Stale and counted beats may come in any interleaving.
 * Columns may come in any order. A counted beat with llr_col above 99, or with a column already seen in
   this load, marks a load error. It still counts as one of the 100 and is not written.
-* The load closes on its 100th counted beat. llr_ready is low from the cycle after that beat's transfer
-  until the next load opens, so no further beat is taken. While a load is open, llr_ready may also fall
-  for single cycles.
+* The load closes on its 100th counted beat. After the transfer of the 99th counted beat, every transfer
+  is followed by a cycle with llr_ready low, so the engine never takes a beat in the cycle after the
+  100th, and a stale beat taken at that point costs one cycle. From the 100th counted beat on, llr_ready
+  stays low until the next load opens.
 * A load with an error ends the codeword with LOAD_ERROR after its 100th counted beat, with no decode and
   no data. This holds for a trial's replay too.
 * In a replay, the buffer manager resends the same 100 beats of the active tag, in any column order. The
@@ -378,7 +381,7 @@ Load rules
   a write-back on the APP write port.
 
 The buffer manager offers a codeword's beats only after the previous codeword's status has been
-transferred. Beats of a tag offered while no load is open wait at the port until one opens.
+transferred.
 
 Unload format
 =============
@@ -404,16 +407,15 @@ Requests that meet
 
    * - case
      - outcome
-   * - LLR beats offered before their command
-     - they wait, because llr_ready is low until the command opens the load
+   * - LLR beats offered before the command or replay transfer that opens their load, including beats of
+       the next codeword's tag
+     - they wait at the port until a load opens
    * - a command offered while a codeword is active
      - it waits until the status has been transferred and the write-backs have drained
    * - a load against a pending APP write-back
      - cannot happen, since the load opens only after the write-backs have drained
    * - a replay against a pending APP write
      - rpl_valid rises only after the write-backs have drained
-   * - beats of the active tag offered before the replay transfer
-     - they wait until the replay transfer opens the load
    * - stale beats during an open load
      - taken and dropped, in any order relative to the counted beats
    * - a command taken while a configuration copy is in flight
@@ -506,9 +508,16 @@ get an OKAY response with no wait state.
      - number of candidates
 
 The counters, LAST_STATUS and the candidate registers read a snapshot of the dclk side (see Crossings).
-While the dclk side is in reset they read their reset value. After a reset of either domain, a read of
-one of them waits (ahb_hreadyout low) until the first snapshot after the reset has landed, which takes
-well under 1 us, so a read never returns a value that the dclk side did not hold.
+A reset of either domain clears the fclk copy. Until the first snapshot after the reset has landed, a
+read of one of them goes as follows.
+
+* While SYNC_STATUS.dclk_reset reads 1, the read completes with its usual wait state and returns 0. In
+  the first two fclk cycles after dclk_reset has risen it can still return the last snapshot from before
+  the reset.
+* Otherwise the read is held with ahb_hreadyout low until the snapshot lands, well under 1 us after the
+  later reset has ended, and then returns it.
+
+A read therefore never returns a value that the dclk side did not hold.
 
 ID (0x000)
 ----------
@@ -724,15 +733,22 @@ Resets
 ======
 
 Both the assertion and the release of a reset pin pass two flops of its own clock. The synchronized reset
-takes effect at the second or third edge after the pin changes. From that edge the domain's handshake outputs
-are low, and the logic is reset at the following edge, so a transfer that completed before that edge is a
-normal transfer and none completes after it. Release works the same way. Each pin must stay low for at
-least 7.5 ns (three fclk cycles) with both clocks running. In shift mode (test_mode = 1) the pins drive
-the resets directly.
+takes effect at the second or third edge after the pin changes. From that edge the dclk handshake
+outputs are low and ahb_hreadyout holds any pending data phase. The logic is reset at the following
+edge, so a transfer that completed before that edge is a normal transfer and none completes after it.
+The one exception is the second cycle of an AHB-Lite ERROR response, described under frst_n alone.
+Release works the same way. Each pin must stay low for at least 7.5 ns (three fclk cycles) with both
+clocks running. In shift mode (test_mode = 1) the pins drive the resets directly.
 
 After both resets the engine is idle with the defaults. The fclk side sends the configuration, and
 cmd_ready rises once that copy has landed, within 1 us after the later reset ends. A domain's reset
 reaches the other domain within 20 ns of its pin.
+
+The flops of the AHB-Lite address phase have no reset, so their state at power-up is undefined. An
+interconnect that drives ahb_hready high whenever no data phase is under way clears the data-phase flag
+at the first fclk edge at which no transfer is addressed to the engine. A single-slave system that loops
+ahb_hreadyout straight back into ahb_hready can instead see one phantom transfer after the first reset, a
+read or a write of an undefined register with whatever ahb_hwdata holds.
 
 drst_n alone
 ------------
@@ -774,10 +790,13 @@ frst_n alone
      - what it sees
    * - AHB-Lite master
      - the address phase of a transfer is captured by flops outside the reset. A transfer whose data phase
-       falls while the registers are in reset is held with ahb_hreadyout low, and completes with OKAY once
-       they have left reset, so a write lands in the default registers and a read returns the value after
-       reset. With no such transfer ahb_hreadyout is high. After the reset CONFIG reads 14, and a read of a
-       snapshot register waits for the first snapshot (see Registers).
+       falls while the registers are in reset, its first cycle included, is held with ahb_hreadyout low
+       and completes once they have left reset. A word access completes with OKAY, so a write lands in
+       the default registers and a read returns the value after the reset. Any other access completes
+       with the two-cycle ERROR response after the reset. An ERROR response whose first cycle was already
+       shown when the reset took effect completes its second cycle inside the reset, since it touches no
+       register. With no data phase pending ahb_hreadyout is high. After the reset CONFIG reads 14, and a
+       read of a snapshot register waits for the first snapshot (see Registers).
    * - scheduler, command
      - cmd_ready is low from the cycle the fclk reset reaches dclk until the default configuration copy
        has landed.
