@@ -142,8 +142,10 @@ The budgets are external delays against the mean clock arrival at the block's po
 BUFx4_ASAP7_75t_L as the driver and 5 fF as the load. Inside, the port registers sit under their pins and
 within the sign-off port-skew window (about 30 ps of the mean arrival). Every input is registered before
 any logic of depth, and every output comes from a register, at most followed by an AND with the registered
-reset. The time left inside is the period less the budget and the setup uncertainty, before the port
-register's setup or clock-to-output.
+reset. The exceptions are ahb_hreadyout and ahb_hresp, a few gates on registers only, which still change
+only at fclk edges, and scan_out, each bit its chain's last flop ANDed with scan_en. The time left inside
+is the period less the budget and the setup uncertainty, before the port register's setup or
+clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -197,5 +199,10 @@ The block assumes the following of the chip around it:
 * The AHB-Lite master uses word accesses, waits on ahb_hreadyout, and accepts the ERROR response. Firmware
   reads SYNC_STATUS.config_pending as 0 before it relies on a new trial limit, and treats the counters and
   lists as snapshots up to 2 us old.
+* The AHB-Lite interconnect drives ahb_hready high whenever no data phase is under way, during the first
+  reset too. The flops of the engine's address phase have no reset and no defined state at power-up. A
+  single-slave system that loops ahb_hreadyout straight back into ahb_hready can therefore see one
+  phantom transfer after the first reset, a read or a write of an undefined register with whatever
+  ahb_hwdata holds.
 * The top provides the clocks and resets above, holds scan_en and test_mode at 0 in func, and keeps its
   own IR drop within the share above.
