@@ -14,8 +14,8 @@ exercises the case but cannot fail on it, the row says so, and a case whose reco
 open. The status rests on these runs.
 
 * The testbench's nine runs (*Testbench*, section Runs) all end with BENCH PASS on the RTL of commit
-  a025c6f in the two-state simulator that sign-off's bench check uses, and the workload run gives
-  FIGURE iteration_cycles 304.
+  a025c6f, with the testbench and vectors of commit f663d9a, in the two-state simulator that sign-off's
+  bench check uses. The workload run gives FIGURE iteration_cycles 304.
 * The reference model's tests (tests/test_model.py) pass, nine of nine.
 * The RTL assertions ``turnaround``, ``port_single``, ``gap_even`` and ``port_shared`` are on in every
   run. ``turnaround`` fires on a copy of ``ldpc_writeback`` that starts the write-back two cycles late,
