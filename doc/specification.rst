@@ -412,11 +412,11 @@ write. With this code table the scoreboard never holds issue. STALL_CYCLES count
 does, and the testbench's ahb and workload runs read it as 0 after their decodes.
 
 A failed verdict holds issue for two cycles, after which the verdict is taken again. A hold stops issue
-only, write-back keeps draining, and every stage carries a valid bit. Every hold therefore lasts an even
-number of cycles (two for each failed verdict, four at an iteration boundary), which keeps the V2C FIFO's
-write and read slots on opposite cycle parities (below). The RTL assertion ``gap_even`` checks that every
-gap between two reads of a run is even. The stall event to the counters (ev_stall) comes from a register,
-one cycle after the hold cycle it marks, and is high for as many cycles.
+only, write-back keeps draining, and every stage carries a valid bit. Every hold lasts an even number of
+cycles (two for each failed verdict, four at an iteration boundary), which keeps the V2C FIFO's write and
+read slots on opposite cycle parities (below). The RTL assertion ``gap_even`` checks that every gap
+between two reads of a run is even. The stall event to the counters (ev_stall) comes from a register, one
+cycle after the hold cycle it marks, and is high for as many cycles.
 
 An iteration takes 300 issue cycles plus exactly 4 cycles of hold at the iteration boundary, plus any
 scoreboard holds, which is 304 cycles against the 330 allowed. The testbench's workload run measures 304
@@ -484,9 +484,9 @@ read, which fetches the word of the next four slots, and one edge-sign write, wh
 the slots eight earlier. The other two slots of every four are open for a state prefetch and a state
 store. Each layer prefetches the next layer's old state from its third slot on and stores the previous
 layer's finished state from its seventh slot on, four words of each. Every operation is tied to cycle 0
-of its slot, so no hold can make two of them meet. The port is busy in 246 of the 300 slots of an
-iteration. In the first iteration of an attempt the memory is read only at the iteration's end, for the
-second iteration's first edge-sign word and layer 0's old state.
+of its slot, so no hold can make two of them meet. From the second iteration on the port is busy in 246
+of the 300 slots of an iteration. In the first iteration of an attempt the memory is read only at the
+iteration's end, for the second iteration's first edge-sign word and layer 0's old state.
 
 Check-state register file
 =========================
