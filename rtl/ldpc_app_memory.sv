@@ -122,6 +122,6 @@ module ldpc_app_memory
   end
 
   // The load port is opened only once no write-back is pending, so the two never share a cycle.
-  port_shared : assert property (@(posedge clk) disable iff (!rst_n) !(loading_q && back_valid) && (loading_q || !load_valid));
+  port_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(loading_q && back_valid) && (loading_q || !load_valid));
 
 endmodule

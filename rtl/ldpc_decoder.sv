@@ -458,6 +458,6 @@ module ldpc_decoder
     end
   end
 
-  turnaround : assert property (@(posedge clk) disable iff (!rst_n) awaiting_write_q |-> since_last_read_q <= 4'd10);
+  turnaround : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) awaiting_write_q |-> since_last_read_q <= 4'd10);
 
 endmodule

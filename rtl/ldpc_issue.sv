@@ -357,10 +357,10 @@ module ldpc_issue
   end
 
   // Every gap between two reads of a run is even, so the FIFO's write and read parities hold.
-  gap_even : assert property (@(posedge clk) disable iff (!rst_n) fire |-> !gap_odd_q);
+  gap_even : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fire |-> !gap_odd_q);
 
   // No fresh slot outlives a kill, so none reaches the flip-history write of stage 3.
-  fresh_dropped : assert property (@(posedge clk) disable iff (!rst_n)
+  fresh_dropped : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     kill |=> !((stage[0].valid && stage[0].fresh) || (stage[1].valid && stage[1].fresh) || (stage[2].valid && stage[2].fresh)));
 
 endmodule

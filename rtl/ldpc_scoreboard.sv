@@ -34,6 +34,6 @@ module ldpc_scoreboard
   assign any_pending = |pending_q;
 
   // A column is read again only after its previous write-back, so a set never meets a pending bit.
-  set_free : assert property (@(posedge clk) disable iff (!rst_n) set_valid |-> !pending_q[set_column]);
+  set_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) set_valid |-> !pending_q[set_column]);
 
 endmodule

@@ -144,6 +144,6 @@ module ldpc_v2c_fifo
   assign q_back = current_q;
 
   // The write and read slots fall on opposite cycle parities, so the single port is never asked twice.
-  port_single : assert property (@(posedge clk) disable iff (!rst_n) !(write_now && read_next));
+  port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_now && read_next));
 
 endmodule

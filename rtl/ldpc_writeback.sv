@@ -140,6 +140,6 @@ module ldpc_writeback
   assign active = sequence_q.valid | new_q.valid | add_q.valid | rotate_q.valid | write_q.valid;
 
   // Layers are at least 25 slots apart, so one write-back sequence ends before the next begins.
-  sequence_single : assert property (@(posedge clk) disable iff (!rst_n) start |-> !step);
+  sequence_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !step);
 
 endmodule
