@@ -1,10 +1,14 @@
 include = "signoff/ldpc_engine.limits.toml"
 design = "design.json"
 
+# The flow writes under build/ unless make is given another BUILD.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ldpc_engine.v"
-def = "build/final/ldpc_engine.def"
-gds = "build/final/ldpc_engine.gds"
+synth = "$build/synth/ldpc_engine.v"
+def = "$build/final/ldpc_engine.def"
+gds = "$build/final/ldpc_engine.gds"
 
 # MODES
 [[mode]]
