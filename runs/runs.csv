@@ -5,3 +5,4 @@ route-1,d40f052*,route,11.2,0.0,4.8,425,1067,14178.4,94675,violations at three r
 route-2,d40f052*,route,7.9,0.0,5.0,1307,0,14516.1,98774,macros on the 0.432 um grid; global-route estimates; hold -6.0 once extracted
 route-3,b8c0158*,final,10.0,0.0,5.4,,0,14699.7,101159,hold repaired on extracted wires; netlist not equivalent
 route-4,da41203*,final,19.3,0.0,5.1,1226,0,14618.6,99490,macro clocks off gated leaves; equivalent to the RTL
+route-5,78661dd,final,36.7,0.0,5.1,883,0,14661.4,101325,shift mode repaired from the tree on; sign-off slack passes (setup +31.6 ps; hold +3.5 ps)
