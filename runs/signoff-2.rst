@@ -32,7 +32,7 @@ Figure                           route-4        route-5
 sign-off setup, func SS          +29.5 ps       +31.6 ps
 sign-off hold, worst             -45.5 ps       +3.5 ps
 hold misses at sign-off          27             0
-dclk latency at flops            280.7-303.1    258.1-279.7 ps
+dclk latency at flops            280.7-303.1 ps 258.1-279.7 ps
 dclk skew (tree builder)         22.4 ps        21.6 ps
 cells (no taps or fill)          99,490         101,325
 cell area                        14,618.6 um2   14,661.4 um2
@@ -41,6 +41,6 @@ equivalence with the RTL         equal          equal
 ================================ ============== ==============
 
 Global routing left 883 tracks above the adjusted capacity on 819 gcell edges, all within the tracks that
-exist, most of them on M6 over the APP row at the middle of the die, where the rotators cross it
+exist, most of them horizontal and over the APP row at the middle of the die, where the rotators cross it
 (``congestion.png``). The clock tree, port skew, electrical limits, the power grid, IR drop, DRC and LVS were
 not run here.
