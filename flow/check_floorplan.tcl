@@ -72,6 +72,48 @@ check utilization/start [expr {abs($start - 100 * $target_utilization) <= 0.5}] 
   [format "scan-inserted cells and macros %.2f%% of the core" $start]
 puts [format "NOTE utilization/placed: cells, taps and macros %.2f%% of the core" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
+# LOCAL DENSITY
+# Cell area over the free core area in each third of the width and in 10 um bins, and the hold buffers, for the
+# record of the run.
+set bin 10.0
+set columns [expr {int(ceil([um [$core dx]] / $bin))}]
+set rows [expr {int(ceil([um [$core dy]] / $bin))}]
+proc bin_add {table key value} {
+  upvar $table counts
+  if {[info exists counts($key)]} { set counts($key) [expr {$counts($key) + $value}] } else { set counts($key) $value }
+}
+foreach inst [concat $cells $macros] {
+  set box [$inst getBBox]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro_bins" : "cell_bins"}]
+  for {set x [expr {int([um [expr {[$box xMin] - [$core xMin]}]] / $bin)}]} {$x * $bin < [um [expr {[$box xMax] - [$core xMin]}]]} {incr x} {
+    for {set y [expr {int([um [expr {[$box yMin] - [$core yMin]}]] / $bin)}]} {$y * $bin < [um [expr {[$box yMax] - [$core yMin]}]]} {incr y} {
+      set lx [expr {max($x * $bin, [um [expr {[$box xMin] - [$core xMin]}]])}]
+      set ux [expr {min(($x + 1) * $bin, [um [expr {[$box xMax] - [$core xMin]}]])}]
+      set ly [expr {max($y * $bin, [um [expr {[$box yMin] - [$core yMin]}]])}]
+      set uy [expr {min(($y + 1) * $bin, [um [expr {[$box yMax] - [$core yMin]}]])}]
+      bin_add $kind "$x,$y" [expr {($ux - $lx) * ($uy - $ly)}]
+    }
+  }
+}
+set worst 0.0
+set thirds {0.0 0.0 0.0}
+set third_free {0.0 0.0 0.0}
+for {set x 0} {$x < $columns} {incr x} {
+  for {set y 0} {$y < $rows} {incr y} {
+    set area [expr {min($bin, [um [$core dx]] - $x * $bin) * min($bin, [um [$core dy]] - $y * $bin)}]
+    set free [expr {$area - ([info exists macro_bins($x,$y)] ? $macro_bins($x,$y) : 0.0)}]
+    set taken [expr {[info exists cell_bins($x,$y)] ? $cell_bins($x,$y) : 0.0}]
+    if {$free > 0.25 * $area} { set worst [expr {max($worst, $taken / $free)}] }
+    set third [expr {min(2, int(3 * ($x + 0.5) * $bin / [um [$core dx]]))}]
+    lset thirds $third [expr {[lindex $thirds $third] + $taken}]
+    lset third_free $third [expr {[lindex $third_free $third] + $free}]
+  }
+}
+puts [format "NOTE density/thirds: cells over free area %.1f%%, %.1f%%, %.1f%% from west to east" \
+  {*}[lmap taken $thirds free $third_free { expr {100 * $taken / $free} }]]
+puts [format "NOTE density/bins: densest 10 um bin with a quarter or more free, %.1f%% of its free area" [expr {100 * $worst}]]
+puts "NOTE cells/hold_buffers: [llength [lsearch -all -glob [lmap cell $cells { $cell getName }] hold*]]"
+
 # THRESHOLD VOLTAGES
 set logic [lsearch -all -inline -not -exact [lmap cell $cells { [$cell getMaster] getName }] $tap_cell]
 set slvt [llength [lsearch -all -glob $logic *_ASAP7_75t_SL]]
