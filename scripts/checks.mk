@@ -41,7 +41,7 @@ check-scan: check-database $(CELL_LIST)
 check-reset-x:
 	@mkdir -p $(CHECKS_BUILD)/reset_x
 	$(RUN_BENCH) --log $(CHECKS_BUILD)/reset_x/rtl.log --show RESET_X -- \
-	  $(call simulate,$(RTL) $(MACRO_MODELS) sim/ICGx2_ASAP7_75t_L.v tb/reset_x_tb.sv,reset_x_tb)
+	  $(call simulate,$(RTL) $(MACRO_MODELS) sim/ICGx2_ASAP7_75t_L.v sim/INVx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v tb/reset_x_tb.sv,reset_x_tb)
 
 check-reset-x-gates: $(CELL_LIST)
 	@mkdir -p $(CHECKS_BUILD)/reset_x
