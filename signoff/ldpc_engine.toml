@@ -32,6 +32,41 @@ model = ["sim/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable fields (CONFIG trial_limit, COUNTER_CLEAR) use write data bits 3:0 only, and NONSEQ and SEQ transfers are handled alike"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_config_receive.acknowledge", "u_registers.u_config_send.request", "u_registers.u_crossing_reset_dclk.acknowledge", "u_registers.u_crossing_reset_dclk.request", "u_registers.u_crossing_reset_fclk.acknowledge", "u_registers.u_crossing_reset_fclk.request", "u_registers.u_snapshot_receive.acknowledge", "u_registers.u_snapshot_send.request"]
+reason = "request and acknowledge levels of the reset, configuration and snapshot handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["drst_n", "frst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, whose assertion and release pass a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_config_send.held_data"]
+to = ["u_registers.u_config_receive.data"]
+reason = "configuration held stable under the request toggle; dclk captures it through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_snapshot_send.held_data"]
+to = ["u_registers.u_snapshot_receive.data"]
+reason = "counters, last status and candidate list held stable under the request toggle; fclk captures them through a clock gate opened by the synchronized request"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
