@@ -118,3 +118,4 @@ ci:
 	$(MAKE) check_routed
 	$(MAKE) check
 include scripts/checks.mk
+include tools/eqcheck.mk
