@@ -2,10 +2,23 @@ source $::env(FLOW_ROOT)/flow/settings.tcl
 open_stage scan_stitch
 
 # PORT BUFFERS
-# buffer_ports passes over the inputs held by case analysis, so scan_en and test_mode get theirs by hand.
+# buffer_ports passes over inputs held by case analysis and outputs that are constant in functional mode (the
+# gated scan outputs), so every port whose net does not meet one buffer gets its own here. Repair took the
+# buffer off a reset pin in an earlier run, so all port buffers are kept from here on.
 buffer_ports
-foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {dclk fclk}} continue
+  set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {![llength $cells]} continue
+  if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+    set label [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${label}_port \
+      -net_name ${label}_buffered
+  }
+  foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setDoNotTouch 1 }
 }
 
 # REPAIR
