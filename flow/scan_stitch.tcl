@@ -56,6 +56,19 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       }
     }
   }
+  # Nor may a lockup latch follow a synchronizer's first flop: its output must reach flops of its own clock only.
+  for {set n 0} {$n < [llength $order] - 1} {incr n} {
+    set here [lindex $order $n]
+    if {[lindex $here 2] eq [lindex $order [expr {$n + 1}] 2]} continue
+    if {![regexp $sync_first_stage [[lindex $here 3] getName]]} continue
+    for {set m [expr {$n - 1}]} {$m >= 0} {incr m -1} {
+      set candidate [lindex $order $m]
+      if {[lindex $candidate 2] eq [lindex $here 2] && ![regexp $sync_first_stage [[lindex $candidate 3] getName]]} {
+        set order [lreplace [lreplace $order $m $m $here] $n $n $candidate]
+        break
+      }
+    }
+  }
   lappend chains $order
 }
 
