@@ -57,7 +57,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha256
 $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%.sha256
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
-	@grep -h -E '^(FLOORPLAN|SCAN|TIMING|ROUTE)' $(@D)/$*.log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|CLOCK|TIMING|ROUTE)' $(@D)/$*.log || true
 
 .SECONDARY:
 .DELETE_ON_ERROR:

@@ -16,6 +16,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {capacitance slew fanout}
+report_clock_slew
 report_summary
 
 # OUTPUTS

@@ -123,6 +123,16 @@ proc clock_port {net} {
   return $port
 }
 
+# Sign-off holds register clock pins to 60 ps of slew at the typical corner; the slow corner is counted here.
+proc report_clock_slew {} {
+  set sharp 0
+  set blunt 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > 60} { incr blunt } else { incr sharp }
+  }
+  puts "CLOCK $blunt of [expr {$sharp + $blunt}] clock pins above 60 ps of slew at the slow corner"
+}
+
 proc save_stage {stage} {
   global build top
   file mkdir $build/$stage
