@@ -22,19 +22,19 @@ the macro's own net from the RTL (dclk for all 20). The check then passed::
     free (not paired one to one), assuming inputs held at constants: scan_en=0; ... golden_x: dont_care;
     control_rule: off; boxes, compared at their pins alone: 20
 
-================================ ============== ==============
+================================ ============== ==================
 Figure                           route-3        route-4
-================================ ============== ==============
+================================ ============== ==================
 equivalence                      not equal      equal
 dclk latency at flops            not recorded   280.7 to 303.1 ps
 dclk skew (tree builder)         not recorded   22.4 ps
-hold buffers at the tree        not recorded   13,291
+hold buffers at the tree         not recorded   13,291
 dclk setup, extracted            +10.0 ps       +19.3 ps
 dclk hold, extracted             +5.4 ps        +5.1 ps
 router violations                0              0
 cells (no taps or fill)          101,159        99,490
 cell area                        14,699.7 um2   14,618.6 um2
-================================ ============== ==============
+================================ ============== ==================
 
 The check holds scan_en at 0 and pairs registers freely; it does not check the scan chains, whose shift is
 simulated by the project's scan check.

@@ -6,3 +6,5 @@ route-2,d40f052*,route,7.9,0.0,5.0,1307,0,14516.1,98774,macros on the 0.432 um g
 route-3,b8c0158*,final,10.0,0.0,5.4,,0,14699.7,101159,hold repaired on extracted wires; netlist not equivalent
 route-4,da41203*,final,19.3,0.0,5.1,1226,0,14618.6,99490,macro clocks off gated leaves; equivalent to the RTL
 route-5,78661dd,final,36.7,0.0,5.1,883,0,14661.4,101325,shift mode repaired from the tree on; sign-off slack passes (setup +31.6 ps; hold +3.5 ps)
+route-6,638fe48,final,30.2,0.0,5.2,1009,0,14352.3,97460,every port buffered and its buffer kept through repair
+route-7,86432fd,final,24.5,0.0,8.2,1026,0,14214.4,95489,macro clocks on buffers of their own; no clock pin above 60 ps at the slow corner
