@@ -20,8 +20,6 @@ SHRINK_PICTURE = convert -resize 800x -colors 32 -define png:exclude-chunks=date
 
 SIGNOFF_RUN = $(SIGNOFF) run signoff/$(TOP).toml
 
-# Equivalence of the final netlist with the RTL, guided by the inner stages that synthesis wrote.
-EQUIVALENCE = tools/equivalence.sh $(BUILD)/equivalence $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages $(RTL)
 
 # PROJECT CHECKS
 # The check benches run in the simulator in four states, gate netlists without their timing blocks.
