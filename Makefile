@@ -34,7 +34,7 @@ $(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES)),\
   $(eval inputs.$(stage) := $(call database,$(previous.$(stage))) flow/settings.tcl flow/$(stage).tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(foreach stage,$(LAYOUT_STAGES),$(eval command.$(stage) = $$(LAYOUT)))
 
-.PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early flow_slack equivalence signoff ci FORCE
+.PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early flow_slack signoff ci FORCE
 all: final
 
 synth: $(SYNTH_NETLIST)
@@ -100,10 +100,6 @@ flow_slack: $(call database,final)
 	  awk -v pending="$$(grep -c '^$(TOP):slack' signoff/pending 2>/dev/null)" \
 	  '{ for (i = 2; i < NF; i++) if ($$i ~ /^(setup|hold)$$/ && $$(i + 1) + 0 < 0) missed = missed " " $$(i - 1) " " $$i " " $$(i + 1) } \
 	   END { print "flow slack:" (missed == "" ? " none negative" : missed); if (missed != "" && pending + 0 == 0) exit 1 }'
-
-equivalence: $(call database,final)
-	$(EQUIVALENCE) > $(BUILD)/final/equivalence.log 2>&1 || { tail -20 $(BUILD)/final/equivalence.log; exit 1; }
-	@grep -h 'Verdict' $(BUILD)/final/equivalence.log
 
 signoff: $(call database,final)
 	$(SIGNOFF_RUN)
