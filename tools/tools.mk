@@ -5,6 +5,9 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
 # Synthesis reads its settings from the environment.
+# The line of synthesis's log that gives the cell count and the estimated slack.
+SYNTHESIS_SUMMARY = grep -h 'FLOW-040'
+
 SYNTHESIS = SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(abspath $(BUILD))/synth \
   SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) tools/synth.tcl
 
