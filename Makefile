@@ -52,7 +52,7 @@ $(BUILD)/stamps/%.sha256: $$(inputs.$$*) FORCE
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha256
 	@mkdir -p $(@D)
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(@D)/synth.log
+	@$(SYNTHESIS_SUMMARY) $(@D)/synth.log
 
 $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%.sha256
 	@mkdir -p $(@D)
@@ -106,12 +106,14 @@ signoff: $(call database,final)
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench
+	python3 -m pytest -q tests/test_model.py
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) final
 	$(MAKE) flow_slack
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check_routed
 	$(MAKE) check
+	$(MAKE) checks
 include scripts/checks.mk
 include tools/eqcheck.mk
