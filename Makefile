@@ -101,8 +101,11 @@ flow_slack: $(call database,final)
 	  '{ for (i = 2; i < NF; i++) if ($$i ~ /^(setup|hold)$$/ && $$(i + 1) + 0 < 0) missed = missed " " $$(i - 1) " " $$i " " $$(i + 1) } \
 	   END { print "flow slack:" (missed == "" ? " none negative" : missed); if (missed != "" && pending + 0 == 0) exit 1 }'
 
+# The whole sign-off, then the project's own checks of what it does not measure.
 signoff: $(call database,final)
 	$(SIGNOFF_RUN)
+	$(MAKE) check_routed
+	$(MAKE) checks
 
 # CONTINUOUS INTEGRATION
 ci:
