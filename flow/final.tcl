@@ -17,6 +17,7 @@ report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {capacitance slew fanout}
 report_clock_slew
+report_limits
 report_summary
 
 # OUTPUTS

@@ -25,6 +25,7 @@ foreach bterm [$block getBTerms] {
 # The case-held scan enable reaches every flop, so its net is buffered too.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_scan_enable 20
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

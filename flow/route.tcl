@@ -11,6 +11,7 @@ global_route -congestion_report_file $build/route/congestion.rpt -allow_congesti
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
+repair_scan_enable 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

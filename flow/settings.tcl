@@ -123,6 +123,20 @@ proc clock_port {net} {
   return $port
 }
 
+# Case analysis holds scan_en in both modes, and the timer then leaves the slews of its tree out, which sign-off
+# counts. The tree is repaired, and its limits reported, with the functional hold taken off for the while.
+proc repair_scan_enable {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc report_limits {} {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Sign-off holds register clock pins to 60 ps of slew at the typical corner; the slow corner is counted here.
 proc report_clock_slew {} {
   set sharp 0
