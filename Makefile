@@ -107,6 +107,17 @@ signoff: $(call database,final)
 	$(MAKE) check_routed
 	$(MAKE) checks
 
+# Views of the block for a top level, one session each, and a timing model for each corner alone.
+view = FLOW_VIEW=$(1) FLOW_CORNER=$(2) $(LAYOUT) flow/views.tcl > $(BUILD)/views/$(1)$(2).log 2>&1 || { tail -30 $(BUILD)/views/$(1)$(2).log; exit 1; }
+.PHONY: views
+views: $(call database,final) flow/views.tcl
+	@mkdir -p $(BUILD)/views
+	$(call view,abstract)
+	$(call view,parasitics)
+	$(call view,netlist)
+	$(call view,timing,slow)
+	$(call view,timing,fast)
+
 # CONTINUOUS INTEGRATION
 ci:
 	python3 -m pytest -q tests/test_model.py
