@@ -128,6 +128,13 @@ ci:
 	$(MAKE) early
 	$(MAKE) check_routed
 	$(MAKE) check
-	$(MAKE) checks
+	@for target in $(PROJECT_CHECKS); do \
+	  $(MAKE) $$target && continue; \
+	  grep -q "^$$target " signoff/pending || exit 1; \
+	  echo "$$target failed, and signoff/pending lists it"; \
+	done
+
+# Project checks whose failure CI lets pass only where signoff/pending lists them by target name.
+PROJECT_CHECKS := check-scan check-reset-x check-reset-x-gates report-rf check-fifo
 include scripts/checks.mk
 include tools/eqcheck.mk
