@@ -35,7 +35,7 @@ those figures are estimates.
 | Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 6.3%, VSS 5.8% at 261 mW (17.4% and 14.4% before the denser grid) | pdn-1 (open) |
 | Cells | about 82,000 (limit 164,000) | 68,501 after synthesis (19,430 flops), 95,489 after routing | route-7 |
 | Iteration | at most 330 cycles | 304 cycles | bench workload run |
-| Register file | flops and muxes, area and setup slack per port | 1,727.6 um2; R0 +163.9, R1 +96.0, R2 +90.6, W0 +356.5, W1 +195.3 ps (placement estimates) | runs/checks.rst |
+| Register file | flops and muxes, area and setup slack per port | 1,985.5 um2 with its input logic; R0 +234.1, R1 +194.6, R2 +187.9, W0 +492.4, W1 +470.9 ps at SS, extracted | `make report-rf` in CI's run of 1f9cd9e |
 | Sign-off | SIGNOFF PASS | not signed off: IR drop open, DRC not yet run to its end | signoff-5 |
 
 ## Status
@@ -53,6 +53,8 @@ The design is **not signed off**. What stands:
   DRC step, so DRC, and the mutant, clock, constraint and exception checks of that run, have no verdict from a
   whole run yet (the clock checks passed on their own in signoff-4, and CI's early run holds the constraints to the
   specification).
+- The V2C FIFO unit bench (`make check-fifo`) fails on the committed FIFO, whose read side changed after the
+  bench was written; it is listed in signoff/pending, and the top-level bench passes through that FIFO.
 - Not built yet: a scripted ECO stage on the routed database.
 - CI takes about an hour, not the 30 minutes aimed at: the full-size flow alone takes about 10 minutes and
   the mutant check about 15.
