@@ -1,5 +1,5 @@
 Sign-off of route-7: clocks pass, scan-enable slew
-=================================================
+==================================================
 
 ``signoff run signoff/ldpc_engine.toml --only slack,electrical,clocks,routing,macros,grid,placement`` on run
 route-7, built in a clean clone, took 45 minutes (the clock audit 40 of them)::
@@ -25,4 +25,4 @@ of that tree out, while sign-off counts them. With the case analysis taken off, 
 up to 367 ps. The resize and routing stages now repair the tree with the case analysis off for the while
 (``repair_scan_enable`` in ``flow/settings.tcl``), and the final stage reports slew and load limits the same
 way. In run route-8 the routing stage found five slow nets and buffered them, and the final report lists no
-violation. Sign-off of route-8 is recorded once it has run.
+violation. Sign-off of route-8 is in record signoff-5.
