@@ -10,7 +10,7 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins on M9.
 # The block draws about 260 mW on the workload, so M5, M7, M8 and M9 run at half the pitch of the first grid,
-# which had dropped 17% (runs signoff-5 and pdn-2).
+# which had dropped 17% (runs signoff-6 and pdn-2).
 # Narrow M7 straps under the M9 ones take the mesh down to M6: a via stack from M5 straight to M8 left M6 pads
 # as tall as an M8 strap, past the deck's 640 nm limit (M6.W.2).
 define_pdn_grid -name core -pins M9

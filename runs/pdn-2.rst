@@ -13,7 +13,7 @@ commit 1813db8 in a clone: 0 router violations, flow slack +26.5 ps setup and +5
     figures: power_mw=260.26
 
 ============================ ============ ============ ============
-Figure                       signoff-5    pdn-1        pdn-2
+Figure                       signoff-6    pdn-1        pdn-2
 ============================ ============ ============ ============
 VDD drop                     17.4%        6.3%         3.39%
 VSS drop                     14.4%        5.8%         3.09%

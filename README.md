@@ -16,7 +16,7 @@ chip integration. The review of the plan is in [doc/design_review.rst](doc/desig
 ## Targets and results
 
 The layout figures are sign-off's, from the runs named in the last column, which are recorded in
-[runs/](runs/README.rst): signoff-4 was built from commit 86432fd, signoff-5 from a990337 and pdn-2 from
+[runs/](runs/README.rst): signoff-4 was built from commit 86432fd, signoff-6 from a990337 and pdn-2 from
 1813db8 with the grid of ``flow/pdn.tcl`` now committed. The bench figures come from commit c78313b. Paths into the SRAM macros rest on their
 typical-only timing views, and the power and IR drop on the specification's figure for each macro, so
 those figures are estimates.
@@ -30,13 +30,13 @@ those figures are estimates.
 | Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; port skew 23.5 ps of the 35.7 ps window | signoff-3, signoff-4 |
 | Outline | 2:1, long edge north, 62% starting utilization | 302.94 x 151.47 um die, 61.92% | route-7 floorplan check |
 | Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | floorplan check |
-| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | floorplan check, signoff-5 routing |
+| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | floorplan check, signoff-6 routing |
 | SLVT | at most 32% of cells | 6.9% | floorplan check of the a990337 layout |
 | Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 3.39%, VSS 3.09% at 260 mW (17.4% and 14.4% before the denser grid) | pdn-2 (open) |
 | Cells | about 82,000 (limit 164,000) | 68,501 after synthesis (19,430 flops), 95,489 after routing | route-7 |
 | Iteration | at most 330 cycles | 304 cycles | bench workload run |
 | Register file | flops and muxes, area and setup slack per port | 1,985.5 um2 with its input logic; R0 +234.1, R1 +194.6, R2 +187.9, W0 +492.4, W1 +470.9 ps at SS, extracted | `make report-rf` in CI's run of 1f9cd9e |
-| Sign-off | SIGNOFF PASS | not signed off: IR drop open, DRC not yet run to its end | signoff-5 |
+| Sign-off | SIGNOFF PASS | not signed off: IR drop open; DRC and LVS pass on route-9 (signoff-5), not yet on the denser grid of pdn-2 | signoff-5, signoff-6 |
 
 ## Status
 
@@ -49,9 +49,9 @@ The design is **not signed off**. What stands:
   violation, timing in both modes at all three corners, gate-level simulation, LVS by trace, and the hand-off
   views (`make views`: GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF, SDC).
 - Open, in [signoff/pending](signoff/pending): static IR drop (3.39% and 3.09% against 3% after the grid was made
-  denser, run pdn-2, whose grid has not yet been through DRC), and the recorded run. The whole run of signoff-5 was stopped during its
-  DRC step, so DRC, and the mutant, clock, constraint and exception checks of that run, have no verdict from a
-  whole run yet (the clock checks passed on their own in signoff-4, and CI's early run holds the constraints to the
+  denser, run pdn-2, whose grid has not yet been through DRC), and the recorded run. The whole run of signoff-6 was stopped during its
+  DRC step; DRC and LVS then passed on their own on route-9 (signoff-5), but not yet on the denser grid, and
+  the mutant, clock, constraint and exception checks have no verdict from one whole run yet (the clock checks passed on their own in signoff-4, and CI's early run holds the constraints to the
   specification).
 - The V2C FIFO unit bench (`make check-fifo`) fails on the committed FIFO, whose read side changed after the
   bench was written; it is listed in signoff/pending, and the top-level bench passes through that FIFO.
