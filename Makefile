@@ -137,4 +137,4 @@ ci:
 # Project checks whose failure CI lets pass only where signoff/pending lists them by target name.
 PROJECT_CHECKS := check-scan check-reset-x check-reset-x-gates report-rf check-fifo
 include scripts/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
