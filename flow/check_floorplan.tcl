@@ -325,7 +325,7 @@ proc next_in_chain {net} {
         lappend found [list flop $cell]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $cell]
-      } elseif {[regexp {^(BUF|HB|INV)} $master] || ([string match scan_out_gate_* [$cell getName]] && $pin eq "A")} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([string match scan_out_gate_* [$cell getName]] && $pin eq "A")} {
         lappend nets [[$cell findITerm Y] getNet]
       }
     }
@@ -338,7 +338,7 @@ proc driver_behind_buffers {net} {
   while {$net ne "NULL"} {
     set driver {}
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return $driver }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} { return $driver }
     set net [[$driver findITerm A] getNet]
   }
   return {}
@@ -350,7 +350,7 @@ proc root_port {net} {
     foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return "" }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
   return ""
@@ -426,7 +426,7 @@ while {[llength $nets]} {
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   set worst [expr {max($worst, [llength $loads])}]
   foreach iterm $loads {
-    if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
   }
 }
 check scan/enable [expr {$port_loads == 1 && $worst <= 128}] "port drives $port_loads pins, largest fanout in its tree $worst"
