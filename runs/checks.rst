@@ -107,8 +107,10 @@ V2C FIFO
 The bench drives the FIFO together with the write-back sequence that reads it, as the decoder wires them.
 Slots reach issue stage 5 one a cycle, with random stalls of 2 to 8 cycles and a hold of exactly four cycles at
 each iteration boundary, over three runs of four iterations. Every slot carries random Q and idle cycles carry
-fresh data that must not be taken. The write-back's rank read marks the cycle in which a slot's Q is summed,
-and Q must come back in issue order, each slot once. A cycle with a pair write and a pair read fails.
+fresh data that must not be taken. When a layer's last slot leaves stage 5 in cycle t, the Q of its edge k is
+summed in cycle t + 3 + k, as the specification's write-back table gives. In that cycle ``q_back`` must equal
+the slot's Q, in issue order and each slot once, and the write-back's rank read, one cycle earlier, must
+mark the same cycles. A cycle with a pair write and a pair read fails.
 
 ====== =========== =============== ========================= ===================== ===============
 Seed   Stalls (%)  Slots summed    Stalls (cycles)           Pair writes and reads Meetings
@@ -147,6 +149,11 @@ V2C FIFO        one stall of one cycle, given as                         9 meeti
                 ``FIFO_PLUSARGS=+odd_stall_at=100``                      port_single assertion, BENCH FAIL
 V2C FIFO        FIFO copy whose even column takes the odd half of the    1,800 slots wrong, BENCH FAIL
                 word read
+V2C FIFO        FIFO copy that reads the odd column from the macro in     1,042, 661 and 449 slots wrong (seeds
+                its own slot, without the waiting register               1, 2, 3), BENCH FAIL
+V2C FIFO        FIFO copy that captures the pair a cycle early           3,600 slots wrong, BENCH FAIL
+V2C FIFO        write-back copy whose rank read comes a cycle early      0 slots wrong, 284 timing differences,
+                                                                         BENCH FAIL
 =============== ======================================================== ===========================================
 
 The reset bench with hready tied to hreadyout shows why an interconnect must drive it. The address-phase flops
