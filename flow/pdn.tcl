@@ -9,15 +9,16 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins on M9.
-# The block draws about 260 mW on the workload, so M5, M7, M8 and M9 run at half the pitch of the first grid,
-# which had dropped 17% (runs signoff-6 and pdn-2).
+# The block draws about 260 mW on the workload, so every strap layer runs at half the pitch of the first grid,
+# which had dropped 17% (runs signoff-6, pdn-2 and pdn-3). M6 at 5.4 um doubles the vias that take the
+# register files' current up from the macro grid's M5, which had held the drop at 3.4%.
 # Narrow M7 straps under the M9 ones take the mesh down to M6: a via stack from M5 straight to M8 left M6 pads
 # as tall as an M8 strap, past the deck's 640 nm limit (M6.W.2).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
