@@ -11,8 +11,8 @@ RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".j
 include tools/tools.mk
 
 # STAGES
-# Each layout stage reads the database of the one before it. An ECO works on the final database and slots in
-# once its script lands in flow/.
+# Each layout stage reads the database of the one before it. The ECO stage repairs what the filled layout still
+# misses on extracted wires, and writes the outputs.
 LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch resize cts route final eco
 previous.pdn := floorplan
 previous.scan_swap := pdn
@@ -35,7 +35,7 @@ $(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES)),\
 $(foreach stage,$(LAYOUT_STAGES),$(eval command.$(stage) = $$(LAYOUT)))
 
 .PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early flow_slack signoff ci FORCE
-all: final
+all: eco
 
 synth: $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(call database,$(stage))))
@@ -57,7 +57,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha256
 $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%.sha256
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
-	@grep -h -E '^(FLOORPLAN|SCAN|CLOCK|TIMING|ROUTE)' $(@D)/$*.log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|CLOCK|TIMING|ROUTE|ECO)' $(@D)/$*.log || true
 
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -95,14 +95,14 @@ runs/congestion.png: $(call database,route) flow/congestion_picture.py
 	  --lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x128.lef --png $@
 
 # Negative slack of the flow's final timing fails unless signoff/pending lists a slack miss.
-flow_slack: $(call database,final)
-	@grep '^TIMING' $(BUILD)/final/final.log | tail -1 | tr -d ',' | \
+flow_slack: $(call database,eco)
+	@grep '^TIMING' $(BUILD)/eco/eco.log | tail -1 | tr -d ',' | \
 	  awk -v pending="$$(grep -c '^$(TOP):slack' signoff/pending 2>/dev/null)" \
 	  '{ for (i = 2; i < NF; i++) if ($$i ~ /^(setup|hold)$$/ && $$(i + 1) + 0 < 0) missed = missed " " $$(i - 1) " " $$i " " $$(i + 1) } \
 	   END { print "flow slack:" (missed == "" ? " none negative" : missed); if (missed != "" && pending + 0 == 0) exit 1 }'
 
 # The whole sign-off, then the project's own checks of what it does not measure.
-signoff: $(call database,final)
+signoff: $(call database,eco)
 	$(SIGNOFF_RUN)
 	$(MAKE) check_routed
 	$(MAKE) checks
@@ -110,7 +110,7 @@ signoff: $(call database,final)
 # Views of the block for a top level, one session each, and a timing model for each corner alone.
 view = FLOW_VIEW=$(1) FLOW_CORNER=$(2) $(LAYOUT) flow/views.tcl > $(BUILD)/views/$(1)$(2).log 2>&1 || { tail -30 $(BUILD)/views/$(1)$(2).log; exit 1; }
 .PHONY: views
-views: $(call database,final) flow/views.tcl
+views: $(call database,eco) flow/views.tcl
 	@mkdir -p $(BUILD)/views
 	$(call view,abstract)
 	$(call view,parasitics)
@@ -122,7 +122,7 @@ views: $(call database,final) flow/views.tcl
 ci:
 	python3 -m pytest -q tests/test_model.py
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) flow_slack
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -20,10 +20,4 @@ report_clock_slew
 report_limits
 report_summary
 
-# OUTPUTS
 save_stage final
-write_verilog -remove_cells [concat $tap_cell $filler_cells] $build/final/$top.v
-# The fakeram macros have an abstract view only, so their cells stay empty in the GDS.
-write_gds -tech $platform/KLayout/asap7.lyt -allow_empty {fake.*} \
-  -cells [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds] \
-  $build/final/$top.gds

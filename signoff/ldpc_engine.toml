@@ -7,8 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/synth/ldpc_engine.v"
-def = "$build/final/ldpc_engine.def"
-gds = "$build/final/ldpc_engine.gds"
+def = "$build/eco/ldpc_engine.def"
+gds = "$build/eco/ldpc_engine.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,54 @@
+source $::env(FLOW_ROOT)/flow/settings.tcl
+open_stage final
+set ::clock_tree_built 1
+read_constraints {func shift}
+
+# Slew and capacitance misses, the scan-enable tree's among them.
+proc limit_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
+# TIMING ON EXTRACTED WIRES
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+set limits_before [limit_violations]
+puts [format "ECO found setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_before $hold_before $limits_before]
+
+# REPAIR
+# Only a miss is repaired, so that a clean layout reaches the outputs unchanged. The fillers give way to the new
+# cells, and the repair reroutes and extracts what it touches, undoing a round that makes things worse.
+set repaired [expr {$setup_before < 0 || $hold_before < 0 || $limits_before > 0}]
+if {$repaired} {
+  remove_fillers
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  set violations [detailed_route_num_drvs]
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  set faults [check_wiring]
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  if {$violations || $faults} { error "the ECO left $violations router violations and $faults wiring faults" }
+}
+
+# REPORTS
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_clock_slew
+report_limits
+report_summary
+puts [format "ECO %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d to %d slew and capacitance violations" \
+  [expr {$repaired ? "repaired" : "nothing to repair"}] $setup_before [worst_slack -max] $hold_before [worst_slack -min] \
+  $limits_before [limit_violations]]
+
+# OUTPUTS
+save_stage eco
+write_verilog -remove_cells [concat $tap_cell $filler_cells] $build/eco/$top.v
+# The fakeram macros have an abstract view only, so their cells stay empty in the GDS.
+write_gds -tech $platform/KLayout/asap7.lyt -allow_empty {fake.*} \
+  -cells [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds] \
+  $build/eco/$top.gds
