@@ -302,6 +302,21 @@ set text [read $channel]
 close $channel
 set from [string first "\nNETS " $text]
 set high [expr {$from < 0 ? 0 : [regexp -all {\m(M8|M9|Pad|VIA78|VIA89)\M} [string range $text $from end]]}]
+
+# East-west wires across the middle of the die, against the tracks there
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set crossings {}
+foreach layer {M2 M4 M6} {
+  set count 0
+  foreach {- x1 x2} [regexp -all -inline "\\m$layer \\( (\\d+) \\d+(?: \\d+)? \\) \\( (\\d+) \\*" [string range $text $from end]] {
+    if {min($x1, $x2) < $middle && max($x1, $x2) > $middle} { incr count }
+  }
+  set tracks 0
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  for {set k 0} {$k < [$grid getNumGridPatternsY]} {incr k} { incr tracks [lindex [$grid getGridPatternY $k] 1] }
+  lappend crossings "$layer $count of $tracks"
+}
+puts "NOTE routing/middle: signal wires across the middle of the die, [join $crossings {, }] tracks"
 unset text
 check routing/layers [expr {$high == 0}] "$high signal wire shapes or vias above M7"
 
