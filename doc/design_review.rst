@@ -85,11 +85,13 @@ simulator then exits with status 1.
      - Bands across the full width and state macros beside their lanes. The rotators are built as
        natural-order log shifters, and their structure and the lane order are revisited first if a
        route overflows. A larger die only as a last resort, reported as a miss against the outline.
-     - Global route at full size. Runs route-2 to route-4 routed with no router violation. Global
-       routing left 1,307 (route-2) and 1,226 (route-4) tracks above its capacity less the 25% it keeps
-       back, all within the tracks that exist, and the congestion map in runs/ shows them over the middle
-       of the die. No crossing count has been recorded.
-     - open
+     - Global route at full size and the layout check's crossing count. Runs route-2 to route-10 routed
+       with no router violation. Global routing left 1,307 (route-2) and 1,226 (route-4) tracks above its
+       capacity less the 25% it keeps back, all within the tracks that exist, over the middle of the die
+       (congestion map in runs/). In route-10, 820 signal wires cross the die's middle line on M4 (of
+       3,156 tracks), 1,285 on M6 (of 2,367, the supply straps included) and 595 on M2. The runs pass,
+       but no run was made with the fix taken out, so nothing shows them failing on this case.
+     - exercised, cannot fail
    * - 5
      - The first floorplan put 17 macros and about 74,000 cells into the west two thirds, which gave 74.6%
        local utilization there against 36.5% in the east, near 80% once the halos are counted. The macros'
@@ -97,11 +99,14 @@ simulator then exits with status 1.
      - high
      - Every band spans the full width, and the hold buffers are budgeted within the 38% left at 62%
        starting utilization.
-     - First placement. Run place-1 recorded 61.95% starting and 63.69% placed utilization, a global
-       placement density overflow of 0.099 and no cell within the macro halos, and route-4 placed
-       13,291 hold buffers with the clock tree. No density map in 10 um bins and no utilization per
-       region has been recorded.
-     - open
+     - First placement and the layout check's density notes. Run place-1 recorded 61.95% starting and
+       63.69% placed utilization, a global placement density overflow of 0.099 and no cell within the
+       macro halos. In route-10 the cells fill 48.6%, 58.1% and 43.3% of the free area in the west,
+       middle and east thirds, the densest 10 um bin with a quarter or more free is 98.0% full, and
+       18,819 hold buffers bring the placed utilization to 67.5%, within the 38% left. The floorplan
+       check fails on a moved macro (finding 9), but the thirds are a note, not a check, so no run fails
+       on this case.
+     - exercised, cannot fail
    * - 6
      - A hold of odd length breaks the V2C FIFO's alternating write and read slots, so a pair write and a
        pair read need the single port in the same cycle. Reads that went on while flip-history writes

@@ -115,15 +115,17 @@ recorded with the first floorplan in runs/.
 Power
 =====
 
-The block's grid has M1 and M2 rails, sparse M5 and M6 straps and an M8 and M9 mesh. The VDD and VSS pins
-are the M9 straps of that mesh, and the top connects its own grid to them along their length.
+The block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
+every 10.8 um. The VDD and VSS pins are the M9 straps of that mesh, and the top connects its own grid to them
+along their length.
 
 The limit on static IR drop is 3% of the supply per rail, and it covers the sum of the top's drop down to
 the block's M9 pins and the block's own drop below them. The block's drop is analysed from ideal sources
 at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20 macros) and
 the cells' power from the workload run's activity. runs/ records the figure per rail, and the top's grid
-must hold its own drop at the block's pins within 3% less that figure. We plan to keep the block's own
-share at or below 1.5%, an estimate until the first power grid analysis.
+must hold its own drop at the block's pins within 3% less that figure. The block's own drop is 1.75% on VDD
+and 1.74% on VSS (run signoff-7), which leaves the top 1.25%. The figure rests on the macros' typical-only
+power and is an estimate.
 
 Scan
 ====

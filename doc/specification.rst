@@ -737,8 +737,8 @@ view) calls for at the fast corner, that is about 12,800 buffers of 0.058 um2 (H
 
 The 670 north pins leave about 0.44 um per pin along the edge, about nine M5 tracks each.
 
-The power grid has M1 and M2 rails, sparse M5 and M6 straps, and an M8 and M9 mesh with the block's supply
-pins on M9. Signals route on M1 to M7. Static IR drop stays within 3% per rail, with 2.5 mW per 1R1W
+The power grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
+every 10.8 um, with the block's supply pins on M9. Signals route on M1 to M7. Static IR drop stays within 3% per rail, with 2.5 mW per 1R1W
 macro and 3.5 mW per single-port macro added (58 mW for the 20 macros). LVT is the base library and SLVT
 is held to 32% of the cells.
 
