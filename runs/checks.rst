@@ -2,8 +2,9 @@ Project checks
 ==============
 
 The sign-off command does not trace scan chains, run the design in four states from unknown flops, report the
-check-state register file or exercise the V2C FIFO on its own. Four short checks of our own cover these, each
-from a make target in ``scripts/checks.mk``. A check reads what the flow has already written (the latest
+check-state register file or the clock trees' insertion, or exercise the V2C FIFO on its own. Short checks of
+our own cover these, each from a make target in ``scripts/checks.mk``. The block has one level, so flat timing
+across a hierarchy has nothing to run; the port budgets and the register-file report stand in its place. A check reads what the flow has already written (the latest
 stitched database, the synthesized netlist) and fails when that is missing, when its tool stops with an error,
 or when its last line is not a pass.
 
@@ -15,6 +16,7 @@ Target                      Runs                                         Reads
 ``check-reset-x``           ``tb/reset_x_tb.sv``, four-state, RTL        ``design.json`` sources, macro models
 ``check-reset-x-gates``     ``tb/reset_x_tb.sv``, four-state, gates      synthesized netlist
 ``report-rf``               ``scripts/report_rf.tcl``                    latest stitched database, functional SDC
+``report-clock``            ``scripts/report_clock.tcl``                 latest stitched database, functional SDC
 ``check-fifo``              ``tb/unit/v2c_fifo_tb.sv``, three seeds      FIFO and write-back RTL
 =========================== ============================================ ==========================================
 
@@ -22,8 +24,8 @@ Gate simulations use the kit's RVT cell models renamed to the LVT and SLVT cells
 (``scripts/map_cells.py``), without timing blocks. Flops and latches get 50 ps behind their outputs and every
 other cell none, so that a flop behind a deeper clock tree cannot take its neighbour's new value.
 
-We ran every check on the flow's full-size build (synthesized netlist and routed database), with the decoder
-RTL and the flow's later stages ahead of their commits. ``make checks BUILD=build/flow/full`` passed.
+``make checks`` passed every check on the build of commit 2d72f26 (run route-10), reading the ECO stage's
+database and the synthesized netlist, in 1 minute 41 seconds.
 
 Scan shift
 ----------
@@ -35,18 +37,16 @@ have only QN and the lockup latches and the output AND gates keep the polarity. 
 scan flops in the netlist, and the longest and shortest chain may differ by 5% of the longest.
 
 =================================== ==========================================
-Figure                              Routed database
+Figure                              ECO stage's database, route-10
 =================================== ==========================================
-scan flops in the netlist           19,231
+scan flops in the netlist           19,430
 chains                              16, all intact
-chain lengths                       1,201 to 1,202 shifts
+chain lengths                       1,214 to 1,215 shifts
 spread                              0.08% of the longest
-bits compared per chain             3,668 or 3,669
-lockup latches                      4
+bits compared per chain             3,705 or 3,706
 =================================== ==========================================
 
-The placed database after repair gave the same lengths. Only chain 0 has the odd length of 1,201, and its
-output is the inverse of the bits sent.
+The six chains of 1,215 flops have an odd length, and their outputs are the inverse of the bits sent.
 
 Four-state reset
 ----------------
@@ -78,28 +78,49 @@ own checks, at 1,785 ps.
 Register file
 -------------
 
-The report opens the database in the router's shell with the functional SDC and times the slow corner. A
-routed database is extracted. Extraction refused the routed layout, with 173 places where a net touches
-another net's metal, so these figures use placement estimates, as the report notes. The register file is
-found by its instance name ``u_decoder.u_state_rf``. Synthesis flattens it, so only its flops and clock gates
-keep that name, and the report adds the cells whose every load lies in the register file. The store mux of R2
-shares its cells with the edge-sign path into the state memory's write register and is not counted.
+The report opens the database in the router's shell with the functional SDC, extracts a routed database and
+times the slow corner. The register file is found by its instance name ``u_decoder.u_state_rf``. Synthesis
+flattens it, so only its flops and clock gates keep that name, and the report adds the cells whose every load
+lies in the register file. The store mux of R2 shares its cells with the edge-sign path into the state
+memory's write register and is not counted. The figures below are from the layout of run route-10 (commit
+2d72f26), on extracted parasitics with propagated clocks.
 
 ============ =========================================================== ================
 Port         Paths                                                       Worst slack
 ============ =========================================================== ================
-R0           from the OLD entry to the lanes                             163.9 ps
-R1           from the FIN entry to the lanes                             96.0 ps
-R2           from FIN and the issue stage's select into the state        90.6 ps
+R0           from the OLD entry to the lanes                             225.4 ps
+R1           from the FIN entry to the lanes                             218.4 ps
+R2           from FIN and the issue stage's select into the state        226.8 ps
              memory's write register
-W0           into NEXT, its enable registers and clock gates             356.5 ps
-W1           into FIN, its enable registers and clock gates              195.3 ps
-copy         into OLD from NEXT, its enable registers and clock gates    317.7 ps
+W0           into NEXT, its enable registers and clock gates             478.0 ps
+W1           into FIN, its enable registers and clock gates              471.7 ps
+copy         into OLD from NEXT, its enable registers and clock gates    498.2 ps
 ============ =========================================================== ================
 
 Paths from the reset port and the reset synchronizers are left out of the write ports. The cells under the
-instance name are 4,068 (1,482.2 um2), and 3,519 cells of input logic (245.4 um2) serve only them, for
-1,727.6 um2 in all. The placed database with ideal clocks gave between 91.4 ps (R2) and 377.0 ps (W0).
+instance name are 4,068 (1,481.5 um2), and 5,857 cells of input logic (417.8 um2) serve only them, for
+1,899.4 um2 in all.
+
+Clock trees
+-----------
+
+The report opens the database with both corners and the functional SDC, extracts it, and gives for each clock
+the insertion delay at the clock pins of its flops and latches and at the port registers, those that capture a data input or
+launch an output of the clock's interfaces (llr, cmd, rpl, dec and sts on dclk, ahb on fclk). It fails when the
+database is missing, extraction fails or a clock has no register or port register. On route-10:
+
+========== ========= ========================== ================= ========== ===========================
+Clock      Pins      Insertion at SS            Insertion at FF   Skew, SS   Port registers, SS
+========== ========= ========================== ================= ========== ===========================
+dclk       19,021    147.5 to 185.1 ps, mean    74.8 to 94.1 ps   37.7 ps    727, 149.2 to 179.7 ps,
+                     162.9                                                   spread 30.5 ps
+fclk       415       122.3 to 137.8 ps, mean    64.5 to 69.2 ps   15.5 ps    54, 129.1 to 133.6 ps,
+                     136.1                                                   spread 4.5 ps
+========== ========= ========================== ================= ========== ===========================
+
+The port registers' spread stays inside the window of 5% of the period that the port budgets allow for
+(35.7 ps on dclk, 125 ps on fclk). The clock gates' own clock pins arrive earlier (from 50.7 ps at SS), as
+the tree builder balances the gated branches behind them, and are left out of the figures.
 
 V2C FIFO
 --------
@@ -145,6 +166,7 @@ reset, gates    no synthesized netlist under BUILD                       "no syn
 register file   database copy without the OLD entry's 1,344 flops        "an entry of the register file is
                                                                          missing", exit 1
 register file   database path that does not exist                        the router's shell stops, exit 1
+clock trees     database path that does not exist                        "no database", exit 1
 V2C FIFO        one stall of one cycle, given as                         9 meetings, 18 slots wrong, the design's
                 ``FIFO_PLUSARGS=+odd_stall_at=100``                      port_single assertion, BENCH FAIL
 V2C FIFO        FIFO copy whose even column takes the odd half of the    1,800 slots wrong, BENCH FAIL

@@ -7,11 +7,11 @@ MACRO_MODELS := sim/fakeregfile_128x64.v sim/fakeram7_64x256.v sim/fakeram_256x1
 RUN_BENCH := python3 scripts/run_bench.py
 
 # The latest database with stitched chains.
-STITCHED_STAGES := final eco route cts resize scan_stitch
+STITCHED_STAGES := eco final route cts resize scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf check-fifo check-database
-checks: check-scan check-reset-x check-reset-x-gates report-rf check-fifo
+.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock check-fifo check-database
+checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock check-fifo
 
 check-database:
 	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
@@ -56,6 +56,14 @@ report-rf: check-database
 	  status=$$?; grep -E '^RF' $(CHECKS_BUILD)/rf/report_rf.log; \
 	  test $$status -eq 0 && grep -q '^RF clocks' $(CHECKS_BUILD)/rf/report_rf.log \
 	  || { echo "FAIL: exit $$status, log $(CHECKS_BUILD)/rf/report_rf.log"; exit 1; }
+
+# CLOCK TREES
+report-clock: check-database
+	@mkdir -p $(CHECKS_BUILD)/clock
+	CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) $(LAYOUT) scripts/report_clock.tcl > $(CHECKS_BUILD)/clock/report_clock.log 2>&1; \
+	  status=$$?; grep -E '^CLOCK' $(CHECKS_BUILD)/clock/report_clock.log; \
+	  test $$status -eq 0 && grep -q '^CLOCK report done' $(CHECKS_BUILD)/clock/report_clock.log \
+	  || { echo "FAIL: exit $$status, log $(CHECKS_BUILD)/clock/report_clock.log"; exit 1; }
 
 # V2C FIFO
 # Runs as seed and stall share in percent of the slots.
