@@ -35,7 +35,7 @@ the specification's figure for each macro, so those figures are estimates.
 | Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.75%, VSS 1.74% at 262.3 mW | signoff-7 (estimate) |
 | Cells | about 82,000 (limit 164,000) | 68,481 after synthesis (19,430 flops), 93,657 after routing | route-10 |
 | Iteration | at most 330 cycles | 304 cycles | signoff-7 bench |
-| Register file | flops and muxes, area and setup slack per port | 1,985.5 um2 with its input logic; R0 +234.1, R1 +194.6, R2 +187.9, W0 +492.4, W1 +470.9 ps at SS, extracted | `make report-rf` in CI's run of 1f9cd9e |
+| Register file | flops and muxes, area and setup slack per port | 1,899.4 um2 with its input logic; R0 +225.4, R1 +218.4, R2 +226.8, W0 +478.0, W1 +471.7 ps at SS, extracted | `make report-rf` on route-10 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-7 |
 
 ## Status
@@ -71,6 +71,6 @@ The tools are the `signoff` command, the synthesis, layout, simulation and equiv
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow to a routed, filled and repaired layout, the flow's slack, equivalence, early sign-off and the floorplan and project checks |
 | `make eco` | synthesis through routing, fill, the ECO stage and GDS (about 10 minutes on 8 threads) |
 | `make signoff` | rebuilds every stage and runs the whole sign-off and the project checks |
-| `make checks` | scan shift through every chain, four-state reset check, register-file report, FIFO unit bench |
+| `make checks` | scan shift through every chain, four-state reset check, register-file and clock-tree reports, FIFO unit bench |
 
 `.ci/run` installs what it needs and calls `make ci`.
