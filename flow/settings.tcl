@@ -85,7 +85,7 @@ proc read_constraints {modes} {
   }
 }
 
-# Cells that synthesis may not use stay barred from repair too.
+# Cells that synthesis may not use stay barred from repair too, but for the HB delay cells.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
 
 proc open_stage {previous} {
@@ -95,6 +95,9 @@ proc open_stage {previous} {
   read_db $build/$previous/$top.odb
   read_sdc $func_sdc
   set_dont_use $dont_use_cells
+  # The HB delay cells fall under the bar on fractional drives, but they pad hold paths with fewer cells and
+  # less area than BUFx2, so hold repair may use them.
+  unset_dont_use [get_lib_cells HB*]
   source $platform/setRC.tcl
   # The platform's clock wire estimate is far above M5's, which carries the tree.
   set_wire_rc -clock -layer M5
