@@ -13,3 +13,4 @@ pdn-1,2dcfca7,final,23.9,0.0,6.3,,0,14164.3,95241,M5 at 5.4 um and the M8 and M9
 route-9,7e281cf,final,4.9,0.0,7.0,1715,0,14265.6,96065,M7 straps under the mesh; sign-off drc, lvs, grid, electrical and slack pass
 pdn-2,1813db8,final,26.5,0.0,5.3,,0,14055.5,94410,M5 at 5.4 um and M7 to M9 at 10.8 um; IR drop 3.39% VDD and 3.09% VSS
 route-10,2d72f26,eco,11.0,0.0,6.2,2297,0,14056.5,93657,M6 straps at 5.4 um; ECO stage finds nothing; SIGNOFF PASS (signoff-7)
+route-11,93ac939,eco,31.7,0.0,7.1,2891,0,13573.6,90470,HB delay cells free for hold repair; 14,780 hold buffers against 18,819
