@@ -123,8 +123,8 @@ The limit on static IR drop is 3% of the supply per rail, and it covers the sum 
 the block's M9 pins and the block's own drop below them. The block's drop is analysed from ideal sources
 at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20 macros) and
 the cells' power from the workload run's activity. runs/ records the figure per rail, and the top's grid
-must hold its own drop at the block's pins within 3% less that figure. The block's own drop is 1.75% on VDD
-and 1.74% on VSS (run signoff-7), which leaves the top 1.25%. The figure rests on the macros' typical-only
+must hold its own drop at the block's pins within 3% less that figure. The block's own drop is 1.64% on VDD
+and 1.68% on VSS (run signoff-8), which leaves the top 1.32%. The figure rests on the macros' typical-only
 power and is an estimate.
 
 Scan

@@ -24,8 +24,8 @@ Gate simulations use the kit's RVT cell models renamed to the LVT and SLVT cells
 (``scripts/map_cells.py``), without timing blocks. Flops and latches get 50 ps behind their outputs and every
 other cell none, so that a flop behind a deeper clock tree cannot take its neighbour's new value.
 
-``make checks`` passed every check on the build of commit 2d72f26 (run route-10), reading the ECO stage's
-database and the synthesized netlist, in 1 minute 41 seconds.
+``make checks`` passed every check on the build of commit 93ac939 (run route-11), reading the ECO stage's
+database and the synthesized netlist, in 1 minute 58 seconds.
 
 Scan shift
 ----------
@@ -37,7 +37,7 @@ have only QN and the lockup latches and the output AND gates keep the polarity. 
 scan flops in the netlist, and the longest and shortest chain may differ by 5% of the longest.
 
 =================================== ==========================================
-Figure                              ECO stage's database, route-10
+Figure                              ECO stage's database, route-11
 =================================== ==========================================
 scan flops in the netlist           19,430
 chains                              16, all intact
@@ -82,24 +82,24 @@ The report opens the database in the router's shell with the functional SDC, ext
 times the slow corner. The register file is found by its instance name ``u_decoder.u_state_rf``. Synthesis
 flattens it, so only its flops and clock gates keep that name, and the report adds the cells whose every load
 lies in the register file. The store mux of R2 shares its cells with the edge-sign path into the state
-memory's write register and is not counted. The figures below are from the layout of run route-10 (commit
-2d72f26), on extracted parasitics with propagated clocks.
+memory's write register and is not counted. The figures below are from the layout of run route-11 (commit
+93ac939), on extracted parasitics with propagated clocks.
 
 ============ =========================================================== ================
 Port         Paths                                                       Worst slack
 ============ =========================================================== ================
-R0           from the OLD entry to the lanes                             225.4 ps
-R1           from the FIN entry to the lanes                             218.4 ps
-R2           from FIN and the issue stage's select into the state        226.8 ps
+R0           from the OLD entry to the lanes                             227.7 ps
+R1           from the FIN entry to the lanes                             236.4 ps
+R2           from FIN and the issue stage's select into the state        238.2 ps
              memory's write register
-W0           into NEXT, its enable registers and clock gates             478.0 ps
-W1           into FIN, its enable registers and clock gates              471.7 ps
-copy         into OLD from NEXT, its enable registers and clock gates    498.2 ps
+W0           into NEXT, its enable registers and clock gates             492.9 ps
+W1           into FIN, its enable registers and clock gates              471.0 ps
+copy         into OLD from NEXT, its enable registers and clock gates    500.5 ps
 ============ =========================================================== ================
 
 Paths from the reset port and the reset synchronizers are left out of the write ports. The cells under the
-instance name are 4,068 (1,481.5 um2), and 5,857 cells of input logic (417.8 um2) serve only them, for
-1,899.4 um2 in all.
+instance name are 4,068 (1,481.7 um2), and 7,867 cells of input logic (475.5 um2) serve only them, for
+1,957.2 um2 in all. The input logic counts the hold cells on those paths too.
 
 Clock trees
 -----------
@@ -107,19 +107,19 @@ Clock trees
 The report opens the database with both corners and the functional SDC, extracts it, and gives for each clock
 the insertion delay at the clock pins of its flops and latches and at the port registers, those that capture a data input or
 launch an output of the clock's interfaces (llr, cmd, rpl, dec and sts on dclk, ahb on fclk). It fails when the
-database is missing, extraction fails or a clock has no register or port register. On route-10:
+database is missing, extraction fails or a clock has no register or port register. On route-11:
 
 ========== ========= ========================== ================= ========== ===========================
 Clock      Pins      Insertion at SS            Insertion at FF   Skew, SS   Port registers, SS
 ========== ========= ========================== ================= ========== ===========================
-dclk       19,021    147.5 to 185.1 ps, mean    74.8 to 94.1 ps   37.7 ps    727, 149.2 to 179.7 ps,
-                     162.9                                                   spread 30.5 ps
-fclk       415       122.3 to 137.8 ps, mean    64.5 to 69.2 ps   15.5 ps    54, 129.1 to 133.6 ps,
-                     136.1                                                   spread 4.5 ps
+dclk       19,021    145.3 to 176.5 ps, mean    73.7 to 87.4 ps   31.2 ps    727, 148.3 to 155.5 ps,
+                     157.3                                                   spread 7.2 ps
+fclk       415       126.3 to 138.4 ps, mean    66.0 to 70.5 ps   12.2 ps    54, 128.3 to 138.2 ps,
+                     137.3                                                   spread 9.9 ps
 ========== ========= ========================== ================= ========== ===========================
 
 The port registers' spread stays inside the window of 5% of the period that the port budgets allow for
-(35.7 ps on dclk, 125 ps on fclk). The clock gates' own clock pins arrive earlier (from 50.7 ps at SS), as
+(35.7 ps on dclk, 125 ps on fclk). The clock gates' own clock pins arrive earlier, as
 the tree builder balances the gated branches behind them, and are left out of the figures.
 
 V2C FIFO

@@ -15,28 +15,28 @@ chip integration. The review of the plan is in [doc/design_review.rst](doc/desig
 
 ## Targets and results
 
-The block is signed off: the whole `signoff run` of run signoff-7 ended in SIGNOFF PASS, on the layout that the
-flow builds from commit 2d72f26 (run route-10). Later commits change no input of the flow. The runs are
-recorded in [runs/](runs/README.rst), and `runs/signoff.csv` holds signoff-7's figures. Paths into the SRAM
+The block is signed off: the whole `signoff run` of run signoff-8 ended in SIGNOFF PASS, on the layout that the
+flow builds from commit 93ac939 (run route-11). Later commits change no input of the flow. The runs are
+recorded in [runs/](runs/README.rst), and `runs/signoff.csv` holds signoff-8's figures. Paths into the SRAM
 macros rest on their typical-only timing views, and the power and IR drop on their typical Liberty power plus
 the specification's figure for each macro, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| dclk | 1.4 GHz (714 ps), 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV | setup +4.8 ps at SS, on a command input; func and shift pass at SS, TT and FF | signoff-7 |
-| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | signoff-7 |
-| Hold | 8 ps uncertainty, also at FF | +5.8 ps worst, at FF | signoff-7 |
-| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | route-10 layout check, signoff-7 |
-| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 12.0 ps of the 35.7 ps window | signoff-7 |
-| Outline | 2:1, long edge north, 62% starting utilization | 302.94 x 151.47 um die, 61.92% | route-10 layout check |
-| Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | route-10 layout check |
-| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | signoff-7 routing |
-| SLVT | at most 32% of cells | 7.0% | route-10 layout check |
-| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.75%, VSS 1.74% at 262.3 mW | signoff-7 (estimate) |
-| Cells | about 82,000 (limit 164,000) | 68,481 after synthesis (19,430 flops), 93,657 after routing | route-10 |
-| Iteration | at most 330 cycles | 304 cycles | signoff-7 bench |
-| Register file | flops and muxes, area and setup slack per port | 1,899.4 um2 with its input logic; R0 +225.4, R1 +218.4, R2 +226.8, W0 +478.0, W1 +471.7 ps at SS, extracted | `make report-rf` on route-10 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-7 |
+| dclk | 1.4 GHz (714 ps), 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV | setup +38.3 ps at SS, on a command input; func and shift pass at SS, TT and FF | signoff-8 |
+| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | signoff-8 |
+| Hold | 8 ps uncertainty, also at FF | +6.9 ps worst, at FF | signoff-8 |
+| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | route-11 layout check, signoff-8 |
+| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 8.9 ps of the 35.7 ps window | signoff-8 |
+| Outline | 2:1, long edge north, 62% starting utilization | 302.94 x 151.47 um die, 61.92% | route-11 layout check |
+| Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | route-11 layout check |
+| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | signoff-8 routing |
+| SLVT | at most 32% of cells | 6.0% | route-11 layout check |
+| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.64%, VSS 1.68% at 258.4 mW | signoff-8 (estimate) |
+| Cells | about 82,000 (limit 164,000) | 68,481 after synthesis (19,430 flops), 90,470 after routing | route-11 |
+| Iteration | at most 330 cycles | 304 cycles | signoff-8 bench |
+| Register file | flops and muxes, area and setup slack per port | 1,957.2 um2 with its input logic; R0 +227.7, R1 +236.4, R2 +238.2, W0 +492.9, W1 +471.0 ps at SS, extracted | `make report-rf` on route-11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-8 |
 
 ## Status
 
@@ -51,14 +51,14 @@ is empty.
 
 Known limits, not failures:
 
-- DRC runs the deck on a sample of the die's windows, 100 of 496 in signoff-7, drawn by the run's seed.
-- The flow places 18,819 hold buffers, against the 11,000 to 12,800 that the plan budgeted; the placed
-  utilization is 67.5%.
-- Review findings 4 and 5 are measured in route-10 (wires across the middle of the die, density by thirds)
+- DRC runs the deck on a sample of the die's windows, 100 of 496 in signoff-8, drawn by the run's seed; two
+  more seeds passed on route-10.
+- The flow places 14,780 hold cells, about 2,000 over the 11,000 to 12,800 that the plan budgeted; the placed
+  utilization is 66.4% (run route-11).
+- Review findings 4 and 5 are measured in route-11 (wires across the middle of the die, density by thirds)
   but no run fails on them; finding 1 is covered by an RTL assertion only. See
   [doc/design_review.rst](doc/design_review.rst).
-- CI takes about 45 minutes, not the 30 aimed at: the full-size flow takes about 10 minutes and the mutant
-  check about 15.
+- CI took 30 minutes in a clean clone: the mutant check takes about 15 and the full-size flow about 6.
 
 ## Building and testing
 
