@@ -3,7 +3,7 @@ Runs
 
 ``runs.csv`` has one row for each run of the flow at full size, and each run that decided something has a
 record here. Slacks are the flow's own, from the stage named: ideal clocks after placement, global-route
-estimates in the routing stage before detailed routing, and extracted wires in the final stage. Sign-off's
+estimates in the routing stage before detailed routing, and extracted wires in the final and ECO stages. Sign-off's
 figures are in the records where it was run.
 
 =============== ==========================================================================================
