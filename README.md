@@ -58,7 +58,7 @@ Known limits, not failures:
 - Review findings 4 and 5 are measured in route-11 (wires across the middle of the die, density by thirds)
   but no run fails on them; finding 1 is covered by an RTL assertion only. See
   [doc/design_review.rst](doc/design_review.rst).
-- CI took 30 minutes in a clean clone: the mutant check takes about 15 and the full-size flow about 6.
+- CI took 31 minutes in a clean clone of 00db703: the mutant check takes about 15 and the full-size flow about 6.
 
 ## Building and testing
 
