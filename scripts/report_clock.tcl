@@ -14,7 +14,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules} message]} {
   fail "extraction failed ($message)"
 }
 

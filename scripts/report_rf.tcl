@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 }
 set parasitics "placement parasitics"
 if {$routed} {
-  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules} message]} {
     puts "RF NOTE: extraction of the routed layout failed ($message)"
   } else {
     set parasitics "extracted parasitics"
