@@ -108,15 +108,48 @@ signoff: $(call database,eco)
 	$(MAKE) checks
 
 # Views of the block for a top level, one session each, and a timing model for each corner alone.
-view = FLOW_VIEW=$(1) FLOW_CORNER=$(2) $(LAYOUT) flow/views.tcl > $(BUILD)/views/$(1)$(2).log 2>&1 || { tail -30 $(BUILD)/views/$(1)$(2).log; exit 1; }
-.PHONY: views
-views: $(call database,eco) flow/views.tcl
-	@mkdir -p $(BUILD)/views
+# The views read the ECO stage's database as it stands and never run the flow, because every stage's stamp holds
+# the thread count and make views with other THREADS would otherwise rebuild the signed-off layout. A view is
+# written again when that database, the GDS beside it, its scripts or its constraints change.
+VIEWS := $(BUILD)/views
+ECO_DATABASE := $(call database,eco)
+ECO_GDS := $(BUILD)/eco/$(TOP).gds
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _slow.lib _fast.lib .func.sdc .shift.sdc)
+VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
+view = FLOW_VIEW=$(1) FLOW_CORNER=$(2) $(LAYOUT) flow/views.tcl > $(VIEWS)/$(1)$(2).log 2>&1 || { tail -30 $(VIEWS)/$(1)$(2).log; exit 1; }
+
+$(VIEWS)/eco.sha256: FORCE
+	@test -s $(ECO_DATABASE) || { echo "FAIL: no database $(ECO_DATABASE), run make eco first"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_DATABASE) $(ECO_GDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/$(TOP).gds: $(VIEWS)/eco.sha256
+	cp $(ECO_GDS) $@
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/eco.sha256 $(VIEW_SCRIPTS)
 	$(call view,abstract)
+
+$(VIEWS)/$(TOP).spef: $(VIEWS)/eco.sha256 $(VIEW_SCRIPTS)
 	$(call view,parasitics)
+
+$(VIEWS)/$(TOP).v: $(VIEWS)/eco.sha256 $(VIEW_SCRIPTS)
 	$(call view,netlist)
-	$(call view,timing,slow)
-	$(call view,timing,fast)
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/eco.sha256 $(VIEW_SCRIPTS) $(FUNC_SDC)
+	$(call view,timing,$*)
+	@grep -h '^VIEW' $(VIEWS)/timing$*.log
+
+$(VIEWS)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@for file in $(VIEW_FILES); do \
+	  test -s $$file || { echo "FAIL: view $$file is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
 
 # CONTINUOUS INTEGRATION
 ci:

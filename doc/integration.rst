@@ -2,11 +2,10 @@
 Athyrium-LDPC engine integration notes
 ========================================
 
-The engine is delivered as a hard macro, ``ldpc_engine``, a 2:1 rectangle near 300 x 150 um in ASAP7
-with its long edge north. The controller places four of them, each abutting a buffer manager on its
-north edge. The block holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on
-M1 to M7 and brings its supply out on M9. The die size is planned, and the first floorplan in runs/
-confirms it.
+The engine is delivered as a hard macro, ``ldpc_engine``, of 302.94 x 151.47 um in ASAP7 with its long
+edge north (run route-11). The controller places four of them, each abutting a buffer manager on its north
+edge. The block holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7
+and brings its supply out on M9. The layout of route-11 passed the whole sign-off in run signoff-8.
 
 The ports and their behaviour are specified in *Athyrium-LDPC engine interface*. These notes cover what
 the chip team needs to place, connect, time and test the block.
@@ -14,73 +13,58 @@ the chip team needs to place, connect, time and test the block.
 Hand-off views
 ==============
 
-The Makefile builds every view from the routed database.
+``make views`` puts every view into ``build/views``. It writes the LEF, netlist, SPEF and Liberty from the
+ECO stage's database, each in a tool session of its own, copies the GDS and the constraints beside them, and
+fails when any of the eight files is missing or empty. It does not run the flow, so ``make eco`` comes
+first after any change. A view is written again only when the ECO stage's database or GDS, the views
+script, the flow's settings or the constraints change. Run views-1 wrote the present set with
+``make views THREADS=4`` from the ECO stage's database of route-11, in about a minute. Its netlist is the
+ECO stage's netlist, byte for byte, and its GDS is a copy of the ECO stage's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 14 24 16 46
 
    * - view
-     - corner or mode
-     - content
+     - written by
+     - corner and mode
+     - what the top does with it
    * - GDS
+     - the ECO stage, after fill, copied as it is
      -
-     - layout of the block with the standard cells merged in. The kit has only abstract and typical
-       timing views of the fakeram macros, so they stay empty cells of the same name
+     - merges it at stream-out. It holds the standard cells, taps and filler cells. The 20 SRAM macros are
+       empty cells of their own names, since the kit has only abstract views of them
    * - LEF
+     - the views script, an abstract of the ECO database
      -
-     - abstract with the outline, the signal pins on their edges, the VDD and VSS pins on M9, and
-       obstructions over the block on M1 to M7
+     - places the block and routes to its pins, keeps its own wires off the blockage and connects its grid
+       to the M9 supply pins (see Power)
    * - Liberty
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-     - timing model of the ports against the dclk and fclk pins, extracted from the routed block with its
-       clock insertion delay
+     - the views script, one session for each corner with only that corner's libraries
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func
+     - times the ports at the top, setup at SS and hold at FF, and takes the clock insertion from the
+       clock tree path arcs
    * - sign-off netlist
+     - the views script, from the ECO database without taps and fillers
      -
-     - Verilog of the routed block, with scan, the clock trees and the 20 macros by name
+     - flat timing, gate-level simulation and the top's LVS. It contains the scan chains, the clock trees
+       and the 20 macros by name
    * - SPEF
-     -
-     - parasitics of the routed block (the kit has one set of extraction rules)
+     - the views script, an extraction of the ECO database
+     - every corner (the kit has one set of extraction rules)
+     - flat timing, read onto the block's instance with the netlist
    * - SDC
+     - copies of the block's constraints
      - func and shift
-     - the block's constraints per mode, with the reason for each exception beside it
+     - gives the budgets that the block was closed to, and the constraints for flat timing of its paths
 
-Every timing figure that involves a macro rests on the macros' typical-only models and is an estimate.
-This holds for the Liberty views too.
+The Liberty views model functional mode only. Shift mode is timed flat, from the netlist, the SPEF and the
+shift SDC. A timing model counts the clock pin's driving cell into every arc, which would make hold at the
+top read better than flat timing does. The Liberty views are therefore written from a copy of the functional
+SDC without its set_driving_cell line, and the top's own driver takes its place.
 
-Clocks and resets
-=================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - pin
-     - what the top provides
-   * - dclk
-     - 714 ps (1.4 GHz) in func, with jitter and skew to the partners within the 20 ps setup and 8 ps hold
-       uncertainty. 5 ns in shift.
-   * - fclk
-     - 2.5 ns (400 MHz) in func, asynchronous to dclk, within 60 ps setup and 8 ps hold uncertainty.
-       5 ns in shift, from the same tester clock as dclk.
-   * - drst_n
-     - active low, with no timing relation to either clock. Low for at least 7.5 ns with both clocks
-       running.
-   * - frst_n
-     - as drst_n. The two resets may be asserted together or apart.
-   * - scan_en, test_mode
-     - both 0 in func and both 1 in shift.
-
-The block's clock pins sit at the south centre, where the roots of its dclk and fclk trees start. The top
-drives each pin from one buffer. No divided or generated clock enters the block.
-
-The north port budgets count from the mean dclk arrival at the block's port registers. The top must
-therefore balance the dclk arrival at the buffer manager's flops against the arrival at the block's dclk
-pin plus the block's mean insertion delay, which the Liberty views carry and runs/ records.
-
-The resets are synchronized inside the block, both at assertion and at release. A reset of one domain
-alone is legal at any time, and *Athyrium-LDPC engine interface*, section Resets, gives what the partners
-see. The partners are not assumed to be reset with the engine.
+Both SDCs source the SDC helper of the sign-off command to place each budget at the clock's mean arrival
+(``at_mean_arrival``), so a flat run at the top needs that helper too.
 
 Pin placement
 =============
@@ -99,55 +83,120 @@ Pin placement
        dec_data bits 0 to 255, dec_tag, dec_valid, dec_ready and dec_last
    * - west
      - 126
-     - command and status at the north end, AHB-Lite below them
+     - from the north: cmd_valid, cmd_ready, cmd_tag, cmd_max_iter, cmd_fixed_iter, cmd_no_trials,
+       sts_valid, sts_ready, sts_tag, sts_result, sts_trial, sts_iterations, then the AHB-Lite ports
+       ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready, ahb_hreadyout,
+       ahb_hresp and ahb_hrdata
    * - south
      - 38
-     - clocks and resets at the centre, scan_en, test_mode, scan_in and scan_out beside them
+     - from the west: scan_in 0 to 15, scan_out 0 to 15, dclk, fclk, drst_n, frst_n, scan_en and test_mode
    * - east
      - 0
      -
 
-Every bus runs with its bit 0 first, eastward on the north edge. The north pins are spread evenly along
-the edge, about 0.44 um apart, on a vertical layer. The pin script places them in this order from the
-port list, and a floorplan check in CI holds the sides and the order. The layers and positions are
-recorded with the first floorplan in runs/.
+Every bus runs with its bit 0 first, eastward on the north and south edges and southward on the west edge.
+A floorplan check in CI holds the sides and the order, and passed on route-11. The positions below are
+those of the abstract of run views-1.
+
+* North pins alternate between M5 and M7, 335 on each, from x = 2.35 um to 300.58 um, about 0.446 um
+  apart.
+* West pins alternate between M4 and M6, 63 on each, from y = 101.44 um (cmd_valid) down to 51.17 um
+  (ahb_hrdata[31]). Command and status take the part above y = 85.8 um, AHB-Lite the part below.
+* South pins are on M5, from x = 143.52 um (scan_in[0]) to 165.26 um (test_mode), near the centre of
+  the edge (x = 151.47 um). dclk is at x = 162.29 um and fclk at 162.86 um.
 
 Power
 =====
 
 The block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
-every 10.8 um. The VDD and VSS pins are the M9 straps of that mesh, and the top connects its own grid to them
-along their length.
+every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run views-1 they are:
 
-The limit on static IR drop is 3% of the supply per rail, and it covers the sum of the top's drop down to
-the block's M9 pins and the block's own drop below them. The block's drop is analysed from ideal sources
-at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20 macros) and
-the cells' power from the workload run's activity. runs/ records the figure per rail, and the top's grid
-must hold its own drop at the block's pins within 3% less that figure. The block's own drop is 1.64% on VDD
-and 1.68% on VSS (run signoff-8), which leaves the top 1.32%. The figure rests on the macros' typical-only
-power and is an estimate.
+* 27 VDD straps and 28 VSS straps, each 1.6 um wide, running north to south from y = 2.151 um to
+  149.319 um;
+* VSS with its west edge at x = 6.76 + 10.8k um (k = 0 to 27), and VDD 3.2 um east of each, at
+  x = 9.96 + 10.8k um (k = 0 to 26).
 
-Scan
-====
+The abstract blocks M1 to M9 over the whole outline, as well as the threshold-voltage layers. M1 to M7 carry
+the block's signals and M8 and M9 its own mesh, so the top routes nothing over the block. The M9 blockage
+covers the gaps between the straps too. The top's grid must reach every strap along its length, and none of
+its own M8 or M9 may cross the block elsewhere.
 
-The block has 16 scan chains, balanced within 5%, on scan_in[15:0] and scan_out[15:0]. Shift runs at
-200 MHz with scan_en = 1 and test_mode = 1, with dclk and fclk both driven from the tester clock. In shift,
-scan_en opens every clock gate, and test_mode lets the reset pins drive the resets directly. A DLLx1
-lockup latch sits wherever a chain passes from one clock tree to the other. The chains are stitched by
-location after global placement, and runs/ records their lengths. All ports carry a 1.5 ns budget in
-shift.
+The limit on static IR drop is the specification's 3% of the supply per rail. It covers the sum of the top's
+drop down to the block's M9 pins and the block's own drop below them. The block's drop is analysed from
+ideal sources at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20
+macros) and the cells' power from the workload run's activity, 258.4 mW at TT in all. In run signoff-8 the
+block's own drop was 1.64% on VDD (11.4 mV) and 1.68% on VSS (11.8 mV). This leaves the top 1.36% on VDD
+and 1.32% on VSS at the block's pins. The figures rest on the macros' typical-only power and are estimates.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - pin
+     - what the top provides
+   * - dclk
+     - 714 ps (1.4 GHz) in func, with jitter and skew to the partners within the 20 ps setup and 8 ps hold
+       uncertainty. 5 ns in shift.
+   * - fclk
+     - 2.5 ns (400 MHz) in func, asynchronous to dclk, within 60 ps setup and 8 ps hold uncertainty.
+       5 ns in shift, from the same tester clock as dclk.
+   * - drst_n
+     - active low, with no timing relation to either clock in func. Low for at least 7.5 ns with both
+       clocks running.
+   * - frst_n
+     - as drst_n. The two resets may be asserted together or apart.
+
+The roots of the block's dclk and fclk trees start at their pins. No divided or generated clock enters
+the block. The block was closed with a BUFx4_ASAP7_75t_L driving every input, the clock pins included.
+
+The port budgets count from each clock's mean arrival at the block's registers. The top must therefore
+balance the clock at its partners' flops against the arrival at the block's clock pin plus this mean, at
+each corner. The table gives the insertion from an ideal edge at the pin on extracted wires, with the SDC's
+5% derates, as run views-1 measured it in the session of each timing view. The mean lies midway between
+early and late arrival. The clock tree path range is that of the Liberty view's arcs at 0 ps transition
+at the pin, and it grows with the transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - clock
+     - mean arrival, SS (ps)
+     - mean arrival, FF (ps)
+     - clock tree path, SS (ps)
+     - clock tree path, FF (ps)
+   * - dclk
+     - 239.1
+     - 145.1
+     - 221.3 to 276.1
+     - 131.1 to 165.7
+   * - fclk
+     - 183.3
+     - 113.5
+     - 170.2 to 189.2
+     - 105.1 to 120.1
+
+Sign-off holds the port registers within 5% of the period of the mean (35.7 ps on dclk, 125 ps on fclk),
+and the check passed in run signoff-8. On dclk its 727 port registers lay within 8.9 ps of the mean.
+
+The resets are synchronized inside the block, both at assertion and at release. A reset of one domain
+alone is legal at any time, and *Athyrium-LDPC engine interface*, section Resets, gives what the partners
+see. The partners are not assumed to be reset with the engine. The SDC bounds each reset pin's wire inside
+the block to one dclk period and gives the pins no external budget in func.
 
 Port budgets
 ============
 
-The budgets are external delays against the mean clock arrival at the block's port registers, with
-BUFx4_ASAP7_75t_L as the driver and 5 fF as the load. Inside, the port registers sit under their pins and
-within the sign-off port-skew window (about 30 ps of the mean arrival). Every input is registered before
-any logic of depth, and every output comes from a register, at most followed by an AND with the registered
-reset. The exceptions are ahb_hreadyout and ahb_hresp, a few gates on registers only, which still change
-only at fclk edges, and scan_out, each bit its chain's last flop ANDed with scan_en. The time left inside
-is the period less the budget and the setup uncertainty, before the port register's setup or
-clock-to-output.
+The budgets are external delays against the clock's mean arrival (see Clocks and resets), with
+BUFx4_ASAP7_75t_L as the driver of every input and 5 fF as the load on every output. Every input is
+registered before any logic of depth, and every output comes from a register, at most followed by an AND
+with the registered reset. The exceptions are ahb_hreadyout and ahb_hresp, a few gates on registers only,
+which still change only at fclk edges, and scan_out, each bit its chain's last flop ANDed with scan_en. The
+time left inside is the period less the budget and the setup uncertainty, before the port register's setup
+or clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -177,12 +226,59 @@ clock-to-output.
      - 1100
      - 1440
      - 1340
-   * - all ports in shift
+   * - all data ports and resets in shift
      - dclk, fclk
      - 1500
      - 1500
      - 3480 (dclk), 3440 (fclk)
      - 3480 (dclk), 3440 (fclk)
+
+Every minimum input and output delay is 0. The block met these budgets in run signoff-8, where its worst
+setup path at SS (+38.3 ps) starts at the command input cmd_max_iter[5].
+
+Hold at the top
+===============
+
+The worst hold slack inside the block is +6.9 ps at FF in run signoff-8, on a path from a snapshot
+register's QN to another snapshot register's scan input. The Liberty views carry the port paths only, so the
+block's inner paths are timed at the top by a flat run with the netlist and the SPEF. We expect such a run
+to read hold inside the block a few picoseconds worse than the block alone. A comparable block timed flat
+with the same tools read 4 to 6 ps worse, which would leave about 1 to 3 ps here. The top's flat run at FF
+must confirm it.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 12 54
+
+   * - mode
+     - scan_en
+     - test_mode
+     - scan_in
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - dclk and fclk as above
+   * - shift
+     - 1
+     - 1
+     - chain data
+     - dclk and fclk both from one 200 MHz tester clock
+
+In func the SDC holds scan_en, test_mode and every scan_in bit at 0, so the top must tie or drive them low
+in functional use. scan_out is then low. Neither SDC times a change of scan_en or test_mode, so the top
+should switch them only while both clocks are stopped.
+
+The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], of 1,214 and 1,215 flops, with 6 DLLx1
+lockup latches where a chain passes from one clock tree to the other (route-11). In shift, scan_en opens
+every clock gate, and test_mode lets the reset pins drive the resets directly, so drst_n and frst_n are
+timed against the tester clock in shift like any other input. The shift SDC times dclk and fclk as one
+clock, with no skew between their pins, so any skew between them at the top comes out of the shift
+margins. In run signoff-8 shift mode passed at SS, TT and FF.
 
 Partners
 ========
@@ -206,5 +302,19 @@ The block assumes the following of the chip around it:
   single-slave system that loops ahb_hreadyout straight back into ahb_hready can therefore see one
   phantom transfer after the first reset, a read or a write of an undefined register with whatever
   ahb_hwdata holds.
-* The top provides the clocks and resets above, holds scan_en and test_mode at 0 in func, and keeps its
-  own IR drop within the share above.
+* The top provides the clocks and resets above, holds scan_en, test_mode and scan_in at 0 in func, and
+  keeps its own IR drop within the share above.
+
+Estimates
+=========
+
+The SRAM macros have typical-only views, which stand in at SS and FF with a 10% derate. Figures that rest
+on them are estimates:
+
+* the static IR drop (signoff-8), which uses the macros' typical Liberty power plus the specification's
+  2.5 and 3.5 mW a macro;
+* any timing figure on a path into or out of a macro, and any arc of the Liberty views that passes a
+  macro's model.
+
+No port path passes a macro, since every port is registered at the block's edge. The worst setup and hold
+paths of signoff-8 quoted above pass none either.

@@ -39,10 +39,9 @@ if {$view eq "parasitics"} {
   write_spef $views/$top.spef
 }
 
-# NETLIST AND CONSTRAINTS
+# NETLIST
 if {$view eq "netlist"} {
   write_verilog -remove_cells [concat $tap_cell $filler_cells] $views/$top.v
-  file copy -force $func_sdc $shift_sdc $views
 }
 
 # TIMING MODEL
@@ -61,6 +60,9 @@ if {$view eq "timing"} {
   read_sdc $model_sdc
   file delete $model_sdc
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  foreach clock {dclk fclk} {
+    puts [format "VIEW %s %s: mean clock arrival %.1f ps, the origin of the port budgets" $corner $clock [mean_clock_arrival $clock]]
+  }
   report_checks -path_delay max -group_path_count 1 -format end
   report_checks -path_delay min -group_path_count 1 -format end
   write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
