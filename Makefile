@@ -168,6 +168,6 @@ ci:
 	done
 
 # Project checks whose failure CI lets pass only where signoff/pending lists them by target name.
-PROJECT_CHECKS := check-scan check-reset-x check-reset-x-gates report-rf report-clock check-fifo
+PROJECT_CHECKS := check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold check-fifo
 include scripts/checks.mk
 include tools/equivalence.mk

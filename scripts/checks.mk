@@ -10,8 +10,8 @@ RUN_BENCH := python3 scripts/run_bench.py
 STITCHED_STAGES := eco final route cts resize scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock check-fifo check-database
-checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock check-fifo
+.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold check-fifo check-database
+checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold check-fifo
 
 check-database:
 	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
@@ -64,6 +64,24 @@ report-clock: check-database
 	  status=$$?; grep -E '^CLOCK' $(CHECKS_BUILD)/clock/report_clock.log; \
 	  test $$status -eq 0 && grep -q '^CLOCK report done' $(CHECKS_BUILD)/clock/report_clock.log \
 	  || { echo "FAIL: exit $$status, log $(CHECKS_BUILD)/clock/report_clock.log"; exit 1; }
+
+# HOLD CELLS BY CLASS
+# One session a mode, side by side. Shift mode times every hold cell's endpoints, functional mode all but the
+# scan inputs' own.
+report-hold: THREADS = 4
+report-hold: check-database
+	@mkdir -p $(CHECKS_BUILD)/hold
+	@pids=""; for mode in func shift; do \
+	  CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) CHECK_MODE=$$mode CHECK_DETAIL=$(abspath $(CHECKS_BUILD))/hold/$$mode.csv \
+	    $(LAYOUT) scripts/report_hold.tcl > $(CHECKS_BUILD)/hold/$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do \
+	  grep -E '^HOLD' $(CHECKS_BUILD)/hold/$$mode.log; \
+	  grep -q '^HOLD report done' $(CHECKS_BUILD)/hold/$$mode.log || status=1; \
+	done; \
+	test $$status -eq 0 || { echo "FAIL: log $(CHECKS_BUILD)/hold/"; exit 1; }
 
 # V2C FIFO
 # Runs as seed and stall share in percent of the slots.
