@@ -152,9 +152,27 @@ views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
 
 # CONTINUOUS INTEGRATION
+# The function checks and the layout run side by side, each with its cores pinned: sign-off's sessions and the
+# flow's threads together stay within the machine's 15 cores.
+CI_FUNCTION_JOBS ?= 6
+CI_LAYOUT_THREADS ?= 8
+.PHONY: ci ci-function ci-layout
 ci:
 	python3 -m pytest -q tests/test_model.py
+	@mkdir -p $(BUILD)
+	@echo "ci: function checks and layout start at $$(date -u +%H:%M:%S)"
+	@$(MAKE) --no-print-directory ci-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout THREADS=$(CI_LAYOUT_THREADS); layout=$$?; \
+	echo "ci: layout checks ended at $$(date -u +%H:%M:%S) with status $$layout"; \
+	wait $$function; function_status=$$?; \
+	echo "ci: function checks ended at $$(date -u +%H:%M:%S) with status $$function_status"; \
+	cat $(BUILD)/ci-function.log; \
+	test $$layout -eq 0 && test $$function_status -eq 0
+
+ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+ci-layout:
 	$(MAKE) eco
 	$(MAKE) flow_slack
 	$(MAKE) equivalence
