@@ -321,33 +321,6 @@ unset text
 check routing/layers [expr {$high == 0}] "$high signal wire shapes or vias above M7"
 
 # SCAN CHAINS
-# The next element of a chain is the one SI pin, lockup D pin or scan output that the net reaches through buffers,
-# inverters and the output gate.
-proc next_in_chain {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set cell [$iterm getInst]
-      set master [[$cell getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        lappend found [list flop $cell]
-      } elseif {[string match DLL* $master] && $pin eq "D"} {
-        lappend found [list latch $cell]
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([string match scan_out_gate_* [$cell getName]] && $pin eq "A")} {
-        lappend nets [[$cell findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
 # The cell that drives a net, looked for behind buffers and inverters.
 proc driver_behind_buffers {net} {
   while {$net ne "NULL"} {

@@ -6,10 +6,12 @@ set block [ord::get_db_block]
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well apart from the flops that talk to
 # them. Their clock pins are taken off before the tree. After it, each macro gets a buffer of its own, like the
-# leaf buffer of the nearest flops of the same net, driven from the net that drives that leaf buffer, so that it
-# is clocked with those flops. A clock pin loads 25 fF, which hung on a leaf net directly took its slew to
-# 112 ps. The leaf must come from the macro's own net through tree buffers alone, so that no clock gate is
-# passed that the RTL does not have.
+# leaf buffer of the nearest flops of the same net, driven from the tree a level above that leaf buffer. The
+# macros then clock with the gated flops that write them rather than some 30 ps after, which pays part of their
+# 50 ps hold time, and their write paths kept over 130 ps of setup slack. Two levels up, the macro buffers loaded
+# the upper tree enough to raise its skew from 35 to 59 ps. A clock pin loads 25 fF, which hung on a leaf net
+# directly took its slew to 112 ps. The leaf must come from the macro's own net through tree buffers alone, so
+# that no clock gate is passed that the RTL does not have.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -64,6 +66,11 @@ dict for {inst pins} $macro_clocks {
     if {$leaf_buffer ne "" && [regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
       set parent [[$leaf_buffer findITerm A] getNet]
       set master [[$leaf_buffer getMaster] getName]
+      for {set level 0} {$level < $macro_clock_lead} {incr level} {
+        set driver [net_driver $parent]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+      }
     }
   }
   set loads {}
@@ -79,13 +86,126 @@ dict for {inst pins} $macro_clocks {
 }
 puts "CLOCK $macro_buffers macro clock buffers"
 
+# SCAN ORDER
+# The chains were stitched by location before the tree, so most successive flops sat on different leaf buffers
+# and their QN to SI paths needed hold cells. Between its lockup latches, each chain now takes its flops leaf by
+# leaf, nearest leaf next, keeping the first and last flop of every run in place. A flop's SI is taken straight
+# from the QN net of the flop before it, and buffers left without a load are removed.
+proc chain_elements {k} {
+  global block
+  set elements {}
+  set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+  while 1 {
+    set next [next_in_chain $net]
+    if {[llength $next] != 1} { error "chain $k forks or breaks after [llength $elements] elements" }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} { return $elements }
+    lappend elements [list $kind $item]
+    set net [[$item findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
+  }
+}
+
+proc leaf_order {first flops} {
+  set groups {}
+  foreach flop $flops { dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop }
+  lassign [$first getLocation] x y
+  set order {}
+  while {[dict size $groups]} {
+    set best {}
+    dict for {leaf members} $groups {
+      foreach flop $members {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+      }
+    }
+    set members [dict get $groups [lindex $best 1]]
+    dict unset groups [lindex $best 1]
+    while {[llength $members]} {
+      set nearest {}
+      set index 0
+      foreach flop $members {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $index] }
+        incr index
+      }
+      set flop [lindex $members [lindex $nearest 1]]
+      set members [lreplace $members [lindex $nearest 1] [lindex $nearest 1]]
+      lappend order $flop
+      lassign [$flop getLocation] x y
+    }
+  }
+  return $order
+}
+
+proc leaf_pairs {flops} {
+  set shared 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    if {[[$a findITerm CLK] getNet] eq [[$b findITerm CLK] getNet]} { incr shared }
+  }
+  return $shared
+}
+
+set pairs_before 0
+set pairs_after 0
+set pairs_total 0
+set old_nets {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set runs {{}}
+  foreach element [chain_elements $k] {
+    lassign $element kind item
+    if {$kind eq "latch"} { lappend runs {}; continue }
+    lset runs end [concat [lindex $runs end] [list $item]]
+  }
+  foreach run $runs {
+    if {[llength $run] < 4} continue
+    set first [lindex $run 0]
+    set order [concat [list $first] [leaf_order $first [lrange $run 1 end-1]] [list [lindex $run end]]]
+    incr pairs_before [leaf_pairs $run]
+    incr pairs_after [leaf_pairs $order]
+    incr pairs_total [expr {[llength $run] - 1}]
+    foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+      set si [$flop findITerm SI]
+      set source [[$previous findITerm QN] getNet]
+      if {[$si getNet] eq $source} continue
+      lappend old_nets [[$si getNet] getName]
+      $si disconnect
+      $si connect $source
+    }
+  }
+}
+
+proc remove_unloaded_buffers {net} {
+  global block
+  if {[llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  remove_unloaded_buffers $input
+}
+set removed [llength [$block getInsts]]
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { remove_unloaded_buffers $net }
+}
+set removed [expr {$removed - [llength [$block getInsts]]}]
+puts "SCAN reordered by leaf: $pairs_before to $pairs_after of $pairs_total successive flop pairs share a leaf, $removed buffers removed"
+
 # TIMING REPAIR
 # Port budgets now count from the mean clock arrival, so the constraints are read again, with shift mode.
 set ::clock_tree_built 1
 read_constraints {func shift}
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -13,7 +13,7 @@ global_route -congestion_report_file $build/route/congestion.rpt -allow_congesti
 estimate_parasitics -global_routing
 repair_scan_enable 10
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -28,7 +28,7 @@ detailed_route -output_drc $build/route/drc.rpt -verbose 1
 # Hold repaired on global routes misses by a few ps once the wires are extracted, so hold and setup are repaired
 # again on extracted parasitics, rerouting what changes.
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set violations [detailed_route_num_drvs]
 set faults [check_wiring]
 

@@ -47,6 +47,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30                  ;# ps, inside the port registers' window of 5% of the period
 set hold_margin 5                      ;# ps
+set setup_margin 25                    ;# ps of setup slack that repair aims for and hold padding may not take
+set macro_clock_lead 1                 ;# tree levels between a macro's clock buffer and the nearest leaf buffer
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -124,6 +126,33 @@ proc clock_port {net} {
   }
   set clock_of($net) $port
   return $port
+}
+
+# The next element of a chain is the one SI pin, lockup D pin or scan output that the net reaches through buffers,
+# inverters and the output gate.
+proc next_in_chain {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $cell]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list latch $cell]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([string match scan_out_gate_* [$cell getName]] && $pin eq "A")} {
+        lappend nets [[$cell findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
 }
 
 # Case analysis holds scan_en in both modes, and the timer then leaves the slews of its tree out, which sign-off
