@@ -137,6 +137,15 @@ The figures come from::
         --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_{L,SL}_1x_220121a.lef \
         $FLOW_HOME/platforms/asap7/lef/{fakeregfile_128x64,fakeram7_64x256,fakeram_256x128}.lef
 
+Route-12
+--------
+
+Route-12 (commit ff5f671) places 7,901 hold cells against 14,780, and its last global route leaves 1,771
+tracks over on 1,468 edges. The same count on its routed wires gives the same picture: the two rotators with
+the APP read data hold 58.9% of the routed tracks on the congested edges, the V2C FIFO 17.3%, and the clock,
+scan_en and scan chain nets with the middle state macro's pins 2.7%. 731 tracks over lie below the macro row,
+353 over A4 and 236 over the middle state macro. 2,398 routed tracks cross the middle line.
+
 Unchecked
 ---------
 

@@ -14,3 +14,8 @@ route-9,7e281cf,final,4.9,0.0,7.0,1715,0,14265.6,96065,M7 straps under the mesh;
 pdn-2,1813db8,final,26.5,0.0,5.3,,0,14055.5,94410,M5 at 5.4 um and M7 to M9 at 10.8 um; IR drop 3.39% VDD and 3.09% VSS
 route-10,2d72f26,eco,11.0,0.0,6.2,2297,0,14056.5,93657,M6 straps at 5.4 um; ECO stage finds nothing; SIGNOFF PASS (signoff-7)
 route-11,93ac939,eco,31.7,0.0,7.1,2891,0,13573.6,90470,HB delay cells free for hold repair; 14,780 hold buffers against 18,819
+hold-1,4555074*,eco,8.0,0.0,7.2,1253,0,13040.8,83184,chains reordered by leaf after the tree; macro clock two levels above its leaf; dclk skew 58.5 ps
+hold-2,4555074*,eco,16.9,0.0,7.3,1020,0,13029.6,83125,as hold-1 with hold repair keeping 25 ps of setup
+hold-3,4555074*,eco,16.9,0.0,7.3,1959,0,13081.5,84016,as hold-2 with the routed repair aiming for 25 ps of setup
+hold-4,92dea15*,eco,26.5,0.0,7.0,2015,0,13242.6,85885,as hold-3 with the macro clock at its old place; 7 threads
+route-12,ff5f671,eco,28.9,0.0,6.8,1771,0,13047.2,83498,as hold-3 with the macro clock one level above its leaf; 7,901 hold cells
