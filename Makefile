@@ -101,11 +101,12 @@ flow_slack: $(call database,eco)
 	  '{ for (i = 2; i < NF; i++) if ($$i ~ /^(setup|hold)$$/ && $$(i + 1) + 0 < 0) missed = missed " " $$(i - 1) " " $$i " " $$(i + 1) } \
 	   END { print "flow slack:" (missed == "" ? " none negative" : missed); if (missed != "" && pending + 0 == 0) exit 1 }'
 
-# The whole sign-off, then the project's own checks of what it does not measure.
+# The whole sign-off under the release bars, the project's own checks of what it does not measure, and the views.
 signoff: $(call database,eco)
-	$(SIGNOFF_RUN)
+	$(SIGNOFF_RUN) --release
 	$(MAKE) check_routed
 	$(MAKE) checks
+	$(MAKE) views
 
 # Views of the block for a top level, one session each, and a timing model for each corner alone.
 # The views read the ECO stage's database as it stands and never run the flow, because every stage's stamp holds
