@@ -21,8 +21,8 @@ open. The status rests on these runs.
   run. ``turnaround`` fires on a copy of ``ldpc_writeback`` that starts the write-back two cycles late,
   ``port_single`` on an odd stall in the FIFO unit testbench, and the other two as the rows below give.
 * The project checks (*Project checks*) include the unit testbench of the V2C FIFO.
-* The run records are in runs/: place-1, place-2, route-1, route-11, pdn-1 to pdn-3, eco-1 and signoff-1
-  to signoff-8, with the table of all runs in runs.csv.
+* The run records are in runs/: place-1, place-2, route-1, route-11, hold-1 (with route-12), congestion-1,
+  pdn-1 to pdn-3, eco-1 and signoff-1 to signoff-9, with the table of all runs in runs.csv.
 
 Where a row says that a run fails on a broken copy, the copy changed one or two lines of the RTL module
 named there and was built and run beside the project, not kept. In the four-state simulator the nine runs
@@ -86,12 +86,14 @@ simulator then exits with status 1.
      - Bands across the full width and state macros beside their lanes. The rotators are built as
        natural-order log shifters, and their structure and the lane order are revisited first if a
        route overflows. A larger die only as a last resort, reported as a miss against the outline.
-     - Global route at full size and the layout check's crossing count. Runs route-2 to route-11 routed
-       with no router violation. Global routing left 1,307 (route-2) and 1,226 (route-4) tracks above its
-       capacity less the 25% it keeps back, all within the tracks that exist, over the middle of the die
-       (congestion map in runs/). In route-11, 763 signal wires cross the die's middle line on M4 (of
-       3,156 tracks), 1,171 on M6 (of 2,367, the supply straps included) and 570 on M2. The runs pass,
-       but no run was made with the fix taken out, so nothing shows them failing on this case.
+     - Global route at full size and the layout check's crossing count. Runs route-2 to route-12 routed
+       with no router violation. Global routing left 1,307 (route-2), 1,226 (route-4) and 1,771
+       (route-12) tracks above its capacity less the 25% it keeps back, all within the tracks that exist,
+       over the middle of the die (congestion map in runs/). The two rotators with the APP read data hold
+       59% of the tracks on those edges (runs/congestion-1.rst). In route-12, 756 signal wires cross the
+       die's middle line on M4 (of 3,156 tracks), 1,078 on M6 (of 2,367, the supply straps included) and
+       555 on M2. The runs pass, but no run was made with the fix taken out, so nothing shows them failing
+       on this case.
      - exercised, cannot fail
    * - 5
      - The first floorplan put 17 macros and about 74,000 cells into the west two thirds, which gave 74.6%
@@ -102,9 +104,9 @@ simulator then exits with status 1.
        starting utilization.
      - First placement and the layout check's density notes. Run place-1 recorded 61.95% starting and
        63.69% placed utilization, a global placement density overflow of 0.099 and no cell within the
-       macro halos. In route-11 the cells fill 47.6%, 55.0% and 42.4% of the free area in the west,
-       middle and east thirds, the densest 10 um bin with a quarter or more free is 87.7% full, and
-       14,780 hold cells (about 2,000 over the budget) bring the placed utilization to 66.4%, within the
+       macro halos. In route-12 the cells fill 45.4%, 53.0% and 41.0% of the free area in the west,
+       middle and east thirds, the densest 10 um bin with a quarter or more free is 84.4% full, and
+       7,901 hold cells (against the 12,800 budgeted) bring the placed utilization to 65.2%, within the
        38% left. The floorplan
        check fails on a moved macro (finding 9), but the thirds are a note, not a check, so no run fails
        on this case.

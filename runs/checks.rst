@@ -17,6 +17,7 @@ Target                      Runs                                         Reads
 ``check-reset-x-gates``     ``tb/reset_x_tb.sv``, four-state, gates      synthesized netlist
 ``report-rf``               ``scripts/report_rf.tcl``                    latest stitched database, functional SDC
 ``report-clock``            ``scripts/report_clock.tcl``                 latest stitched database, functional SDC
+``report-hold``             ``scripts/report_hold.tcl``, once a mode     latest stitched database, each mode's SDC
 ``check-fifo``              ``tb/unit/v2c_fifo_tb.sv``, three seeds      FIFO and write-back RTL
 =========================== ============================================ ==========================================
 
@@ -24,8 +25,8 @@ Gate simulations use the kit's RVT cell models renamed to the LVT and SLVT cells
 (``scripts/map_cells.py``), without timing blocks. Flops and latches get 50 ps behind their outputs and every
 other cell none, so that a flop behind a deeper clock tree cannot take its neighbour's new value.
 
-``make checks`` passed every check on the build of commit 93ac939 (run route-11), reading the ECO stage's
-database and the synthesized netlist, in 1 minute 58 seconds.
+``make checks`` passed every check on the build of commit ff5f671 (run route-12), reading the ECO stage's
+database and the synthesized netlist, in 1 minute 33 seconds with 4 threads.
 
 Scan shift
 ----------
@@ -37,7 +38,7 @@ have only QN and the lockup latches and the output AND gates keep the polarity. 
 scan flops in the netlist, and the longest and shortest chain may differ by 5% of the longest.
 
 =================================== ==========================================
-Figure                              ECO stage's database, route-11
+Figure                              ECO stage's database, route-12
 =================================== ==========================================
 scan flops in the netlist           19,430
 chains                              16, all intact
@@ -82,24 +83,25 @@ The report opens the database in the router's shell with the functional SDC, ext
 times the slow corner. The register file is found by its instance name ``u_decoder.u_state_rf``. Synthesis
 flattens it, so only its flops and clock gates keep that name, and the report adds the cells whose every load
 lies in the register file. The store mux of R2 shares its cells with the edge-sign path into the state
-memory's write register and is not counted. The figures below are from the layout of run route-11 (commit
-93ac939), on extracted parasitics with propagated clocks.
+memory's write register and is not counted. The figures below are from the layout of run route-12 (commit
+ff5f671), on extracted parasitics with propagated clocks. Before commit dab85b0 the report's extraction did not
+reach the timer, and its figures were read without wires.
 
 ============ =========================================================== ================
 Port         Paths                                                       Worst slack
 ============ =========================================================== ================
-R0           from the OLD entry to the lanes                             227.7 ps
-R1           from the FIN entry to the lanes                             236.4 ps
-R2           from FIN and the issue stage's select into the state        238.2 ps
+R0           from the OLD entry to the lanes                             159.4 ps
+R1           from the FIN entry to the lanes                             132.3 ps
+R2           from FIN and the issue stage's select into the state        95.1 ps
              memory's write register
-W0           into NEXT, its enable registers and clock gates             492.9 ps
-W1           into FIN, its enable registers and clock gates              471.0 ps
-copy         into OLD from NEXT, its enable registers and clock gates    500.5 ps
+W0           into NEXT, its enable registers and clock gates             326.0 ps
+W1           into FIN, its enable registers and clock gates              264.9 ps
+copy         into OLD from NEXT, its enable registers and clock gates    289.4 ps
 ============ =========================================================== ================
 
 Paths from the reset port and the reset synchronizers are left out of the write ports. The cells under the
-instance name are 4,068 (1,481.7 um2), and 7,867 cells of input logic (475.5 um2) serve only them, for
-1,957.2 um2 in all. The input logic counts the hold cells on those paths too.
+instance name are 4,068 (1,481.6 um2), and 5,571 cells of input logic (333.9 um2) serve only them, for
+1,815.5 um2 in all. The input logic counts the hold cells on those paths too.
 
 Clock trees
 -----------
@@ -107,20 +109,31 @@ Clock trees
 The report opens the database with both corners and the functional SDC, extracts it, and gives for each clock
 the insertion delay at the clock pins of its flops and latches and at the port registers, those that capture a data input or
 launch an output of the clock's interfaces (llr, cmd, rpl, dec and sts on dclk, ahb on fclk). It fails when the
-database is missing, extraction fails or a clock has no register or port register. On route-11:
+database is missing, extraction fails or a clock has no register or port register. On route-12:
 
 ========== ========= ========================== ================= ========== ===========================
 Clock      Pins      Insertion at SS            Insertion at FF   Skew, SS   Port registers, SS
 ========== ========= ========================== ================= ========== ===========================
-dclk       19,021    145.3 to 176.5 ps, mean    73.7 to 87.4 ps   31.2 ps    727, 148.3 to 155.5 ps,
-                     157.3                                                   spread 7.2 ps
-fclk       415       126.3 to 138.4 ps, mean    66.0 to 70.5 ps   12.2 ps    54, 128.3 to 138.2 ps,
-                     137.3                                                   spread 9.9 ps
+dclk       19,021    264.2 to 299.2 ps, mean    130.9 to 155.0 ps 35.0 ps    727, 271.1 to 287.9 ps,
+                     281.8                                                   spread 16.8 ps
+fclk       415       212.8 to 228.7 ps, mean    109.7 to 118.7 ps 15.9 ps    54, 220.3 to 227.8 ps,
+                     226.8                                                   spread 7.5 ps
 ========== ========= ========================== ================= ========== ===========================
 
 The port registers' spread stays inside the window of 5% of the period that the port budgets allow for
 (35.7 ps on dclk, 125 ps on fclk). The clock gates' own clock pins arrive earlier, as
 the tree builder balances the gated branches behind them, and are left out of the figures.
+
+Hold cells
+----------
+
+The report opens the database once for each mode, at both corners, extracts it and reads hold at the fast
+corner. It follows each hold cell's fan-out to its timing endpoints, classes each endpoint (scan input, macro
+data, address or enable pin, clock gate enable, lockup latch, flop D behind an input port, other flop D,
+output port) and gives for each class the cells, their area and the medians of the library hold time, the
+launch and capture clock arrivals, the common-path credit and the slack with and without the hold cells'
+delay. It fails when the database is missing or extraction fails. Route-12 has 7,901 hold cells, and
+runs/hold-1.rst gives the classes, their causes and the runs that changed them.
 
 V2C FIFO
 --------
@@ -167,11 +180,12 @@ register file   database copy without the OLD entry's 1,344 flops        "an ent
                                                                          missing", exit 1
 register file   database path that does not exist                        the router's shell stops, exit 1
 clock trees     database path that does not exist                        "no database", exit 1
+hold cells      database path that does not exist                        "no database" in both modes, make fails
 V2C FIFO        one stall of one cycle, given as                         9 meetings, 18 slots wrong, the design's
                 ``FIFO_PLUSARGS=+odd_stall_at=100``                      port_single assertion, BENCH FAIL
 V2C FIFO        FIFO copy whose even column takes the odd half of the    1,800 slots wrong, BENCH FAIL
                 word read
-V2C FIFO        FIFO copy that reads the odd column from the macro in     1,042, 661 and 449 slots wrong (seeds
+V2C FIFO        FIFO copy that reads the odd column from the macro in    1,042, 661 and 449 slots wrong (seeds
                 its own slot, without the waiting register               1, 2, 3), BENCH FAIL
 V2C FIFO        FIFO copy that captures the pair a cycle early           3,600 slots wrong, BENCH FAIL
 V2C FIFO        write-back copy whose rank read comes a cycle early      0 slots wrong, 284 timing differences,

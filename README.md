@@ -15,50 +15,57 @@ chip integration. The review of the plan is in [doc/design_review.rst](doc/desig
 
 ## Targets and results
 
-The block is signed off: the whole `signoff run` of run signoff-8 ended in SIGNOFF PASS, on the layout that the
-flow builds from commit 93ac939 (run route-11). Later commits change no input of the flow. The runs are
-recorded in [runs/](runs/README.rst), and `runs/signoff.csv` holds signoff-8's figures. Paths into the SRAM
+The block is signed off: the whole `signoff run` of run signoff-9 ended in SIGNOFF PASS, on the layout that the
+flow builds from commit ff5f671 (run route-12). Later commits change no input of the flow. The runs are
+recorded in [runs/](runs/README.rst), and `runs/signoff.csv` holds signoff-9's figures. Paths into the SRAM
 macros rest on their typical-only timing views, and the power and IR drop on their typical Liberty power plus
 the specification's figure for each macro, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| dclk | 1.4 GHz (714 ps), 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV | setup +38.3 ps at SS, on a command input; func and shift pass at SS, TT and FF | signoff-8 |
-| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | signoff-8 |
-| Hold | 8 ps uncertainty, also at FF | +6.9 ps worst, at FF | signoff-8 |
-| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | route-11 layout check, signoff-8 |
-| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 8.9 ps of the 35.7 ps window | signoff-8 |
-| Outline | 2:1, long edge north, 62% starting utilization | 302.94 x 151.47 um die, 61.92% | route-11 layout check |
-| Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | route-11 layout check |
-| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | signoff-8 routing |
-| SLVT | at most 32% of cells | 6.0% | route-11 layout check |
-| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.64%, VSS 1.68% at 258.4 mW | signoff-8 (estimate) |
-| Cells | about 82,000 (limit 164,000) | 68,481 after synthesis (19,430 flops), 90,470 after routing | route-11 |
-| Iteration | at most 330 cycles | 304 cycles | signoff-8 bench |
-| Register file | flops and muxes, area and setup slack per port | 1,957.2 um2 with its input logic; R0 +227.7, R1 +236.4, R2 +238.2, W0 +492.9, W1 +471.0 ps at SS, extracted | `make report-rf` on route-11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-8 |
+| dclk | 1.4 GHz (714 ps), 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV | setup +35.0 ps at SS, between two ranking registers; func and shift pass at SS, TT and FF | signoff-9 |
+| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | signoff-9 |
+| Hold | 8 ps uncertainty, also at FF | +6.7 ps worst, at FF | signoff-9 |
+| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | route-12 layout check, signoff-9 |
+| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 8.1 ps of the 35.7 ps window | signoff-9 |
+| Outline | 2:1, long edge north, 62% starting utilization, die area at most 45,900 um2 | 302.94 x 151.47 um die (45,886 um2), 61.92% | signoff-9 goals, route-12 layout check |
+| Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | route-12 layout check |
+| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | signoff-9 routing |
+| SLVT | at most 32% of cells | 6.0% | route-12 layout check |
+| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.63%, VSS 1.68% at 257.3 mW | signoff-9 (estimate) |
+| Cells | about 82,000 (limit 164,000) | 68,481 after synthesis (19,430 flops), 83,498 after routing, 7,901 of them hold cells | route-12 |
+| Iteration | at most 330 cycles | 304 cycles | signoff-9 bench |
+| Register file | flops and muxes, area and setup slack per port | 1,815.5 um2 with its input logic; R0 +159.4, R1 +132.3, R2 +95.1, W0 +326.0, W1 +264.9 ps at SS, extracted | `make report-rf` on route-12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-9 |
 
 ## Status
 
 Closed: the specification, the bit-exact reference model and its tests, the RTL (frozen at commit 51afdd0;
 later RTL changes need a reason from a report, a review or a failing test), the testbench (nine runs,
 iteration 304 cycles), coverage, mutants (29 of 30 and 18 of 20 caught), equivalence of the final netlist with
-the RTL, the floorplan and pin order, scan insertion and chain checks, the clock tree, routing with no
-violation, timing in both modes at all three corners, the power grid (IR drop), DRC and LVS, gate-level
-simulation, the ECO stage on the routed database (run eco-1) and the hand-off views (`make views`: abstract
-LEF, Liberty for SS and FF, netlist, SPEF, SDC; the GDS comes from the ECO stage). [signoff/pending](signoff/pending)
-is empty.
+the RTL, the floorplan and pin order, the outline goal, scan insertion and chain checks, the clock tree,
+routing with no violation, timing in both modes at all three corners, the power grid (IR drop), DRC and LVS,
+gate-level simulation, the ECO stage on the routed database (run eco-1), the hold cells by class with a cause
+for each ([runs/hold-1.rst](runs/hold-1.rst)), the cause of the congestion at the middle of the die
+([runs/congestion-1.rst](runs/congestion-1.rst)) and the hand-off views (`make views`: GDS, abstract LEF,
+Liberty for SS and FF, netlist, SPEF, SDC of both modes). [signoff/pending](signoff/pending) is empty.
 
 Known limits, not failures:
 
-- DRC runs the deck on a sample of the die's windows, 100 of 496 in signoff-8, drawn by the run's seed; two
+- DRC runs the deck on a sample of the die's windows, 100 of 496 in signoff-9, drawn by the run's seed; two
   more seeds passed on route-10.
-- The flow places 14,780 hold cells, about 2,000 over the 11,000 to 12,800 that the plan budgeted; the placed
-  utilization is 66.4% (run route-11).
-- Review findings 4 and 5 are measured in route-11 (wires across the middle of the die, density by thirds)
+- The flow places 7,901 hold cells (route-12). They answer the macros' 50 ps hold time, the interface's zero
+  minimum input delay, the clock tree's skew between leaves on functional paths and the chain steps that still
+  change leaf buffer. More than half of the 2,899 flop D endpoints behind hold cells on functional paths would
+  meet hold on the routed wires without them; removing that padding was not tried.
+- Global routing leaves 1,771 tracks above its capacity less the 25% it keeps back, all within the tracks that
+  exist, most of them where the two rotators and the APP read data converge (route-12).
+- Review findings 4 and 5 are measured in route-12 (wires across the middle of the die, density by thirds)
   but no run fails on them; finding 1 is covered by an RTL assertion only. See
   [doc/design_review.rst](doc/design_review.rst).
-- CI took 31 minutes in a clean clone of 00db703: the mutant check takes about 15 and the full-size flow about 6.
+- Mutants 24 (`crossing_reset.sv`), 96 (`load_unit.sv`) and 105 (`ldpc_lane.sv`) survive the bench.
+- Paths into and out of the SRAM macros, the power and the IR drop rest on the macros' typical-only views, so
+  they are estimates.
 
 ## Building and testing
 
@@ -68,9 +75,10 @@ The tools are the `signoff` command, the synthesis, layout, simulation and equiv
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow to a routed, filled and repaired layout, the flow's slack, equivalence, early sign-off and the floorplan and project checks |
-| `make eco` | synthesis through routing, fill, the ECO stage and GDS (about 10 minutes on 8 threads) |
-| `make signoff` | rebuilds every stage and runs the whole sign-off and the project checks |
-| `make checks` | scan shift through every chain, four-state reset check, register-file and clock-tree reports, FIFO unit bench |
+| `make ci` | the test command: model tests, then sign-off's lock, design, bench, coverage and mutant checks beside the flow to a routed, filled and repaired layout, the flow's slack, equivalence, early sign-off and the floorplan and project checks |
+| `make eco` | synthesis through routing, fill, the ECO stage and GDS (about 5 minutes on 8 threads) |
+| `make signoff` | rebuilds every stage, runs the whole sign-off under the release bars and the project checks, and builds the views |
+| `make views` | the hand-off views into `build/views` from the ECO stage's database |
+| `make checks` | scan shift through every chain, four-state reset check, register-file, clock-tree and hold-cell reports, FIFO unit bench |
 
 `.ci/run` installs what it needs and calls `make ci`.
