@@ -15,7 +15,8 @@ Ports
 =====
 
 Budgets are the external input and output delays against the mean clock arrival at the block's
-registers.
+registers. A static input is held by the mode (scan_en and test_mode low in func mode and high in shift
+mode) and is not timed, so it may change only while both clocks are stopped.
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +300,14 @@ registers.
      - in
      - both
      - south
-     - 1500 (shift)
+     - static
      - scan shift enable, 0 in func mode
    * - test_mode
      - 1
      - in
      - both
      - south
-     - 1500 (shift)
+     - static
      - reset synchronizer bypass, 0 in func mode
    * - scan_in
      - 16
