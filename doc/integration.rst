@@ -3,9 +3,9 @@ Athyrium-LDPC engine integration notes
 ========================================
 
 The engine is delivered as a hard macro, ``ldpc_engine``, of 302.94 x 151.47 um in ASAP7 with its long
-edge north (run route-11). The controller places four of them, each abutting a buffer manager on its north
+edge north (run route-12). The controller places four of them, each abutting a buffer manager on its north
 edge. The block holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7
-and brings its supply out on M9. The layout of route-11 passed the whole sign-off in run signoff-8.
+and brings its supply out on M9. The layout of route-12 passed the whole sign-off in run signoff-9.
 
 The ports and their behaviour are specified in *Athyrium-LDPC engine interface*. These notes cover what
 the chip team needs to place, connect, time and test the block.
@@ -17,9 +17,9 @@ Hand-off views
 ECO stage's database, each in a tool session of its own, copies the GDS and the constraints beside them, and
 fails when any of the eight files is missing or empty. It does not run the flow, so ``make eco`` comes
 first after any change. A view is written again only when the ECO stage's database or GDS, the views
-script, the flow's settings or the constraints change. Run views-1 wrote the present set with
-``make views THREADS=4`` from the ECO stage's database of route-11, in about a minute. Its netlist is the
-ECO stage's netlist, byte for byte, and its GDS is a copy of the ECO stage's.
+script, the flow's settings or the constraints change. Run views-2 wrote the present set of eight files with
+``make views THREADS=4`` from the ECO stage's database of route-12, in 64 s. Its netlist is the ECO stage's
+netlist, byte for byte, and its GDS is a copy of the ECO stage's.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +95,8 @@ Pin placement
      -
 
 Every bus runs with its bit 0 first, eastward on the north and south edges and southward on the west edge.
-A floorplan check in CI holds the sides and the order, and passed on route-11. The positions below are
-those of the abstract of run views-1.
+A floorplan check in CI holds the sides and the order, and passed on route-12. The positions below are
+those of the abstract of run views-2.
 
 * North pins alternate between M5 and M7, 335 on each, from x = 2.35 um to 300.58 um, about 0.446 um
   apart.
@@ -109,24 +109,26 @@ Power
 =====
 
 The block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
-every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run views-1 they are:
+every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run views-2 they are:
 
 * 27 VDD straps and 28 VSS straps, each 1.6 um wide, running north to south from y = 2.151 um to
   149.319 um;
 * VSS with its west edge at x = 6.76 + 10.8k um (k = 0 to 27), and VDD 3.2 um east of each, at
   x = 9.96 + 10.8k um (k = 0 to 26).
 
-The abstract blocks M1 to M9 over the whole outline, as well as the threshold-voltage layers. M1 to M7 carry
-the block's signals and M8 and M9 its own mesh, so the top routes nothing over the block. The M9 blockage
-covers the gaps between the straps too. The top's grid must reach every strap along its length, and none of
-its own M8 or M9 may cross the block elsewhere.
+The abstract blocks M1 to M9 over the whole outline, as well as the threshold-voltage layers, since it is
+written with ``write_abstract_lef -bloat_occupied_layers``. M1 to M7 carry the block's signals and M8 and M9
+its own mesh, so the top routes nothing over the block. The M9 blockage covers the gaps between the straps
+too, and the VDD and VSS pins lie inside it. The top's grid connects to the pin shapes themselves and must
+reach every strap along its length, and none of its own M8 or M9 may cross the block elsewhere.
 
 The limit on static IR drop is the specification's 3% of the supply per rail. It covers the sum of the top's
 drop down to the block's M9 pins and the block's own drop below them. The block's drop is analysed from
 ideal sources at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20
-macros) and the cells' power from the workload run's activity, 258.4 mW at TT in all. In run signoff-8 the
-block's own drop was 1.64% on VDD (11.4 mV) and 1.68% on VSS (11.8 mV). This leaves the top 1.36% on VDD
-and 1.32% on VSS at the block's pins. The figures rest on the macros' typical-only power and are estimates.
+macros) and the cells' power from the workload run's activity, 257.3 mW at TT in all. In run signoff-9 the
+block's own drop was 1.63% on VDD (11.4 mV, at APP macro 2) and 1.68% on VSS (11.8 mV, at flip-history
+macro 1). This leaves the top 1.37% on VDD and 1.32% on VSS at the block's pins. The figures rest on the
+macros' typical-only power and are estimates.
 
 Clocks and resets
 =================
@@ -155,9 +157,9 @@ the block. The block was closed with a BUFx4_ASAP7_75t_L driving every input, th
 The port budgets count from each clock's mean arrival at the block's registers. The top must therefore
 balance the clock at its partners' flops against the arrival at the block's clock pin plus this mean, at
 each corner. The table gives the insertion from an ideal edge at the pin on extracted wires, with the SDC's
-5% derates, as run views-1 measured it in the session of each timing view. The mean lies midway between
-early and late arrival. The clock tree path range is that of the Liberty view's arcs at 0 ps transition
-at the pin, and it grows with the transition.
+5% derates, as run views-2 measured it in the session of each timing view. The mean lies midway between
+early and late arrival. The clock tree path range is that of the Liberty view's rising arcs at 0 ps
+transition at the pin, and it grows with the transition.
 
 .. list-table::
    :header-rows: 1
@@ -169,18 +171,68 @@ at the pin, and it grows with the transition.
      - clock tree path, SS (ps)
      - clock tree path, FF (ps)
    * - dclk
-     - 239.1
-     - 145.1
-     - 221.3 to 276.1
-     - 131.1 to 165.7
+     - 240.7
+     - 145.6
+     - 193.2 to 262.0
+     - 117.1 to 159.9
    * - fclk
-     - 183.3
-     - 113.5
-     - 170.2 to 189.2
-     - 105.1 to 120.1
+     - 183.4
+     - 113.4
+     - 169.9 to 189.2
+     - 104.8 to 117.4
 
-Sign-off holds the port registers within 5% of the period of the mean (35.7 ps on dclk, 125 ps on fclk),
-and the check passed in run signoff-8. On dclk its 727 port registers lay within 8.9 ps of the mean.
+Sign-off takes the same mean from the functional SDC as it stands, with the BUFx4_ASAP7_75t_L driving the
+clock pins, whereas the views' sessions leave that driving cell out (see Hand-off views). The driving cell
+accounts for part of the difference between sign-off's means below and the views' above. Sign-off also holds
+the port registers within 5% of the period of the mean at every corner (35.7 ps on dclk, 125 ps on fclk) and
+the clock slew at TT within 60 ps. Run signoff-9 passed both checks, with a clock slew of 30.8 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - clock
+     - mean arrival, SS, TT and FF (ps)
+     - port register skew, SS, TT and FF (ps)
+   * - dclk
+     - 263.9, 194.8 and 155.7
+     - 8.1, 7.0 and 6.7 (window 35.7)
+   * - fclk
+     - 215.9, 158.7 and 127.1
+     - 2.5, 3.2 and 4.1 (window 125)
+
+The project's clock report (``make report-clock``) gives the spread of the trees on the database of route-12
+with extracted wires. It reads the functional SDC, driving cell included, and takes each register clock pin's
+latest rising arrival at SS and earliest at FF. The clock gates' own clock pins are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 10 17 13 9 9 17 16
+
+   * - clock
+     - register clock pins
+     - insertion, SS (ps)
+     - insertion, FF (ps)
+     - skew, SS (ps)
+     - port registers
+     - port registers, SS (ps)
+     - port register spread, SS (ps)
+   * - dclk
+     - 19,021
+     - 264.2 to 299.2 (mean 281.8)
+     - 130.9 to 155.0
+     - 35.0
+     - 727
+     - 271.1 to 287.9 (mean 282.5)
+     - 16.8 of 35.7
+   * - fclk
+     - 415
+     - 212.8 to 228.7 (mean 226.8)
+     - 109.7 to 118.7
+     - 15.9
+     - 54
+     - 220.3 to 227.8
+     - 7.5 of 125
 
 The resets are synchronized inside the block, both at assertion and at release. A reset of one domain
 alone is legal at any time, and *Athyrium-LDPC engine interface*, section Resets, gives what the partners
@@ -233,18 +285,20 @@ or clock-to-output.
      - 3480 (dclk), 3440 (fclk)
      - 3480 (dclk), 3440 (fclk)
 
-Every minimum input and output delay is 0. The block met these budgets in run signoff-8, where its worst
-setup path at SS (+38.3 ps) starts at the command input cmd_max_iter[5].
+Every minimum input and output delay is 0. The block met these budgets in run signoff-9. Its worst setup
+path at SS (+35.0 ps) runs inside the block, from the ranking register branch_q[215] to trio_q[31], so every
+port path has at least that slack.
 
 Hold at the top
 ===============
 
-The worst hold slack inside the block is +6.9 ps at FF in run signoff-8, on a path from a snapshot
-register's QN to another snapshot register's scan input. The Liberty views carry the port paths only, so the
-block's inner paths are timed at the top by a flat run with the netlist and the SPEF. We expect such a run
-to read hold inside the block a few picoseconds worse than the block alone. A comparable block timed flat
-with the same tools read 4 to 6 ps worse, which would leave about 1 to 3 ps here. The top's flat run at FF
-must confirm it.
+The worst hold slack inside the block is +6.7 ps at FF in run signoff-9, on a path from a snapshot
+register's QN to another snapshot register's scan input, and +16.0 ps at SS. The Liberty views carry the
+port paths only, so the block's inner paths are timed at the top by a flat run with the netlist and the
+SPEF. No such run has been made, so the +6.7 ps holds for the block alone with the BUFx4_ASAP7_75t_L on its
+clock pins. A flat run can read hold a few ps worse than the block alone, because the top's clock driver, its
+wire to the block's pins and the common-path credit differ from the block's own constraints, so the top's flat
+run at FF must confirm the margin.
 
 Modes and scan
 ==============
@@ -274,11 +328,11 @@ in functional use. scan_out is then low. Neither SDC times a change of scan_en o
 should switch them only while both clocks are stopped.
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], of 1,214 and 1,215 flops, with 6 DLLx1
-lockup latches where a chain passes from one clock tree to the other (route-11). In shift, scan_en opens
+lockup latches where a chain passes from one clock tree to the other (route-12). In shift, scan_en opens
 every clock gate, and test_mode lets the reset pins drive the resets directly, so drst_n and frst_n are
 timed against the tester clock in shift like any other input. The shift SDC times dclk and fclk as one
 clock, with no skew between their pins, so any skew between them at the top comes out of the shift
-margins. In run signoff-8 shift mode passed at SS, TT and FF.
+margins. In run signoff-9 shift mode passed at SS, TT and FF.
 
 Partners
 ========
@@ -311,10 +365,10 @@ Estimates
 The SRAM macros have typical-only views, which stand in at SS and FF with a 10% derate. Figures that rest
 on them are estimates:
 
-* the static IR drop (signoff-8), which uses the macros' typical Liberty power plus the specification's
+* the static IR drop (signoff-9), which uses the macros' typical Liberty power plus the specification's
   2.5 and 3.5 mW a macro;
 * any timing figure on a path into or out of a macro, and any arc of the Liberty views that passes a
   macro's model.
 
 No port path passes a macro, since every port is registered at the block's edge. The worst setup and hold
-paths of signoff-8 quoted above pass none either.
+paths of signoff-9 quoted above pass none either.
