@@ -13,30 +13,45 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 chip integration. The review of the plan is in [doc/design_review.rst](doc/design_review.rst), and
 [runs/](runs/README.rst) keeps the table and records of the layout runs.
 
+## Release 1.0
+
+Release 1.0 is commit 0bfe579, tagged v1.0. In a fresh clone of it with an empty `build/`, `make signoff`
+rebuilt every stage to the ECO stage's GDS, passed the whole sign-off under the release bars (SIGNOFF PASS, its
+figures within the record tolerance of `runs/signoff.csv`), passed the project checks and built the views, in
+56 minutes (run release-1, [runs/release-1.rst](runs/release-1.rst)). Its layout is route-12's, byte for byte,
+and its sign-off figures are those of signoff-9, which recorded them. CI passed on the release commit in a
+clean clone with an empty HOME in 19 min 11 s, with the function checks and the layout side by side.
+
+The hand-off views are built by `make views` into `build/views`: the GDS of the ECO stage with fill, the
+abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
+Liberty for SS and FF, each corner written in a session of its own. [doc/integration.rst](doc/integration.rst)
+says which stage wrote each view and what a top must do with it. What is open or known is listed under
+Status below.
+
 ## Targets and results
 
-The block is signed off: the whole `signoff run` of run signoff-9 ended in SIGNOFF PASS, on the layout that the
-flow builds from commit ff5f671 (run route-12). Later commits change no input of the flow. The runs are
-recorded in [runs/](runs/README.rst), and `runs/signoff.csv` holds signoff-9's figures. Paths into the SRAM
-macros rest on their typical-only timing views, and the power and IR drop on their typical Liberty power plus
-the specification's figure for each macro, so those figures are estimates.
+The block is signed off: the release run release-1 ended in SIGNOFF PASS under the release bars, on the layout
+that the flow builds from commit ff5f671 (run route-12), the same layout as the release commit's. The runs are
+recorded in [runs/](runs/README.rst), and `runs/signoff.csv` holds the figures of signoff-9, which release-1
+repeated. Paths into the SRAM macros rest on their typical-only timing views, and the power and IR drop on
+their typical Liberty power plus the specification's figure for each macro, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| dclk | 1.4 GHz (714 ps), 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV | setup +35.0 ps at SS, between two ranking registers; func and shift pass at SS, TT and FF | signoff-9 |
-| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | signoff-9 |
-| Hold | 8 ps uncertainty, also at FF | +6.7 ps worst, at FF | signoff-9 |
-| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | route-12 layout check, signoff-9 |
-| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 8.1 ps of the 35.7 ps window | signoff-9 |
-| Outline | 2:1, long edge north, 62% starting utilization, die area at most 45,900 um2 | 302.94 x 151.47 um die (45,886 um2), 61.92% | signoff-9 goals, route-12 layout check |
+| dclk | 1.4 GHz (714 ps), 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV | setup +35.0 ps at SS, between two ranking registers; func and shift pass at SS, TT and FF | release-1 |
+| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | release-1 |
+| Hold | 8 ps uncertainty, also at FF | +6.7 ps worst, at FF | release-1 |
+| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | route-12 layout check, release-1 |
+| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 8.1 ps of the 35.7 ps window | release-1 |
+| Outline | 2:1, long edge north, 62% starting utilization, die area at most 45,900 um2 | 302.94 x 151.47 um die (45,886 um2), 61.92% | release-1 goals, route-12 layout check |
 | Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | route-12 layout check |
-| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | signoff-9 routing |
-| SLVT | at most 32% of cells | 6.0% | route-12 layout check |
-| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.63%, VSS 1.68% at 257.3 mW | signoff-9 (estimate) |
+| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | release-1 routing |
+| SLVT | at most 32% of cells | 6.2% (5,190 of 83,498) | route-12 layout check |
+| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.63%, VSS 1.68% at 257.3 mW | release-1 (estimate) |
 | Cells | about 82,000 (limit 164,000) | 68,481 after synthesis (19,430 flops), 83,498 after routing, 7,901 of them hold cells | route-12 |
-| Iteration | at most 330 cycles | 304 cycles | signoff-9 bench |
+| Iteration | at most 330 cycles | 304 cycles | release-1 bench |
 | Register file | flops and muxes, area and setup slack per port | 1,815.5 um2 with its input logic; R0 +159.4, R1 +132.3, R2 +95.1, W0 +326.0, W1 +264.9 ps at SS, extracted | `make report-rf` on route-12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | release-1 |
 
 ## Status
 
