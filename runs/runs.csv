@@ -19,3 +19,4 @@ hold-2,4555074*,eco,16.9,0.0,7.3,1020,0,13029.6,83125,as hold-1 with hold repair
 hold-3,4555074*,eco,16.9,0.0,7.3,1959,0,13081.5,84016,as hold-2 with the routed repair aiming for 25 ps of setup
 hold-4,92dea15*,eco,26.5,0.0,7.0,2015,0,13242.6,85885,as hold-3 with the macro clock at its old place; 7 threads
 route-12,ff5f671,eco,28.9,0.0,6.8,1771,0,13047.2,83498,as hold-3 with the macro clock one level above its leaf; 7,901 hold cells
+release-1,0bfe579,eco,28.9,0.0,6.8,1771,0,13047.2,83498,fresh clone of the release commit; make signoff under the release bars; SIGNOFF PASS, layout equal to route-12's
