@@ -215,3 +215,58 @@ simulator then exits with status 1.
        the path from the reset synchronizer to sts_valid, and in run signoff-1, where functional setup
        met at all three corners.
      - covered
+
+Findings after release 1.0
+--------------------------
+
+These findings were raised on release 1.0 (commit 0bfe579) by a second mutant draw, by the plan for late
+changes and by a reading of the records. The columns are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - A second draw of the mutant check (``--only mutants --seed 20261221``) catches 25 of 30 mutants,
+       below the bar of 26, and 17 of 20 control mutants.
+     - high
+     - New testbench runs for the behavior that the survivors point at (D2).
+     - open
+     - open
+   * - D2
+     - Survivors of the default draw (24, 96, 105) and of the second draw (2, 3, 6, 27, 28, 91, 94, 99):
+       the iteration limit, negative saturation in every lane, the polarity of each pinned bit, the
+       FIFO's contents between writes, the resets in test mode, the lanes' stored signs under stalls,
+       snapshot reads around a reset, the reset crossing's request, the column mask's reset and a lane's
+       sign buffer in bubble cycles.
+     - high
+     - open
+     - open
+     - open
+   * - D3
+     - The layout has no spare cells, so a functional change after hand-off needs every layer again.
+     - medium
+     - open
+     - open
+     - open
+   * - D4
+     - The README said that release 1.0 was tagged, but the repository carries no tag.
+     - low
+     - The README names each release by its commit and sign-off run in a release table, and claims no tag.
+     - The README's release table.
+     - covered
+   * - D5
+     - Several records were written in the first person (runs/congestion-1.rst, runs/hold-1.rst,
+       runs/release-1.rst, runs/signoff-6.rst to signoff-9.rst, runs/pdn-3.rst, runs/eco-1.rst,
+       runs/equivalence.rst, runs/checks.rst, tests/cases/README.rst, scripts/gen_cases.py and
+       doc/specification.rst).
+     - low
+     - Each record says what the run, the script or the check did, in the impersonal voice.
+     - A search of the records for first-person words finds none but "us" as a unit (microseconds).
+     - covered

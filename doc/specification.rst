@@ -13,7 +13,7 @@ in check order, so the APP word passes a circulant rotator on its way in and the
 way out. An iteration visits the 12 layers in order, 25 block columns each.
 
 The block is one hardened level, ``ldpc_engine``, with about 82,000 cells and 20 SRAM macros in ASAP7 at
-1.4 GHz. We keep it flat. The main loop (APP read, rotator, lanes, check-state register file, inverse
+1.4 GHz. It is kept flat. The main loop (APP read, rotator, lanes, check-state register file, inverse
 rotator, APP write) crosses the whole block in every cycle, so any partition boundary would cut it.
 
 The sizing parameter ``LANES`` in ``ldpc_pkg`` is 96, its highest value. A 48-lane fold (two passes per
@@ -64,7 +64,7 @@ reference model's tables are generated from it by one script.
 Arithmetic
 ==========
 
-The arithmetic is bit exact against the reference model. We write sat31(x) for x limited to [-31, +31],
+The arithmetic is bit exact against the reference model. sat31(x) stands for x limited to [-31, +31],
 and the hard decision of a value x is 1 if x < 0 and 0 otherwise.
 
 .. list-table::
@@ -699,14 +699,14 @@ natural lane order has stages that rotate by 1, 2, 4 up to 64 lanes, and the sta
 rotator, against a minimum of 576 (96 lanes of 6 bits) for a rotation by 48.
 
 A cut through the middle of the die crosses the middle state macro. There M6 offers about 2,310 tracks over
-the full height and M4 about 1,290 over the 62 um above the macro, which is about 3,600 tracks. We plan with
+the full height and M4 about 1,290 over the 62 um above the macro, which is about 3,600 tracks. The plan counts
 80% of them usable after the power straps and local routing, about 2,900. The RTL builds both rotators as
 log shifters in natural lane order. With about 576 wires of state, load and unload traffic they need about
 2,860 tracks at the middle, close to the 2,900. Runs route-2 to route-4 routed this structure with no router
 violation. Global routing left about 1,200 to 1,300 tracks above its capacity less the 25% it keeps back,
 all within the tracks that exist, and the congestion map in runs/ shows them over the middle of the APP row
 and the middle state macro. The crossing count has not been taken from a route. If a later route overflows,
-we revisit the rotator structure and the lane order first (a folded order, for example, comes near the
+the rotator structure and the lane order are revisited first (a folded order, for example, comes near the
 minimum with about 1,730). A larger die is the last resort, and is reported as a miss against the outline
 target.
 

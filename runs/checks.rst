@@ -2,8 +2,8 @@ Project checks
 ==============
 
 The sign-off command does not trace scan chains, run the design in four states from unknown flops, report the
-check-state register file or the clock trees' insertion, or exercise the V2C FIFO on its own. Short checks of
-our own cover these, each from a make target in ``scripts/checks.mk``. The block has one level, so flat timing
+check-state register file or the clock trees' insertion, or exercise the V2C FIFO on its own. The project's
+own short checks cover these, each from a make target in ``scripts/checks.mk``. The block has one level, so flat timing
 across a hierarchy has nothing to run; the port budgets and the register-file report stand in its place. A check reads what the flow has already written (the latest
 stitched database, the synthesized netlist) and fails when that is missing, when its tool stops with an error,
 or when its last line is not a pass.

@@ -5,7 +5,7 @@ The last global route of run route-11 left 2,891 tracks above the adjusted capac
 shows them over A4 and A5, over the middle state macro and in the rotator band between them. All of them are
 within the tracks that exist, and detailed routing closed with no violation. The route log has three global
 routes, and the last one is an incremental route after the hold repair on extracted wires had placed 2,427
-hold cells. It rerouted nets around the congestion and wrote the report that we read here.
+hold cells. It rerouted nets around the congestion and wrote the report that is read here.
 
 =========================================== ============== ==============
 Global route in route-11                    gcell edges    tracks over
@@ -21,8 +21,8 @@ with a usage of 27,643 tracks against a capacity of 25,036.
 Method
 ------
 
-For every congested gcell edge we counted the routed wires of the route stage's DEF that cross it, once per
-net, layer and track. That gives 26,655 tracks, close to the report's usage. We also counted the nets that
+For every congested gcell edge, scripts/congestion_nets.py counts the routed wires of the route stage's DEF that cross it, once per
+net, layer and track. That gives 26,655 tracks, close to the report's usage. It also counts the nets that
 the report itself lists for each edge, which are the global router's own. Each net is put in one group:
 
 - clock nets (``USE CLOCK``), the scan_en buffer tree, and scan chain nets (every load is an SI pin, a lockup
@@ -98,7 +98,7 @@ Against route-10
 
 The rise from route-10's 2,297 is not like for like. Route-10's figure comes from the global route before
 detailed routing, since its routed hold needed no repair. At that point route-11 had 1,860, and the 2,891
-came from the incremental global route after the post-route hold repair. We ran the same count on route-10's
+came from the incremental global route after the post-route hold repair. The same count was run on route-10's
 layout, rebuilt in a clean clone at ab5d2ac with route-10's figures (93,657 cells, 2,297 tracks).
 
 =========================================== ============= =============

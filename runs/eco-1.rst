@@ -5,7 +5,7 @@ ECO stage on a missed hold target
 only where setup, hold, slew or capacitance miss. On the layout of run route-10 it finds nothing to repair
 (setup +11.0 ps, hold +6.2 ps, no limit missed) and writes the outputs unchanged.
 
-To see the stage repair a real miss, we ran it on route-10's final database with a copy of both SDC files whose
+To see the stage repair a real miss, it was run on route-10's final database with a copy of both SDC files whose
 hold uncertainty was 20 ps instead of 8, in a folder of its own, on 4 threads. Everything else was the
 committed flow of commit 2d72f26::
 

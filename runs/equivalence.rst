@@ -1,8 +1,8 @@
 Equivalence of the netlists with the RTL
 ========================================
 
-We prove the synthesized netlist and the netlist of the last layout stage equal to the RTL of ``ldpc_engine``,
-read from the file list of ``design.json``. ``make equivalence`` writes the netlist of the newest layout
+``make equivalence`` and ``make equivalence-synth`` prove the synthesized netlist and the netlist of the last
+layout stage equal to the RTL of ``ldpc_engine``, read from the file list of ``design.json``. ``make equivalence`` writes the netlist of the newest layout
 database under ``BUILD``, leaving out taps and fillers, and checks it. ``make equivalence-synth`` checks the
 synthesized netlist. Each prints one line with the exit code, the time and the peak memory, and fails unless
 the checker's exit code is 0. A run that gives no answer within the budget (exit 2) fails like a difference.
@@ -46,8 +46,8 @@ buffers only.
 Deliberate mismatch
 -------------------
 
-In a copy of the final netlist of a990337 we swapped the A1 and B inputs of the OA21 gate that drives
-ahb_hresp. The check ended with exit 1 after 104 s and named ahb_hresp as the output that differs, and make
+In a copy of the final netlist of a990337, the A1 and B inputs of the OA21 gate that drives ahb_hresp were
+swapped. The check ended with exit 1 after 104 s and named ahb_hresp as the output that differs, and make
 failed. The same swap on the final netlist of a016990 gave exit 1 after 91 s.
 
 A difference that first reaches a register is found far less quickly. Swapping two inputs of the AO32 gate
@@ -65,7 +65,7 @@ FIFO macros 0 and 3 behind the FIFO's current-slot gate, and FIFO macros 1 and 2
 The clock tree script takes the macro clock pins off before the tree is built and then hangs each on the leaf
 net of the nearest flop of the same clock. It traced a leaf's clock through clock gates as well, so a gated
 leaf qualified. The script now follows only the tree's own cells back to the macro's net (commit da41203).
-We reran the clock tree, routing and final stages from the same placed database with a change of the same
+The clock tree, routing and final stages were rerun from the same placed database with a change of the same
 kind, which follows buffers only. All 32 macro clock pins were then on dclk, and the check passed in 26 s.
 
 =============================== ================ ================

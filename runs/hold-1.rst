@@ -2,9 +2,9 @@ Hold cells by class, and route-12
 =================================
 
 Route-11 signed off with 14,780 hold cells, 16% of its 90,470 cells and about 2,000 over the plan's budget.
-We classified them by the timing endpoint that each cell's fan-out reaches (``make report-hold``,
-``scripts/report_hold.tcl``) and read, for each class, the library hold time and the clock arrivals at the
-fast corner on extracted wires. A cell whose endpoints fall in several classes counts where the least slack
+``make report-hold`` (``scripts/report_hold.tcl``) classifies them by the timing endpoint that each cell's
+fan-out reaches and reads, for each class, the library hold time and the clock arrivals at the fast corner on
+extracted wires. A cell whose endpoints fall in several classes counts where the least slack
 without hold cells lies. Shift mode times every endpoint, so the tables are its own. The launch, capture and
 slack figures are medians over the class's endpoints, in ps.
 
@@ -63,7 +63,7 @@ cells). Hold-4 ran with 7 threads beside a copy of route-12 with 7, which gave r
   skew 35.1 ps, setup +26.5 ps.
 - **route-12.** As hold-3 with the macro buffer one level above its nearest leaf buffer. Each macro now clocks
   with the flops that write it (4 ps capture after launch), the upper tree keeps its load, and skew stays at
-  35.0 ps. This is the layout we keep, commit ff5f671.
+  35.0 ps. This layout, commit ff5f671, is kept.
 
 ============================ ========= ========= ========= ========= ========= =========
 Figure                       route-11  hold-1    hold-2    hold-3    hold-4    route-12

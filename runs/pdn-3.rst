@@ -5,10 +5,10 @@ Run pdn-2 left the static drop at 3.39% on VDD and 3.09% on VSS, at the register
 them draws about 10.4 mW in the workload run (7.7 to 8.0 mW from its Liberty view and 2.5 mW added by the
 specification), about 15 mA. Their supply pins run east-west on M4 and join the grid only through the macro
 grid's M5 straps, which meet the core's M6 straps every 10.8 um. Over a register file (8.36 by 33.6 um) that
-makes about 12 crossings a net, each a via of V5 cuts at 11.8 ohm a cut in sign-off's resistances. We took
-those vias for the bottleneck and tried grids that add to them.
+makes about 12 crossings a net, each a via of V5 cuts at 11.8 ohm a cut in sign-off's resistances. Those vias
+were taken for the bottleneck, and grids that add to them were tried.
 
-We tried the candidate grids on the routed layout of commit 64fa841, whose DEF is the one run pdn-2 analysed.
+The candidate grids were tried on the routed layout of commit 64fa841, whose DEF is the one run pdn-2 analysed.
 A script outside the repository removed the supply wiring, built the candidate grid with the commands of
 ``flow/pdn.tcl``, checked it with ``check_power_grid`` and wrote a DEF, which
 ``signoff run signoff/ldpc_engine.toml --only power,ir`` then judged (260 mW on the workload in each).

@@ -1,8 +1,8 @@
 Release run of commit 0bfe579: SIGNOFF PASS under the release bars
 ===================================================================
 
-We cloned the repository at commit 0bfe579 into a fresh folder, linked an empty ``build/`` to a new cache
-folder and ran ``make signoff``. That rebuilt synthesis and every layout stage to the ECO stage's GDS, ran
+The repository was cloned at commit 0bfe579 into a fresh folder, an empty ``build/`` was linked to a new
+cache folder, and ``make signoff`` was run. That rebuilt synthesis and every layout stage to the ECO stage's GDS, ran
 ``signoff run signoff/ldpc_engine.toml -j 8 -D build=build --release``, the floorplan and scan check on the
 routed layout, the project checks, and the views. It took 56 minutes on this machine and exited 0.
 

@@ -1,7 +1,7 @@
 Whole sign-off run on the full layout
 =====================================
 
-We ran ``signoff run signoff/ldpc_engine.toml -j 3`` on the layout that ``make final`` built from commit
+The run was ``signoff run signoff/ldpc_engine.toml -j 3`` on the layout that ``make final`` built from commit
 a990337 (68,501 cells after synthesis, 94,706 after routing, 0 router violations, flow slack +24.9 ps setup
 and +5.3 ps hold). The run took 80 minutes beside other work and was stopped in its DRC step, after 68 of
 the deck's windows, to free memory for other runs. The mutant, clock, constraint and exception checks had not

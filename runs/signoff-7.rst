@@ -1,7 +1,7 @@
 Whole sign-off run: SIGNOFF PASS
 ================================
 
-We ran ``signoff run signoff/ldpc_engine.toml -j 6 --record`` alone on the machine, on the layout that the flow
+The run was ``signoff run signoff/ldpc_engine.toml -j 6 --record``, alone on the machine, on the layout that the flow
 built from commit 2d72f26 (run route-10: 68,481 cells after synthesis, 93,657 after routing, 0 router
 violations, flow slack +11.0 ps setup and +6.2 ps hold, nothing for the ECO stage to repair). The run took 49
 minutes and ended::

@@ -1,7 +1,7 @@
 Whole sign-off run on route-11: SIGNOFF PASS
 ============================================
 
-We ran ``signoff run signoff/ldpc_engine.toml -j 6 --record`` on the layout that the flow built from commit
+The run was ``signoff run signoff/ldpc_engine.toml -j 6 --record`` on the layout that the flow built from commit
 93ac939 (run route-11: 68,481 cells after synthesis, 90,470 after routing, 0 router violations, flow slack
 +31.7 ps setup and +7.1 ps hold, nothing for the ECO stage to repair). The run took 62 minutes, with the
 project checks and the views run beside it for part of the time, and ended::

@@ -1,7 +1,7 @@
 Whole sign-off run on route-12: SIGNOFF PASS
 ============================================
 
-We ran ``signoff run signoff/ldpc_engine.toml -j 8 --record`` on the layout that the flow built from commit
+The run was ``signoff run signoff/ldpc_engine.toml -j 8 --record`` on the layout that the flow built from commit
 ff5f671 (run route-12: 68,481 cells after synthesis, 83,498 after routing, 7,901 hold cells, 0 router
 violations, flow slack +28.9 ps setup and +6.8 ps hold, nothing for the ECO stage to repair). The locked limits
 now carry the outline goal. The run took 42 minutes, with the project checks and reports beside it for a few of them,

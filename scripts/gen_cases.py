@@ -385,7 +385,7 @@ the reference model (``model/ldpc_model.py``) and writes the stimulus with the e
 ``python3 scripts/gen_cases.py`` writes them again, and it stops if a case is no longer what its description
 says, for example after a change of the code table. The seeds were found with its ``--search`` option.
 Trials cases 10, 11, 13 and 14 also answer design faults that the testbench had missed in the sign-off
-mutant check. Where the search offered many seeds, we took one whose outcome changes under such a fault.
+mutant check. Where the search offered many seeds, the one taken is one whose outcome changes under such a fault.
 The faults are a lane's stored edge sign and the flag clear after a pick (case 10), the order of two
 candidates in the ranking tree (case 11), the start sign written at load and the polarity of the second
 pin in level 3 (case 13), and a leaf's validity in the ranking tree (case 14).

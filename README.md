@@ -13,14 +13,20 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 chip integration. The review of the plan is in [doc/design_review.rst](doc/design_review.rst), and
 [runs/](runs/README.rst) keeps the table and records of the layout runs.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 0bfe579, tagged v1.0. In a fresh clone of it with an empty `build/`, `make signoff`
-rebuilt every stage to the ECO stage's GDS, passed the whole sign-off under the release bars (SIGNOFF PASS, its
-figures within the record tolerance of `runs/signoff.csv`), passed the project checks and built the views, in
-56 minutes (run release-1, [runs/release-1.rst](runs/release-1.rst)). Its layout is route-12's, byte for byte,
+A release is named by its commit and by the run that signed it off from a fresh clone. The repository carries
+no tags.
+
+| Release | Commit | Layout | Sign-off run | Result |
+|---|---|---|---|---|
+| 1.0 | 0bfe579 | route-12 (flow commit ff5f671) | release-1 ([runs/release-1.rst](runs/release-1.rst)) | SIGNOFF PASS under the release bars, project checks and views, 56 minutes; CI 19 min 11 s |
+
+For release 1.0, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the ECO stage's
+GDS, passed the whole sign-off under the release bars (its figures within the record tolerance of
+`runs/signoff.csv`), passed the project checks and built the views. Its layout is route-12's, byte for byte,
 and its sign-off figures are those of signoff-9, which recorded them. CI passed on the release commit in a
-clean clone with an empty HOME in 19 min 11 s, with the function checks and the layout side by side.
+clean clone with an empty HOME, with the function checks and the layout side by side.
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the ECO stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
@@ -78,7 +84,12 @@ Known limits, not failures:
 - Review findings 4 and 5 are measured in route-12 (wires across the middle of the die, density by thirds)
   but no run fails on them; finding 1 is covered by an RTL assertion only. See
   [doc/design_review.rst](doc/design_review.rst).
-- Mutants 24 (`crossing_reset.sv`), 96 (`load_unit.sv`) and 105 (`ldpc_lane.sv`) survive the bench.
+- Mutants 24 (`crossing_reset.sv`), 96 (`load_unit.sv`) and 105 (`ldpc_lane.sv`) survive the bench in the
+  default draw. A second draw (`--only mutants --seed 20261221`) catches 25 of 30, below the bar of 26, and
+  17 of 20 control mutants. Its survivors point at the iteration limit, negative saturation in every lane,
+  the polarity of each pinned bit, the FIFO's contents between writes, the resets in test mode, the lanes'
+  stored signs under stalls and snapshot reads around a reset.
+- The layout has no spare cells, so a functional change after hand-off needs every layer again.
 - Paths into and out of the SRAM macros, the power and the IR drop rest on the macros' typical-only views, so
   they are estimates.
 
