@@ -81,7 +81,10 @@
       "+test=ahb",
       "+test=reset_d",
       "+test=reset_f",
-      "+test=workload"
+      "+test=workload",
+      "+test=limits",
+      "+test=pins",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

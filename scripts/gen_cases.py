@@ -58,14 +58,22 @@ def cluster_word(seed):
     return word, np.clip(np.where(word == 1, -llr, llr), m.LLR_MIN, m.LLR_MAX)
 
 
+def rotated(values, lanes):
+    # Every block column turned by the same number of lanes: variable 96c + j moves to 96c + (j + lanes) mod 96.
+    # The code is quasi-cyclic, so a codeword stays a codeword and every check moves by as many lanes.
+    return np.roll(np.asarray(values).reshape(m.COLUMNS, m.Z), lanes, axis=1).reshape(-1)
+
+
 def stimulus(case):
     if case.stimulus == "channel":
-        return channel_word(case.seed, case.sigma)
-    if case.stimulus == "spread":
-        return spread_word(case.seed)
-    if case.stimulus == "cluster":
-        return cluster_word(case.seed)
-    raise ValueError(case.stimulus)
+        word, llr = channel_word(case.seed, case.sigma)
+    elif case.stimulus == "spread":
+        word, llr = spread_word(case.seed)
+    elif case.stimulus == "cluster":
+        word, llr = cluster_word(case.seed)
+    else:
+        raise ValueError(case.stimulus)
+    return rotated(word, case.rotate), rotated(llr, case.rotate)
 
 
 def beat_order(case):
@@ -89,6 +97,7 @@ class Case:
     seed: int
     command: m.Command
     beats: str = "permutation"
+    rotate: int = 0
 
 
 def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
@@ -97,7 +106,8 @@ def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
 
 # Seeds found with --search, scanning upward from 1 (noisy), 1000 (trials), 3000 (finding 8), 2001 (workload),
 # 1 (finding 7), 6000 (empty list), 9000 (shared column), 30000 (tied pair), 15000 (converging trial),
-# 7000 (single iteration) and 62000 (shadowed candidate)
+# 7000 (single iteration) and 62000 (shadowed candidate). The limits and pins seeds come from scans upward from
+# 1 (returned flips), 3000 (stored edge signs), 1000 (pin rescues) and 60000 (error clusters).
 SUITES = {
     "clean": [
         Case("clean", "channel", 0.0, 11, command(10)),
@@ -128,6 +138,30 @@ SUITES = {
         Case("converging trial", "channel", 0.40, 15068, command(4), "layer 11 first"),
         Case("single iteration", "channel", 0.34, 7121, command(1), "layer 11 first"),
         Case("shadowed candidate", "channel", 0.40, 62118, command(3, limit=1), "layer 11 first"),
+    ],
+    "limits": [
+        Case("returned flip", "channel", 0.40, 67, command(2, limit=1)),
+        Case("returned flip", "channel", 0.40, 60, command(3, limit=1)),
+        Case("returned flip", "channel", 0.40, 43, command(4, limit=1)),
+        Case("returned flip", "channel", 0.42, 290, command(5, limit=1)),
+        Case("limit", "channel", 0.40, 22, command(4)),
+        Case("short", "channel", 0.40, 22, command(3, limit=0)),
+        Case("limit", "channel", 0.42, 7, command(7)),
+        Case("short", "channel", 0.42, 7, command(5, limit=0)),
+        Case("fixed", "channel", 0.38, 8, command(5, fixed=True)),
+        Case("ranked", "channel", 0.40, 3001, command(3, limit=1)),
+        Case("ranked", "channel", 0.40, 3000, command(3, limit=1)),
+        Case("ranked", "channel", 0.40, 1201, command(3, limit=2), "layer 11 first", rotate=12),
+        Case("ranked", "channel", 0.40, 1201, command(3, limit=2), "layer 11 first", rotate=86),
+    ],
+    "pins": [
+        Case("pin", "channel", 0.39, 1007, command(3), "layer 11 first", rotate=64),
+        Case("pin", "channel", 0.40, 1006, command(3)),
+        Case("pin", "channel", 0.40, 1744, command(3)),
+        Case("pin", "channel", 0.40, 1957, command(3)),
+        Case("pin", "channel", 0.40, 1862, command(3)),
+        Case("saturated", "channel", 0.40, 1134, command(3), rotate=10),
+        Case("saturating", "cluster", 0.0, 60124, command(6), rotate=93),
     ],
     "load_error": [
         Case("repeat", "channel", 0.0, 21, command(10), "repeat"),
@@ -204,6 +238,93 @@ def steady_at_first_reads(llr, max_iter, variable):
     return len(set(signs)) == 1
 
 
+class FlipRecorder(m.Decoder):
+    # Keeps the variables whose reads differed from the start sign, by iteration and kind of read
+    def __init__(self):
+        super().__init__()
+        self.first_flips = {}
+        self.later_flips = {}
+        self.pass_flips = set()
+
+    def layer(self, layer, n, last):
+        variables = m.LAYER_VARIABLES[layer]
+        hard = self.app[variables] < 0
+        first = m.FIRST_READ[layer]
+        opened = variables[first]
+        again = variables[~first]
+        self.first_flips.setdefault(n, set()).update(int(v) for v in opened[hard[first] != self.start_sign[opened]])
+        self.later_flips.setdefault(n, set()).update(int(v) for v in again[hard[~first] != self.start_sign[again]])
+        return super().layer(layer, n, last)
+
+    def parity_pass(self):
+        for layer in range(m.LAYERS):
+            variables = m.LAYER_VARIABLES[layer]
+            first = m.FIRST_READ[layer]
+            opened = variables[first]
+            hard = self.app[opened] < 0
+            self.pass_flips.update(int(v) for v in opened[hard != self.start_sign[opened]])
+        return super().parity_pass()
+
+
+def returned_flip(llr, command, candidates):
+    # A listed candidate whose flag comes only from a later read of iteration N - 1 that saw a flip, which
+    # had returned by the first read of iteration N
+    last = max(command.max_iter, 1)
+    if last < 2:
+        return None
+    decoder = FlipRecorder()
+    decoder.load(llr)
+    attempt = decoder.attempt(last, command.fixed_iter)
+    if attempt.success:
+        return None
+    other = decoder.first_flips.get(last, set()) | decoder.later_flips.get(last, set()) | decoder.pass_flips
+    for variable, _ in candidates:
+        if variable in decoder.later_flips.get(last - 1, set()) and variable not in other:
+            return variable
+    return None
+
+
+def convergence(llr, fixed=False):
+    # Iterations that the word needs without a limit, or None
+    outcome = m.Engine().run(llr.reshape(m.COLUMNS, m.Z), m.Command(40, fixed, True, 0))
+    base = outcome.attempts[0]
+    return base.iterations if base.success and not base.by_parity_pass else None
+
+
+class SaturationRecorder(m.Decoder):
+    # Keeps the lanes in which Q = APP - R_old passes -31 before saturation, for pinned and for all variables
+    def __init__(self):
+        super().__init__()
+        self.pinned_lanes = set()
+        self.lanes = set()
+
+    def layer(self, layer, n, last):
+        if self.state_valid[layer]:
+            variables = m.LAYER_VARIABLES[layer]
+            r_old = m.check_messages(self.min1[layer], self.min2[layer], self.index[layer], self.sign[layer],
+                                     self.edge_signs[layer])
+            below = self.app[variables] - r_old < -m.APP_MAX
+            self.lanes.update(int(lane) for lane in np.nonzero(below)[1])
+            self.pinned_lanes.update(int(lane) for lane in np.nonzero(below & self.pinned[variables])[1])
+        return super().layer(layer, n, last)
+
+
+def base_saturation(llr, command):
+    # Lanes in which the base decode saturates a Q at -31
+    decoder = SaturationRecorder()
+    decoder.load(llr)
+    decoder.attempt(max(command.max_iter, 1), command.fixed_iter)
+    return sorted(decoder.lanes)
+
+
+def pinned_saturation(llr, command, outcome):
+    # Lanes in which the rescuing trial saturates the Q of a pinned variable at -31
+    decoder = SaturationRecorder()
+    decoder.load(llr, m.trial_pins(outcome.trial, outcome.candidates))
+    decoder.attempt(max(command.max_iter, 1), command.fixed_iter)
+    return sorted(decoder.pinned_lanes)
+
+
 def describe(case, word, llr):
     # Description of the case when it is what its kind claims, otherwise None
     outcome = m.Engine().run(llr.reshape(m.COLUMNS, m.Z), case.command, beat_order(case))
@@ -270,6 +391,47 @@ def describe(case, word, llr):
         if found:
             return (f"candidate {found[0]} follows variable {found[1]} of no greater APP magnitude, which is "
                     f"no candidate")
+    if name == "returned" and outcome.result in (m.FAILED, m.RESCUED) and outcome.candidate_count > 0:
+        found = returned_flip(llr, case.command, outcome.candidates)
+        if found is not None:
+            last = case.command.max_iter
+            return (f"candidate {found} is flagged only by a flip that returned within iteration {last - 1} of "
+                    f"{last}")
+    if name == "limit" and outcome.result == m.DECODED and not base.by_parity_pass and decoded_right(outcome, word):
+        if outcome.iterations == case.command.max_iter and not case.command.fixed_iter:
+            if convergence(llr) == case.command.max_iter:
+                return f"noisy codeword that converges in its last allowed iteration, {outcome.iterations}"
+    if name == "short" and base is not None and base.by_parity_pass:
+        needed = convergence(llr)
+        if needed is not None and needed > case.command.max_iter:
+            short = needed - case.command.max_iter
+            ending = ("the parity pass finds the codeword" if outcome.result == m.DECODED
+                      else f"{m.RESULT_NAMES[outcome.result]} after the parity pass")
+            count = {1: "one", 2: "two", 3: "three"}.get(short, str(short))
+            return (f"stops at its limit of {case.command.max_iter}, {count} iteration{'s' if short > 1 else ''} "
+                    f"short of convergence, {ending}")
+    if name == "fixed" and outcome.result == m.DECODED and case.command.fixed_iter and decoded_right(outcome, word):
+        needed = convergence(llr)
+        if needed is not None and needed < case.command.max_iter == outcome.iterations:
+            return f"noisy codeword that converges in {needed} iterations, run for exactly {outcome.iterations}"
+    if name == "pin" and outcome.result == m.RESCUED and decoded_right(outcome, word):
+        pins = m.trial_pins(trial, outcome.candidates)
+        held = ", ".join(f"c{j} (variable {v}, lane position {v % m.Z}) to {value:+d}" for j, (v, value) in enumerate(pins))
+        return f"rescued by trial {trial}, which pins {held}"
+    if name == "saturating" and outcome.result == m.DECODED and decoded_right(outcome, word):
+        lanes = base_saturation(llr, case.command)
+        if lanes:
+            return (f"decoded in {outcome.iterations} iterations, with Q below -31 before saturation in "
+                    f"lane{'s' if len(lanes) > 1 else ''} {', '.join(str(lane) for lane in lanes)}")
+    if name == "saturated" and outcome.result == m.RESCUED and decoded_right(outcome, word):
+        lanes = pinned_saturation(llr, case.command, outcome)
+        if lanes:
+            variable = outcome.candidates[0][0]
+            return (f"rescued by trial {trial}, in which Q of the pinned c0 (variable {variable}) saturates at -31 "
+                    f"in lane{'s' if len(lanes) > 1 else ''} {', '.join(str(lane) for lane in lanes)}")
+    if name == "ranked" and outcome.result in (m.FAILED, m.RESCUED) and outcome.candidate_count > 0:
+        return (f"base decode fails after {case.command.max_iter} iterations, {outcome.candidate_count} candidates, "
+                f"{outcome.replays} trial{'s' if outcome.replays != 1 else ''}")
     if name in ("repeat", "beyond") and outcome.result == m.LOAD_ERROR:
         return {"repeat": "beat 57 repeats the column of beat 12", "beyond": "column 17 is sent as 117"}[name]
     return None
@@ -278,7 +440,7 @@ def describe(case, word, llr):
 # SEARCH
 def _probe(job):
     case, seed = job
-    probe = Case(case.kind, case.stimulus, case.sigma, seed, case.command, case.beats)
+    probe = Case(case.kind, case.stimulus, case.sigma, seed, case.command, case.beats, case.rotate)
     word, llr = stimulus(probe)
     if case.kind == "finding 7":
         # The trajectory does not depend on the iteration limit, so the first iteration that shows it sets max_iter
@@ -350,9 +512,10 @@ def write_suite(name, cases):
         files["dec"] += [hex_word(beat, 1, 64) for beat in beats_of_data]
 
         setting = {"channel": f"channel sigma {case.sigma}" if case.sigma else "noiseless channel", "spread": "clean, magnitudes 1 to 7", "cluster": "error cluster"}
+        turned = f", turned by {case.rotate} lanes" if case.rotate else ""
         flags = "".join([" fixed" if cmd.fixed_iter else "", " no_trials" if cmd.no_trials else ""])
         files["txt"].append(
-            f"case {index}: {setting[case.stimulus]}, seed {case.seed}, max_iter {cmd.max_iter}{flags}, "
+            f"case {index}: {setting[case.stimulus]}, seed {case.seed}{turned}, max_iter {cmd.max_iter}{flags}, "
             f"trial_limit {cmd.trial_limit}: {text}; expect {m.RESULT_NAMES[outcome.result]} trial {outcome.trial} "
             f"iterations {outcome.iterations} candidates {outcome.candidate_count} replays {outcome.replays}"
         )
@@ -360,7 +523,7 @@ def write_suite(name, cases):
 
         plural = "" if outcome.iterations == 1 else "s"
         expect = f"{m.RESULT_NAMES[outcome.result]}, trial {outcome.trial}, {outcome.iterations} iteration{plural}"
-        rows.append([str(index), text, f"{setting[case.stimulus]}, seed {case.seed}", f"max_iter {cmd.max_iter}{flags}, trial_limit {cmd.trial_limit}", expect])
+        rows.append([str(index), text, f"{setting[case.stimulus]}, seed {case.seed}{turned}", f"max_iter {cmd.max_iter}{flags}, trial_limit {cmd.trial_limit}", expect])
         cycles += simulated_cycles(outcome)
 
     for suffix, lines in files.items():
@@ -385,10 +548,19 @@ the reference model (``model/ldpc_model.py``) and writes the stimulus with the e
 ``python3 scripts/gen_cases.py`` writes them again, and it stops if a case is no longer what its description
 says, for example after a change of the code table. The seeds were found with its ``--search`` option.
 Trials cases 10, 11, 13 and 14 also answer design faults that the testbench had missed in the sign-off
-mutant check. Where the search offered many seeds, the one taken is one whose outcome changes under such a fault.
-The faults are a lane's stored edge sign and the flag clear after a pick (case 10), the order of two
+mutant check. Where the search offered many seeds, the one taken is one whose outcome changes under such a
+fault. The faults are a lane's stored edge sign and the flag clear after a pick (case 10), the order of two
 candidates in the ranking tree (case 11), the start sign written at load and the polarity of the second
 pin in level 3 (case 13), and a leaf's validity in the ranking tree (case 14).
+
+The limits and pins suites were built the same way, and their turned words (below) put a case's
+sensitive check or pinned candidate in the lane of such a fault. Limits cases 9 and 10 came from a search
+of failed base decodes whose candidate list changes when the edge signs stored for R_old in lane 1 or
+lane 23 are wrong, and cases 11 and 12 turn trials case 5 by 12 and 86 lanes for the same two lanes.
+Pins case 0 turns trials case 0 by 64 lanes, which puts c0 at lane position 5 for the polarity of pin
+slot 0 there. Pins cases 5 and 6 saturate Q at -31 in lane 26, where a wrong saturated value changes the
+outcome. Each of these faults was checked in simulation of the RTL with the fault in place, and each case
+is described by what the reference model shows, not by the fault.
 
 Stimulus
 --------
@@ -400,10 +572,14 @@ Stimulus
 * Error cluster: a clean word of +-4 in which 3 to 11 variables, grown from one variable through shared
   checks, get LLRs from -8 to 2 in the direction of their codeword bit. This is how the finding 7 case was
   found. A search of 400 channel words at sigma 0.38 to 0.44 gave no such case.
-* Beat order: a permutation of 0 to 99 drawn from the seed plus 7919. In the trials suite the columns of
-  layer 11 come first, in their read order, so that a load or replay that starts right after a failed
-  attempt meets the write-backs still in flight (design review finding 1). The bench sends the order for
-  the command's load and for every replay of the case.
+* Turned words: a channel or cluster word in which every block column is rotated by the same number of
+  lanes s, so variable 96c + j takes the LLR of variable 96c + (j - s) mod 96. The code is quasi-cyclic,
+  so this moves every check by s lanes and the decode is the same up to that relabelling. The expected
+  values still come from the model.
+* Beat order: a permutation of 0 to 99 drawn from the seed plus 7919. In the trials suite, and in the
+  cases turned from it, the columns of layer 11 come first, in their read order, so that a load or
+  replay that starts right after a failed attempt meets the write-backs still in flight (design review
+  finding 1). The bench sends the order for the command's load and for every replay of the case.
 
 Each suite is run from a dclk reset, so the candidate list starts empty. The candidate count in the status
 file and the candidate list are the held values after the case, unchanged from the previous case when no
