@@ -7,11 +7,11 @@ MACRO_MODELS := sim/fakeregfile_128x64.v sim/fakeram7_64x256.v sim/fakeram_256x1
 RUN_BENCH := python3 scripts/run_bench.py
 
 # The latest database with stitched chains.
-STITCHED_STAGES := eco final route cts resize scan_stitch
+STITCHED_STAGES := eco final route cts resize spares scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold check-fifo check-database
-checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold check-fifo
+.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares check-fifo check-database
+checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares check-fifo
 
 check-database:
 	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
@@ -82,6 +82,15 @@ report-hold: check-database
 	  grep -q '^HOLD report done' $(CHECKS_BUILD)/hold/$$mode.log || status=1; \
 	done; \
 	test $$status -eq 0 || { echo "FAIL: log $(CHECKS_BUILD)/hold/"; exit 1; }
+
+# SPARE CELLS
+# SPARE_REACH in the environment overrides the settings' limit on the distance from a flop to its nearest group.
+report-spares: check-database
+	@mkdir -p $(CHECKS_BUILD)/spares
+	CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) $(LAYOUT) scripts/report_spares.tcl > $(CHECKS_BUILD)/spares/report_spares.log 2>&1; \
+	  status=$$?; grep -E '^SPARES' $(CHECKS_BUILD)/spares/report_spares.log; \
+	  test $$status -eq 0 && grep -q '^SPARES report done' $(CHECKS_BUILD)/spares/report_spares.log \
+	  || { echo "FAIL: exit $$status, log $(CHECKS_BUILD)/spares/report_spares.log"; exit 1; }
 
 # V2C FIFO
 # Runs as seed and stall share in percent of the slots.
