@@ -13,12 +13,13 @@ include tools/tools.mk
 # STAGES
 # Each layout stage reads the database of the one before it. The ECO stage repairs what the filled layout still
 # misses on extracted wires, and writes the outputs.
-LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch resize cts route final eco
+LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch spares resize cts route final eco
 previous.pdn := floorplan
 previous.scan_swap := pdn
 previous.place := scan_swap
 previous.scan_stitch := place
-previous.resize := scan_stitch
+previous.spares := scan_stitch
+previous.resize := spares
 previous.cts := resize
 previous.route := cts
 previous.final := route
@@ -57,7 +58,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha256
 $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%.sha256
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
-	@grep -h -E '^(FLOORPLAN|SCAN|CLOCK|TIMING|ROUTE|ECO)' $(@D)/$*.log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|SPARES|CLOCK|TIMING|ROUTE|ECO)' $(@D)/$*.log || true
 
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -187,6 +188,6 @@ ci-layout:
 	done
 
 # Project checks whose failure CI lets pass only where signoff/pending lists them by target name.
-PROJECT_CHECKS := check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold check-fifo
+PROJECT_CHECKS := check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares check-fifo
 include scripts/checks.mk
 include tools/equivalence.mk

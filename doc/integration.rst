@@ -334,6 +334,38 @@ timed against the tester clock in shift like any other input. The shift SDC time
 clock, with no skew between their pins, so any skew between them at the top comes out of the shift
 margins. In run signoff-9 shift mode passed at SS, TT and FF.
 
+Metal-only changes
+==================
+
+The base layers hold 76 groups of spare cells (see *Athyrium-LDPC engine specification*, section Floorplan),
+so a later functional fix can be made in the metal and via layers alone, without a new set of base masks. A
+group holds inverters, NAND2, NOR2, AOI21, OAI21, AO22 and XOR2 gates, a buffer and two DFFHQNx1 flops. The
+gate inputs and flop D pins are tied to the group's TIEHI and TIELO cells, the outputs are open, and the flop
+clock pins are on dclk leaf nets. Every spare and tie cell is fixed and untouchable. A change is made as
+follows:
+
+#. The RTL change stands as a patch in ``eco/`` that make applies to a copy, so the released RTL and scripts
+   still rebuild the released database. The patched copy is synthesized, and the netlist patch is read off
+   its difference with the released netlist, register names matching.
+#. The patch's gates are mapped onto spare cells of the groups nearest the logic they join. The cells of a
+   group are named ``spare_COLUMN_ROW_INDEX`` by its grid square, or ``spare_COLUMN_ROW_farN_INDEX`` for a
+   group placed for far flops, and the DEF gives their places.
+#. A script on the ECO stage's routed database disconnects each spare input that the patch uses from its tie
+   net and connects it to its signal net, connects the spare outputs, and moves the loads that the patch
+   takes over. No cell is added, removed, moved or resized. A spare flop for an fclk register moves its clock
+   pin to the leaf net of a nearby fclk flop.
+#. Only the nets whose pins changed lose their wires, and the fill stays. Global routing runs incrementally
+   over them and the detailed router routes them. Where it stops on pin access of an untouched net, that net's
+   wires are removed as well and the route is run again.
+#. The layout is extracted and timed at both corners. A spare flop takes the skew of its leaf, so its hold
+   path is checked like any other.
+
+The change has a sign-off configuration of its own with the release's limits, the resynthesized netlist as
+the synthesized one for the equivalence check, and a ``[frozen]`` table whose start is the released DEF and
+which keeps ``base_layers``, ``pins`` and ``outline``. Sign-off then fails if any cell, filler or tap has been
+added, removed or moved, so the change goes to the metal masks only. A patch that cannot be made from the
+groups within reach of its logic needs a base-layer change instead.
+
 Partners
 ========
 

@@ -782,6 +782,91 @@ them, and runs/ records the figures.
    * - static IR drop
      - within 3% per rail (estimate)
      - power grid analysis
+   * - spare groups within reach of every flop
+     - at most 25 um
+     - every layout (``make report-spares``)
+
+Spare cells
+-----------
+
+The block is released, so a later functional fix has to be made in the metal and via layers alone, with
+cells that the base layers already hold. In this design such a fix is most likely one or two gates of
+control logic in the sequencer, the scheduler or the registers, an enable inverted or gated, a flop that
+delays a signal by one cycle, or a multiplexer on a field of a register. One group of spare cells holds
+enough for one such fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - serves
+   * - INVx2_ASAP7_75t_L
+     - 2
+     - an inverted enable, the select of the multiplexer
+   * - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 2 each
+     - a gated enable, one or two gates of control logic
+   * - AOI21x1_ASAP7_75t_L, OAI21x1_ASAP7_75t_L
+     - 1 each
+     - a term with an enable
+   * - AO22x1_ASAP7_75t_L
+     - 2
+     - a multiplexer on two bits of a field
+   * - XOR2x1_ASAP7_75t_L
+     - 1
+     - a bit inverted on a condition, a compare
+   * - BUFx2_ASAP7_75t_L
+     - 1
+     - a longer wire
+   * - DFFHQNx1_ASAP7_75t_L
+     - 2
+     - a one-cycle delay
+   * - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - 1 each
+     - the levels of the unused inputs
+
+A group is 14 spare cells with 1.79 um2 in all, and two tie cells. It stands in four abutting rows, about
+1.8 by 1.1 um, or in eight rows 1.1 um wide where it has to fit a gap between the south macros.
+
+The groups go where the flops and their logic are. A grid of 12 by 6 squares of about 25 um covers the
+core, and each square with at least 150 logic cells after global placement gets a group near the centroid
+of that logic, on the least crowded free place within 5 um (the search widens in steps of 5 um where the
+centroid falls on a macro). Flops that are then still more than 22.5 um from every group, in the channels
+of the APP row and the gaps of the south row, get groups near their own centroids. No group stands on a
+macro or its 2 um halo, on a tap or in the 12 um north band under the pins. The limit is 25 um, Manhattan,
+from the centre of any flop to the centre of its nearest group. Run spares-2 placed 76 groups, 58 on the
+grid and 18 for far flops, and on the routed layout the farthest flop lies 22.5 um from its nearest group,
+the mean 10.4 um.
+
+The flow estimates signal wires at 32.3 ohm and 0.173 fF per um (the kit's wire RC). A wire of 25 um
+therefore has R = 808 ohm and C = 4.33 fF. Its own delay is R C / 2 = 1.8 ps, and 0.8 ps more into a 1 fF
+pin at its end, so about 2.6 ps. The larger cost is the load on the driver: an x1 NAND2 at SS takes about
+5.1 ps per fF (from its Liberty table), 22 ps for the 4.33 fF, and an INVx2 or BUFx2 about 2.6 ps per fF,
+11 ps. A change that goes to a group and back has two such wires. At the mean distance the wire costs
+0.6 ps and an x1 driver about 9 ps, so a change on a path with less slack than that drives the wire from a
+spare INVx2 or BUFx2.
+
+The inputs of the spare gates are tied to the group's TIEHI and the D pins of its flops to its TIELO, and
+every spare output is open. The cells and the tie nets are placed FIXED and set dont_touch, so no repair
+removes, moves or sizes them. The spare flops are clocked from dclk, because the timer counts a register
+whose clock pin is tied as an unclocked register, and sign-off's constrained check wants none (run spares-0
+had 176 of them). They are kept out of the tree builder, which spreads its leaves around extra sinks (run
+spares-1: 1,259 more hold cells), and after the tree each one's clock pin joins the leaf net of the nearest
+flop clocked straight from dclk. Only then are they set dont_touch, because that stage moves their clock
+pins. With a constant D no path ends at them, so they need no hold cell. Their 152 clock pins cost about
+0.3 mW at TT, 1.7 uW of internal power for each flop at 1.4 GHz (from the timer) and about 0.05 mW to charge
+the pins, or 0.1% of the block's power. A change takes a spare flop with its clock already wired, and checks
+its hold against that leaf like any other path. An fclk register needs its clock pin moved to a nearby fclk
+leaf.
+
+The spare flops are DFFHQNx1, which have no scan input, and they are inserted after the chains are
+stitched, so a chain never passes them. A flop that a change takes is therefore not scanned.
+
+The groups add 1,216 cells of 142.9 um2 with their ties, 1.1% of the cell area. In run spares-2 the cell
+area rose by only 79.9 um2 over route-12, to 13,127.1 um2, and the placed utilization from 65.22% to 65.40%,
+since that layout took 633 fewer hold cells.
 
 Timing budget
 =============

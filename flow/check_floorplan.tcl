@@ -345,8 +345,14 @@ proc root_port {net} {
 }
 
 set all_flops [lsearch -all -inline -glob [lmap cell $cells { expr {[string match SDFH* [[$cell getMaster] getName]] ? $cell : ""} }] ?*]
-set plain_flops [llength [lsearch -all -inline -glob [lmap cell $cells { [$cell getMaster] getName }] DFF*]]
-check scan/flops [expr {$plain_flops == 0}] "[llength $all_flops] scan flops, $plain_flops flops without scan"
+# Spare flops stay out of the chains, and are counted apart.
+set plain_flops 0
+set spare_flops 0
+foreach cell $cells {
+  if {![string match DFF* [[$cell getMaster] getName]]} continue
+  if {[string match "$spare_prefix*" [$cell getName]]} { incr spare_flops } else { incr plain_flops }
+}
+check scan/flops [expr {$plain_flops == 0}] "[llength $all_flops] scan flops, $plain_flops flops without scan besides $spare_flops spare flops"
 set seen {}
 set lengths {}
 set chain_faults {}

@@ -24,6 +24,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE FLOP CLOCK PINS
+# The spare flops join the tree once it is built, each on the leaf net of the nearest flop clocked straight from
+# dclk, so that the tree comes out as it would without them. As sinks of the tree builder they drew its leaves
+# apart, and run spares-1 took 1,259 more hold cells.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match "$spare_prefix*" [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  lappend spare_flops [list $inst [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
@@ -48,6 +60,23 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend leaves [tree_source $net] [list $x $y $net]
 }
+# Spare flops onto the leaves
+foreach spare $spare_flops {
+  lassign $spare inst source
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach leaf [dict get $leaves $source] {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  [$inst findITerm CLK] connect [lindex $best 1]
+}
+foreach inst [$block getInsts] {
+  if {[string match "$spare_prefix*" [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "CLOCK [llength $spare_flops] spare flops on the leaf nets of their nearest flops"
+
 set dbu [$block getDefUnits]
 set macro_buffers 0
 dict for {inst pins} $macro_clocks {

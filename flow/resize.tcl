@@ -1,5 +1,5 @@
 source $::env(FLOW_ROOT)/flow/settings.tcl
-open_stage scan_stitch
+open_stage spares
 
 # PORT BUFFERS
 # buffer_ports passes over inputs held by case analysis and outputs that are constant in functional mode (the

@@ -42,6 +42,29 @@ set sync_first_stage {\.meta\$}        ;# first flop of every two-flop synchroni
 # PLACEMENT
 set place_density 0.70
 
+# SPARES
+# A group holds what a metal-only change most often needs: a gate or two of control logic, an inverted or gated
+# enable, a flop for a one-cycle delay, and a mux on a two-bit field (AO22 with an inverted select).
+set spare_cells {
+  INVx2_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 2
+  XOR2x1_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_prefix spare_
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_rows {4 8}                   ;# rows that a group spans, the second for narrow gaps
+set spare_pitch 25.0                   ;# um between grid lines, both ways
+set spare_least_cells 150              ;# logic cells that earn a grid square its own group
+set spare_search 5.0                   ;# um around the logic's centroid searched for room
+set spare_reach 25.0                   ;# um, Manhattan, from any flop to its nearest group
+
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -20,6 +20,6 @@ drc             violations left by the detailed router
 cell_area_um2   area of the standard cells without macros, taps and fillers
 =============== ==========================================================================================
 
-The pictures are ``placed.png`` (the placed design, ``make picture``) and ``congestion.png`` (the gcell edges
-that global routing left above the adjusted capacity, yellow for one track to red for five and more, over the
-macros in grey).
+The pictures are ``placed.png`` (the placed design with a box around each group of spare cells, ``make
+picture``) and ``congestion.png`` (the gcell edges that global routing left above the adjusted capacity, yellow
+for one track to red for five and more, over the macros in grey).

@@ -20,3 +20,6 @@ hold-3,4555074*,eco,16.9,0.0,7.3,1959,0,13081.5,84016,as hold-2 with the routed 
 hold-4,92dea15*,eco,26.5,0.0,7.0,2015,0,13242.6,85885,as hold-3 with the macro clock at its old place; 7 threads
 route-12,ff5f671,eco,28.9,0.0,6.8,1771,0,13047.2,83498,as hold-3 with the macro clock one level above its leaf; 7,901 hold cells
 release-1,0bfe579,eco,28.9,0.0,6.8,1771,0,13047.2,83498,fresh clone of the release commit; make signoff under the release bars; SIGNOFF PASS, layout equal to route-12's
+spares-0,f2907cf*,cts,22.4,0.0,6.1,,,13020.8,82085,88 spare groups with the spare flops' clock pins tied low; 176 unclocked register pins; stopped during routing
+spares-1,f2907cf*,eco,22.5,0.0,7.1,1136,0,13356.3,86557,76 spare groups; spare flops clocked as sinks of the tree builder; 9160 hold cells
+spares-2,f2907cf*,eco,19.8,0.0,7.0,1876,0,13127.1,83744,as spares-1 with the spare flops put on leaf nets after the tree; 7268 hold cells
