@@ -10,8 +10,8 @@ RUN_BENCH := python3 scripts/run_bench.py
 STITCHED_STAGES := eco final route cts resize spares scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares check-fifo check-database
-checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares check-fifo
+.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares check-fifo check-database prove-mutants
+checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares check-fifo prove-mutants
 
 check-database:
 	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
@@ -104,3 +104,10 @@ check-fifo:
 	  $(RUN_BENCH) --log $(CHECKS_BUILD)/fifo/seed_$$seed.log --show FIFO -- \
 	    $(call simulate,-f tb/unit/v2c_fifo.f,v2c_fifo_tb) +seed=$$seed +stall_percent=$$share $(FIFO_PLUSARGS) || exit 1; \
 	done
+
+# MUTANT PROOFS
+# Survivors of the sign-off mutant check that are equivalent only together with a neighbouring module.
+YOSYS ?= yosys
+
+prove-mutants:
+	YOSYS=$(YOSYS) bash tests/proofs/prove_mutants.sh $(CHECKS_BUILD)/proofs
