@@ -220,7 +220,10 @@ Findings after release 1.0
 --------------------------
 
 These findings were raised on release 1.0 (commit 0bfe579) by a second mutant draw, by the plan for late
-changes and by a reading of the records. The columns are those of the table above.
+changes and by a reading of the records. The columns are those of the table above. Rows M2 to M105 are the
+survivors of the two draws, by mutant number. Their status rests on the twelve bench runs of commit
+ff09135, which pass in the sign-off bench check of signoff-10, and on the mutant draws of runs/mutants-1.rst.
+A run named as failing on a mutant failed in that draw's own simulation of it.
 
 .. list-table::
    :header-rows: 1
@@ -233,28 +236,131 @@ changes and by a reading of the records. The columns are those of the table abov
      - covered by
      - status
    * - D1
-     - A second draw of the mutant check (``--only mutants --seed 20261221``) catches 25 of 30 mutants,
+     - A second draw of the mutant check (``--only mutants --seed 20261221``) caught 25 of 30 mutants,
        below the bar of 26, and 17 of 20 control mutants.
      - high
-     - New testbench runs for the behavior that the survivors point at (D2).
-     - open
-     - open
-   * - D2
-     - Survivors of the default draw (24, 96, 105) and of the second draw (2, 3, 6, 27, 28, 91, 94, 99):
-       the iteration limit, negative saturation in every lane, the polarity of each pinned bit, the
-       FIFO's contents between writes, the resets in test mode, the lanes' stored signs under stalls,
-       snapshot reads around a reset, the reset crossing's request, the column mask's reset and a lane's
-       sign buffer in bubble cycles.
-     - high
-     - open
-     - open
-     - open
-   * - D3
-     - The layout has no spare cells, so a functional change after hand-off needs every layer again.
+     - Bench runs limits, pins and test_mode for the behavior that the survivors point at (rows M2 to
+       M99).
+     - The same draw with the twelve bench runs of commit ff09135 catches 29 of 30 and 20 of 20 (run
+       mutants-2, *Mutant draws* in runs/mutants-1.rst). A third draw with seed 20261222, which was not
+       run while the new runs were written, is recorded there as it came out: 23 of 30, below the bar, and 16 of 20 (run mutants-3).
+     - covered for this draw; the fresh draw is below the bar
+   * - M2
+     - The flip rule of the last two iterations is inverted (``ldpc_issue.sv`` line 142,
+       ``a_iteration == max_iter_q``), so a flip that returns within iteration N - 1 is dropped from F
+       and its candidate is lost.
      - medium
-     - open
-     - open
-     - open
+     - Failed base decodes at max_iter 2 to 5 whose rescuing candidate is flagged only by such a flip,
+       with the candidate list read after each.
+     - Runs limits and pins. The redraw's mutant 2 fails in pins; limits cases 0 to 3 give another
+       CANDIDATE_COUNT and list on it.
+     - covered
+   * - M3
+     - In lane 26 a Q below -31 saturates to -1 instead of -31 (``ldpc_lane.sv`` line 53, bit 0 of the
+       constant of ``-6'sd31``, which also sets bits 4 to 1).
+     - low
+     - Decodes in which Q saturates at -31 in lane 26 and three other lanes, made by turning the words
+       of a case through the lanes.
+     - Run pins (cases 5 and 6), which fails on the redraw's mutant 3. Q passes -31 in 12 of the 96
+       lanes and +31 in 15 over all suites, so the same fault in most other lanes is not caught
+       (*Testbench*, section Limits).
+     - covered in lane 26, sampled elsewhere
+   * - M6
+     - The pin override loses the -31 polarity of pin slot 0 at lane position 5 (``ldpc_app_memory.sv``
+       line 90, ``pin_hit[0]`` stuck at 0).
+     - medium
+     - Rescues by trials that pin c0 to -31 and to +31, c0 and c1 to each pair of polarities, and c0 to
+       c2 to +31, -31 and +31.
+     - Run pins (case 0 gives FAILED for RESCUED), which fails on the redraw's mutant 6. Pins are
+       exercised at 13 lane positions for c0, 6 for c1 and 3 for c2.
+     - covered at those positions
+   * - M27
+     - The write enable of V2C FIFO macro 0 is stuck at 1, so each FIFO read also writes the staged word
+       at the address being read.
+     - none
+     - None needed. The macro model returns the old word in a write cycle, so the read data is
+       unchanged, and the pair that the extra write overwrites has just been read; it is written again
+       before it is next read, since reads follow writes in order and fewer than 64 pairs wait.
+     - Equivalent by argument under the macro model's read-during-write behavior, with a simulation of
+       the nine runs of release 1.0 in which no FIFO pair was read twice without a write in between (a
+       scratch instrumentation, not kept). No tool proof. A macro that returned the new word in a write
+       cycle would make the mutant visible, and run limits fails on a FIFO macro that is also written
+       in cycles without an access.
+     - open: survivor of the redraw, equivalent under the model
+   * - M28
+     - With test_mode = 1 the dclk reset no longer bypasses its synchronizer (``reset_sync.sv`` line 22,
+       ``test_mode`` stuck at 0), so the reset and the gated handshake outputs follow drst_n two dclk
+       edges late.
+     - medium
+     - In test mode, drst_n alone while each of the five dclk handshake outputs is high, frst_n during a
+       write and during a read, and both resets, each output checked at the first edge.
+     - Run test_mode, which fails on the redraw's mutant 28 and on the same fault in the fclk
+       synchronizer in a local copy.
+     - covered
+   * - M91, M94
+     - Lane 1 (inverted) or lane 23 (stuck at 1) reloads its old edge-sign buffer outside the sign-load
+       cycle (``ldpc_lane.sv`` line 64), so R_old signs of that lane are wrong from iteration 2 on.
+     - low
+     - Failed base decodes whose candidate lists depend on the edge signs stored in lanes 1 and 23.
+     - Run limits (cases 9 to 12), which fails on the redraw's mutants 91 and 94. Other lanes are
+       covered only where a case happens to depend on them.
+     - covered in lanes 1 and 23
+   * - M99
+     - Reads of DECODED_COUNT to LAST_STATUS are no longer held after a reset until the first snapshot
+       lands (``ahb_registers.sv`` line 109, ``word <= LAST_STATUS_WORD`` stuck at 0), so a read right
+       after frst_n returns the cleared copy.
+     - medium
+     - Every snapshot word, nonzero, read before an frst_n pulse, inside it and in the first cycle after
+       it, and inside and after a drst_n pulse.
+     - Run test_mode, which fails on the redraw's mutant 99.
+     - covered
+   * - M24
+     - After frst_n alone, the fclk half of the crossings leaves its reset at the first fclk edge after
+       the release instead of after its own reset round (``crossing_reset.sv`` line 52,
+       ``pending | request`` stuck at 0). cmd_ready returns 3 to 11 dclk cycles earlier and
+       SYNC_STATUS bit 0 falls earlier.
+     - low
+     - None. The interface leaves these latencies open (cmd_ready within 1 us, a command uses the copy
+       that has landed at its acceptance), so no test written from it can fail on the change.
+     - Not equivalent: a scratch simulation showed cmd_ready back after 95, 133 and 175 dclk cycles
+       against 98, 140 and 186, with no other output changed.
+     - open: survivor of the default draw
+   * - M96
+     - The column mask and error flag of ``load_unit`` no longer clear on reset (``load_unit.sv`` line
+       95, ``!rst_n`` stuck at 0).
+     - none
+     - None needed. The sequencer raises load_start in the cycle that load_open rises, and a beat is
+       checked two cycles later at the earliest, so the first load after any reset clears both.
+     - Equivalent, proved by ``make prove-mutants`` (tests/proofs/prove_mutants.sh): an induction on the
+       sequencer with the design's and the mutant's load unit, every other input free and registers
+       from zero. The script first shows that the mutant's mask can differ, and fails on a mask that
+       no longer accumulates columns. The sign-off check's own proof cuts the sequencer away, and with
+       load_open free it finds a difference at step 5.
+     - covered, equivalent
+   * - M105
+     - The edge-sign buffer of lane 82 is also written in bubble cycles (``ldpc_lane.sv`` line 88,
+       ``sub_valid`` stuck at 1).
+     - none
+     - None needed. A bubble carries the fields of the slot waiting to issue and writes the entry that
+       slot writes next. A stored entry could only be lost with five or more bubbles in front of a slot
+       at word position 0, and the only holds are the four-cycle hold at an iteration boundary, whose
+       first bubble writes at the edge that stores the word, and scoreboard stalls, which this code
+       table never produces.
+     - Equivalent by argument, with a scratch simulation of the nine runs of release 1.0 in which every
+       stored edge-sign word of every lane equalled the one the mutant would store (39,712 stores, 0
+       stall cycles). No tool proof, since the argument rests on the schedule of a whole run.
+     - open: survivor of the default draw, equivalent by argument
+   * - D3
+     - The layout had no spare cells, so a functional change after hand-off needed every layer again.
+     - medium
+     - 76 groups of 14 spare cells with tied inputs, fixed and untouchable, within 25 um of every flop
+       (*Athyrium-LDPC engine specification*, section Floorplan), and a metal-only change procedure
+       (*Athyrium-LDPC engine integration notes*, section Metal-only changes).
+     - ``make report-spares`` on the layout (1,064 spare cells of 136.3 um2, the farthest flop 22.5 um
+       from its group), seen failing on route-12's database, with a lower limit and on a doctored copy
+       (run spares-2, runs/spares-1.rst). Sign-off passes with them (signoff-10). The procedure is
+       untried until the first real change.
+     - covered
    * - D4
      - The README said that release 1.0 was tagged, but the repository carries no tag.
      - low

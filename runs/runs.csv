@@ -24,3 +24,4 @@ spares-0,f2907cf*,cts,22.4,0.0,6.1,,,13020.8,82085,88 spare groups with the spar
 spares-1,f2907cf*,eco,22.5,0.0,7.1,1136,0,13356.3,86557,76 spare groups; spare flops clocked as sinks of the tree builder; 9160 hold cells
 spares-2,f2907cf*,eco,19.8,0.0,7.0,1876,0,13127.1,83744,as spares-1 with the spare flops put on leaf nets after the tree; 7268 hold cells
 signoff-10,4b3a8fb,eco,34.4,0.0,6.9,1876,0,13127.1,83744,whole sign-off of spares-2 with --record; SIGNOFF PASS; bench of ff09135
+release-2,1f9c2bd,eco,19.8,0.0,7.0,1876,0,13127.1,83744,fresh clone of the release 1.1 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to spares-2's

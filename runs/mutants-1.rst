@@ -1,0 +1,54 @@
+Mutant draws on the twelve-run bench
+====================================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and a seed gives another
+draw. On release 1.0's bench (nine runs) the default draw caught 29 of 30 and 18 of 20, and a draw with seed
+20261221 caught 25 of 30, below the bar of 26, and 17 of 20. Its survivors pointed at behavior that the bench
+did not drive or check. Three runs were added from the specification and the interface (commit ff09135):
+limits (failed decodes at the iteration limit with flips that return within iteration N - 1, codewords that
+converge in their last iteration, stored edge signs in lanes 1 and 23), pins (rescues with each pin polarity
+and negative saturation in lane 26) and test_mode (snapshot reads around each reset, resets in test mode).
+*Testbench*, section Runs, describes them, and *Athyrium-LDPC engine design review*, findings after release
+1.0, gives each survivor's row.
+
+The release 1.0 row is that bench's draw. Each other draw below ran as ``signoff run signoff/ldpc_engine.toml --only mutants [--seed N] -j 4 --out DIR`` on
+the bench of commit ff09135, the RTL unchanged. Seed 20261222 was not run while the new runs were written,
+and its result stands as it came out.
+
+============ ============= =============== ================== ========== ========================================
+Run          Seed          All modules     Control logic      Time       Survivors
+============ ============= =============== ================== ========== ========================================
+release 1.0  20261221      25 of 30        17 of 20           20 min     2, 3, 6, 27, 28 and 91, 94, 99 (nine runs)
+signoff-10   default       29 of 30        18 of 20           in run     24, and 96, 105 (control)
+mutants-2    20261221      29 of 30        20 of 20           20 min     27
+mutants-3    20261222      23 of 30        16 of 20           22 min     0, 1, 11, 12, 13, 14, 18 and 92, 99, 100, 102
+============ ============= =============== ================== ========== ========================================
+
+In mutants-2 every survivor of the release 1.0 draw but 27 failed a run: 2, 3 and 6 in pins, 28 and 99 in test_mode,
+91 and 94 in limits. Mutant 27 (V2C FIFO macro 0's write enable stuck at 1) survives, and the review table
+gives the argument that it changes no output under the macro model, which returns the old word in a write
+cycle. The check proved mutant 16 equivalent and set aside mutant 18 (an address bit of a state macro
+inverted at every access), each redrawn by its own rules.
+
+Mutants-3 fails the check: 23 of 30 is below the bar of 26, while 16 of 20 in control logic meets its bar
+of 14. The check proved mutant 9 equivalent. Its survivors, in the check's words:
+
+* 0: ``ahb_registers.sv`` line 144, bit 0 of the constant in ``LOAD_ERROR_WORD: read_value = load_error_count``
+* 1: ``ldpc_app_memory.sv`` line 90, ``pin_hit[1]`` stuck at 1 in ``pin_hit[p] & pin_place[p][j]``
+* 11: ``ldpc_issue.sv`` line 316, ``c_meta.slot == LAST_SLOT`` stuck at 1 in ``decision_pending``
+* 12: ``load_unit.sv`` line 69, ``beat_col[5]`` inverted in ``beat_col == COL_BITS'(c)``
+* 13: ``ldpc_state_memory.sv`` line 68, bit 0 of a constant inverted in the packing index of ``data_q``
+* 14: ``status_counters.sv`` line 60, ``rescued_count[15]`` stuck at 0
+* 18: ``ldpc_flip_memory.sv`` line 103, ``clear_mask[30]`` stuck at 1
+* 92 (control): ``ldpc_issue.sv`` line 57, ``start`` stuck at 1 as the condition of the ``max_iter_q`` load
+* 99 (control): ``ldpc_sequencer.sv`` line 199, ``run_success`` stuck at 1 as the condition of ``sts_trial``
+* 100 (control): ``ldpc_writeback.sv`` line 140, ``sequence_q.valid | new_q.valid | add_q.valid`` stuck at 0
+* 102 (control): ``crossing_reset.sv`` line 34, ``rst_n`` stuck at 1 in the dclk crossing's ``pending``
+
+The three new runs answer the classes that the second draw showed, but the bench as a whole still leaves
+places unchecked where no vector drives a value or no read observes it: a register read decode whose two
+words hold equal values, a pin slot's polarity at lane positions that no rescue uses, and others that the
+design review's rows for these mutants list.
+
+Not run: a draw of more than one fresh seed, and the mutants on the gate-level netlists, which the check does
+not draw.
