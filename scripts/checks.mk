@@ -106,7 +106,8 @@ check-fifo:
 	done
 
 # MUTANT PROOFS
-# Survivors of the sign-off mutant check that are equivalent only together with a neighbouring module.
+# Survivors of the sign-off mutant check that are equivalent only together with a neighbouring module, or that
+# change a payload only while its valid is low.
 YOSYS ?= yosys
 
 prove-mutants:

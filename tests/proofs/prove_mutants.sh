@@ -46,3 +46,81 @@ grep -q 'Induction step proven: SUCCESS' "$out/column_mask.log" || {
   exit 1
 }
 echo "PROOF column mask without its reset: equivalent"
+
+# FURTHER MUTANTS
+# Each one is proved beside the original in a wrapper of tests/proofs, after a bounded search has shown
+# that the mutant's own signal can differ, so that the proof is not empty. Registers start at zero.
+prove() {
+  local name=$1 top=$2 differ=$3 reach=$4 steps=$5
+  shift 5
+  local design="read_slang rtl/ldpc_pkg.sv rtl/ldpc_core_pkg.sv $* --top $top; \
+    hierarchy -top $top; proc; flatten; memory; opt_clean; chformal -lower; dffunmap"
+
+  if ! "$yosys" -q -l "$out/${name}_reach.log" -p "$design; \
+    chformal -remove; sat -seq $reach -set-init-zero -prove $differ 0 -falsify" > /dev/null; then
+    echo "FAIL: no sequence of $reach cycles makes $differ of the $name mutant differ, log $out/${name}_reach.log"
+    exit 1
+  fi
+
+  if ! "$yosys" -q -l "$out/$name.log" -p "$design; \
+    sat -tempinduct -prove-asserts -set-init-zero -maxsteps $steps -verify" > /dev/null; then
+    echo "FAIL: $name mutant not proved equivalent, log $out/$name.log"
+    exit 1
+  fi
+  grep -q 'Induction step proven: SUCCESS' "$out/$name.log" || {
+    echo "FAIL: no induction result in $out/$name.log"
+    exit 1
+  }
+}
+
+mutant_lines() {
+  local changed
+  changed=$(diff "$1" "$2" | grep -c '^>' || true)
+  if [ "$changed" -ne "$3" ]; then
+    echo "FAIL: the mutant $2 changed $changed lines of $1 instead of $3"
+    exit 1
+  fi
+}
+
+# STATUS TRIAL AFTER A FAILED DECODE
+# The mutant writes sts_trial at every end of a decode run, failed ones too. Every path from there to a
+# status writes sts_trial again, so the port differs only while sts_valid is low, where the interface
+# leaves the payload open. The wrapper compares sts_trial only while sts_valid is high.
+mutant=$out/ldpc_sequencer_mutant.sv
+sed -e 's/^module ldpc_sequencer$/module ldpc_sequencer_mutant/' \
+    -e 's/^\( *\)state_q <= PARITY_WAIT;$/&\n\1sts_trial <= trial_q;/' \
+    rtl/ldpc_sequencer.sv > "$mutant"
+mutant_lines rtl/ldpc_sequencer.sv "$mutant" 2
+prove status_trial status_trial_equivalence trials_differ 25 6 \
+  rtl/ldpc_trial_scheduler.sv rtl/ldpc_sequencer.sv "$mutant" tests/proofs/status_trial.sv
+echo "PROOF status trial after a failed decode: equivalent while sts_valid is high"
+
+# ISSUE CONTROL
+# The concurrent assertions of ldpc_issue are beyond the proof's front end, so both the original and the
+# mutants are read from copies without them.
+issue=$out/ldpc_issue.sv
+sed -e '/^  gap_even : assert property/d' -e '/^  fresh_dropped : assert property/,+1d' rtl/ldpc_issue.sv > "$issue"
+if grep -q 'assert property' "$issue"; then
+  echo "FAIL: $issue still holds a concurrent assertion"
+  exit 1
+fi
+issue_design="rtl/ldpc_trial_scheduler.sv rtl/ldpc_sequencer.sv rtl/ldpc_schedule_rom.sv $issue"
+
+# The first mutant loads max_iter_q in every cycle instead of at a run start.
+mutant=$out/ldpc_issue_settings.sv
+sed -e 's/^module ldpc_issue$/module ldpc_issue_mutant/' \
+    -e '/^      max_iter_q <= max_iter;$/d' \
+    -e '/^      fixed_q <= fixed_iter;$/{n;s/$/\n    max_iter_q <= max_iter;/}' \
+    "$issue" > "$mutant"
+mutant_lines "$issue" "$mutant" 2
+prove issue_settings issue_equivalence settings_differ 6 4 $issue_design "$mutant" tests/proofs/issue_equivalence.sv
+echo "PROOF iteration limit loaded in every cycle: equivalent"
+
+# The second mutant sets decision_pending at every decode slot it issues, not only at an iteration's last.
+mutant=$out/ldpc_issue_decision.sv
+sed -e 's/^module ldpc_issue$/module ldpc_issue_mutant/' \
+    -e 's/else if (fire && c_meta.slot == LAST_SLOT && c_meta.decode/else if (fire \&\& c_meta.decode/' \
+    "$issue" > "$mutant"
+mutant_lines "$issue" "$mutant" 2
+prove issue_decision issue_equivalence pending_differ 12 4 $issue_design "$mutant" tests/proofs/issue_equivalence.sv
+echo "PROOF decision flag set by every slot: equivalent"

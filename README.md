@@ -118,6 +118,6 @@ The tools are the `signoff` command, the synthesis, layout, simulation and equiv
 | `make eco` | synthesis through routing, fill, the ECO stage and GDS (about 5 minutes on 8 threads) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off under the release bars and the project checks, and builds the views |
 | `make views` | the hand-off views into `build/views` from the ECO stage's database |
-| `make checks` | scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell and spare-cell reports, FIFO unit bench, proof that the column-mask mutant is equivalent |
+| `make checks` | scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell and spare-cell reports, FIFO unit bench, proofs of four mutants that change no output or only a payload the interface leaves open |
 
 `.ci/run` installs what it needs and calls `make ci`.
