@@ -3,9 +3,11 @@ Athyrium-LDPC engine integration notes
 ========================================
 
 The engine is delivered as a hard macro, ``ldpc_engine``, of 302.94 x 151.47 um in ASAP7 with its long
-edge north (run route-12). The controller places four of them, each abutting a buffer manager on its north
+edge north (run spares-2). The controller places four of them, each abutting a buffer manager on its north
 edge. The block holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7
-and brings its supply out on M9. The layout of route-12 passed the whole sign-off in run signoff-9.
+and brings its supply out on M9. The layout of spares-2 (release 1.1) passed the whole sign-off in run
+signoff-10, and again from a fresh clone in run release-2. It holds 76 groups of spare cells for
+metal-only changes (see Metal-only changes).
 
 The ports and their behaviour are specified in *Athyrium-LDPC engine interface*. These notes cover what
 the chip team needs to place, connect, time and test the block.
@@ -17,8 +19,8 @@ Hand-off views
 ECO stage's database, each in a tool session of its own, copies the GDS and the constraints beside them, and
 fails when any of the eight files is missing or empty. It does not run the flow, so ``make eco`` comes
 first after any change. A view is written again only when the ECO stage's database or GDS, the views
-script, the flow's settings or the constraints change. Run views-2 wrote the present set of eight files with
-``make views THREADS=4`` from the ECO stage's database of route-12, in 64 s. Its netlist is the ECO stage's
+script, the flow's settings or the constraints change. The release run release-2 wrote the present set of eight files
+with ``make views`` from the ECO stage's database of spares-2. Its netlist is the ECO stage's
 netlist, byte for byte, and its GDS is a copy of the ECO stage's.
 
 .. list-table::
@@ -95,8 +97,8 @@ Pin placement
      -
 
 Every bus runs with its bit 0 first, eastward on the north and south edges and southward on the west edge.
-A floorplan check in CI holds the sides and the order, and passed on route-12. The positions below are
-those of the abstract of run views-2.
+A floorplan check in CI holds the sides and the order, and passed on spares-2. The positions below are
+those of the abstract of run release-2.
 
 * North pins alternate between M5 and M7, 335 on each, from x = 2.35 um to 300.58 um, about 0.446 um
   apart.
@@ -109,7 +111,7 @@ Power
 =====
 
 The block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
-every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run views-2 they are:
+every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run release-2 they are:
 
 * 27 VDD straps and 28 VSS straps, each 1.6 um wide, running north to south from y = 2.151 um to
   149.319 um;
@@ -125,7 +127,7 @@ reach every strap along its length, and none of its own M8 or M9 may cross the b
 The limit on static IR drop is the specification's 3% of the supply per rail. It covers the sum of the top's
 drop down to the block's M9 pins and the block's own drop below them. The block's drop is analysed from
 ideal sources at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20
-macros) and the cells' power from the workload run's activity, 257.3 mW at TT in all. In run signoff-9 the
+macros) and the cells' power from the workload run's activity, 257.3 mW at TT in all. In run signoff-10 the
 block's own drop was 1.63% on VDD (11.4 mV, at APP macro 2) and 1.68% on VSS (11.8 mV, at flip-history
 macro 1). This leaves the top 1.37% on VDD and 1.32% on VSS at the block's pins. The figures rest on the
 macros' typical-only power and are estimates.
@@ -157,7 +159,7 @@ the block. The block was closed with a BUFx4_ASAP7_75t_L driving every input, th
 The port budgets count from each clock's mean arrival at the block's registers. The top must therefore
 balance the clock at its partners' flops against the arrival at the block's clock pin plus this mean, at
 each corner. The table gives the insertion from an ideal edge at the pin on extracted wires, with the SDC's
-5% derates, as run views-2 measured it in the session of each timing view. The mean lies midway between
+5% derates, as run release-2 measured it in the session of each timing view. The mean lies midway between
 early and late arrival. The clock tree path range is that of the Liberty view's rising arcs at 0 ps
 transition at the pin, and it grows with the transition.
 
@@ -171,21 +173,21 @@ transition at the pin, and it grows with the transition.
      - clock tree path, SS (ps)
      - clock tree path, FF (ps)
    * - dclk
-     - 240.7
-     - 145.6
-     - 193.2 to 262.0
-     - 117.1 to 159.9
+     - 254.9
+     - 153.8
+     - 214.2 to 277.1
+     - 125.7 to 173.2
    * - fclk
-     - 183.4
-     - 113.4
-     - 169.9 to 189.2
-     - 104.8 to 117.4
+     - 183.0
+     - 113.2
+     - 170.2 to 188.9
+     - 106.2 to 117.8
 
 Sign-off takes the same mean from the functional SDC as it stands, with the BUFx4_ASAP7_75t_L driving the
 clock pins, whereas the views' sessions leave that driving cell out (see Hand-off views). The driving cell
 accounts for part of the difference between sign-off's means below and the views' above. Sign-off also holds
 the port registers within 5% of the period of the mean at every corner (35.7 ps on dclk, 125 ps on fclk) and
-the clock slew at TT within 60 ps. Run signoff-9 passed both checks, with a clock slew of 30.8 ps at TT.
+the clock slew at TT within 60 ps. Run signoff-10 passed both checks, with a clock slew of 43.0 ps at TT on a spare flop's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -195,13 +197,13 @@ the clock slew at TT within 60 ps. Run signoff-9 passed both checks, with a cloc
      - mean arrival, SS, TT and FF (ps)
      - port register skew, SS, TT and FF (ps)
    * - dclk
-     - 263.9, 194.8 and 155.7
-     - 8.1, 7.0 and 6.7 (window 35.7)
+     - 281.5, 207.3 and 164.7
+     - 16.4, 16.2 and 16.4 (window 35.7)
    * - fclk
-     - 215.9, 158.7 and 127.1
-     - 2.5, 3.2 and 4.1 (window 125)
+     - 215.0, 158.0 and 126.3
+     - 3.1, 2.4 and 2.8 (window 125)
 
-The project's clock report (``make report-clock``) gives the spread of the trees on the database of route-12
+The project's clock report (``make report-clock``) gives the spread of the trees on the database of spares-2
 with extracted wires. It reads the functional SDC, driving cell included, and takes each register clock pin's
 latest rising arrival at SS and earliest at FF. The clock gates' own clock pins are left out.
 
@@ -218,21 +220,21 @@ latest rising arrival at SS and earliest at FF. The clock gates' own clock pins 
      - port registers, SS (ps)
      - port register spread, SS (ps)
    * - dclk
-     - 19,021
-     - 264.2 to 299.2 (mean 281.8)
-     - 130.9 to 155.0
-     - 35.0
+     - 19,173
+     - 282.8 to 317.3 (mean 299.4)
+     - 142.8 to 167.3
+     - 34.5
      - 727
-     - 271.1 to 287.9 (mean 282.5)
-     - 16.8 of 35.7
+     - 295.6 to 317.3 (mean 305.3)
+     - 21.8 of 35.7
    * - fclk
      - 415
-     - 212.8 to 228.7 (mean 226.8)
-     - 109.7 to 118.7
-     - 15.9
+     - 212.6 to 228.8 (mean 226.9)
+     - 111.2 to 117.3
+     - 16.2
      - 54
-     - 220.3 to 227.8
-     - 7.5 of 125
+     - 219.8 to 226.4
+     - 6.6 of 125
 
 The resets are synchronized inside the block, both at assertion and at release. A reset of one domain
 alone is legal at any time, and *Athyrium-LDPC engine interface*, section Resets, gives what the partners
@@ -285,17 +287,17 @@ or clock-to-output.
      - 3480 (dclk), 3440 (fclk)
      - 3480 (dclk), 3440 (fclk)
 
-Every minimum input and output delay is 0. The block met these budgets in run signoff-9. Its worst setup
-path at SS (+35.0 ps) runs inside the block, from the ranking register branch_q[215] to trio_q[31], so every
-port path has at least that slack.
+Every minimum input and output delay is 0. The block met these budgets in run signoff-10. Its worst setup
+path at SS (+34.4 ps) is itself a port path, from sts_ready to the sequencer's state_q[3], so every port
+path has at least that slack.
 
 Hold at the top
 ===============
 
-The worst hold slack inside the block is +6.7 ps at FF in run signoff-9, on a path from a snapshot
-register's QN to another snapshot register's scan input, and +16.0 ps at SS. The Liberty views carry the
+The worst hold slack inside the block is +6.9 ps at FF in run signoff-10, on a path from a snapshot
+register's QN to another snapshot register's scan input, and +22.0 ps at SS. The Liberty views carry the
 port paths only, so the block's inner paths are timed at the top by a flat run with the netlist and the
-SPEF. No such run has been made, so the +6.7 ps holds for the block alone with the BUFx4_ASAP7_75t_L on its
+SPEF. No such run has been made, so the +6.9 ps holds for the block alone with the BUFx4_ASAP7_75t_L on its
 clock pins. A flat run can read hold a few ps worse than the block alone, because the top's clock driver, its
 wire to the block's pins and the common-path credit differ from the block's own constraints, so the top's flat
 run at FF must confirm the margin.
@@ -328,11 +330,11 @@ in functional use. scan_out is then low. Neither SDC times a change of scan_en o
 should switch them only while both clocks are stopped.
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], of 1,214 and 1,215 flops, with 6 DLLx1
-lockup latches where a chain passes from one clock tree to the other (route-12). In shift, scan_en opens
+lockup latches where a chain passes from one clock tree to the other (spares-2). In shift, scan_en opens
 every clock gate, and test_mode lets the reset pins drive the resets directly, so drst_n and frst_n are
 timed against the tester clock in shift like any other input. The shift SDC times dclk and fclk as one
 clock, with no skew between their pins, so any skew between them at the top comes out of the shift
-margins. In run signoff-9 shift mode passed at SS, TT and FF.
+margins. In run signoff-10 shift mode passed at SS, TT and FF.
 
 Metal-only changes
 ==================
@@ -397,10 +399,10 @@ Estimates
 The SRAM macros have typical-only views, which stand in at SS and FF with a 10% derate. Figures that rest
 on them are estimates:
 
-* the static IR drop (signoff-9), which uses the macros' typical Liberty power plus the specification's
+* the static IR drop (signoff-10), which uses the macros' typical Liberty power plus the specification's
   2.5 and 3.5 mW a macro;
 * any timing figure on a path into or out of a macro, and any arc of the Liberty views that passes a
   macro's model.
 
 No port path passes a macro, since every port is registered at the block's edge. The worst setup and hold
-paths of signoff-9 quoted above pass none either.
+paths of signoff-10 quoted above pass none either.
