@@ -22,7 +22,8 @@ open. The status rests on these runs.
   ``port_single`` on an odd stall in the FIFO unit testbench, and the other two as the rows below give.
 * The project checks (*Project checks*) include the unit testbench of the V2C FIFO.
 * The run records are in runs/: place-1, place-2, route-1, route-11, hold-1 (with route-12), congestion-1,
-  pdn-1 to pdn-3, eco-1 and signoff-1 to signoff-9, with the table of all runs in runs.csv.
+  pdn-1 to pdn-3, eco-1, spares-1, mutants-1, signoff-1 to signoff-10 and release-1 and release-2, with the
+  table of all runs in runs.csv.
 
 Where a row says that a run fails on a broken copy, the copy changed one or two lines of the RTL module
 named there and was built and run beside the project, not kept. In the four-state simulator the nine runs

@@ -713,10 +713,11 @@ target.
 The macros have 2,566 inputs driven by logic (the FIFO's 128 spare data bits and the register files'
 write masks are tied). At about five hold buffers an input, which the macros' 50 ps hold time (typical
 view) calls for at the fast corner, that is about 12,800 buffers of 0.058 um2 (HB1xp67), or about
-750 um2. This was the plan's estimate. Measured, the layout of run route-12 holds 7,901 hold cells of
-510 um2 in all, 2,094 of them on macro inputs, once each macro is clocked with the flops that write it and
-each scan chain is ordered by leaf buffer after the clock tree (``make report-hold``, runs/hold-1.rst). The
-hold budget is therefore 7,901 cells.
+750 um2. This was the plan's estimate. Measured, the layout of run route-12 held 7,901 hold cells of
+510 um2 in all, 2,094 of them on macro inputs, once each macro was clocked with the flops that write it and
+each scan chain was ordered by leaf buffer after the clock tree (``make report-hold``, runs/hold-1.rst). The
+layout with spare cells, run spares-2, holds 7,268 of 471 um2, 2,420 of them on macro inputs. The hold
+budget is therefore 7,901 cells.
 
 .. list-table::
    :header-rows: 1
@@ -765,8 +766,8 @@ them, and runs/ records the figures.
      - near the 62% average in every band
      - first placement
    * - hold buffers after repair
-     - about 12,800 (estimate); 7,901 measured
-     - route-12 (``make report-hold``)
+     - about 12,800 (estimate); 7,901 measured in route-12, 7,268 in spares-2
+     - every layout (``make report-hold``)
    * - rotator crossings at the middle
      - about 1,140 per rotator, as built
      - a count from a global route (not yet taken)
