@@ -107,7 +107,8 @@ def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
 # Seeds found with --search, scanning upward from 1 (noisy), 1000 (trials), 3000 (finding 8), 2001 (workload),
 # 1 (finding 7), 6000 (empty list), 9000 (shared column), 30000 (tied pair), 15000 (converging trial),
 # 7000 (single iteration) and 62000 (shadowed candidate). The limits and pins seeds come from scans upward from
-# 1 (returned flips), 3000 (stored edge signs), 1000 (pin rescues) and 60000 (error clusters).
+# 1 (returned flips), 3000 (stored edge signs), 1000 (pin rescues), 60000 (error clusters), and 70000 and 400000
+# (two pins at one lane position, in error clusters and in channel words at sigma 0.40).
 SUITES = {
     "clean": [
         Case("clean", "channel", 0.0, 11, command(10)),
@@ -153,6 +154,10 @@ SUITES = {
         Case("ranked", "channel", 0.40, 3000, command(3, limit=1)),
         Case("ranked", "channel", 0.40, 1201, command(3, limit=2), "layer 11 first", rotate=12),
         Case("ranked", "channel", 0.40, 1201, command(3, limit=2), "layer 11 first", rotate=86),
+        Case("ranked", "channel", 0.40, 1201, command(3, limit=2), "layer 11 first", rotate=58),
+        Case("ranked", "channel", 0.40, 3000, command(3, limit=1), rotate=14),
+        Case("shared column", "channel", 0.40, 9332, command(3, limit=1), "layer 11 first", rotate=46),
+        Case("tied pair", "channel", 0.46, 30506, command(3, limit=1), "layer 11 first", rotate=16),
     ],
     "pins": [
         Case("pin", "channel", 0.39, 1007, command(3), "layer 11 first", rotate=64),
@@ -162,6 +167,8 @@ SUITES = {
         Case("pin", "channel", 0.40, 1862, command(3)),
         Case("saturated", "channel", 0.40, 1134, command(3), rotate=10),
         Case("saturating", "cluster", 0.0, 60124, command(6), rotate=93),
+        Case("aligned", "cluster", 0.0, 71467, command(3), rotate=9),
+        Case("aligned", "channel", 0.40, 402857, command(3), rotate=20),
     ],
     "load_error": [
         Case("repeat", "channel", 0.0, 21, command(10), "repeat"),
@@ -380,7 +387,9 @@ def describe(case, word, llr):
         shared = sorted({c for c in columns if columns.count(c) > 1})
         if shared:
             count = columns.count(shared[0])
-            return f"{count} of the {outcome.candidate_count} candidates lie in block column {shared[0]}"
+            positions = " and ".join(str(v % m.Z) for v, _ in outcome.candidates if v // m.Z == shared[0])
+            return (f"{count} of the {outcome.candidate_count} candidates lie in block column {shared[0]}, at lane "
+                    f"positions {positions}")
     if name == "tied" and outcome.result in (m.FAILED, m.RESCUED) and outcome.candidate_count > 1:
         found = tied_pair(llr, case.command, outcome.candidates)
         if found:
@@ -418,6 +427,14 @@ def describe(case, word, llr):
         pins = m.trial_pins(trial, outcome.candidates)
         held = ", ".join(f"c{j} (variable {v}, lane position {v % m.Z}) to {value:+d}" for j, (v, value) in enumerate(pins))
         return f"rescued by trial {trial}, which pins {held}"
+    if name == "aligned" and outcome.result == m.RESCUED and decoded_right(outcome, word):
+        # Two pins at one lane position, tried with opposite polarities by a trial that fails before the rescue
+        listed = [variable for variable, _ in outcome.candidates[:3]]
+        for first, second, opposite, polarities in ((0, 1, 4, "+31 and -31"), (1, 2, 9, "-31 and +31")):
+            if second < len(listed) and listed[first] % m.Z == listed[second] % m.Z and trial > opposite:
+                return (f"c{first} (variable {listed[first]}) and c{second} (variable {listed[second]}) share lane "
+                        f"position {listed[first] % m.Z}, trial {opposite} pins them to {polarities} and fails, "
+                        f"trial {trial} rescues")
     if name == "saturating" and outcome.result == m.DECODED and decoded_right(outcome, word):
         lanes = base_saturation(llr, case.command)
         if lanes:
@@ -559,8 +576,13 @@ of failed base decodes whose candidate list changes when the edge signs stored f
 lane 23 are wrong, and cases 11 and 12 turn trials case 5 by 12 and 86 lanes for the same two lanes.
 Pins case 0 turns trials case 0 by 64 lanes, which puts c0 at lane position 5 for the polarity of pin
 slot 0 there. Pins cases 5 and 6 saturate Q at -31 in lane 26, where a wrong saturated value changes the
-outcome. Each of these faults was checked in simulation of the RTL with the fault in place, and each case
-is described by what the reference model shows, not by the fault.
+outcome. Limits cases 13 and 14 turn trials case 5 by 58 lanes and limits case 10 by 14, which puts a
+check whose outcome depends on the edge sign stored for the last slot of a four-slot word in lane 21.
+Limits cases 15 and 16 turn trials cases 10 and 11 so that the later candidate of two in one block column
+sits at lane position 30, where the flag clear after the earlier pick must leave it set. Pins cases 7 and
+8 have c0 and c1, and c1 and c2, at one lane position (8 after their turns), so that each pin slot must
+keep its own polarity there. Each of these faults was checked in simulation of the RTL with the fault in
+place, and each case is described by what the reference model shows, not by the fault.
 
 Stimulus
 --------
