@@ -377,3 +377,148 @@ A run named as failing on a mutant failed in that draw's own simulation of it.
      - Each record says what the run, the script or the check did, in the impersonal voice.
      - A search of the records for first-person words finds none but "us" as a unit (microseconds).
      - covered
+
+Survivors of the fresh draw
+---------------------------
+
+The draw with seed 20261222 (run mutants-3) was made on the twelve bench runs of commit ff09135, after the
+rows above were closed, and caught 23 of 30. The same draw on the bench of commit ba4dd94 (run mutants-4)
+catches 28 of 30 and 16 of 20; its survivors are M3.11, M3.14, M3.92, M3.99, M3.100 and M3.102. A further
+fresh draw with seed 20261224 on that bench (run mutants-5) catches 25 of 30, below the bar, and 18 of 20,
+and its survivors are listed in runs/mutants-1.rst without rows here. Its mutant numbers repeat those of the other draws, so its rows
+are M3.N for mutant N of that draw. The bench runs named below are those of commit ba4dd94, and a run named
+as failing on a mutant failed in that draw's own bench binary with the mutant on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M3.0
+     - LOAD_ERROR_COUNT reads with bits 11 and 10 at 0 (``ahb_registers.sv`` line 144, bit 0 of the
+       constant of ``LOAD_ERROR_WORD`` inverted). Synthesis gives each slice of the read multiplexer its
+       own compare, and the mutated one serves only bits 11:10, so the register reads wrong only from
+       1024 load errors on. FAILED_COUNT is unaffected.
+     - low
+     - 1024 LOAD_ERROR codewords without a dclk reset or counter clear, then one read of
+       LOAD_ERROR_COUNT (0x400 expected). The loads cost about 110,000 dclk cycles, 107 a codeword, or
+       about 5 to 9 s of bench time at the rates measured in the draw's runs.
+     - Run load_errors, whose stream of 1,024 load errors reads LOAD_ERROR_COUNT 0x403 and fails on a
+       stream of that length with the fault (0x003 read). The redraw of
+       seed 20261222 on this bench (run mutants-4) caught mutant 0 in load_errors.
+     - covered
+   * - M3.1
+     - Pin slot 1 forces -31 on every pin at lane position 8 when c1 is pinned to -31 there
+       (``ldpc_app_memory.sv`` line 90, ``pin_hit[1]`` stuck at 1 in ``forced_negative``), so a trial
+       whose c0 or c2 shares c1's lane position repeats another trial's pins.
+     - medium
+     - Rescues in which two pinned candidates share a lane position, turned to position 8: channel word
+       sigma 0.39, seed 300000, max_iter 3, turned by 11 lanes (c0 1256 and c1 3752, RESCUED by trial 6),
+       and sigma 0.40, seed 402857, turned by 20 lanes (c1 872 and c2 8744, RESCUED by trial 10).
+     - Run pins, cases 7 and 8 (two pins sharing lane position 8), which fail on the mutant (rescue at
+       trials 4 and 9 for 6 and 10). Other shared positions are not exercised. The redraw of
+       seed 20261222 on this bench (run mutants-4) caught mutant 1 in pins.
+     - covered
+   * - M3.11
+     - decision_pending is set by every decode slot of an iteration below N, not only by its last
+       (``ldpc_issue.sv`` line 316, ``c_meta.slot == LAST_SLOT`` stuck at 1), so more slots carry the
+       fresh flag.
+     - none
+     - None needed. Only a kill reads the flag, and at a kill every valid slot in stages 0 to 2 was
+       issued after the iteration's last slot, which the design marks fresh too.
+     - Equivalent, proved by ``make prove-mutants``: an induction on the sequencer with the design's
+       and the mutant's issue control, every other input free, all outputs equal in every cycle (the
+       fresh flag, read only inside the module, masked). The script first shows that the mutant's flag
+       can differ; the proof fails on a copy that sets the flag at an iteration's first slot.
+     - covered, equivalent
+   * - M3.12
+     - A repeated column 17 is not a load error (``load_unit.sv`` line 69, ``beat_col[5]`` inverted in
+       the compare for column 17, which then matches column 49), so the second beat overwrites the
+       first and the codeword is decoded with one column missing.
+     - high
+     - A load in which column 17 comes twice: load_error case 0 with beat 57 sent as column 17
+       (column 72 missing), expected LOAD_ERROR.
+     - Run load_errors, whose stream repeats each of columns 0 to 99 and sends each of 100 to 127, and
+       fails on the mutant (the load repeating column 17 ends FAILED). The redraw of
+       seed 20261222 on this bench (run mutants-4) caught mutant 12 in load_errors.
+     - covered
+   * - M3.13
+     - In lane 21 the edge sign stored for slot position 3 of each word is that of position 2
+       (``ldpc_state_memory.sv`` line 68, bit 0 of the constant ``b`` inverted), so R_old of that lane
+       has the wrong sign from iteration 2 on where the two differ.
+     - low
+     - Failed base decodes whose outcome depends on lane 21's stored signs: limits case 2 turned by 87
+       lanes (FAILED after 1 trial) and trials case 5 turned by 58 lanes (FAILED after 2 trials).
+     - Run limits, cases 13 and 14, which fail on the mutant. Other lanes and slot positions stay
+       covered only where a case depends on them. The redraw of
+       seed 20261222 on this bench (run mutants-4) caught mutant 13 in limits.
+     - covered
+   * - M3.14
+     - RESCUED_COUNT bit 15 is stuck at 0 (``status_counters.sv`` line 60), so the count wraps at 32,768.
+     - low
+     - None in the bench. 32,768 rescues take at least 59 million dclk cycles (about 1,800 each: a
+       failed one-iteration decode, its parity pass, two ranking passes, a replay, a one-iteration trial
+       and the data), roughly 2,900 s of simulation at the trials run's rate, and no register presets a
+       counter.
+     - Not covered; the counters beyond bit 14 are listed with the 32-bit wrap in *Testbench*, section
+       Limits.
+     - open, accepted survivor
+   * - M3.18
+     - A ranking pick also clears F of lane position 30 in the picked block column
+       (``ldpc_flip_memory.sv`` line 103, ``clear_mask[30]`` stuck at 1), so a later candidate there is
+       lost from the list.
+     - medium
+     - Two candidates in one block column, the later one at lane position 30: trials case 10 turned by
+       46 lanes (candidates 2740 and 2718 of column 28, seven candidates in all).
+     - Run limits, cases 15 and 16, which read CANDIDATE_COUNT 6 for 7 on the mutant. The redraw of
+       seed 20261222 on this bench (run mutants-4) caught mutant 18 in limits.
+     - covered
+   * - M3.92
+     - The issue control loads max_iter_q in every cycle instead of at a run start (``ldpc_issue.sv``
+       line 57, ``start`` stuck at 1 for max_iter_q).
+     - none
+     - None needed. The sequencer's value changes only at a command acceptance, which waits for the
+       issue control to be idle, and the next run start loads the same value.
+     - Equivalent, proved by ``make prove-mutants`` with the same wrapper as M3.11 (the flip rule
+       compared only for valid slots). The script first shows that the copies can differ; the proof
+       fails on a copy that loads the limit only at parity-pass starts.
+     - covered, equivalent
+   * - M3.99
+     - sts_trial is also written when a decode run fails (``ldpc_sequencer.sv`` line 199,
+       ``run_success`` stuck at 1 for sts_trial), so the port shows the trial number while sts_valid is
+       low.
+     - none
+     - None needed. Every path from a failed decode to a status writes sts_trial again, and the
+       interface leaves the payload open while its valid is low.
+     - Proved by ``make prove-mutants``: the design's and the mutant's sequencer, every input free,
+       agree on every output in every cycle, sts_trial compared while sts_valid is high. The proof fails
+       on a copy whose load-error status also reports the trial.
+     - covered, equivalent at the interface
+   * - M3.100
+     - The write-back's active leaves out its first three stages (``ldpc_writeback.sv`` line 140), so
+       write_idle could rise while a layer's sequence is starting.
+     - none
+     - None needed. In those three cycles the issue control is still active, or the layer's columns are
+       still pending in the scoreboard (decode runs), or the previous layer's last two stages are still
+       busy (parity and ranking passes, which never stall).
+     - Equivalent by argument, with a scratch simulation of the twelve runs in which write_idle with the
+       mutant's active equalled the design's in all 596,821 cycles (3,798 of them with only the first
+       three stages busy); the check reports differences when the active is cut altogether. No tool
+       proof.
+     - covered, equivalent by argument
+   * - M3.102
+     - A dclk reset no longer sets pending in the dclk half's crossing reset (``crossing_reset.sv`` line
+       34), so a second drst_n pulse that falls entirely in the tail of the first one's handshake gets
+       no handshake of its own.
+     - low
+     - None. The dclk side takes the copy that the fclk sender still holds, and cmd_ready returns 7 dclk
+       cycles after the second release instead of 17 to 32; the interface allows any return within
+       1 us. The configuration, config_pending and the counters behave the same afterwards.
+     - Not equivalent: a scratch simulation of pairs of 7.5 ns pulses 0 to 30 ns apart shows the
+       earlier cmd_ready at gaps near 2.5 ns and no other difference.
+     - open, accepted survivor

@@ -11,9 +11,11 @@ and negative saturation in lane 26) and test_mode (snapshot reads around each re
 *Testbench*, section Runs, describes them, and *Athyrium-LDPC engine design review*, findings after release
 1.0, gives each survivor's row.
 
-The release 1.0 row is that bench's draw. Each other draw below ran as ``signoff run signoff/ldpc_engine.toml --only mutants [--seed N] -j 4 --out DIR`` on
-the bench of commit ff09135, the RTL unchanged. Seed 20261222 was not run while the new runs were written,
-and its result stands as it came out.
+The release 1.0 row is that bench's draw. Each other draw below ran as ``signoff run signoff/ldpc_engine.toml --only mutants [--seed N] -j 4 --out DIR``
+(mutants-4 and mutants-5 with ``-j 5``, beside each other and a gate-level simulation check), on the bench of
+commit ff09135 unless the table names another, the RTL unchanged. Seed 20261222 was not run while the three
+new runs were written, and its result stands as it came out. Seed 20261224 was not run while the bench of
+commit ba4dd94 was written.
 
 ============ ============= =============== ================== ========== ========================================
 Run          Seed          All modules     Control logic      Time       Survivors
@@ -22,6 +24,8 @@ release 1.0  20261221      25 of 30        17 of 20           20 min     2, 3, 6
 signoff-10   default       29 of 30        18 of 20           in run     24, and 96, 105 (control)
 mutants-2    20261221      29 of 30        20 of 20           20 min     27
 mutants-3    20261222      23 of 30        16 of 20           22 min     0, 1, 11, 12, 13, 14, 18 and 92, 99, 100, 102
+mutants-4    20261222      28 of 30        16 of 20           18 min     11, 14 and 92, 99, 100, 102 (bench of ba4dd94)
+mutants-5    20261224      25 of 30        18 of 20           17 min     2, 5, 8, 10, 25 and 100, 103 (bench of ba4dd94)
 ============ ============= =============== ================== ========== ========================================
 
 In mutants-2 every survivor of the release 1.0 draw but 27 failed a run: 2, 3 and 6 in pins, 28 and 99 in test_mode,
@@ -50,5 +54,34 @@ places unchecked where no vector drives a value or no read observes it: a regist
 words hold equal values, a pin slot's polarity at lane positions that no rescue uses, and others that the
 design review's rows for these mutants list.
 
-Not run: a draw of more than one fresh seed, and the mutants on the gate-level netlists, which the check does
-not draw.
+Second round
+------------
+
+The survivors of mutants-3 were answered on the bench of commit ba4dd94: a stream of 1,024 load errors that
+repeats each of columns 0 to 99 and sends each of 100 to 127, a read of every register address after traffic
+that makes the counters distinct, pairs of short dclk resets, stored edge signs in lane 21, a second
+candidate at lane position 30 and two pins sharing a lane position. ``make prove-mutants`` proves mutants 11
+and 92 equivalent and mutant 99 different only while sts_valid is low. The redraw of seed 20261222
+(mutants-4) then caught 0, 1, 12, 13 and 18 (load_errors, pins and limits) and passes the bar with 28 of 30.
+Its survivors are two proved equivalent (11, 92), one proved to differ only in a payload the interface leaves
+open (99), one argued equivalent (100), a counter bit reached only after 32,768 rescues (14) and a reset
+crossing that only returns cmd_ready sooner (102).
+
+The fresh draw mutants-5 on the same bench fails the bar with 25 of 30. Its survivors, in the check's words:
+
+* 2: ``ldpc_issue.sv`` line 214, ``stage[298]`` stuck at 1 in ``kill & stage[1].fresh``
+* 5: ``ldpc_scoreboard.sv`` line 27, ``clear_valid && clear_column == c`` stuck at 1 in ``pending_q``
+* 8: ``ldpc_flip_memory.sv`` line 103, ``clear_mask[85]`` inverted
+* 10: ``ldpc_app_memory.sv`` line 92, bit 0 of ``forced_negative[j] ? -6'sd31 : 6'sd31`` inverted
+* 25: ``reset_sync.sv`` line 27, ``test_mode`` stuck at 1 at the dclk reset bypass
+* 100 (control): ``ldpc_lane.sv`` line 112, ``min_valid`` of lane 36 stuck at 1 in ``new_layer`` of lane 40
+* 103 (control): ``ldpc_v2c_fifo.sv`` line 47, ``read_capture_q`` stuck at 1 in the current-word clock gate
+
+The bench of commit ba4dd94 passed ``--only lock,design,bench,coverage -j 8`` (its twelve runs in 27.0 s,
+lines 99.8% and branches 99.6%) and ``--only gatesim -j 5`` (24 of 24, both netlists from three random
+starts and all ones) on the layout of release 1.1. It has not been through a whole sign-off run.
+
+Two fresh draws on two benches gave 23 and 25 of 30, so the bench does not yet catch 26 of 30 in an
+arbitrary draw. These survivors have not been analysed, and no run answers them.
+
+Not run: the mutants on the gate-level netlists, which the check does not draw.

@@ -41,7 +41,9 @@ Status below.
 The block is signed off at release 1.1: the whole sign-off run signoff-10 ended in SIGNOFF PASS on the layout
 that the flow builds from commit 4b3a8fb (run spares-2, route-12's netlist and placement with 76 groups of
 spare cells), and `runs/signoff.csv` holds its figures. The release run of release 1.1 is in the release
-table above. Paths into the SRAM macros rest on their typical-only timing views, and the power and IR drop on
+table above. The bench was extended after the release (commit ba4dd94); that bench passed sign-off's
+design, bench, coverage and gate-level simulation checks on the release 1.1 layout, but not yet a whole run
+([runs/mutants-1.rst](runs/mutants-1.rst)). Paths into the SRAM macros rest on their typical-only timing views, and the power and IR drop on
 their typical Liberty power plus the specification's figure for each macro, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
@@ -60,14 +62,14 @@ their typical Liberty power plus the specification's figure for each macro, so t
 | Spare cells | a group within a few ps of wire of any flop (specification, section Floorplan) | 76 groups, 1,064 spare cells of 136.3 um2; farthest flop 22.5 um from its group (limit 25 um) | `make report-spares` on spares-2 |
 | Iteration | at most 330 cycles | 304 cycles | signoff-10 bench |
 | Register file | flops and muxes, area and setup slack per port | 1,735.6 um2 with its input logic; R0 +176.9, R1 +137.0, R2 +60.1, W0 +298.8, W1 +262.7 ps at SS, extracted | `make report-rf` on spares-2 |
-| Mutants | sign-off's bar, 26 of 30 and 14 of 20 in control logic | default draw 29 and 18 (signoff-10); seed 20261221 29 and 20; seed 20261222, a fresh draw: 23 and 16, below the bar of 26 | signoff-10, mutants-2, mutants-3 |
+| Mutants | sign-off's bar, 26 of 30 and 14 of 20 in control logic | default draw 29 and 18 (signoff-10); seed 20261221 29 and 20; fresh seed 20261222 23 and 16, then 28 and 16 on the extended bench; fresh seed 20261224 25 and 18, below the bar | signoff-10, mutants-2 to mutants-5 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-10 |
 
 ## Status
 
 Closed: the specification, the bit-exact reference model and its tests, the RTL (frozen at commit 51afdd0;
 later RTL changes need a reason from a report, a review or a failing test), the testbench (twelve runs,
-iteration 304 cycles), coverage, mutants in the default draw (29 of 30 and 18 of 20) and in the draw with seed
+iteration 304 cycles; release 1.1 has those of commit ff09135, main those of ba4dd94), coverage, mutants in the default draw (29 of 30 and 18 of 20) and in the draw with seed
 20261221 (29 of 30 and 20 of 20; [runs/mutants-1.rst](runs/mutants-1.rst)), equivalence of the final netlist
 with the RTL, the floorplan and pin order, the outline goal, scan insertion and chain checks, the clock tree,
 spare cells for metal-only changes ([runs/spares-1.rst](runs/spares-1.rst)), routing with no violation, timing
@@ -77,8 +79,11 @@ stage on the routed database (run eco-1), the hold cells by class with a cause f
 ([runs/congestion-1.rst](runs/congestion-1.rst)) and the hand-off views (`make views`: GDS, abstract LEF,
 Liberty for SS and FF, netlist, SPEF, SDC of both modes). [signoff/pending](signoff/pending) is empty.
 
-Open: a fresh mutant draw with seed 20261222 catches 23 of 30, below sign-off's bar of 26 (run mutants-3).
-The sign-off configuration draws the default seed, which passes, so signoff/pending lists nothing.
+Open: fresh mutant draws fall below sign-off's bar of 26 of 30. Seed 20261222 caught 23 of 30 on the bench
+of commit ff09135 (run mutants-3) and 28 of 30 once its survivors were answered (commit ba4dd94, mutants-4).
+Seed 20261224, not looked at while that bench was written, catches 25 of 30 on it (mutants-5), and its seven
+survivors have not been analysed. The sign-off configuration draws the default seed, which passes, so
+signoff/pending lists nothing.
 
 Known limits, not failures:
 
@@ -98,8 +103,10 @@ Known limits, not failures:
   [doc/design_review.rst](doc/design_review.rst).
 - Mutant survivors: 24 (`crossing_reset.sv`) changes only latencies that the interface leaves open, 96
   (`load_unit.sv`) is proved equivalent by `make prove-mutants`, 105 (`ldpc_lane.sv`) and 27
-  (`sram_sp_64x256.sv`, equivalent under the macro model) are equivalent by argument only. The eleven survivors of the fresh draw
-  with seed 20261222 are listed in [runs/mutants-1.rst](runs/mutants-1.rst).
+  (`sram_sp_64x256.sv`, equivalent under the macro model) are equivalent by argument only. Of the fresh draw with seed 20261222, mutants
+  11 and 92 are proved equivalent and 99 proved to change only a payload the interface leaves open
+  (`make prove-mutants`), 100 is equivalent by argument, 14 needs 32,768 rescues and 102 only returns
+  cmd_ready sooner ([runs/mutants-1.rst](runs/mutants-1.rst)).
   Faults of the same kind in lanes and pin positions that no vector reaches can pass (*Testbench*, Limits).
 - The metal-only change procedure ([doc/integration.rst](doc/integration.rst)) has not been tried on a real
   change.
