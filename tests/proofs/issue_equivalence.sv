@@ -133,9 +133,11 @@ module issue_equivalence
   logic [3:0] last_slots;                   // an iteration's last slot, from the slot counters down the pipeline
   (* keep *) logic settings_differ;
   (* keep *) logic pending_differ;
+  (* keep *) logic kill_differ;
 
   assign settings_differ = u_mutant.max_iter_q != u_original.max_iter_q;
   assign pending_differ = u_mutant.decision_pending != u_original.decision_pending;
+  assign kill_differ = u_mutant.kill & !u_mutant.stage[1].fresh;
   assign issue_idle = !original.active & !original.fire;
 
   always_comb begin

@@ -124,3 +124,38 @@ sed -e 's/^module ldpc_issue$/module ldpc_issue_mutant/' \
 mutant_lines "$issue" "$mutant" 2
 prove issue_decision issue_equivalence pending_differ 12 4 $issue_design "$mutant" tests/proofs/issue_equivalence.sv
 echo "PROOF decision flag set by every slot: equivalent"
+
+# The third mutant drops the fresh flag from the scoreboard set at a kill, so that a kill stops every set.
+# Only a kill reads the flag, and at a kill every valid slot in stage 1 was issued after the iteration's last
+# slot, so the original stops it too. A kill is 300 slots from a start, beyond a bounded search of the pair,
+# so the mutant's difference is reached by simulating one converging decode instead.
+mutant=$out/ldpc_issue_kill.sv
+sed -e 's/^module ldpc_issue$/module ldpc_issue_mutant/' \
+    -e 's/^\(  assign set_valid = stage\[1\].valid & stage\[1\].decode & !(kill & \)stage\[1\].fresh);$/\11'"'"'b1);/' \
+    "$issue" > "$mutant"
+mutant_lines "$issue" "$mutant" 2
+
+kill_design="read_slang rtl/ldpc_pkg.sv rtl/ldpc_core_pkg.sv $issue_design $mutant tests/proofs/issue_equivalence.sv"
+if "$yosys" -q -l "$out/issue_kill_reach.log" -p "$kill_design tests/proofs/issue_reach.sv --top issue_reach; \
+  hierarchy -top issue_reach; proc; flatten; memory; opt_clean; chformal -lower; dffunmap; \
+  sim -clock clk -zinit -n 400 -assert" > /dev/null 2>&1; then
+  echo "FAIL: no kill with a stale stage 1 in 400 cycles of one decode, log $out/issue_kill_reach.log"
+  exit 1
+fi
+if ! grep -q 'Assertion issue_reach.kill_reached .* failed' "$out/issue_kill_reach.log" \
+   || [ "$(grep -c '^Failed assertion' "$out/issue_kill_reach.log")" -ne 1 ]; then
+  echo "FAIL: the decode of $out/issue_kill_reach.log did not end at the kill alone"
+  exit 1
+fi
+
+if ! "$yosys" -q -l "$out/issue_kill.log" -p "$kill_design --top issue_equivalence; \
+  hierarchy -top issue_equivalence; proc; flatten; memory; opt_clean; chformal -lower; dffunmap; \
+  sat -tempinduct -prove-asserts -set-init-zero -maxsteps 4 -verify" > /dev/null; then
+  echo "FAIL: issue_kill mutant not proved equivalent, log $out/issue_kill.log"
+  exit 1
+fi
+grep -q 'Induction step proven: SUCCESS' "$out/issue_kill.log" || {
+  echo "FAIL: no induction result in $out/issue_kill.log"
+  exit 1
+}
+echo "PROOF scoreboard set stopped by every kill: equivalent"
