@@ -14,6 +14,8 @@ import ldpc_model as m  # noqa: E402
 OUTPUT = ROOT / "tests" / "cases"
 WORKERS = 4
 CLUSTER_LLR = 4
+CROWDED_FOLLOWERS = 6
+FLAG_CLEAR_SUITE = "limits"
 
 
 # STIMULI
@@ -58,6 +60,17 @@ def cluster_word(seed):
     return word, np.clip(np.where(word == 1, -llr, llr), m.LLR_MIN, m.LLR_MAX)
 
 
+def column_word(seed, sigma):
+    # A noiseless word but for one block column, drawn from the seed, which is sent at sigma
+    rng = np.random.default_rng(seed)
+    word = m.encode(rng.integers(0, 2, m.DATA_BITS))
+    column = int(rng.integers(m.COLUMNS))
+    llr = np.where(word == 1, -int(m.LLR_SCALE), int(m.LLR_SCALE))
+    noisy = slice(m.Z * column, m.Z * (column + 1))
+    llr[noisy] = m.channel(word[noisy], sigma, rng)
+    return word, llr
+
+
 def rotated(values, lanes):
     # Every block column turned by the same number of lanes: variable 96c + j moves to 96c + (j + lanes) mod 96.
     # The code is quasi-cyclic, so a codeword stays a codeword and every check moves by as many lanes.
@@ -71,6 +84,8 @@ def stimulus(case):
         word, llr = spread_word(case.seed)
     elif case.stimulus == "cluster":
         word, llr = cluster_word(case.seed)
+    elif case.stimulus == "column":
+        word, llr = column_word(case.seed, case.sigma)
     else:
         raise ValueError(case.stimulus)
     return rotated(word, case.rotate), rotated(llr, case.rotate)
@@ -108,7 +123,9 @@ def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
 # 1 (finding 7), 6000 (empty list), 9000 (shared column), 30000 (tied pair), 15000 (converging trial),
 # 7000 (single iteration) and 62000 (shadowed candidate). The limits and pins seeds come from scans upward from
 # 1 (returned flips), 3000 (stored edge signs), 1000 (pin rescues), 60000 (error clusters), and 70000 and 400000
-# (two pins at one lane position, in error clusters and in channel words at sigma 0.40).
+# (two pins at one lane position, in error clusters and in channel words at sigma 0.40). The crowded columns
+# come from a scan upward from 1 of column words at sigma 3.0, and their turns were chosen as a set cover, so
+# that the limits suite meets the flag clear after a pick at every lane position.
 SUITES = {
     "clean": [
         Case("clean", "channel", 0.0, 11, command(10)),
@@ -158,7 +175,10 @@ SUITES = {
         Case("ranked", "channel", 0.40, 3000, command(3, limit=1), rotate=14),
         Case("shared column", "channel", 0.40, 9332, command(3, limit=1), "layer 11 first", rotate=46),
         Case("tied pair", "channel", 0.46, 30506, command(3, limit=1), "layer 11 first", rotate=16),
-    ],
+    ]
+    + [Case("crowded column", "column", 3.0, seed, command(1, limit=1), rotate=lanes) for seed, lanes in (
+        (1938, 32), (1938, 42), (2491, 1), (2491, 28), (2491, 84), (5633, 32), (7808, 26), (10089, 81),
+        (10640, 54), (12014, 92), (17489, 42), (18759, 52), (19274, 25), (23572, 69), (29234, 6), (29914, 20))],
     "pins": [
         Case("pin", "channel", 0.39, 1007, command(3), "layer 11 first", rotate=64),
         Case("pin", "channel", 0.40, 1006, command(3)),
@@ -219,6 +239,29 @@ def shadowed_candidate(llr, command, candidates):
         if variable % m.Z and not eligible[neighbour] and abs(decoder.app[neighbour]) <= size:
             return variable, neighbour
     return None
+
+
+def column_followers(candidates):
+    # Lane positions of the listed candidates that follow an earlier candidate of their block column
+    found = {}
+    seen = set()
+    for variable, _ in candidates:
+        column = variable // m.Z
+        if column in seen:
+            found.setdefault(column, []).append(variable % m.Z)
+        seen.add(column)
+    return found
+
+
+def flag_clear_gaps(lists):
+    # Lane positions at which no list has a candidate after an earlier pick of its block column, and at which
+    # no pick is followed by another pass
+    following = set()
+    picked = set()
+    for candidates in lists:
+        following.update(p for positions in column_followers(candidates).values() for p in positions)
+        picked.update(variable % m.Z for variable, _ in candidates[:m.CANDIDATES - 1])
+    return sorted(set(range(m.Z)) - following), sorted(set(range(m.Z)) - picked)
 
 
 def level_three_second_negative(trial):
@@ -449,6 +492,14 @@ def describe(case, word, llr):
     if name == "ranked" and outcome.result in (m.FAILED, m.RESCUED) and outcome.candidate_count > 0:
         return (f"base decode fails after {case.command.max_iter} iterations, {outcome.candidate_count} candidates, "
                 f"{outcome.replays} trial{'s' if outcome.replays != 1 else ''}")
+    if name == "crowded" and outcome.result in (m.FAILED, m.RESCUED):
+        found = column_followers(outcome.candidates)
+        count = sum(len(positions) for positions in found.values())
+        if count >= CROWDED_FOLLOWERS:
+            lanes = " and ".join(f"{', '.join(str(p) for p in positions)} in block column {column}"
+                                 for column, positions in found.items())
+            return (f"{count} of the {outcome.candidate_count} candidates follow an earlier candidate of their "
+                    f"block column, at lane positions {lanes}")
     if name in ("repeat", "beyond") and outcome.result == m.LOAD_ERROR:
         return {"repeat": "beat 57 repeats the column of beat 12", "beyond": "column 17 is sent as 117"}[name]
     return None
@@ -502,6 +553,7 @@ def write_suite(name, cases):
     rows = []
     cycles = 0
     files = {suffix: [] for suffix in ("llr", "col", "cmd", "sts", "cand", "dec", "txt")}
+    ranked = []
     for index, case in enumerate(cases):
         word, llr = stimulus(case)
         text = describe(case, word, llr)
@@ -509,6 +561,8 @@ def write_suite(name, cases):
             sys.exit(f"{name} case {index} ({case.kind}, seed {case.seed}) is not what it claims")
         beats = beat_order(case)
         outcome = engine.run(llr.reshape(m.COLUMNS, m.Z), case.command, beats)
+        if outcome.replays:
+            ranked.append(outcome.candidates)
 
         columns = llr.reshape(m.COLUMNS, m.Z)
         files["llr"] += [hex_word(columns[c], 4, 96) for c in range(m.COLUMNS)]
@@ -528,8 +582,8 @@ def write_suite(name, cases):
         beats_of_data = data.reshape(m.DEC_BEATS, m.DEC_BEAT_BITS)
         files["dec"] += [hex_word(beat, 1, 64) for beat in beats_of_data]
 
-        setting = {"channel": f"channel sigma {case.sigma}" if case.sigma else "noiseless channel", "spread": "clean, magnitudes 1 to 7", "cluster": "error cluster"}
-        turned = f", turned by {case.rotate} lanes" if case.rotate else ""
+        setting = {"channel": f"channel sigma {case.sigma}" if case.sigma else "noiseless channel", "spread": "clean, magnitudes 1 to 7", "cluster": "error cluster", "column": f"one block column at sigma {case.sigma}"}
+        turned = f", turned by {case.rotate} lane{'s' if case.rotate > 1 else ''}" if case.rotate else ""
         flags = "".join([" fixed" if cmd.fixed_iter else "", " no_trials" if cmd.no_trials else ""])
         files["txt"].append(
             f"case {index}: {setting[case.stimulus]}, seed {case.seed}{turned}, max_iter {cmd.max_iter}{flags}, "
@@ -542,6 +596,12 @@ def write_suite(name, cases):
         expect = f"{m.RESULT_NAMES[outcome.result]}, trial {outcome.trial}, {outcome.iterations} iteration{plural}"
         rows.append([str(index), text, f"{setting[case.stimulus]}, seed {case.seed}{turned}", f"max_iter {cmd.max_iter}{flags}, trial_limit {cmd.trial_limit}", expect])
         cycles += simulated_cycles(outcome)
+
+    if name == FLAG_CLEAR_SUITE:
+        following, picked = flag_clear_gaps(ranked)
+        if following or picked:
+            sys.exit(f"{name}: no candidate after an earlier pick of its block column at lane positions {following}, "
+                     f"no pick followed by another pass at {picked}")
 
     for suffix, lines in files.items():
         extension = "txt" if suffix == "txt" else f"{suffix}.hex"
@@ -584,6 +644,13 @@ sits at lane position 30, where the flag clear after the earlier pick must leave
 keep its own polarity there. Each of these faults was checked in simulation of the RTL with the fault in
 place, and each case is described by what the reference model shows, not by the fault.
 
+Limits cases 17 to 32 extend the flag clear to every lane position. Each is a column word (below) whose
+list holds six or seven candidates that follow an earlier candidate of their block column, and the turns
+were chosen so that the limits suite as a whole has, at each of the 96 lane positions, a candidate picked
+after an earlier pick of its block column and a pick that another pass follows. A flag clear that also
+reaches that lane then drops a candidate from the list, and one that misses the lane lists a candidate
+twice. The generator stops if the suite no longer covers a lane position in either way.
+
 Stimulus
 --------
 
@@ -594,10 +661,14 @@ Stimulus
 * Error cluster: a clean word of +-4 in which 3 to 11 variables, grown from one variable through shared
   checks, get LLRs from -8 to 2 in the direction of their codeword bit. This is how the finding 7 case was
   found. A search of 400 channel words at sigma 0.38 to 0.44 gave no such case.
-* Turned words: a channel or cluster word in which every block column is rotated by the same number of
-  lanes s, so variable 96c + j takes the LLR of variable 96c + (j - s) mod 96. The code is quasi-cyclic,
-  so this moves every check by s lanes and the decode is the same up to that relabelling. The expected
-  values still come from the model.
+* Column words: a noiseless word (LLRs of 4 and -4) in which one block column, drawn from the seed after
+  the data bits, is sent through the channel at sigma. At sigma 3.0 and one iteration about 1 in 130 such
+  words fails with six or seven of its eight candidates after an earlier one of their block column.
+* Turned words: a channel, cluster or column word in which every block column is rotated by the same
+  number of lanes s, so variable 96c + j takes the LLR of variable 96c + (j - s) mod 96. The code is
+  quasi-cyclic, so this moves every check by s lanes and the decode is the same up to that relabelling.
+  Ties of APP magnitude in the ranking still go to the lower variable index, so a turn can reorder tied
+  candidates. The expected values come from the model for the turned word.
 * Beat order: a permutation of 0 to 99 drawn from the seed plus 7919. In the trials suite, and in the
   cases turned from it, the columns of layer 11 come first, in their read order, so that a load or
   replay that starts right after a failed attempt meets the write-backs still in flight (design review
