@@ -385,8 +385,8 @@ The draw with seed 20261222 (run mutants-3) was made on the twelve bench runs of
 rows above were closed, and caught 23 of 30. The same draw on the bench of commit ba4dd94 (run mutants-4)
 catches 28 of 30 and 16 of 20; its survivors are M3.11, M3.14, M3.92, M3.99, M3.100 and M3.102. A further
 fresh draw with seed 20261224 on that bench (run mutants-5) catches 25 of 30, below the bar, and 18 of 20,
-and its survivors are listed in runs/mutants-1.rst without rows here. Its mutant numbers repeat those of the other draws, so its rows
-are M3.N for mutant N of that draw. The bench runs named below are those of commit ba4dd94, and a run named
+and its survivors have rows of their own in the next section. The mutant numbers repeat those of the other
+draws, so the rows here are M3.N for mutant N of the draw with seed 20261222. The bench runs named below are those of commit ba4dd94, and a run named
 as failing on a mutant failed in that draw's own bench binary with the mutant on.
 
 .. list-table::
@@ -522,3 +522,111 @@ as failing on a mutant failed in that draw's own bench binary with the mutant on
      - Not equivalent: a scratch simulation of pairs of 7.5 ns pulses 0 to 30 ns apart shows the
        earlier cmd_ready at gaps near 2.5 ns and no other difference.
      - open, accepted survivor
+
+Survivors of the draw with seed 20261224
+----------------------------------------
+
+The draw with seed 20261224 (run mutants-5) was made on the bench of commit ba4dd94 and caught 25 of 30 and
+18 of 20. Its rows are M4.N for mutant N of that draw. Three of them were followed in a scratch simulation
+of the twelve runs, in which a copy of the RTL computed each mutant's register beside the design's and
+counted the cycles in which the two differ where the design reads them. Each count is nonzero on a copy
+whose shadow is deliberately wrong (the lane accumulator reset at every slot, the FIFO word loaded from the
+macro in every cycle, write_idle without the write-back's active), and the scratch copy is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M4.2
+     - At a kill, the scoreboard set of stage 1 is dropped whether or not its slot is fresh
+       (``ldpc_issue.sv`` line 214, ``stage[1].fresh`` stuck at 1 in ``kill & stage[1].fresh``).
+     - none
+     - None needed. A kill follows the decision on an iteration's last slot, and every valid slot behind it
+       in stages 0 to 2 was issued after that slot, so the design marks it fresh and drops its set too.
+     - Equivalent, proved by ``make prove-mutants`` with the wrapper of M3.11. A kill lies 300 slots from
+       a start, beyond the bounded search, so the script shows the mutant's condition differing by
+       simulating one converging decode of the pair. The proof fails on a copy whose sets ignore the kill.
+     - covered, equivalent
+   * - M4.5
+     - A scoreboard bit is cleared in every cycle in which it is not set (``ldpc_scoreboard.sv`` line 27,
+       the clear condition stuck at 1), so a column reads as pending for one cycle only.
+     - none
+     - None needed. The mutant's pending bits are a subset of the design's. With this code table the
+       design's issue never meets a pending column (*Athyrium-LDPC engine specification*, section
+       Pipeline), so lookup_busy stays 0 in both. In write_idle, any_pending is covered by the issue
+       control's and the write-back's active, since a bit is set while its slot is in the issue pipeline
+       and cleared by the write-back, which starts before the layer's last slot leaves it.
+     - Equivalent by argument, no tool proof. In the scratch simulation, lookup_busy was never 1 in the
+       614,086 cycles of the twelve runs, and write_idle computed with the mutant's bits equalled the
+       design's in every cycle, although any_pending differed in 11,198. STALL_CYCLES reads 0 in the ahb
+       and workload runs.
+     - covered, equivalent by argument
+   * - M4.8
+     - A ranking pick's flag clear also flips F of lane position 85 in the picked block column
+       (``ldpc_flip_memory.sv`` line 103, ``clear_mask[85]`` inverted): a pick elsewhere in the column
+       clears a later candidate at lane 85, and a pick at lane 85 leaves its own flag set.
+     - medium
+     - The flag clear tested at every lane position rather than at a few: limits cases 17 to 32 are
+       one-iteration decodes of words noisy in one block column, each listing six or seven candidates
+       after an earlier one of their column, turned so that the limits suite has, at every lane position,
+       a candidate picked after an earlier pick of its column and a pick that another pass follows. The
+       generator stops if a position is missed.
+     - Run limits. On scratch copies of the RTL, the limits run fails with ``clear_mask[85]`` inverted
+       (case 26, variable 6901 dropped from the list), ``clear_mask[7]`` stuck at 1 (case 19) and
+       ``clear_mask[50]`` stuck at 0 (case 24, variable 5906 listed twice), and passes with each on the
+       vectors of commit ba4dd94.
+     - covered
+   * - M4.10
+     - Every pinned APP is written as +30 or -32 instead of +31 or -31 (``ldpc_app_memory.sv`` line 92,
+       bit 0 of ``forced_negative[j] ? -6'sd31 : 6'sd31`` inverted).
+     - none
+     - None needed. The signs, and with them the start signs, parity and flip history, are unchanged. A
+       pinned variable's Q is at least 16 in magnitude in both (Q saturates at 31 and -31, and |R_old| is
+       at most 15), so the min loop sees it as 15 either way, and the check states and every R agree.
+       The pinned variable's own write-back is overwritten by the pin, and the ranking, the one place
+       where |APP| is read, runs before any pin is set.
+     - Equivalent by argument, no tool proof. A scratch copy of the reference model with pins of +30 and
+       -32 gave the same outputs and the same decoder state after every attempt in the 41 cases of the
+       trials, limits and pins suites and in 55,053 searched words (145,654 pinned trial attempts). A
+       control copy that lets -32 reach Q unsaturated differs in 11 of the 41 cases.
+     - covered, equivalent by argument
+   * - M4.25
+     - In functional mode the dclk reset bypass passes drst_n straight on as well (``reset_sync.sv``
+       line 27, ``test_mode`` stuck at 1 at the AO22's B2), so the dclk logic leaves reset at the first
+       edge after the pin rises, without the synchronizer. Assertion is unchanged, since the synchronized
+       input still falls later than the pin.
+     - medium
+     - None in the bench. At the ports the release one or two dclk edges early only moves the rise of
+       cmd_ready, which the interface bounds from above only (*Athyrium-LDPC engine interface*, section
+       Resets). The hazard is an unsynchronized release, which a zero-delay simulation cannot show.
+     - Not covered. The synchronizer is declared to sign-off's crossing check (the reset entry for drst_n
+       and frst_n), which reads the design and not the mutants.
+     - open, accepted survivor
+   * - M4.100
+     - In lane 40 the min loop starts a new layer on every slot that carries the layer-first flag, valid
+       or not (``ldpc_lane.sv`` line 112, ``min_valid`` stuck at 1 in ``new_layer``), so a bubble carrying
+       the flag resets the accumulator.
+     - none
+     - None needed. A bubble carries the fields of the slot waiting at issue, so one that carries the
+       flag follows the last slot of a layer. The finished state is captured at the edge at which the first
+       slot after the last one updates the accumulator, so it always holds the last valid slot's result,
+       and a reset by a bubble is overwritten by the next layer's first slot.
+     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's accumulator of lane 40
+       differed from the design's in 211,952 cycles and in none of the 15,768 captures.
+     - covered, equivalent by argument
+   * - M4.103
+     - The clock gate of the V2C FIFO's current word is always enabled (``ldpc_v2c_fifo.sv`` line 47,
+       ``read_capture_q`` stuck at 1 in its enable), so the word also loads the waiting odd column between
+       reads.
+     - none
+     - None needed. The write-back sum reads the word only in a cycle after a capture or an odd-slot
+       load, which are the gate's enables, and a write-back sequence never stalls.
+     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's word equalled the
+       design's in all 394,164 cycles in which the sum read it, and in every other cycle as well.
+     - covered, equivalent by argument
