@@ -95,6 +95,18 @@ prove status_trial status_trial_equivalence trials_differ 25 6 \
   rtl/ldpc_trial_scheduler.sv rtl/ldpc_sequencer.sv "$mutant" tests/proofs/status_trial.sv
 echo "PROOF status trial after a failed decode: equivalent while sts_valid is high"
 
+# STATUS RESULT AFTER A FAILED DECODE
+# The mutant clears bit 1 of sts_result when a decode run fails. The same paths write sts_result again before
+# any status, so the wrapper above, which compares the payload only while sts_valid is high, serves it too.
+mutant=$out/ldpc_sequencer_result.sv
+sed -e 's/^module ldpc_sequencer$/module ldpc_sequencer_mutant/' \
+    -e "s/^\( *\)state_q <= PARITY_WAIT;$/&\n\1sts_result[1] <= 1'b0;/" \
+    rtl/ldpc_sequencer.sv > "$mutant"
+mutant_lines rtl/ldpc_sequencer.sv "$mutant" 2
+prove status_result status_trial_equivalence results_differ 25 6 \
+  rtl/ldpc_trial_scheduler.sv rtl/ldpc_sequencer.sv "$mutant" tests/proofs/status_trial.sv
+echo "PROOF status result cleared after a failed decode: equivalent while sts_valid is high"
+
 # ISSUE CONTROL
 # The concurrent assertions of ldpc_issue are beyond the proof's front end, so both the original and the
 # mutants are read from copies without them.

@@ -90,25 +90,30 @@ module status_trial_equivalence
   );
 
   // OUTPUTS AGREE
-  // sts_trial is a payload, so it is compared only while sts_valid is high.
+  // sts_trial and sts_result are payload, so they are compared only while sts_valid is high.
   logic     trials_differ;
+  logic     results_differ;
   outputs_t original_rest;
   outputs_t mutant_rest;
 
   assign trials_differ = mutant.sts_trial != original.sts_trial;
+  assign results_differ = mutant.sts_result != original.sts_result;
 
   always_comb begin
     original_rest = original;
     mutant_rest = mutant;
     original_rest.sts_trial = '0;
     mutant_rest.sts_trial = '0;
+    original_rest.sts_result = '0;
+    mutant_rest.sts_result = '0;
     assert (mutant_rest == original_rest);
     assert (!original.sts_valid || !trials_differ);
+    assert (!original.sts_valid || !results_differ);
   end
 
   // INDUCTION STRENGTHENING
-  // Every other register agrees. sts_trial may differ only between a failed decode and the next write of
-  // sts_trial, which every path to the status makes.
+  // Every other register agrees. sts_trial and sts_result may differ only between a failed decode and their
+  // next write, which every path to the status makes.
   always_comb begin
     assert (u_mutant.state_q == u_original.state_q);
     assert (u_mutant.tag_q == u_original.tag_q);
@@ -124,6 +129,7 @@ module status_trial_equivalence
     assert (u_original.state_q <= 4'd12);                             // STATUS, the last state
     assert (!u_original.sts_valid_q || u_original.state_q == 4'd12);
     assert (!trials_differ || (u_original.state_q != 4'd11 && u_original.state_q != 4'd12));   // UNLOAD, STATUS
+    assert (!results_differ || (u_original.state_q != 4'd11 && u_original.state_q != 4'd12));
   end
 
 endmodule
