@@ -245,7 +245,10 @@ A run named as failing on a mutant failed in that draw's own simulation of it.
      - The same draw with the twelve bench runs of commit ff09135 catches 29 of 30 and 20 of 20 (run
        mutants-2, *Mutant draws* in runs/mutants-1.rst). A third draw with seed 20261222, which was not
        run while the new runs were written, is recorded there as it came out: 23 of 30, below the bar, and 16 of 20 (run mutants-3).
-     - covered for this draw; the fresh draw is below the bar
+       Fresh draws after two more rounds of runs gave 25 of 30 with seed 20261224 (mutants-5, bench of
+       commit ba4dd94) and 26 of 30 and 18 of 20 with seed 20261225 (mutants-6, bench of commit 2680da1),
+       which passes.
+     - covered; the last fresh draw passes at the bar
    * - M2
      - The flip rule of the last two iterations is inverted (``ldpc_issue.sv`` line 142,
        ``a_iteration == max_iter_q``), so a flip that returns within iteration N - 1 is dropped from F
@@ -528,7 +531,7 @@ Survivors of the draw with seed 20261224
 
 The draw with seed 20261224 (run mutants-5) was made on the bench of commit ba4dd94 and caught 25 of 30 and
 18 of 20. Its rows are M4.N for mutant N of that draw. Three of them were followed in a scratch simulation
-of the twelve runs, in which a copy of the RTL computed each mutant's register beside the design's and
+of the twelve runs of commit 2680da1, in which a copy of the RTL computed each mutant's register beside the design's and
 counted the cycles in which the two differ where the design reads them. Each count is nonzero on a copy
 whose shadow is deliberately wrong (the lane accumulator reset at every slot, the FIFO word loaded from the
 macro in every cycle, write_idle without the write-back's active), and the scratch copy is not kept.
@@ -563,9 +566,9 @@ macro in every cycle, write_idle without the write-back's active), and the scrat
        control's and the write-back's active, since a bit is set while its slot is in the issue pipeline
        and cleared by the write-back, which starts before the layer's last slot leaves it.
      - Equivalent by argument, no tool proof. In the scratch simulation, lookup_busy was never 1 in the
-       614,086 cycles of the twelve runs, and write_idle computed with the mutant's bits equalled the
-       design's in every cycle, although any_pending differed in 11,198. STALL_CYCLES reads 0 in the ahb
-       and workload runs.
+       686,075 cycles of the twelve runs, and write_idle computed with the mutant's bits, or with no
+       pending bits at all, equalled the design's in every cycle, although any_pending differed in 12,190.
+       STALL_CYCLES reads 0 in the ahb and workload runs.
      - covered, equivalent by argument
    * - M4.8
      - A ranking pick's flag clear also flips F of lane position 85 in the picked block column
@@ -618,7 +621,7 @@ macro in every cycle, write_idle without the write-back's active), and the scrat
        slot after the last one updates the accumulator, so it always holds the last valid slot's result,
        and a reset by a bubble is overwritten by the next layer's first slot.
      - Equivalent by argument, no tool proof. In the scratch simulation the mutant's accumulator of lane 40
-       differed from the design's in 211,952 cycles and in none of the 15,768 captures.
+       differed from the design's in 226,341 cycles and in none of the 18,072 captures.
      - covered, equivalent by argument
    * - M4.103
      - The clock gate of the V2C FIFO's current word is always enabled (``ldpc_v2c_fifo.sv`` line 47,
@@ -628,5 +631,78 @@ macro in every cycle, write_idle without the write-back's active), and the scrat
      - None needed. The write-back sum reads the word only in a cycle after a capture or an odd-slot
        load, which are the gate's enables, and a write-back sequence never stalls.
      - Equivalent by argument, no tool proof. In the scratch simulation the mutant's word equalled the
-       design's in all 394,164 cycles in which the sum read it, and in every other cycle as well.
+       design's in all 451,764 cycles in which the sum read it, and in every other cycle as well.
      - covered, equivalent by argument
+
+Survivors of the draw with seed 20261225
+----------------------------------------
+
+The draw with seed 20261225 (run mutants-6) was made once the rows above were written, on the bench of
+commit 2680da1, and was not looked at before. It caught 26 of 30, at the bar, with two more proved
+equivalent by the check itself, and 18 of 20 in control logic, so it passes. Its rows are M5.N for mutant
+N of that draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M5.3
+     - Bit 1 of sts_result is cleared when a decode run fails (``ldpc_sequencer.sv`` line 199, the hold
+       input of the ``run_success`` multiplexer), so the port shows another result while sts_valid is low.
+     - none
+     - None needed. Every path from a failed decode to a status writes sts_result again, and the
+       interface leaves the payload open while its valid is low.
+     - Proved by ``make prove-mutants`` with the wrapper of M3.99, which now compares sts_result, like
+       sts_trial, only while sts_valid is high. The proof fails on a copy that clears the bit in a FAILED
+       status.
+     - covered, equivalent at the interface
+   * - M5.5
+     - For one lane and slot position, the edge sign stored for R_old is taken from the lane 32 positions
+       away (``ldpc_state_memory.sv`` line 68, bit 8 of the packing index's constant inverted). The
+       check's note does not name the lane.
+     - low
+     - None in this round. This is the class of M3.13, which the limits run covers in lanes 1 and 23 and
+       for the last slot of a word in lane 21 only.
+     - Not covered; listed under *Testbench*, section Limits, as faults in lanes that no vector reaches.
+     - open, known class
+   * - M5.22
+     - The scoreboard never sets the pending bit of one column (``ldpc_scoreboard.sv`` line 25,
+       ``set_column == COL_BITS'(c)`` stuck at 0).
+     - none
+     - None needed, by the argument of M4.5: the mutant's pending bits are a subset of the design's.
+     - Equivalent by argument, no tool proof. In the scratch simulation of M4.5 write_idle without any
+       pending bit equalled the design's in every cycle, and lookup_busy was never 1.
+     - covered, equivalent by argument
+   * - M5.31
+     - In lane 82, Q above +31 is not saturated (``ldpc_lane.sv`` line 50, the sign bit of the difference
+       stuck at 1 in ``value > 7'sd31``), so it wraps to a negative value.
+     - medium
+     - None in this round. Q passes +31 before saturation in 15 lanes of the twelve runs, and lane 82 is
+       not among those whose outcome depends on it.
+     - Not covered; listed under *Testbench*, section Limits. Turned words would move a saturating case
+       to lane 82 at the cost of one case a lane.
+     - open, known class
+   * - M5.96
+     - In lane 37 the min loop starts a new layer on every slot that carries the layer-first flag
+       (``ldpc_lane.sv`` line 112, ``min_valid`` stuck at 1 in ``new_layer``).
+     - none
+     - None needed, by the argument of M4.100, which holds in every lane.
+     - Equivalent by argument, no tool proof. The scratch simulation of M4.100 followed lane 40.
+     - covered, equivalent by argument
+   * - M5.99
+     - In lane 18 a new layer keeps the previous layer's second minimum as the bound for its own
+       (``ldpc_lane.sv`` line 116, ``new_layer`` stuck at 0 for ``base_min2``). The first magnitude below
+       15 pushes the stale value out, so the check's state is wrong only when all 25 of its edges have
+       magnitude 15. Its first edge then gets R of the stale minimum less the offset instead of 14, with
+       the same sign, on a variable whose \|Q\| is at least 15.
+     - low
+     - None in this round. No vector is built to meet that condition in lane 18, and whether it can change
+       an output was not worked out.
+     - Not covered, not shown equivalent.
+     - open, survivor

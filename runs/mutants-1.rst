@@ -12,10 +12,10 @@ and negative saturation in lane 26) and test_mode (snapshot reads around each re
 1.0, gives each survivor's row.
 
 The release 1.0 row is that bench's draw. Each other draw below ran as ``signoff run signoff/ldpc_engine.toml --only mutants [--seed N] -j 4 --out DIR``
-(mutants-4 and mutants-5 with ``-j 5``, beside each other and a gate-level simulation check), on the bench of
-commit ff09135 unless the table names another, the RTL unchanged. Seed 20261222 was not run while the three
+(mutants-4 and mutants-5 with ``-j 5``, beside each other and a gate-level simulation check, and mutants-6
+with ``-j 8`` alone), on the bench of commit ff09135 unless the table names another, the RTL unchanged. Seed 20261222 was not run while the three
 new runs were written, and its result stands as it came out. Seed 20261224 was not run while the bench of
-commit ba4dd94 was written.
+commit ba4dd94 was written, nor seed 20261225 while that of commit 2680da1 was.
 
 ============ ============= =============== ================== ========== ========================================
 Run          Seed          All modules     Control logic      Time       Survivors
@@ -26,6 +26,7 @@ mutants-2    20261221      29 of 30        20 of 20           20 min     27
 mutants-3    20261222      23 of 30        16 of 20           22 min     0, 1, 11, 12, 13, 14, 18 and 92, 99, 100, 102
 mutants-4    20261222      28 of 30        16 of 20           18 min     11, 14 and 92, 99, 100, 102 (bench of ba4dd94)
 mutants-5    20261224      25 of 30        18 of 20           17 min     2, 5, 8, 10, 25 and 100, 103 (bench of ba4dd94)
+mutants-6    20261225      26 of 30        18 of 20           17 min     3, 5, 22, 31 and 96, 99 (bench of 2680da1)
 ============ ============= =============== ================== ========== ========================================
 
 In mutants-2 every survivor of the release 1.0 draw but 27 failed a run: 2, 3 and 6 in pins, 28 and 99 in test_mode,
@@ -81,7 +82,41 @@ The bench of commit ba4dd94 passed ``--only lock,design,bench,coverage -j 8`` (i
 lines 99.8% and branches 99.6%) and ``--only gatesim -j 5`` (24 of 24, both netlists from three random
 starts and all ones) on the layout of release 1.1. It has not been through a whole sign-off run.
 
-Two fresh draws on two benches gave 23 and 25 of 30, so the bench does not yet catch 26 of 30 in an
-arbitrary draw. These survivors have not been analysed, and no run answers them.
+Two fresh draws on two benches gave 23 and 25 of 30, so the bench did not yet catch 26 of 30 in an
+arbitrary draw.
+
+Third round
+-----------
+
+The survivors of mutants-5 were read one by one (rows M4.N of the design review). One is a real gap of a
+class: the flag clear after a ranking pick was tested at five lane positions. Limits cases 17 to 32
+(commit 2680da1) now meet it at every lane position, and scratch copies of the RTL with clear-mask faults
+at lanes 85, 7 and 50 fail the limits run on them and pass on the vectors of commit ba4dd94. The others
+change no output: mutant 2 is proved equivalent by ``make prove-mutants``, mutants 5, 100 and 103 are
+equivalent by argument, with a scratch simulation of the twelve runs in which each mutant's register never
+differed from the design's where the design reads it, and mutant 10 (pins of +30 and -32) is equivalent by
+argument, with a scratch copy of the reference model that agreed with the design's in every output and
+internal state over 55,053 words. Mutant 25, a dclk reset released without its synchronizer, only moves
+cmd_ready's rise, which the interface bounds from above only, and stays an accepted survivor.
+
+The fresh draw mutants-6, with seed 20261225, was then run once on the bench of commit 2680da1, with 8 jobs
+and nothing else on the machine. It passes the bar::
+
+    PASS  mutants      2 of 2 items passed, 989 s
+
+with 26 of 30 caught and two more proved equivalent by the check, and 18 of 20 in control logic. Its
+survivors, in the check's words:
+
+* 3: ``ldpc_sequencer.sv`` line 199, ``sts_result[1]`` stuck at 0 in ``if (run_success) begin`` (the hold input)
+* 5: ``ldpc_state_memory.sv`` line 68, bit 8 of a constant inverted in ``8*(g*GROUP_LANES + x) + 4*int'(op_parity)``
+* 22: ``ldpc_scoreboard.sv`` line 25, ``set_column == COL_BITS'(c)`` stuck at 0
+* 31: ``ldpc_lane.sv`` line 50, ``difference[6]`` of lane 82 stuck at 1 in ``value > 7'sd31``
+* 96 (control): ``ldpc_lane.sv`` line 112, ``min_valid`` stuck at 1 in ``new_layer`` of lane 37
+* 99 (control): ``ldpc_lane.sv`` line 116, ``new_layer`` of lane 18 stuck at 0 for ``base_min2``
+
+Mutant 3 is proved by ``make prove-mutants`` to differ only while sts_valid is low, and 22 and 96 are
+equivalent by the arguments of mutants-5's 5 and 100. Mutants 5 and 31 are faults of one lane in the two
+classes that the bench samples only in a few lanes (stored edge signs and Q saturation, *Testbench*,
+section Limits), and 99 needs a check whose 25 edges in lane 18 are all saturated. Those three stay open.
 
 Not run: the mutants on the gate-level netlists, which the check does not draw.

@@ -41,9 +41,9 @@ Status below.
 The block is signed off at release 1.1: the whole sign-off run signoff-10 ended in SIGNOFF PASS on the layout
 that the flow builds from commit 4b3a8fb (run spares-2, route-12's netlist and placement with 76 groups of
 spare cells), and `runs/signoff.csv` holds its figures. The release run of release 1.1 is in the release
-table above. The bench was extended after the release (commit ba4dd94); that bench passed sign-off's
-design, bench, coverage and gate-level simulation checks on the release 1.1 layout, but not yet a whole run
-([runs/mutants-1.rst](runs/mutants-1.rst)). Paths into the SRAM macros rest on their typical-only timing views, and the power and IR drop on
+table above. The bench was extended after the release (commits ba4dd94 and 2680da1), and main's bench
+passed a whole sign-off run on the release 1.1 layout, signoff-11 at commit add63fb
+([runs/signoff-11.rst](runs/signoff-11.rst)), with every recorded figure equal to signoff-10's. Paths into the SRAM macros rest on their typical-only timing views, and the power and IR drop on
 their typical Liberty power plus the specification's figure for each macro, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
@@ -62,15 +62,17 @@ their typical Liberty power plus the specification's figure for each macro, so t
 | Spare cells | a group within a few ps of wire of any flop (specification, section Floorplan) | 76 groups, 1,064 spare cells of 136.3 um2; farthest flop 22.5 um from its group (limit 25 um) | `make report-spares` on spares-2 |
 | Iteration | at most 330 cycles | 304 cycles | signoff-10 bench |
 | Register file | flops and muxes, area and setup slack per port | 1,735.6 um2 with its input logic; R0 +176.9, R1 +137.0, R2 +60.1, W0 +298.8, W1 +262.7 ps at SS, extracted | `make report-rf` on spares-2 |
-| Mutants | sign-off's bar, 26 of 30 and 14 of 20 in control logic | default draw 29 and 18 (signoff-10); seed 20261221 29 and 20; fresh seed 20261222 23 and 16, then 28 and 16 on the extended bench; fresh seed 20261224 25 and 18, below the bar | signoff-10, mutants-2 to mutants-5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-10 |
+| Mutants | sign-off's bar, 26 of 30 and 14 of 20 in control logic | default draw 29 and 18 (signoff-10, signoff-11); seed 20261221 29 and 20; fresh seed 20261222 23 and 16, then 28 and 16 on the extended bench; fresh seed 20261224 25 and 18, below the bar; fresh seed 20261225 26 and 18 on main's bench, at the bar | signoff-10, signoff-11, mutants-2 to mutants-6 |
+| Bench time | the twelve runs within 40 s together | 34.9 s run one after another at light load; 44 s by the bench check's note in signoff-11, beside the other checks | signoff-11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-10, signoff-11 |
 
 ## Status
 
 Closed: the specification, the bit-exact reference model and its tests, the RTL (frozen at commit 51afdd0;
 later RTL changes need a reason from a report, a review or a failing test), the testbench (twelve runs,
-iteration 304 cycles; release 1.1 has those of commit ff09135, main those of ba4dd94), coverage, mutants in the default draw (29 of 30 and 18 of 20) and in the draw with seed
-20261221 (29 of 30 and 20 of 20; [runs/mutants-1.rst](runs/mutants-1.rst)), equivalence of the final netlist
+iteration 304 cycles; release 1.1 has those of commit ff09135, main those of 2680da1), coverage, mutants in the default draw (29 of 30 and 18 of 20), in the draw with seed
+20261221 (29 of 30 and 20 of 20) and in the fresh draw with seed 20261225 (26 of 30 and 18 of 20;
+[runs/mutants-1.rst](runs/mutants-1.rst)), equivalence of the final netlist
 with the RTL, the floorplan and pin order, the outline goal, scan insertion and chain checks, the clock tree,
 spare cells for metal-only changes ([runs/spares-1.rst](runs/spares-1.rst)), routing with no violation, timing
 in both modes at all three corners, the power grid (IR drop), DRC and LVS, gate-level simulation, the ECO
@@ -79,11 +81,13 @@ stage on the routed database (run eco-1), the hold cells by class with a cause f
 ([runs/congestion-1.rst](runs/congestion-1.rst)) and the hand-off views (`make views`: GDS, abstract LEF,
 Liberty for SS and FF, netlist, SPEF, SDC of both modes). [signoff/pending](signoff/pending) is empty.
 
-Open: fresh mutant draws fall below sign-off's bar of 26 of 30. Seed 20261222 caught 23 of 30 on the bench
-of commit ff09135 (run mutants-3) and 28 of 30 once its survivors were answered (commit ba4dd94, mutants-4).
-Seed 20261224, not looked at while that bench was written, catches 25 of 30 on it (mutants-5), and its seven
-survivors have not been analysed. The sign-off configuration draws the default seed, which passes, so
-signoff/pending lists nothing.
+Open: the fresh mutant draws pass only narrowly. Seed 20261222 caught 23 of 30 on the bench of commit
+ff09135 (run mutants-3), seed 20261224 25 of 30 on that of ba4dd94 (mutants-5), and seed 20261225, drawn
+once the survivors of both were answered, 26 of 30 on that of 2680da1 (mutants-6), at the bar. Three of its
+survivors are faults of one lane in classes that the bench samples in a few lanes only (an edge sign stored
+for R_old, Q above +31, and a check whose edges in one lane are all saturated), so another draw can still
+fall below the bar. The sign-off configuration draws the default seed, which passes, so signoff/pending
+lists nothing.
 
 Known limits, not failures:
 
@@ -106,7 +110,10 @@ Known limits, not failures:
   (`sram_sp_64x256.sv`, equivalent under the macro model) are equivalent by argument only. Of the fresh draw with seed 20261222, mutants
   11 and 92 are proved equivalent and 99 proved to change only a payload the interface leaves open
   (`make prove-mutants`), 100 is equivalent by argument, 14 needs 32,768 rescues and 102 only returns
-  cmd_ready sooner ([runs/mutants-1.rst](runs/mutants-1.rst)).
+  cmd_ready sooner. Of seed 20261224, mutant 2 is proved equivalent, 5, 10, 100 and 103 are equivalent by
+  argument and 25 only moves cmd_ready's rise; of seed 20261225, mutant 3 is proved to change only a
+  payload, 22 and 96 are equivalent by argument, and 5, 31 and 99 are not covered
+  ([runs/mutants-1.rst](runs/mutants-1.rst), review rows M4 and M5).
   Faults of the same kind in lanes and pin positions that no vector reaches can pass (*Testbench*, Limits).
 - The metal-only change procedure ([doc/integration.rst](doc/integration.rst)) has not been tried on a real
   change.
@@ -125,6 +132,6 @@ The tools are the `signoff` command, the synthesis, layout, simulation and equiv
 | `make eco` | synthesis through routing, fill, the ECO stage and GDS (about 5 minutes on 8 threads) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off under the release bars and the project checks, and builds the views |
 | `make views` | the hand-off views into `build/views` from the ECO stage's database |
-| `make checks` | scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell and spare-cell reports, FIFO unit bench, proofs of four mutants that change no output or only a payload the interface leaves open |
+| `make checks` | scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell and spare-cell reports, FIFO unit bench, proofs of six mutants that change no output or only a payload the interface leaves open |
 
 `.ci/run` installs what it needs and calls `make ci`.
