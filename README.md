@@ -28,7 +28,9 @@ stage's GDS, passed the whole sign-off under the release bars (its figures withi
 `runs/signoff.csv`), passed the project checks and built the views. Release 1.1 adds spare cells for
 metal-only changes and three bench runs to release 1.0, with the RTL unchanged. Its layout is spares-2's,
 byte for byte, and its sign-off figures are those of signoff-10, which recorded them. CI passed on release
-1.0's commit in a clean clone with an empty HOME, with the function checks and the layout side by side.
+1.0's commit in a clean clone with an empty HOME, with the function checks and the layout side by side, and
+on main at commit 3b4a8f5, with main's bench, in 17 min 38 s on a newly set-up machine (the function checks,
+mutants included, and the layout side by side; the project checks, `make checks`, passed there too).
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the ECO stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
