@@ -32,3 +32,5 @@ POPPY ?= poppy
 CHECK_THREADS ?= 4
 simulate = $(POPPY) sim --threads $(CHECK_THREADS) $(1) --top $(2)
 simulate_gates = $(POPPY) sim --threads $(CHECK_THREADS) -nospecify $(1) --top $(2)
+# A gate run with a second top beside the bench, such as the activity dump.
+simulate_gates_with = $(POPPY) sim --threads $(CHECK_THREADS) -nospecify $(1) --top $(2) --top $(3)
