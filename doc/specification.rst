@@ -926,3 +926,103 @@ address registers drive the macros with wire and buffers only. The rotator's sev
 are split over two stages each way, and one more stage is free within the write-back turnaround if the
 wire needs it. The port budgets are given in *Athyrium-LDPC engine integration notes*, section Port
 budgets.
+
+Power
+=====
+
+Power is judged at TT on the activity of the workload run, a stream of eleven decodes in 18,680 dclk cycles.
+On release 1.1 (run spares-2) sign-off reads 257.3 mW, of which 58 mW is the fixed figure of the 20 macros
+(2.5 mW a 1R1W macro, 3.5 mW a single-port macro) and 199.3 mW comes from Liberty. The project's own report
+(``make report-power``, runs/power-1.rst) splits the Liberty part by group on the ECO stage's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - group
+     - mW
+     - cells
+     - note
+   * - SRAM macros
+     - 126.0
+     - 20
+     - 120.6 mW on clock edges, 21.1 mW of it while the port's enable is low
+   * - flop clock pins
+     - 22.5
+     - 19,436
+     - 12,517 flops clocked in every cycle
+   * - flop data
+     - 14.6
+     - 19,436
+     -
+   * - clock tree buffers and gates
+     - 11.6
+     - 878
+     - 8.1 mW of it switching on the clock nets
+   * - repair buffers
+     - 5.9
+     - 3,537
+     -
+   * - combinational logic of the units
+     - 17.1
+     - 48,843
+     - inverse rotator 4.4, FIFO and memory interfaces 4.1, lanes 3.3, forward rotator 2.2
+   * - hold cells
+     - 1.9
+     - 7,268
+     -
+   * - the rest (ports, spares, ties)
+     - 0.9
+     - 3,782
+     -
+
+Leakage is 2.7 mW, 2.6 mW of it in the macros, so threshold voltage does not count at TT. The macro models
+charge 1.345 pJ for every clock edge whether the port is enabled or not, and the ports are enabled in 61 to
+89% of the cycles of the workload.
+
+Recovery plan for release 1.2
+-----------------------------
+
+Release 1.2 keeps the outline, pins, macros, spare groups and function of release 1.1 and aims at 245 mW.
+Each step below has its cause in the report and the saving it should bring, estimated before any run for it.
+The figures of the runs are in runs/power-2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 16 16
+
+   * - step
+     - cause
+     - mW
+     - um2
+   * - a clock gate on every macro clock pin, opened by the port's own enable (RTL)
+     - 21.1 mW of clock edges while the enable is low (APP 11.1, state 4.4, FIFO 3.1, flip 2.5). The
+       models do nothing on such an edge, so no output changes.
+     - -21, less about 0.2 for the 32 gates
+     - +5 (32 ICGx2 in place of 20 macro clock buffers)
+   * - hold repair that pads only the ends that miss the margin
+     - the route stage of spares-2 added 3,941 hold cells where 66 ends missed the margin, and 4,331 of the
+       7,268 cells sit on ends that meet hold without them (``make report-hold``)
+     - -1.1
+     - -280
+   * - hold cells taken out where the routed wires keep the margin without them
+     - what the tree stage's repair on placement estimates leaves; on spares-2 this rule would take out
+       4,403 cells (part of the line above)
+     - in the line above
+     - in the line above
+   * - the rotator band enforced by a placement region
+     - the placer clusters both rotators and the APP read register at the middle of the die, and global
+       routing leaves 1,876 tracks over (runs/congestion-1.rst); the rotators' logic takes 6.6 mW, 3.6 of
+       it switching
+     - -0.3 (wire)
+     - 0
+   * - flow timing read as sign-off reads it
+     - the flow's setup is +19.8 ps where sign-off reads +34.4 ps, so repair spends cells on margin
+       sign-off does not see; repair buffers take 5.9 mW and 296 um2
+     - small
+     - small
+
+Not pursued: threshold voltage and downsizing, because standard-cell leakage is 0.16 mW at TT and SLVT is 6.5%
+of the cells; clock gates on flop banks, because no bank that holds its value is worth 2% of the total (the
+lanes' 1,728 enabled flops draw about 2 mW on their clock pins). Together the steps should bring the block to
+about 235 mW.
