@@ -10,7 +10,7 @@ RUN_BENCH := python3 scripts/run_bench.py
 STITCHED_STAGES := eco final route cts resize spares scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-database prove-mutants
+.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-database prove-mutants compare-slack
 checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo prove-mutants
 
 check-database:
@@ -82,6 +82,28 @@ report-hold: check-database
 	  grep -q '^HOLD report done' $(CHECKS_BUILD)/hold/$$mode.log || status=1; \
 	done; \
 	test $$status -eq 0 || { echo "FAIL: log $(CHECKS_BUILD)/hold/"; exit 1; }
+
+# FLOW SLACK BESIDE SIGN-OFF
+# Sign-off's and the flow's worst endpoints, setup at SS and hold at FF, each with both slacks, the flow's from
+# the ECO stage's session. It needs a sign-off run of the same layout, whose timing folder SIGNOFF_TIMING names.
+SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)/timing
+SLACK_COUNT ?= 20
+SLACK_LOG := $(CHECKS_BUILD)/slack/compare_slack.log
+slack_table = python3 scripts/compare_slack.py table --signoff $(SIGNOFF_TIMING)/$(1)/sta.tsv --flow flow=$(SLACK_LOG) \
+  --side $(2) --scene $(3) --count $(SLACK_COUNT)
+
+compare-slack: THREADS = 4
+compare-slack: check-database
+	@mkdir -p $(CHECKS_BUILD)/slack
+	python3 scripts/compare_slack.py endpoints --signoff max=$(SIGNOFF_TIMING)/func/SS/sta.tsv \
+	  --signoff min=$(SIGNOFF_TIMING)/func/FF/sta.tsv --signoff min=$(SIGNOFF_TIMING)/shift/FF/sta.tsv \
+	  --count $(SLACK_COUNT) --port-count 5 --out $(CHECKS_BUILD)/slack/endpoints.txt
+	CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) COMPARE_ENDPOINTS=$(abspath $(CHECKS_BUILD))/slack/endpoints.txt \
+	  COMPARE_WORST=$(SLACK_COUNT) $(LAYOUT) scripts/compare_slack.tcl > $(SLACK_LOG) 2>&1 || { tail -20 $(SLACK_LOG); exit 1; }
+	@grep -E '^SLACK (session|reference|worst)' $(SLACK_LOG)
+	$(call slack_table,func/SS,max,slow)
+	$(call slack_table,func/FF,min,fast)
+	$(call slack_table,shift/FF,min,shift_fast)
 
 # SPARE CELLS
 # SPARE_REACH in the environment overrides the settings' limit on the distance from a flop to its nearest group.
