@@ -237,6 +237,7 @@ module ldpc_decoder
   ldpc_app_memory u_app (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_next    (fire),
     .read_column  (fire_column),
     .app_read     (app_read),
@@ -265,6 +266,7 @@ module ldpc_decoder
   ldpc_flip_memory u_flip (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .track_read_next (fire & fire_flip),
     .track_column    (fire_column),
     .rank_read_next  (rank_read_next),
@@ -358,6 +360,7 @@ module ldpc_decoder
   ldpc_state_memory u_state_memory (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .op_valid             (op_valid),
     .op_write             (op_write),
     .op_state             (op_state),

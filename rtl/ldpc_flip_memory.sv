@@ -5,6 +5,7 @@ module ldpc_flip_memory
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // READ REQUESTS
   input  logic                   track_read_next,
@@ -133,6 +134,7 @@ module ldpc_flip_memory
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     sram_1r1w_128x64 u_regfile (
       .clk        (clk),
+      .scan_en    (scan_en),
       .read_en    (read_q),
       .read_addr  (read_address_q),
       .read_data  (read_data[m*64 +: 64]),

@@ -5,6 +5,7 @@ module ldpc_state_memory
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // OPERATION OF THE SLOT AT RD
   input  logic                          op_valid,
@@ -77,6 +78,7 @@ module ldpc_state_memory
   for (genvar g = 0; g < CHECK_GROUPS; g++) begin : g_macro
     sram_sp_256x128 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (enable_q),
       .write_en   (write_q),
       .addr       (address_q),

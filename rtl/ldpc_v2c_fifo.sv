@@ -118,6 +118,7 @@ module ldpc_v2c_fifo
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     sram_sp_64x256 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (enable_q),
       .write_en   (write_q),
       .addr       (address_q),
