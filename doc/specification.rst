@@ -439,6 +439,11 @@ The project writes its own simulation model of each macro, because the shipped o
 wrong ports. Every macro has only a typical timing view, so every timing figure that involves a macro is
 an estimate.
 
+Each wrapper clocks its macro through a clock gate on every clock pin, opened by that port's enable (read
+and write enable of a register file, chip enable of a single-port macro). The macros draw their clock
+energy on every edge, enabled or not, and the gates save the edges of the idle cycles (section Power). A
+macro does nothing on an edge with its enable low, so the gates change no output.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 20 24 42
@@ -563,9 +568,10 @@ handshake and is sampled at command acceptance. Counters, the last status and th
 back the same way as held snapshots. Synchronizers are two flops behind ``sync_2ff``.
 
 Clock gates use ``clock_gate``, an ICG whose test enable is scan_en, so shift opens every one of them.
-There are 26 of them. The decoder core has 22, which are the register file's 18 and four in the V2C FIFO
-(on the even and odd staging registers, the output register and the odd column's waiting register).
-Each half of the two held-data crossings has one on its held or captured data.
+There are 58 of them. The decoder core has 54, which are the register file's 18, four in the V2C FIFO
+(on the even and odd staging registers, the output register and the odd column's waiting register) and
+the 32 of the macros, one on every macro clock pin. Each half of the two held-data crossings has one on
+its held or captured data.
 
 The resets drst_n (dclk) and frst_n (fclk) are active low. Each passes a ``reset_sync``, which
 synchronizes both its assertion and its release through two flops, and test_mode bypasses it. All logic

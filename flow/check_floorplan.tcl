@@ -165,20 +165,22 @@ set tops [lsort -unique [lmap entry $row { [[inst [lindex $entry 0]] getBBox] yM
 set band [um [expr {[$core yMax] - [lindex $tops 0]}]]
 check macros/row_height [expr {[llength $tops] == 1 && abs($band - $north_band) < 0.3}] [format "one row %.2f um under the core top" $band]
 
-# South row: state macros upright from the south edge at the middle of each third, FIFO macros in lane order.
+# South row: state macros upright from the south edge under the gaps of the APP and flip row that the settings
+# name, FIFO macros in lane order.
 set state [named [string map {\\ {}} $state_pattern]]
 set fifo [named [string map {\\ {}} $fifo_pattern]]
-set ok 1
+set pairs [expr {([llength $app] + [llength $flip]) / 2}]
+set ok [expr {[llength $state_gaps] == [llength $state]}]
 set k 0
 foreach name $state {
   set box [[inst $name] getBBox]
-  set middle [expr {[$core xMin] + ($k + 0.5) * [$core dx] / [llength $state]}]
+  set middle [expr {[$core xMin] + [lindex $state_gaps $k] * [$core dx] / $pairs}]
   if {[$box yMin] != [$core yMin] || [[inst $name] getOrient] ni {R0 MY} || abs(([$box xMin] + [$box xMax]) / 2.0 - $middle) > 0.25 * $dbu} {
     set ok 0; puts "  $name at [um [$box xMin]] [um [$box yMin]] [[inst $name] getOrient]"
   }
   incr k
 }
-check macros/state $ok "upright on the south edge at the middles of the thirds"
+check macros/state $ok "upright on the south edge under gaps $state_gaps of the APP and flip row"
 set fifo_x [lmap name $fifo { [[inst $name] getBBox] xMin }]
 set ok [expr {$fifo_x eq [lsort -integer $fifo_x]}]
 foreach name $fifo {

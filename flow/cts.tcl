@@ -3,24 +3,36 @@ open_stage resize
 
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well apart from the flops that talk to
-# them. Their clock pins are taken off before the tree. After it, each macro gets a buffer of its own, like the
-# leaf buffer of the nearest flops of the same net, driven from the tree a level above that leaf buffer. The
-# macros then clock with the gated flops that write them rather than some 30 ps after, which pays part of their
-# 50 ps hold time, and their write paths kept over 130 ps of setup slack. Two levels up, the macro buffers loaded
-# the upper tree enough to raise its skew from 35 to 59 ps. A clock pin loads 25 fF, which hung on a leaf net
-# directly took its slew to 112 ps. The leaf must come from the macro's own net through tree buffers alone, so
-# that no clock gate is passed that the RTL does not have.
-set macro_clocks {}
+# MACRO CLOCK GATES
+# Each macro clock pin has a clock gate of its own, which clocks the macro only in its access cycles. The tree
+# builder would give the gates a tree of their own, clocked well apart from the flops that talk to the macros.
+# Their clock pins are taken off before the tree. After it, each gate is driven from the tree two levels above the
+# leaf buffer of the nearest flops and stands by that net's driver, and a buffer like the leaf buffer drives the
+# macro pin from beside it. The macros then clock with the gated flops that write them rather than some 30 ps
+# after, which pays part of their 50 ps hold time. A gate or buffer by the macro pin, with its long wire hung on
+# the tree net, loaded that net enough to take the slew at the far pin to 84 ps, and two levels up such buffers
+# raised the upper tree's skew from 35 to 59 ps. The upper tree's own slew reached 80 ps at SS, so each gate
+# takes its clock from a small buffer of its own beside the driver. The leaf must come from the gate's own net
+# through tree buffers alone, so that no clock gate is passed that the RTL does not have.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  return ""
+}
+
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    dict lappend macro_clocks $inst [list $iterm [$net getName]]
-    $iterm disconnect
+    set gate [net_driver $net]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend macro_gates [list $gate $iterm [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
 }
 
@@ -48,11 +60,6 @@ proc tree_source {net} {
   }
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-  return ""
-}
-
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -78,10 +85,9 @@ foreach inst [$block getInsts] {
 puts "CLOCK [llength $spare_flops] spare flops on the leaf nets of their nearest flops"
 
 set dbu [$block getDefUnits]
-set macro_buffers 0
-dict for {inst pins} $macro_clocks {
-  lassign [lindex $pins 0] iterm source
-  lassign [$iterm getAvgXY] found x y
+foreach entry $macro_gates {
+  lassign $entry gate pin source
+  lassign [$pin getAvgXY] found x y
   set parent [$block findNet $source]
   set master $clock_root_buffer
   if {[dict exists $leaves $source]} {
@@ -102,18 +108,23 @@ dict for {inst pins} $macro_clocks {
       }
     }
   }
-  set loads {}
-  foreach pin $pins {
-    [lindex $pin 0] connect $parent
-    lappend loads [get_pins "[$inst getName]/[[[lindex $pin 0] getMTerm] getName]"]
+  [$gate findITerm CLK] connect $parent
+  set driver [net_driver $parent]
+  if {$driver ne ""} {
+    $gate setLocation {*}[$driver getLocation]
+    $gate setPlacementStatus PLACED
+    lassign [$driver getLocation] driver_x driver_y
+    insert_buffer -buffer_cell $macro_gate_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+      -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+      -buffer_name macro_gate_clock -net_name macro_gate_clock
   }
-  set outward [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
+  set macro [$pin getInst]
+  set outward [expr {[$macro getOrient] eq "MY" ? 3.0 : -3.0}]
   set location [list [expr {$x / double($dbu) + $outward}] [expr {$y / double($dbu)}]]
-  insert_buffer -buffer_cell $master -load_pins $loads -location $location -buffer_name macro_clock \
-    -net_name macro_clock
-  incr macro_buffers
+  insert_buffer -buffer_cell $master -load_pins [get_pins "[$macro getName]/[[$pin getMTerm] getName]"] \
+    -location $location -buffer_name macro_clock -net_name macro_clock
 }
-puts "CLOCK $macro_buffers macro clock buffers"
+puts "CLOCK [llength $macro_gates] macro clock gates by their tree drivers, each with a buffer at its macro pin"
 
 # SCAN ORDER
 # The chains were stitched by location before the tree, so most successive flops sat on different leaf buffers
@@ -234,7 +245,7 @@ read_constraints {func shift}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -1,7 +1,6 @@
 source $::env(FLOW_ROOT)/flow/settings.tcl
 open_stage final
 set ::clock_tree_built 1
-read_constraints {func shift}
 
 # Slew and capacitance misses, the scan-enable tree's among them.
 proc limit_violations {} {
@@ -12,7 +11,12 @@ proc limit_violations {} {
 }
 
 # TIMING ON EXTRACTED WIRES
+# The constraints pick the port budgets' reference register, the one nearest the mean clock arrival, when they
+# are read. They are read once the wires are extracted, as sign-off reads them, since a pick on bare wires can
+# miss the mean by several ps. The shift scenes come with the constraints, so the wires are extracted again.
 set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints {func shift}
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
@@ -20,12 +24,14 @@ set limits_before [limit_violations]
 puts [format "ECO found setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_before $hold_before $limits_before]
 
 # REPAIR
-# Only a miss is repaired, so that a clean layout reaches the outputs unchanged. The fillers give way to the new
-# cells, and the repair reroutes and extracts what it touches, undoing a round that makes things worse.
-set repaired [expr {$setup_before < 0 || $hold_before < 0 || $limits_before > 0}]
+# Only a miss of a limit or of the hold margin is repaired, so that a clean layout reaches the outputs unchanged.
+# The fillers give way to the new cells, and the repair reroutes and extracts what it touches, undoing a round
+# that makes things worse.
+set repaired [expr {$setup_before < 0 || $hold_before < $hold_margin || $limits_before > 0}]
 if {$repaired} {
   remove_fillers
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   set violations [detailed_route_num_drvs]
   filler_placement $filler_cells
   global_connect

@@ -98,13 +98,15 @@ for {set p 0} {$p < $pairs} {incr p} {
   place_macro -macro_name [lindex $row_order [expr {2 * $p + 1}]] -location [list $east_x $row_y] -orientation R0
 }
 
-# State macros stand upright on the south edge, one at the middle of each third of the lanes.
+# State macros stand upright on the south edge, each under a gap between two pairs of the APP and flip row, so
+# that no column is closed to M2 and M4 both above and below the strip under the row.
 set state [find_macros $state_pattern]
 set thirds [llength $state]
+if {[llength $state_gaps] != $thirds} { error "state_gaps names [llength $state_gaps] gaps for $thirds state macros" }
 lassign [macro_size [lindex $state 0]] state_width state_height
 set state_x {}
-for {set k 0} {$k < $thirds} {incr k} {
-  lappend state_x [on_grid [expr {$core_lx + ($k + 0.5) * $core_width / $thirds - $state_width / 2}] $macro_phase $macro_pitch]
+foreach gap $state_gaps {
+  lappend state_x [on_grid [expr {$core_lx + $gap * $core_width / $pairs - $state_width / 2}] $macro_phase $macro_pitch]
 }
 
 # FIFO macros share the south edge with them in lane order. Every split of the FIFOs over the spaces between the

@@ -22,6 +22,9 @@ set macro_halo 2.0
 set north_band 12.0                    ;# LLR and decoded-data registers under the pins
 set pair_channel 10.0                  ;# pin channel inside each pair of the APP and flip row
 set south_gap 4.0                      ;# least space between macros of the south row
+# The middle state macro stands one gap east of the middle of its lanes. The rotators' east-west wiring crosses
+# the middle, and with the macro there it had only M6 over 84 um of the height.
+set state_gaps {1 4 5}                 ;# gaps between pairs of the APP and flip row, counted from the west
 set app_pattern {*app*u_macro}
 set flip_pattern {*flip*u_macro}
 set fifo_pattern {*fifo*u_macro}
@@ -41,6 +44,8 @@ set sync_first_stage {\.meta\$}        ;# first flop of every two-flop synchroni
 
 # PLACEMENT
 set place_density 0.70
+set read_register_pattern {^u_decoder\.u_app\.app_q\[}
+set read_band_rows 5                   ;# 1.35 um, 52% full with the 576 read registers
 
 # SPARES
 # A group holds what a metal-only change most often needs: a gate or two of control logic, an inverted or gated
@@ -69,9 +74,13 @@ set spare_reach 25.0                   ;# um, Manhattan, from any flop to its ne
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30                  ;# ps, inside the port registers' window of 5% of the period
+# Hold repair pads only the ends that miss the margin. Left to itself, it also pads ends that meet it, against
+# coupling and variation that sign-off does not count: the route stage of run spares-2 added 3,941 hold cells
+# where 66 ends missed the margin.
 set hold_margin 5                      ;# ps
 set setup_margin 25                    ;# ps of setup slack that repair aims for and hold padding may not take
-set macro_clock_lead 1                 ;# tree levels between a macro's clock buffer and the nearest leaf buffer
+set macro_gate_buffer BUFx4_ASAP7_75t_L    ;# drives a macro clock gate's clock pin from beside the tree driver
+set macro_clock_lead 2                 ;# tree levels between a macro's clock gate and the nearest leaf buffer
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -232,4 +241,72 @@ proc report_summary {} {
   }
   puts [format "TIMING %s ps (func), worst setup %.1f, worst hold %.1f ps (all modes), setup TNS %.1f ps, hold TNS %.1f ps, %d cells, %.1f um2" \
     [join $figures ", "] [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [total_negative_slack -min] $cells $area]
+}
+
+# Hold cells whose ends keep the margin without them, on extracted wires in both modes. Each end has a budget,
+# its least hold slack less the margin, and a cell goes only if every end in its fan-out can still pay the cell's
+# own delay. A chain of cells thus loses no more than its ends can spare. The cells are taken out in the
+# database, and their input nets lose their wires for the router.
+proc remove_unneeded_hold_cells {margin} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} continue
+    set input_pin [get_pins "[$inst getName]/A"]
+    set output_pin [get_pins "[$inst getName]/Y"]
+    set delay [expr {max([get_property $output_pin arrival_min_rise] - [get_property $input_pin arrival_min_rise], \
+      [get_property $output_pin arrival_min_fall] - [get_property $input_pin arrival_min_fall])}]
+    set ends [lsort -unique [lmap pin [get_fanout -from $output_pin -endpoints_only -flat] { get_full_name $pin }]]
+    lappend cells [list $inst $delay $ends]
+  }
+  set budget {}
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach cell $cells {
+      foreach name [lindex $cell 2] {
+        set pin [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack > 1e29} continue
+        set spare [expr {$slack - $margin}]
+        if {![dict exists $budget $name] || $spare < [dict get $budget $name]} { dict set budget $name $spare }
+      }
+    }
+  }
+  set_mode func
+  set removed {}
+  foreach cell [lsort -real -index 1 $cells] {
+    lassign $cell inst delay ends
+    set fits [llength $ends]
+    foreach name $ends {
+      if {![dict exists $budget $name] || [dict get $budget $name] < $delay} { set fits 0; break }
+    }
+    if {!$fits} continue
+    foreach name $ends { dict set budget $name [expr {[dict get $budget $name] - $delay}] }
+    lappend removed $inst
+  }
+  set rewired {}
+  foreach inst $removed {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] { if {[$iterm getInst] ne $inst} { lappend loads $iterm } }
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    dict set rewired [$input getName] 1
+  }
+  foreach name [dict keys $rewired] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return [llength $removed]
 }

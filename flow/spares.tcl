@@ -1,6 +1,10 @@
 source $::env(FLOW_ROOT)/flow/settings.tcl
 open_stage scan_stitch
 
+# The groups are found for the flops where legalization puts them. From the global placement, legalization later
+# took a flop by the FIFO macros 19 um from where its group had been found, beyond the group's reach.
+detailed_placement
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
@@ -226,7 +230,8 @@ while {[llength $far]} {
   set centre_y [expr {round([tcl::mathop::+ {*}[lmap flop $cluster { lindex $flop 1 }]] / double([llength $cluster]))}]
   set square [square_of $centre_x $centre_y]
   set label "[join $square _]_far[expr {[dict exists $extras $square] ? [dict get $extras $square] + 1 : 1}]"
-  if {[add_group $label $centre_x $centre_y [list $seed_x $seed_y]]} {
+  # A cluster's centroid can fall where no group that reaches the seed fits, so the seed itself is tried next.
+  if {[add_group $label $centre_x $centre_y [list $seed_x $seed_y]] || [add_group $label $seed_x $seed_y [list $seed_x $seed_y]]} {
     dict incr extras $square
     set far [uncovered $far [lindex $groups end]]
   } else {

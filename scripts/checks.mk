@@ -10,7 +10,7 @@ RUN_BENCH := python3 scripts/run_bench.py
 STITCHED_STAGES := eco final route cts resize spares scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-database prove-mutants compare-slack
+.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-database prove-mutants compare-slack report-congestion
 checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo prove-mutants
 
 check-database:
@@ -168,3 +168,13 @@ YOSYS ?= yosys
 
 prove-mutants:
 	YOSYS=$(YOSYS) bash tests/proofs/prove_mutants.sh $(CHECKS_BUILD)/proofs
+
+# GLOBAL ROUTE OF THE FINISHED LAYOUT
+# Not among the checks: a figure for comparing layouts, each routed globally from scratch on its placement.
+report-congestion: check-database
+	@mkdir -p $(CHECKS_BUILD)/congestion
+	CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) CHECK_REPORT=$(abspath $(CHECKS_BUILD))/congestion/congestion.rpt \
+	  $(LAYOUT) scripts/report_congestion.tcl > $(CHECKS_BUILD)/congestion/report_congestion.log 2>&1; \
+	  status=$$?; grep -E '^CONGESTION' $(CHECKS_BUILD)/congestion/report_congestion.log; \
+	  test $$status -eq 0 && grep -q '^CONGESTION report done' $(CHECKS_BUILD)/congestion/report_congestion.log \
+	  || { echo "FAIL: exit $$status, log $(CHECKS_BUILD)/congestion/report_congestion.log"; exit 1; }

@@ -6,7 +6,8 @@ proc fail {message} {
 }
 
 # SESSION
-# One mode a session. Hold is read at the fast corner on extracted wires, as sign-off reads it.
+# One mode a session. Hold is read at the fast corner on extracted wires, as sign-off reads it, and the
+# constraints are read on those wires, so that the port budgets count from the same reference register.
 set database $::env(CHECK_DATABASE)
 set mode $::env(CHECK_MODE)
 if {![file exists $database]} { fail "no database $database" }
@@ -15,11 +16,11 @@ set_thread_count $threads
 read_libraries
 read_db $database
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 source $platform/setRC.tcl
 if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules} message]} {
   fail "extraction failed ($message)"
 }
+read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -107,6 +108,8 @@ dict for {name unused} $ends {
 # A cell whose endpoints fall in several classes counts in the class of its endpoint with the least slack
 # without the hold cells.
 set count {}
+set met_bare {}
+set met_margin {}
 set area_of {}
 set endpoint_values {}
 foreach cell $cells {
@@ -119,6 +122,10 @@ foreach cell $cells {
   }
   set class [lindex $best 0]
   dict incr count $class
+  foreach {threshold key} {0.0 met_bare 5e-12 met_margin} {
+    dict incr $key $class 0
+    if {[lindex $best 1] >= $threshold && [lindex $best 1] < 1.0} { dict incr $key $class }
+  }
   dict set area_of $class [expr {[dict exists $area_of $class] ? [dict get $area_of $class] + $area : $area}]
 }
 dict for {name entry} $figures {
@@ -132,16 +139,17 @@ proc median {values} {
 }
 
 puts [format "HOLD %s mode: %d hold cells, %d endpoints behind them" $mode [llength $cells] [dict size $ends]]
-puts "HOLD class | cells | area um2 | endpoints | hold time | launch | capture | capture-launch | crpr | slack | slack without hold cells (medians, ps)"
+puts "HOLD class | cells | area um2 | endpoints | hold time | launch | capture | capture-launch | crpr | slack | slack without hold cells (medians, ps) | cells whose endpoints meet hold without them, at 0 and at 5 ps"
 foreach class [lsort [dict keys $count]] {
   set rows [expr {[dict exists $endpoint_values $class] ? [dict get $endpoint_values $class] : {}}]
   set medians {}
   foreach index {0 1 2 3 4 5} { lappend medians [expr {[llength $rows] ? [median [lmap row $rows { lindex $row $index }]] * 1e12 : 0}] }
   set skews [lmap row $rows { expr {([lindex $row 2] - [lindex $row 1]) * 1e12} }]
   lassign $medians margin launch capture crpr slack bare
-  puts [format "HOLD %-30s | %6d | %8.1f | %6d | %5.1f | %6.1f | %6.1f | %6.1f | %6.1f | %5.1f | %6.1f" $class \
+  puts [format "HOLD %-30s | %6d | %8.1f | %6d | %5.1f | %6.1f | %6.1f | %6.1f | %6.1f | %5.1f | %6.1f | %6d | %6d" $class \
     [dict get $count $class] [dict get $area_of $class] [llength $rows] $margin $launch $capture \
-    [expr {[llength $skews] ? [median $skews] : 0}] $crpr $slack $bare]
+    [expr {[llength $skews] ? [median $skews] : 0}] $crpr $slack $bare [dict get $met_bare $class] \
+    [dict get $met_margin $class]]
 }
 set detail $::env(CHECK_DETAIL)
 set out [open $detail w]

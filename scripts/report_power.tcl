@@ -226,6 +226,7 @@ set still [dict create]
 set write_clocks {}
 set clocked_cells {}
 set macro_duty [dict create]
+set macro_rate [dict create]
 foreach cell $all_cells {
   set name [plain [get_full_name $cell]]
   if {![dict exists $group_of $name] || [lindex [dict get $group_of $name] 0] ni {flop_data macros}} continue
@@ -235,6 +236,7 @@ foreach cell $all_cells {
     lassign [get_property $pin activity] density duty origin
     if {$port in [concat $clock_pins $enable_pins] && $origin ni {vcd saif clock}} { lappend bare [get_full_name $pin] }
     if {$port in $enable_pins} { dict set macro_duty $name $port $duty }
+    if {$port in {rclk wclk clk}} { dict set macro_rate $name $port $density }
     if {$port eq "wclk"} { lappend write_clocks $pin }
     if {$port in $clock_pins} continue
     dict lappend still [format %.3f $duty] $pin
@@ -304,9 +306,12 @@ if {abs($total - $design_total * 1e3) > 1e-4 * $design_total * 1e3} {
 }
 
 # MACRO CLOCK PINS
-# A clock pin costs its energy at every edge, whatever its enable. The share of that power spent while the
-# enable is low is the clock pin's power times the enable's low share.
+# A clock pin costs its energy at every edge, whatever its enable. The pin sees the share of the dclk cycles
+# that its edge rate gives, and the enable is high in the share that its duty gives, so the difference is the
+# share of the pin's cycles spent with the enable low.
 set enables {rclk ren_in wclk wen_in clk ce_in}
+set dclk_rate [lindex [get_property [get_ports dclk] activity] 0]
+if {!($dclk_rate > 0)} { fail "no activity on the dclk port" }
 puts [format "POWER %-50s %9s %9s %9s %9s %9s" macro "total mW" "clock mW" "enable" "duty" "idle mW"]
 set macro_sums {0.0 0.0 0.0}
 foreach name [lsort -dictionary [dict keys $group_of]] {
@@ -324,7 +329,8 @@ foreach name [lsort -dictionary [dict keys $group_of]] {
   foreach {pin part} $parts {
     set enable [dict get $enables $pin]
     set duty [dict get $macro_duty $name $enable]
-    set idle [expr {$idle + $part * (1.0 - $duty)}]
+    set clocked [expr {[dict get $macro_rate $name $pin] / $dclk_rate}]
+    if {$clocked > 0} { set idle [expr {$idle + $part * max(0.0, $clocked - $duty) / $clocked}] }
     lappend duties $enable [format %.3f $duty]
   }
   puts [format "POWER %-50s %9.3f %9.3f %9s %9s %9.3f" $name $macro_total $clock_total \
