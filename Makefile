@@ -91,8 +91,10 @@ runs/placed.png: $(call database,resize)
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-runs/congestion.png: $(call database,route) flow/congestion_picture.py
-	python3 flow/congestion_picture.py --def $(BUILD)/cts/$(TOP).def --report $(BUILD)/route/congestion.rpt \
+# The map is that of a global route of the finished layout from scratch (make report-congestion).
+runs/congestion.png: $(call database,eco) flow/congestion_picture.py
+	$(MAKE) report-congestion
+	python3 flow/congestion_picture.py --def $(BUILD)/cts/$(TOP).def --report $(CHECKS_BUILD)/congestion/congestion.rpt \
 	  --lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x128.lef --png $@
 
 # Negative slack of the flow's final timing fails unless signoff/pending lists a slack miss.

@@ -706,3 +706,98 @@ N of that draw.
        an output was not worked out.
      - Not covered, not shown equivalent.
      - open, survivor
+
+Findings of the recovery for release 1.2
+----------------------------------------
+
+These findings come from the power report of release 1.1 (runs/power-1.rst), the hold report, the flow's
+slack against sign-off's (runs/slack-1.rst) and the congestion count (runs/congestion-1.rst), and from the runs
+of the recovery itself. The bench is locked at commit 91e1094, so no row adds a test. Rows P1 to P7 are numbered
+in the order of the specification's recovery plan (section Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - The 20 macros draw 1.345 pJ at every clock edge whatever their enable, and the workload run enables
+       their ports in 61 to 89% of the cycles: 19.1 mW of 200.5 mW goes on idle edges (the report's corrected
+       figure, runs/power-1.rst).
+     - medium
+     - A clock gate on every macro clock pin in the wrappers (RTL, commit 29c0ac9), opened by the port's
+       read, write or chip enable, with scan_en as the test enable.
+     - The locked bench's twelve runs pass on the gated RTL (sign-off bench check), the equivalence of the
+       routed netlist with it and the whole sign-off of release 1.2 (runs/signoff-12.rst). The power report
+       of the new layout reads 0.0 mW on idle edges and 105.7 mW for the macros, against 126.0 mW.
+     - covered
+   * - P2
+     - Hold repair padded endpoints that met the 5 ps margin, for coupling and variation that sign-off does
+       not count: 3,941 cells in spares-2's route stage, and 3,394 of its 7,268 cells sat on endpoints that
+       keep +5 ps without them.
+     - low
+     - Hold repair pads only endpoints below the margin, and the route stage takes out every hold cell whose
+       endpoints keep the margin on extracted wires.
+     - ``make report-hold`` on release 1.2: 3,508 hold cells, 17 of them (0.5%) on endpoints that keep +5 ps
+       without them; hold +5.1 ps in the flow (runs/hold-2.rst).
+     - covered
+   * - P3
+     - A macro clock gate beside its macro pin, on a tree net whose driver stood 50 to 75 um away, saw
+       84 ps of clock slew at SS (run recover-1), above sign-off's 60 ps limit at TT after derating.
+     - medium
+     - Each gate stands beside its tree driver with a buffer of its own on its clock pin, and a buffer like
+       the leaf buffer drives the macro pin.
+     - The flow's count of clock pins above 60 ps at SS and sign-off's clock-slew check of release 1.2.
+     - covered
+   * - P4
+     - The rotator band of the floorplan is not enforced, and global routing left 1,876 tracks above the
+       adjusted capacity (spares-2). Enforced as planned, the band raised that to 4,720 and 8,821.
+     - medium
+     - The plan is changed to what the flow enforces: the middle state macro under the fourth gap of the APP
+       row, and the APP read register in a band of five rows under the row (runs/congestion-2.rst).
+     - ``make report-congestion``: a global route of the finished layout from scratch leaves 486 tracks over,
+       against 1,316 for spares-2. The flow's floorplan check places the state macros by the settings' gaps.
+     - covered; the router's last incremental figure is not a measure (congestion-2)
+   * - P5
+     - The flow read the port budgets' reference register before extraction, 3 to 4 ps off the mean clock
+       arrival, so its setup was 2.7 ps low and its input hold 4 ps high against sign-off.
+     - low
+     - The ECO stage, the repair on extracted wires and the hold report read the constraints once the wires
+       are extracted.
+     - ``make compare-slack`` on spares-2 (runs/slack-1.rst): the worst setup endpoint from +19.8 to +22.5 ps,
+       the input hold within 0.5 ps of sign-off.
+     - covered
+   * - P6
+     - Legalization moved a FIFO output flop 19 um from where the spares stage had found its group, and it
+       ended 29.4 um from the nearest group, beyond the 25 um reach (run recover-8).
+     - medium
+     - The spares stage finds its groups on the legalized placement, and a far flop whose cluster has no room
+       near its centroid gets a group near itself.
+     - ``make report-spares`` on release 1.2: farthest flop 22.1 um from its group.
+     - covered
+   * - P7
+     - The route stage stopped on a ring in one net's wires (``check_wiring``), which the router does not
+       count as a violation (run recover-5).
+     - low
+     - The route stage routes every net that ``check_wiring`` names again before its final count.
+     - Run recover-6 routed the net again and ended with no wiring fault.
+     - covered
+   * - P8
+     - Sign-off reads hold at FF +3.0 ps on the input llr_data[226] of release 1.2, where the flow repaired to
+       +5 ps and reads +5.1 ps. Release 1.1's padding of endpoints that met the margin had kept +6.9 ps.
+     - low
+     - None in this release. Hold is met, and a larger margin on the port paths needs another layout and sign-off.
+     - Whole sign-off signoff-12 (hold met at every corner in both modes).
+     - open, below the release's aim of +5 ps
+   * - P9
+     - Wire length of release 1.2 is 882,443 um, 1.2% above release 1.1's 871,712 um, where the recovery aimed
+       below it. The floorplan that brings the congestion under 500 tracks costs wire with the gated netlist.
+     - low
+     - None in this release (runs/congestion-2.rst).
+     - Whole sign-off signoff-12.
+     - open

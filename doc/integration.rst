@@ -3,11 +3,12 @@ Athyrium-LDPC engine integration notes
 ========================================
 
 The engine is delivered as a hard macro, ``ldpc_engine``, of 302.94 x 151.47 um in ASAP7 with its long
-edge north (run spares-2). The controller places four of them, each abutting a buffer manager on its north
-edge. The block holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7
-and brings its supply out on M9. The layout of spares-2 (release 1.1) passed the whole sign-off in run
-signoff-10, and again from a fresh clone in run release-2. It holds 76 groups of spare cells for
-metal-only changes (see Metal-only changes).
+edge north. The controller places four of them, each abutting a buffer manager on its north edge. The block
+holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7 and brings its
+supply out on M9. The layout of release 1.2 (run recover-10) passed the whole sign-off in run signoff-12. It
+holds 79 groups of spare cells for metal-only changes (see Metal-only changes). Release 1.1 (spares-2,
+signoff-10 and release-2) has the same outline, pins and macros, with the middle state macro under the third
+gap of the APP row rather than the fourth.
 
 The ports and their behaviour are specified in *Athyrium-LDPC engine interface*. These notes cover what
 the chip team needs to place, connect, time and test the block.
@@ -127,10 +128,10 @@ reach every strap along its length, and none of its own M8 or M9 may cross the b
 The limit on static IR drop is the specification's 3% of the supply per rail. It covers the sum of the top's
 drop down to the block's M9 pins and the block's own drop below them. The block's drop is analysed from
 ideal sources at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20
-macros) and the cells' power from the workload run's activity, 257.3 mW at TT in all. In run signoff-10 the
-block's own drop was 1.63% on VDD (11.4 mV, at APP macro 2) and 1.68% on VSS (11.8 mV, at flip-history
-macro 1). This leaves the top 1.37% on VDD and 1.32% on VSS at the block's pins. The figures rest on the
-macros' typical-only power and are estimates.
+macros) and the cells' power from the workload run's activity, 238.4 mW at TT in all. In run signoff-12 the
+block's own drop was 1.45% on VDD (10.1 mV, at APP macro 2) and 1.60% on VSS (11.2 mV, at a macro clock
+buffer beside the east end of the APP row). This leaves the top 1.55% on VDD and 1.40% on VSS at the block's
+pins. The figures rest on the macros' typical-only power and are estimates.
 
 Clocks and resets
 =================
@@ -187,7 +188,8 @@ Sign-off takes the same mean from the functional SDC as it stands, with the BUFx
 clock pins, whereas the views' sessions leave that driving cell out (see Hand-off views). The driving cell
 accounts for part of the difference between sign-off's means below and the views' above. Sign-off also holds
 the port registers within 5% of the period of the mean at every corner (35.7 ps on dclk, 125 ps on fclk) and
-the clock slew at TT within 60 ps. Run signoff-10 passed both checks, with a clock slew of 43.0 ps at TT on a spare flop's clock pin.
+the clock slew at TT within 60 ps. Run signoff-12 passed both checks, with a clock slew of 36.6 ps at TT and
+a dclk port register skew of 11.9 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -287,18 +289,18 @@ or clock-to-output.
      - 3480 (dclk), 3440 (fclk)
      - 3480 (dclk), 3440 (fclk)
 
-Every minimum input and output delay is 0. The block met these budgets in run signoff-10. Its worst setup
-path at SS (+34.4 ps) is itself a port path, from sts_ready to the sequencer's state_q[3], so every port
-path has at least that slack.
+Every minimum input and output delay is 0. The block met these budgets in run signoff-12. Its worst setup
+path at SS (+46.3 ps) lies between two ranking registers, so every port path has at least that slack.
 
 Hold at the top
 ===============
 
-The worst hold slack inside the block is +6.9 ps at FF in run signoff-10, on a path from a snapshot
-register's QN to another snapshot register's scan input, and +22.0 ps at SS. The Liberty views carry the
-port paths only, so the block's inner paths are timed at the top by a flat run with the netlist and the
-SPEF. No such run has been made, so the +6.9 ps holds for the block alone with the BUFx4_ASAP7_75t_L on its
-clock pins. A flat run can read hold a few ps worse than the block alone, because the top's clock driver, its
+The worst hold slack of the block is +3.0 ps at FF in run signoff-12, on the input path from llr_data[226]
+to its register in the load unit, which the Liberty views carry as the pin's hold constraint. Inside the
+block the worst hold is +9.4 ps at TT and +17.0 ps at SS, between registers. The Liberty views carry the port
+paths only, so the block's inner paths are timed at the top by a flat run with the netlist and the SPEF. No
+such run has been made, so these figures hold for the block alone with the BUFx4_ASAP7_75t_L on its clock
+pins. A flat run can read hold a few ps worse than the block alone, because the top's clock driver, its
 wire to the block's pins and the common-path credit differ from the block's own constraints, so the top's flat
 run at FF must confirm the margin.
 
@@ -330,11 +332,11 @@ in functional use. scan_out is then low. Neither SDC times a change of scan_en o
 should switch them only while both clocks are stopped.
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], of 1,214 and 1,215 flops, with 6 DLLx1
-lockup latches where a chain passes from one clock tree to the other (spares-2). In shift, scan_en opens
+lockup latches where a chain passes from one clock tree to the other (recover-10). In shift, scan_en opens
 every clock gate, and test_mode lets the reset pins drive the resets directly, so drst_n and frst_n are
 timed against the tester clock in shift like any other input. The shift SDC times dclk and fclk as one
 clock, with no skew between their pins, so any skew between them at the top comes out of the shift
-margins. In run signoff-10 shift mode passed at SS, TT and FF.
+margins. In run signoff-12 shift mode passed at SS, TT and FF.
 
 Metal-only changes
 ==================
@@ -399,10 +401,10 @@ Estimates
 The SRAM macros have typical-only views, which stand in at SS and FF with a 10% derate. Figures that rest
 on them are estimates:
 
-* the static IR drop (signoff-10), which uses the macros' typical Liberty power plus the specification's
+* the static IR drop (signoff-12), which uses the macros' typical Liberty power plus the specification's
   2.5 and 3.5 mW a macro;
 * any timing figure on a path into or out of a macro, and any arc of the Liberty views that passes a
   macro's model.
 
 No port path passes a macro, since every port is registered at the block's edge. The worst setup and hold
-paths of signoff-10 quoted above pass none either.
+paths of signoff-12 quoted above pass none either.

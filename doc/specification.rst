@@ -674,9 +674,9 @@ Every band spans the full width, so that the local density stays near the averag
      - 36
      - A0 A1 A2 F0 A3 A4 A5 F1 A6 A7 A8 F2 from the west, the tracker and the write multiplexers in the
        channels
-   * - rotator band
-     - 9
-     - forward and inverse rotators
+   * - APP read band
+     - 1.35
+     - the APP read register, in a region of five rows under the row's halo
    * - lane band
      - 48
      - the 96 lanes with their register file, lane 0 at the west, about 3.1 um per lane, and the control
@@ -691,12 +691,21 @@ beside it. The channels, about 33 um wide, take the load and write-back wiring. 
 macros and one flip macro serves 32 lanes, so each flip macro sits by the APP macros of its lanes.
 
 The state macros are 84 um tall, more than half the core height, so they stand upright from the south
-edge and reach into the lane band. One sits at the middle of each third of the lanes (x near 50, 149 and
-248 um), next to the 32 lanes it serves, with a register stage toward the lanes. The five FIFO macros
-(46.8 um tall) fill the south row between them in lane order, in the order FIFO0, STATE0, FIFO1, FIFO2,
-STATE1, FIFO3, STATE2, FIFO4 from the west. The FIFO macros and the state macros take 216 um of the 298 um
-width. All macros are upright (R0 or MY) and get halos for pin access, with their hold buffers just
-outside.
+edge and reach into the lane band. Each stands under a gap between two pairs of the APP and flip row, so that
+no column is closed to M2 and M4 both above and below the strip under the row. The west and east ones stand
+under the first and fifth gaps (x near 50 and 248 um), at the middle of the lanes they serve. The middle one
+stands under the fourth gap (x near 201 um), at the east end of its 32 lanes, because the middle of the die is
+where both rotators' east-west wiring crosses (runs/congestion-2.rst). Each has a register stage toward its
+lanes. The five FIFO macros (46.8 um tall) fill the south row between them in lane order, in the order
+FIFO0, STATE0, FIFO1, FIFO2, FIFO3, STATE1, STATE2, FIFO4 from the west. The FIFO macros and the state macros
+take 216 um of the 298 um width. All macros are upright (R0 or MY) and get halos for pin access, with their
+hold buffers just outside.
+
+The rotators are not held to a band. Held in a band across the width as first planned, the placer split the
+band between them and stretched each over half the width, and global routing left 4,720 tracks over, 8,821 with
+every register in its lane's segment, against 1,876 for the free clusters. The APP read register, which feeds
+only the forward rotator, is held in a band under the APP row, where the read data leave the macros. Its long
+east-west wires then run below the row on M2, M4 and M6 rather than over the macros on M6 alone.
 
 The fakeram views block M1 to M4 over each macro. Long east-west wires therefore cross a macro only on M6,
 and use M2, M4 and M6 beside it. The two rotators are the largest east-west demand. A log shifter in
@@ -722,8 +731,9 @@ view) calls for at the fast corner, that is about 12,800 buffers of 0.058 um2 (H
 750 um2. This was the plan's estimate. Measured, the layout of run route-12 held 7,901 hold cells of
 510 um2 in all, 2,094 of them on macro inputs, once each macro was clocked with the flops that write it and
 each scan chain was ordered by leaf buffer after the clock tree (``make report-hold``, runs/hold-1.rst). The
-layout with spare cells, run spares-2, holds 7,268 of 471 um2, 2,420 of them on macro inputs. The hold
-budget is therefore 7,901 cells.
+layout with spare cells, run spares-2, holds 7,268 of 471 um2, 2,420 of them on macro inputs. Release 1.2 pads
+only the endpoints below the hold margin and takes out the cells that the routed wires do not need, and holds
+3,508 of 286 um2, 2,050 of them on macro inputs (runs/hold-2.rst). The hold budget is 4,500 cells.
 
 .. list-table::
    :header-rows: 1
@@ -772,7 +782,7 @@ them, and runs/ records the figures.
      - near the 62% average in every band
      - first placement
    * - hold buffers after repair
-     - about 12,800 (estimate); 7,901 measured in route-12, 7,268 in spares-2
+     - about 12,800 (estimate); 7,901 measured in route-12, 7,268 in spares-2, 3,508 in release 1.2
      - every layout (``make report-hold``)
    * - rotator crossings at the middle
      - about 1,140 per rotator, as built
@@ -1032,3 +1042,6 @@ Not pursued: threshold voltage and downsizing, because standard-cell leakage is 
 of the cells; clock gates on flop banks, because no bank that holds its value is worth 2% of the total (the
 lanes' 1,728 enabled flops draw about 2 mW on their clock pins). Together the steps should bring the block to
 about 235 mW.
+
+The report behind the first step counted a register file's whole clock power against its read enable. Its
+corrected figure for the idle edges is 19.1 mW, which is what the gates saved (runs/power-2.rst).

@@ -141,6 +141,17 @@ The duties of the register files are read / write. The macros spend 95.7% of the
 16.8% on edges while the enable is low, 21.1 mW in all. The state memories idle longest. The duties agree
 with sign-off's activity file to the third digit.
 
+Correction
+~~~~~~~~~~
+
+The split of a register file's clock power between its read and write clocks above is wrong. The third pass,
+with the write clocks held still, changed nothing, because the timer keeps a clock pin at its clock's
+activity, so the whole clock power of each register file was counted against the read enable's duty. The
+two clock pins cost the same energy an edge, and the report now splits them by their edge rates. Run again on
+spares-2 (``make report-power``, commit of release 1.2) it gives 1.017 mW of idle edges for each APP macro and
+0.821 mW for each flip macro, and 19.113 mW (15.2%) for all macros, in place of 21.147 mW. The group table is
+unchanged. The macro clock gates of release 1.2 saved 19.1 mW (runs/power-2.rst).
+
 Comparison with sign-off
 ------------------------
 

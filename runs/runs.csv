@@ -25,3 +25,13 @@ spares-1,f2907cf*,eco,22.5,0.0,7.1,1136,0,13356.3,86557,76 spare groups; spare f
 spares-2,f2907cf*,eco,19.8,0.0,7.0,1876,0,13127.1,83744,as spares-1 with the spare flops put on leaf nets after the tree; 7268 hold cells
 signoff-10,4b3a8fb,eco,34.4,0.0,6.9,1876,0,13127.1,83744,whole sign-off of spares-2 with --record; SIGNOFF PASS; bench of ff09135
 release-2,1f9c2bd,eco,19.8,0.0,7.0,1876,0,13127.1,83744,fresh clone of the release 1.1 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to spares-2's
+recover-1,91e1094*,eco,19.8,0.0,5.0,1874,0,12903.3,79181,macro clock gates beside their pins with 84 ps of clock slew; hold padding off; 2884 hold cells
+recover-2,91e1094*,eco,25.6,0.0,5.1,2554,0,12954.4,79539,gates beside their tree drivers a level above the leaf; 3190 hold cells
+recover-3,d6317d1*,eco,52.0,0.0,2.8,2294,0,12897.0,78770,gates two levels above the leaf; the ECO stage reads the port reference on extracted wires; 2059 hold cells
+recover-4,75b03dd*,eco,52.1,0.0,5.1,2328,0,12899.4,78811,the route stage reads the port reference on extracted wires; 2100 hold cells; 181.3 mW in the power report
+recover-5,75b03dd*,route,28.6,0.0,5.1,2083,0,12968.0,79860,middle state macro under gap 4 and APP read band; stopped on a wiring ring
+recover-6,75b03dd*,eco,28.6,0.0,5.1,2083,0,12968.0,79860,as recover-5 with the nets of wiring faults routed again
+recover-7,75b03dd*,eco,29.1,0.0,5.1,2428,0,13007.2,80472,a buffer on each gate's clock pin; 3386 hold cells; 182.1 mW in the power report
+recover-8,75b03dd*,eco,32.1,0.0,5.1,2137,0,13032.3,80738,far-flop groups also at the seed; a flop 29.4 um from its group after legalization
+recover-9,75b03dd*,resize,42.7,0.0,-14.4,,,12608.0,76206,setup repair without cell moves; the resize database came out the same, so no later stage ran
+recover-10,3debd5d,eco,38.9,0.0,5.1,2349,0,13007.6,80389,spare groups found on the legalized placement; 3508 hold cells; 486 tracks over in a global route from scratch; release 1.2 layout

@@ -1,15 +1,15 @@
 name,figure,value
 ldpc_engine,bench_iteration_cycles,304
-ldpc_engine,cell_area_um2,13127.1
+ldpc_engine,cell_area_um2,13007.6
 ldpc_engine,core_area_um2,43941.9
 ldpc_engine,die_area_um2,45886.3
 ldpc_engine,excepted_endpoints,720
 ldpc_engine,exceptions,11
-ldpc_engine,hold_slack_ns,0.00693
+ldpc_engine,hold_slack_ns,0.002989
 ldpc_engine,max_delays_ns,0.714
 ldpc_engine,period_ns,0.714
-ldpc_engine,power_mw,257.292
-ldpc_engine,setup_slack_ns,0.034358
-ldpc_engine,synth_cells,68481
-ldpc_engine,timed_endpoints,83326
-ldpc_engine,wire_length_um,871712
+ldpc_engine,power_mw,238.351
+ldpc_engine,setup_slack_ns,0.046288
+ldpc_engine,synth_cells,68139
+ldpc_engine,timed_endpoints,83390
+ldpc_engine,wire_length_um,882443

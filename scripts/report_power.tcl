@@ -217,13 +217,11 @@ if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> design_inte
 # CLOCK PINS OF FLOPS AND MACROS
 # The timer gives a pin of a clock network the activity of its clock, and every other clock and enable pin
 # must have its own from the dump. A second pass holds every other pin of the flops and macros still, at its
-# own duty, so that their internal power is what the clock edges alone cost. A third holds the write clocks of
-# the register files too, to split their two clock pins.
+# own duty, so that their internal power is what the clock edges alone cost.
 set clock_pins {CLK rclk wclk clk}
 set enable_pins {ren_in wen_in ce_in}
 set bare {}
 set still [dict create]
-set write_clocks {}
 set clocked_cells {}
 set macro_duty [dict create]
 set macro_rate [dict create]
@@ -237,7 +235,6 @@ foreach cell $all_cells {
     if {$port in [concat $clock_pins $enable_pins] && $origin ni {vcd saif clock}} { lappend bare [get_full_name $pin] }
     if {$port in $enable_pins} { dict set macro_duty $name $port $duty }
     if {$port in {rclk wclk clk}} { dict set macro_rate $name $port $density }
-    if {$port eq "wclk"} { lappend write_clocks $pin }
     if {$port in $clock_pins} continue
     dict lappend still [format %.3f $duty] $pin
   }
@@ -245,10 +242,6 @@ foreach cell $all_cells {
 if {[llength $bare]} { fail "[llength $bare] clock or enable pins without activity from the dump: [lrange $bare 0 4]" }
 dict for {duty list} $still { set_power_activity -pins $list -density 0 -duty $duty }
 set clock_power [cell_power $clocked_cells]
-set wclk_duty [lsort -unique [lmap pin $write_clocks { format %.3f [lindex [get_property $pin activity] 1] }]]
-if {[llength $wclk_duty] != 1} { fail "write clocks of several duties: $wclk_duty" }
-set_power_activity -pins $write_clocks -density 0 -duty $wclk_duty
-set read_clock_power [cell_power [get_cells -of_objects $write_clocks]]
 
 # TABLE
 set totals [dict create]
@@ -318,8 +311,13 @@ foreach name [lsort -dictionary [dict keys $group_of]] {
   if {[lindex [dict get $group_of $name] 0] ne "macros"} continue
   set macro_total [expr {([tcl::mathop::+ {*}[dict get $power $name]]) * 1e3}]
   set clock_total [expr {[lindex [dict get $clock_power $name] 0] * 1e3}]
-  if {[dict exists $read_clock_power $name]} {
-    set read_part [expr {[lindex [dict get $read_clock_power $name] 0] * 1e3}]
+  # The two clock pins of a register file cost the same energy an edge in the macro's Liberty, so their shares
+  # of the clock power follow their edge rates. A pass with the write clock held still does not split them,
+  # since the timer keeps a clock pin at its clock's activity.
+  if {[dict exists $macro_rate $name wclk]} {
+    set read_rate [dict get $macro_rate $name rclk]
+    set write_rate [dict get $macro_rate $name wclk]
+    set read_part [expr {$clock_total * $read_rate / ($read_rate + $write_rate)}]
     set parts [list rclk $read_part wclk [expr {$clock_total - $read_part}]]
   } else {
     set parts [list clk $clock_total]

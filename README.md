@@ -40,74 +40,93 @@ Status below.
 
 ## Targets and results
 
-The block is signed off at release 1.1: the whole sign-off run signoff-10 ended in SIGNOFF PASS on the layout
-that the flow builds from commit 4b3a8fb (run spares-2, route-12's netlist and placement with 76 groups of
-spare cells), and `runs/signoff.csv` holds its figures. The release run of release 1.1 is in the release
-table above. The bench was extended after the release (commits ba4dd94 and 2680da1), and main's bench
-passed a whole sign-off run on the release 1.1 layout, signoff-11 at commit add63fb
-([runs/signoff-11.rst](runs/signoff-11.rst)), with every recorded figure equal to signoff-10's. Paths into the SRAM macros rest on their typical-only timing views, and the power and IR drop on
-their typical Liberty power plus the specification's figure for each macro, so those figures are estimates.
+The layout of release 1.2 is that of run recover-10, which the flow builds from commit 3debd5d: the RTL with a
+clock gate on every macro clock pin (commit 29c0ac9), hold repair that pads only endpoints below the margin and
+takes out hold cells that the routed wires do not need, and the floorplan of
+[runs/congestion-2.rst](runs/congestion-2.rst). The whole sign-off run signoff-12 ended in SIGNOFF PASS on it
+([runs/signoff-12.rst](runs/signoff-12.rst)) and wrote `runs/signoff.csv`. The bench is the one locked at commit
+91e1094. The recovery against release 1.1 (spares-2, signoff-10) is in
+[runs/power-2.rst](runs/power-2.rst), [runs/hold-2.rst](runs/hold-2.rst) and
+[runs/congestion-2.rst](runs/congestion-2.rst). Paths into the SRAM macros rest on their typical-only timing
+views, and the power and IR drop on their typical Liberty power plus the specification's figure for each
+macro, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| dclk | 1.4 GHz (714 ps), 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV | setup +34.4 ps at SS, sts_ready into the sequencer; func and shift pass at SS, TT and FF | signoff-10 |
-| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | signoff-10 |
-| Hold | 8 ps uncertainty, also at FF | +6.9 ps worst, at FF | signoff-10 |
-| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | spares-2 layout check, signoff-10 |
-| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 16.4 ps of the 35.7 ps window | signoff-10 |
-| Outline | 2:1, long edge north, 62% starting utilization, die area at most 45,900 um2 | 302.94 x 151.47 um die (45,886 um2), 61.92% | signoff-10 goals, spares-2 layout check |
-| Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | spares-2 layout check |
-| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | signoff-10 routing |
-| SLVT | at most 32% of cells | 6.5% (5,443 of 83,744) | spares-2 layout check |
-| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.63%, VSS 1.68% at 257.3 mW | signoff-10 (estimate) |
-| Cells | about 82,000 (limit 164,000) | 68,481 after synthesis (19,430 flops), 83,744 after routing, 7,268 of them hold cells and 1,216 spare and tie cells | spares-2 |
-| Spare cells | a group within a few ps of wire of any flop (specification, section Floorplan) | 76 groups, 1,064 spare cells of 136.3 um2; farthest flop 22.5 um from its group (limit 25 um) | `make report-spares` on spares-2 |
-| Iteration | at most 330 cycles | 304 cycles | signoff-10 bench |
-| Register file | flops and muxes, area and setup slack per port | 1,735.6 um2 with its input logic; R0 +176.9, R1 +137.0, R2 +60.1, W0 +298.8, W1 +262.7 ps at SS, extracted | `make report-rf` on spares-2 |
-| Mutants | sign-off's bar, 26 of 30 and 14 of 20 in control logic | default draw 29 and 18 (signoff-10, signoff-11); seed 20261221 29 and 20; fresh seed 20261222 23 and 16, then 28 and 16 on the extended bench; fresh seed 20261224 25 and 18, below the bar; fresh seed 20261225 26 and 18 on main's bench, at the bar | signoff-10, signoff-11, mutants-2 to mutants-6 |
-| Bench time | the twelve runs within 40 s together | 34.9 s run one after another at light load; 44 s by the bench check's note in signoff-11, beside the other checks | signoff-11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-10, signoff-11 |
+| dclk | 1.4 GHz (714 ps), 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV; release 1.2 at least +25 ps at SS | setup +46.3 ps at SS, between two ranking registers; func and shift pass at SS, TT and FF | signoff-12 |
+| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | signoff-12 |
+| Hold | 8 ps uncertainty, also at FF; release 1.2 at least +5 ps at FF | +3.0 ps worst, at FF, on the input llr_data[226]; below the 5 ps aim, cause in signoff-12 | signoff-12 |
+| Power | release 1.2 at most 245 mW at TT on the workload run | 238.4 mW (257.3 mW in release 1.1) | signoff-12 (estimate) |
+| Hold cells | release 1.2 at most 4,500, under 5% of each class on endpoints that keep hold without them | 3,508; at most 1.3% of a class keep +5 ps without their cells | `make report-hold` on recover-10 |
+| Congestion | release 1.2 at most 500 tracks over the adjusted capacity, no router violation | 486 in a global route of the finished layout from scratch (1,316 for spares-2), 381 before detailed routing; 0 router violations | `make report-congestion`, recover-10 |
+| Wire length and cell area | release 1.2 below spares-2's 871,712 um and 13,127.1 um2 | 882,443 um (1.2% above, open) and 13,007.6 um2 | signoff-12 |
+| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | recover-10 layout check, signoff-12 |
+| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 11.9 ps of the 35.7 ps window | signoff-12 |
+| Outline | 2:1, long edge north, 62% starting utilization, die area at most 45,900 um2 | 302.94 x 151.47 um die (45,886 um2), 61.93% | signoff-12 goals, recover-10 layout check |
+| Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | recover-10 layout check |
+| Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | signoff-12 routing |
+| SLVT | at most 32% of cells | 6.2% (4,988 of 80,389) | recover-10 layout check |
+| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.45%, VSS 1.60% at 238.4 mW | signoff-12 (estimate) |
+| Cells | about 82,000 (limit 164,000) | 68,139 after synthesis (19,430 flops), 80,389 after routing, 3,508 of them hold cells and 1,264 spare and tie cells | recover-10 |
+| Spare cells | a group within a few ps of wire of any flop (specification, section Floorplan) | 79 groups, 1,106 spare cells of 141.7 um2; farthest flop 22.1 um from its group (limit 25 um) | `make report-spares` on recover-10 |
+| Iteration | at most 330 cycles | 304 cycles | signoff-12 bench |
+| Register file | flops and muxes, area and setup slack per port | 1,646.7 um2 with its input logic; R0 +145.7, R1 +121.6, R2 +86.0, W0 +305.6, W1 +308.5 ps at SS, extracted | `make report-rf` on recover-10 |
+| Mutants | sign-off's bar, 26 of 30 and 14 of 20 in control logic | default draw 29 and 18 (signoff-12); earlier draws in runs/mutants-1.rst | signoff-12 |
+| Bench time | the twelve runs within 40 s together | 47 s by the bench check's note in signoff-12, beside the other checks; 34.9 s one after another at light load (signoff-11) | signoff-12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-12 |
 
 ## Status
 
-Closed: the specification, the bit-exact reference model and its tests, the RTL (frozen at commit 51afdd0;
-later RTL changes need a reason from a report, a review or a failing test), the testbench (twelve runs,
-iteration 304 cycles; release 1.1 has those of commit ff09135, main those of 2680da1), coverage, mutants in the default draw (29 of 30 and 18 of 20), in the draw with seed
-20261221 (29 of 30 and 20 of 20) and in the fresh draw with seed 20261225 (26 of 30 and 18 of 20;
-[runs/mutants-1.rst](runs/mutants-1.rst)), equivalence of the final netlist
+Closed: the specification, the bit-exact reference model and its tests, the RTL (frozen at commit 51afdd0 but
+for the macro clock gates of commit 29c0ac9, whose reason is the power report's figure; later RTL changes need a
+reason from a report, a review or a failing test), the testbench (twelve runs, iteration 304 cycles, locked at
+commit 91e1094), coverage, mutants in the default draw (29 of 30 and 18 of 20), equivalence of the final netlist
 with the RTL, the floorplan and pin order, the outline goal, scan insertion and chain checks, the clock tree,
-spare cells for metal-only changes ([runs/spares-1.rst](runs/spares-1.rst)), routing with no violation, timing
-in both modes at all three corners, the power grid (IR drop), DRC and LVS, gate-level simulation, the ECO
-stage on the routed database (run eco-1), the hold cells by class with a cause for each
-([runs/hold-1.rst](runs/hold-1.rst)), the cause of the congestion at the middle of the die
-([runs/congestion-1.rst](runs/congestion-1.rst)) and the hand-off views (`make views`: GDS, abstract LEF,
-Liberty for SS and FF, netlist, SPEF, SDC of both modes). [signoff/pending](signoff/pending) is empty.
+spare cells for metal-only changes ([runs/spares-1.rst](runs/spares-1.rst)), routing with no violation, timing in
+both modes at all three corners, the power grid (IR drop), DRC and LVS, gate-level simulation, the ECO stage on
+the routed database, the hand-off views (`make views`), and for release 1.2 the power report by group
+(`make report-power`, [runs/power-1.rst](runs/power-1.rst)), the recovery plan and its steps
+([runs/power-2.rst](runs/power-2.rst)), the hold cells by class before and after
+([runs/hold-2.rst](runs/hold-2.rst)), the congestion ([runs/congestion-2.rst](runs/congestion-2.rst)) and the
+flow's slack against sign-off's ([runs/slack-1.rst](runs/slack-1.rst)). [signoff/pending](signoff/pending) is
+empty.
 
-Open: the fresh mutant draws pass only narrowly. Seed 20261222 caught 23 of 30 on the bench of commit
-ff09135 (run mutants-3), seed 20261224 25 of 30 on that of ba4dd94 (mutants-5), and seed 20261225, drawn
-once the survivors of both were answered, 26 of 30 on that of 2680da1 (mutants-6), at the bar. Three of its
-survivors are faults of one lane in classes that the bench samples in a few lanes only (an edge sign stored
-for R_old, Q above +31, and a check whose edges in one lane are all saturated), so another draw can still
-fall below the bar. The sign-off configuration draws the default seed, which passes, so signoff/pending
-lists nothing.
+Open:
+
+- Hold at FF is +3.0 ps on the input llr_data[226], below the +5 ps that release 1.2 aimed to keep. The flow
+  repairs hold to 5 ps on its own timing and reads that path 2.1 ps better than sign-off, and release 1.1's
+  padding of endpoints that met the margin, which hid such differences, is gone. A larger margin on the port
+  paths was not tried (runs/signoff-12.rst).
+- Wire length is 882,443 um, 1.2% above spares-2's 871,712 um. On spares-2's floorplan the gated netlist routed
+  849,769 um but left 917 tracks over before detailed routing (recover-4), and the floorplan that brings the
+  congestion under 500 costs this wire with it (runs/congestion-2.rst).
+- The route stage's last incremental global route reads 2,349 tracks over after the hold cells that the routed
+  wires do not need are taken out, where the router's memory still holds obsolete routes. A global route of the
+  finished layout from scratch reads 486, and 381 before detailed routing.
+- The fresh mutant draws pass only narrowly (seed 20261225: 26 of 30 on the bench of commit 2680da1, run
+  mutants-6). Three of its survivors are faults of one lane in classes that the bench samples in a few lanes
+  only, and the bench is locked in this release, so another draw can still fall below the bar.
 
 Known limits, not failures:
 
-- DRC runs the deck on a sample of the die's windows, 100 of 496 in signoff-10, drawn by the run's seed.
+- DRC runs the deck on a sample of the die's windows, 100 of 496 in signoff-10 and signoff-12, drawn by the
+  run's seed.
   A draw of 100 other windows with seed 20261223 on release 1.1's layout found no violation either
   ([runs/release-2.rst](runs/release-2.rst)); release 1.0's layout passed a draw with seed 20261221.
-- The flow places 7,268 hold cells (spares-2). They answer the macros' 50 ps hold time, the interface's zero
-  minimum input delay, the clock tree's skew between leaves on functional paths and the chain steps that still
-  change leaf buffer. On route-12, more than half of the 2,899 flop D endpoints behind hold cells on functional
-  paths would have met hold on the routed wires without them; removing that padding was not tried.
-- Global routing leaves 1,876 tracks above its capacity less the 25% it keeps back, all within the tracks that
-  exist, most of them where the two rotators and the APP read data converge (spares-2).
-- The flow's own setup slack is +19.8 ps on extracted wires, below the 25 ps that its repair aims for, on the
-  input sts_ready into the sequencer; sign-off reads +34.4 ps on the same layout (signoff-10).
+- The hold cells of release 1.2 (3,508) answer the macros' 50 ps hold time, the interface's zero minimum input
+  delay, the clock tree's skew between leaves on functional paths and the chain steps that still change leaf
+  buffer. At 0 ps rather than the +5 ps target, 604 of the 679 flop D cells and 135 of the 254 scan input cells
+  sit on endpoints that would meet hold without them, with less than the 5 ps margin (runs/hold-2.rst). A
+  tighter clock tree was not tried.
+- The flow reads setup 7 to 14 ps lower than sign-off on most endpoints, from its extraction's 8% more wire
+  capacitance and from tied gate inputs that its timer switches together; the flow keeps its figure
+  (runs/slack-1.rst).
+- One clock pin is above 60 ps of slew at SS in the flow's count (36.6 ps worst at TT in sign-off, whose limit
+  of 60 ps is at TT).
 - Review findings 4 and 5 are measured (wires across the middle of the die, density by thirds) but no run
   fails on them; finding 1 is covered by an RTL assertion only. See
   [doc/design_review.rst](doc/design_review.rst).
-- Mutant survivors: 24 (`crossing_reset.sv`) changes only latencies that the interface leaves open, 96
+- Mutant survivors: 24 (`crossing_reset.sv`, 23 in signoff-12's draw) changes only latencies that the interface leaves open, 96
   (`load_unit.sv`) is proved equivalent by `make prove-mutants`, 105 (`ldpc_lane.sv`) and 27
   (`sram_sp_64x256.sv`, equivalent under the macro model) are equivalent by argument only. Of the fresh draw with seed 20261222, mutants
   11 and 92 are proved equivalent and 99 proved to change only a payload the interface leaves open
@@ -131,9 +150,10 @@ The tools are the `signoff` command, the synthesis, layout, simulation and equiv
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, then sign-off's lock, design, bench, coverage and mutant checks beside the flow to a routed, filled and repaired layout, the flow's slack, equivalence, early sign-off and the floorplan and project checks |
-| `make eco` | synthesis through routing, fill, the ECO stage and GDS (about 5 minutes on 8 threads) |
+| `make eco` | synthesis through routing, fill, the ECO stage and GDS (about 7 minutes on 8 threads) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off under the release bars and the project checks, and builds the views |
 | `make views` | the hand-off views into `build/views` from the ECO stage's database |
-| `make checks` | scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell and spare-cell reports, FIFO unit bench, proofs of six mutants that change no output or only a payload the interface leaves open |
+| `make checks` | scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell, spare-cell and power reports, FIFO unit bench, proofs of six mutants that change no output or only a payload the interface leaves open |
+| `make report-congestion`, `make compare-slack` | a global route of the finished layout from scratch; the flow's slack of the worst endpoints beside a sign-off run's |
 
 `.ci/run` installs what it needs and calls `make ci`.
