@@ -801,3 +801,66 @@ in the order of the specification's recovery plan (section Power).
      - None in this release (runs/congestion-2.rst).
      - Whole sign-off signoff-12.
      - open
+   * - P10
+     - The floorplan places the 38 south pins by the middle state macro, so moving that macro to the fourth gap
+       of the APP row moved them 49.68 um east (dclk from x = 162.29 to 211.97 um), where release 1.2 was to
+       keep release 1.1's pins. The floorplan check holds sides and order, not positions, and passed.
+     - medium
+     - None in this release. The fix is to place the south pins by the die's centre rather than by the macro,
+       and it needs another layout, sign-off and release run.
+     - The pin comparison of the ECO stage's DEF with spares-2's: 796 of 834 signal pins and the supply pins
+       unchanged, the 38 south pins moved (runs/release-3.rst).
+     - open
+
+Survivors of the draw with seed 20261229
+----------------------------------------
+
+The draw with seed 20261229 (run mutants-7) was made once on the RTL of release 1.2 and the locked bench of
+commit 91e1094, and was not looked at before. It caught 28 of 30 and 17 of 20 in control logic, with one more
+proved equivalent by the check, so it passes. Its rows are M7.N for mutant N of that draw. With the bench locked,
+none was analysed in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M7.5
+     - Bit 4 of one pin position's compare in the APP pin override is stuck at 0 (``ldpc_app_memory.sv`` line
+       84), so a pin at some positions would land on another lane.
+     - not assessed
+     - None in this release.
+     - Not covered; pin positions are sampled by lane (*Testbench*, section Limits).
+     - open, survivor
+   * - M7.7
+     - test_mode stuck at 1 at the bypass mux of the dclk reset synchronizer (``reset_sync.sv`` line 27), so
+       the reset pin drives the dclk reset directly, without its synchronizer.
+     - not assessed
+     - None in this release. Of the class of M4.25, which only moved cmd_ready's rise.
+     - Not covered.
+     - open, survivor
+   * - M7.93
+     - ``!write & snapshot_word`` stuck at 1 in the AHB-Lite registers' ``snapshot_wait`` (``ahb_registers.sv``
+       line 111).
+     - not assessed
+     - None in this release.
+     - Not covered.
+     - open, survivor
+   * - M7.98
+     - ``group_next[2:0] == 3'd7`` stuck at 1 in the unload gearbox's ``beat_ends_next`` (``unload_gearbox.sv``
+       line 54).
+     - not assessed
+     - None in this release.
+     - Not covered.
+     - open, survivor
+   * - M7.102
+     - ``pin_valid[2]`` stuck at 0 in the sequencer's ``if (planned == '0)`` (``ldpc_sequencer.sv`` line 282).
+     - not assessed
+     - None in this release.
+     - Not covered.
+     - open, survivor

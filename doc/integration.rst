@@ -7,8 +7,9 @@ edge north. The controller places four of them, each abutting a buffer manager o
 holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7 and brings its
 supply out on M9. The layout of release 1.2 (run recover-10) passed the whole sign-off in run signoff-12. It
 holds 79 groups of spare cells for metal-only changes (see Metal-only changes). Release 1.1 (spares-2,
-signoff-10 and release-2) has the same outline, pins and macros, with the middle state macro under the third
-gap of the APP row rather than the fourth.
+signoff-10 and release-2) has the same outline, macros, north and west pins, with the middle state macro
+under the third gap of the APP row rather than the fourth and the 38 south pins 49.68 um further west (see
+Pin placement).
 
 The ports and their behaviour are specified in *Athyrium-LDPC engine interface*. These notes cover what
 the chip team needs to place, connect, time and test the block.
@@ -20,8 +21,8 @@ Hand-off views
 ECO stage's database, each in a tool session of its own, copies the GDS and the constraints beside them, and
 fails when any of the eight files is missing or empty. It does not run the flow, so ``make eco`` comes
 first after any change. A view is written again only when the ECO stage's database or GDS, the views
-script, the flow's settings or the constraints change. The release run release-2 wrote the present set of eight files
-with ``make views`` from the ECO stage's database of spares-2. Its netlist is the ECO stage's
+script, the flow's settings or the constraints change. The release run release-3 wrote the present set of eight files
+with ``make views`` from the ECO stage's database of release 1.2. Its netlist is the ECO stage's
 netlist, byte for byte, and its GDS is a copy of the ECO stage's.
 
 .. list-table::
@@ -98,21 +99,24 @@ Pin placement
      -
 
 Every bus runs with its bit 0 first, eastward on the north and south edges and southward on the west edge.
-A floorplan check in CI holds the sides and the order, and passed on spares-2. The positions below are
-those of the abstract of run release-2.
+A floorplan check in CI holds the sides and the order, and passed on release 1.2. The positions below are
+those of the abstract of run release-3.
 
 * North pins alternate between M5 and M7, 335 on each, from x = 2.35 um to 300.58 um, about 0.446 um
   apart.
 * West pins alternate between M4 and M6, 63 on each, from y = 101.44 um (cmd_valid) down to 51.17 um
   (ahb_hrdata[31]). Command and status take the part above y = 85.8 um, AHB-Lite the part below.
-* South pins are on M5, from x = 143.52 um (scan_in[0]) to 165.26 um (test_mode), near the centre of
-  the edge (x = 151.47 um). dclk is at x = 162.29 um and fclk at 162.86 um.
+* South pins are on M5, from x = 193.20 um (scan_in[0]) to 214.94 um (test_mode), over and beside the
+  middle state macro. dclk is at x = 211.97 um and fclk at 212.54 um. The floorplan places them by that
+  macro, so they moved 49.68 um east from release 1.1's positions (143.52 to 165.26 um) when the macro moved
+  to the fourth gap of the APP row. The north and west pins and the supply pins are where release 1.1 has
+  them.
 
 Power
 =====
 
 The block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
-every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run release-2 they are:
+every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run release-3 they are:
 
 * 27 VDD straps and 28 VSS straps, each 1.6 um wide, running north to south from y = 2.151 um to
   149.319 um;
@@ -160,7 +164,7 @@ the block. The block was closed with a BUFx4_ASAP7_75t_L driving every input, th
 The port budgets count from each clock's mean arrival at the block's registers. The top must therefore
 balance the clock at its partners' flops against the arrival at the block's clock pin plus this mean, at
 each corner. The table gives the insertion from an ideal edge at the pin on extracted wires, with the SDC's
-5% derates, as run release-2 measured it in the session of each timing view. The mean lies midway between
+5% derates, as run release-3 measured it in the session of each timing view. The mean lies midway between
 early and late arrival. The clock tree path range is that of the Liberty view's rising arcs at 0 ps
 transition at the pin, and it grows with the transition.
 
@@ -174,22 +178,21 @@ transition at the pin, and it grows with the transition.
      - clock tree path, SS (ps)
      - clock tree path, FF (ps)
    * - dclk
-     - 254.9
-     - 153.8
-     - 214.2 to 277.1
-     - 125.7 to 173.2
+     - 296.6
+     - 177.2
+     - 259.8 to 337.4
+     - 152.2 to 191.4
    * - fclk
-     - 183.0
-     - 113.2
-     - 170.2 to 188.9
-     - 106.2 to 117.8
+     - 205.8
+     - 130.1
+     - 185.8 to 214.0
+     - 116.9 to 134.9
 
 Sign-off takes the same mean from the functional SDC as it stands, with the BUFx4_ASAP7_75t_L driving the
 clock pins, whereas the views' sessions leave that driving cell out (see Hand-off views). The driving cell
 accounts for part of the difference between sign-off's means below and the views' above. Sign-off also holds
 the port registers within 5% of the period of the mean at every corner (35.7 ps on dclk, 125 ps on fclk) and
-the clock slew at TT within 60 ps. Run signoff-12 passed both checks, with a clock slew of 36.6 ps at TT and
-a dclk port register skew of 11.9 ps at SS.
+the clock slew at TT within 60 ps. Run signoff-12 passed both checks, with a clock slew of 36.6 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +202,14 @@ a dclk port register skew of 11.9 ps at SS.
      - mean arrival, SS, TT and FF (ps)
      - port register skew, SS, TT and FF (ps)
    * - dclk
-     - 281.5, 207.3 and 164.7
-     - 16.4, 16.2 and 16.4 (window 35.7)
+     - 308.6, 228.8 and 183.1
+     - 7.4, 8.1 and 8.6 (window 35.7)
    * - fclk
-     - 215.0, 158.0 and 126.3
-     - 3.1, 2.4 and 2.8 (window 125)
+     - 225.8, 171.4 and 140.4
+     - 7.4, 5.6 and 3.4 (window 125)
 
-The project's clock report (``make report-clock``) gives the spread of the trees on the database of spares-2
-with extracted wires. It reads the functional SDC, driving cell included, and takes each register clock pin's
+The project's clock report (``make report-clock``) gives the spread of the trees on the database of release 1.2
+(recover-10) with extracted wires. It reads the functional SDC, driving cell included, and takes each register clock pin's
 latest rising arrival at SS and earliest at FF. The clock gates' own clock pins are left out.
 
 .. list-table::
@@ -222,21 +225,21 @@ latest rising arrival at SS and earliest at FF. The clock gates' own clock pins 
      - port registers, SS (ps)
      - port register spread, SS (ps)
    * - dclk
-     - 19,173
-     - 282.8 to 317.3 (mean 299.4)
-     - 142.8 to 167.3
-     - 34.5
+     - 19,179
+     - 310.8 to 349.4 (mean 330.0)
+     - 158.6 to 180.2
+     - 38.7
      - 727
-     - 295.6 to 317.3 (mean 305.3)
-     - 21.8 of 35.7
+     - 324.6 to 338.6 (mean 330.2)
+     - 14.0 of 35.7
    * - fclk
      - 415
-     - 212.6 to 228.8 (mean 226.9)
-     - 111.2 to 117.3
-     - 16.2
+     - 217.4 to 243.9 (mean 239.7)
+     - 118.4 to 131.9
+     - 26.5
      - 54
-     - 219.8 to 226.4
-     - 6.6 of 125
+     - 236.9 to 242.7
+     - 5.8 of 125
 
 The resets are synchronized inside the block, both at assertion and at release. A reset of one domain
 alone is legal at any time, and *Athyrium-LDPC engine interface*, section Resets, gives what the partners
@@ -341,7 +344,7 @@ margins. In run signoff-12 shift mode passed at SS, TT and FF.
 Metal-only changes
 ==================
 
-The base layers hold 76 groups of spare cells (see *Athyrium-LDPC engine specification*, section Floorplan),
+The base layers hold 79 groups of spare cells (see *Athyrium-LDPC engine specification*, section Floorplan),
 so a later functional fix can be made in the metal and via layers alone, without a new set of base masks. A
 group holds inverters, NAND2, NOR2, AOI21, OAI21, AO22 and XOR2 gates, a buffer and two DFFHQNx1 flops. The
 gate inputs and flop D pins are tied to the group's TIEHI and TIELO cells, the outputs are open, and the flop

@@ -750,7 +750,8 @@ only the endpoints below the hold margin and takes out the cells that the routed
      - AHB-Lite (86), command (18) and status (22)
    * - south
      - 38
-     - clocks, resets, scan_en, test_mode and the 32 scan pins, at the south centre with the dclk root
+     - clocks, resets, scan_en, test_mode and the 32 scan pins, over and beside the middle state macro with
+       the dclk root (x = 193 to 215 um in release 1.2, 143 to 165 um in release 1.1)
    * - east
      - 0
      -

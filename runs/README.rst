@@ -15,11 +15,13 @@ dclk_wns_ps     worst dclk setup slack
 setup_tns_ps    total negative setup slack
 hold_wns_ps     worst dclk hold slack
 overflow        tracks that global routing left above the capacity less the 25% kept back, all within
-                the tracks that exist
+                the tracks that exist, at the route stage's last global route; from recover-1 on that
+                route follows the removal of hold cells and overstates the layout (congestion-2.rst)
 drc             violations left by the detailed router
 cell_area_um2   area of the standard cells without macros, taps and fillers
 =============== ==========================================================================================
 
 The pictures are ``placed.png`` (the placed design with a box around each group of spare cells, ``make
-picture``) and ``congestion.png`` (the gcell edges that global routing left above the adjusted capacity, yellow
-for one track to red for five and more, over the macros in grey).
+picture``) and ``congestion.png`` (the gcell edges that a global route of the finished layout from scratch,
+``make report-congestion``, leaves above the adjusted capacity, yellow for one track to red for five and more,
+over the macros in grey).

@@ -27,6 +27,8 @@ mutants-3    20261222      23 of 30        16 of 20           22 min     0, 1, 1
 mutants-4    20261222      28 of 30        16 of 20           18 min     11, 14 and 92, 99, 100, 102 (bench of ba4dd94)
 mutants-5    20261224      25 of 30        18 of 20           17 min     2, 5, 8, 10, 25 and 100, 103 (bench of ba4dd94)
 mutants-6    20261225      26 of 30        18 of 20           17 min     3, 5, 22, 31 and 96, 99 (bench of 2680da1)
+signoff-12   default       29 of 30        18 of 20           in run     23, and 96, 105 (control; release 1.2 RTL)
+mutants-7    20261229      28 of 30        17 of 20           16 min     5, 7 and 93, 98, 102 (release 1.2 RTL, bench of 91e1094)
 ============ ============= =============== ================== ========== ========================================
 
 In mutants-2 every survivor of the release 1.0 draw but 27 failed a run: 2, 3 and 6 in pins, 28 and 99 in test_mode,
@@ -120,3 +122,30 @@ classes that the bench samples only in a few lanes (stored edge signs and Q satu
 section Limits), and 99 needs a check whose 25 edges in lane 18 are all saturated. Those three stay open.
 
 Not run: the mutants on the gate-level netlists, which the check does not draw.
+
+Release 1.2
+-----------
+
+The RTL of release 1.2 adds a clock gate on every macro clock pin in the three macro wrappers, and the bench is
+locked at commit 91e1094. The default draw moved by one number at its first survivor (23, the former 24, in
+``crossing_reset.sv``), and caught 29 of 30 and 18 of 20 in signoff-12 and again in release-3.
+
+The draw mutants-7, with seed 20261229, was made once for this release, with ``signoff run
+signoff/ldpc_engine.toml --only mutants --seed 20261229 -j 8`` and nothing else on the machine, and is recorded
+as it came out. It passes the bar::
+
+    PASS  mutants      2 of 2 items passed, 951 s
+
+with 28 of 30 caught, and 17 of 20 in control logic with one more proved equivalent by the check. Its survivors,
+in the check's words:
+
+* 5: ``ldpc_app_memory.sv`` line 84, ``pin_position[18]`` stuck at 0 in ``pin_position[p] == LANE_BITS'(j)``
+  (bit 4 of 7 of the compare)
+* 7: ``reset_sync.sv`` line 27, ``test_mode`` stuck at 1 at pin B2 of the dclk reset synchronizer's bypass
+* 93 (control): ``ahb_registers.sv`` line 111, ``!write & snapshot_word`` stuck at 1 in ``snapshot_wait``
+* 98 (control): ``unload_gearbox.sv`` line 54, ``group_next[2:0] == 3'd7`` stuck at 1 in ``beat_ends_next``
+* 102 (control): ``ldpc_sequencer.sv`` line 282, ``pin_valid[2]`` stuck at 0 in ``if (planned == '0)``
+
+None of them lies in the wrappers that this release changed. They were not analysed in this release, since the
+bench is locked; their rows M7.N in *Athyrium-LDPC engine design review* are open.
+

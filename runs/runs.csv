@@ -35,3 +35,5 @@ recover-7,75b03dd*,eco,29.1,0.0,5.1,2428,0,13007.2,80472,a buffer on each gate's
 recover-8,75b03dd*,eco,32.1,0.0,5.1,2137,0,13032.3,80738,far-flop groups also at the seed; a flop 29.4 um from its group after legalization
 recover-9,75b03dd*,resize,42.7,0.0,-14.4,,,12608.0,76206,setup repair without cell moves; the resize database came out the same, so no later stage ran
 recover-10,3debd5d,eco,38.9,0.0,5.1,2349,0,13007.6,80389,spare groups found on the legalized placement; 3508 hold cells; 486 tracks over in a global route from scratch; release 1.2 layout
+signoff-12,3debd5d,eco,46.3,0.0,3.0,2349,0,13007.6,80389,whole sign-off of recover-10 with --record; SIGNOFF PASS; 238.4 mW; bench locked at 91e1094
+release-3,0b8908a,eco,38.9,0.0,5.1,2349,0,13007.6,80389,fresh clone of the release 1.2 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to recover-10's

@@ -19,7 +19,7 @@ gatesim           pass     24 of 24, on the synthesized and the final netlist
 equiv             pass     6 of 6, 19,464 registers and 3,494 macro inputs proved equal to the synthesized netlist
 slack             pass     36 of 36, setup +46.3 ps at SS (``u_ranking.branch_q[59]`` to ``trio_q[5]``), hold
                            +3.0 ps at FF (``llr_data[226]`` into ``u_load_unit.beat_data[226]``)
-clocks            pass     16 of 16, dclk port skew 11.9 ps of 35.7 ps, clock slew 36.6 ps at TT
+clocks            pass     16 of 16, dclk port skew at most 8.6 ps in func (35.7 ps), clock slew 36.6 ps at TT
 power, ir         pass     238.4 mW at TT on the workload run, VDD 1.45%, VSS 1.60% (estimates)
 drc, lvs          pass     3 of 3 and 7 of 7
 other checks      pass     lock, size, design, structure, placement, crossings, grid, electrical,
@@ -40,7 +40,7 @@ cell area without macros (um2)       13,127.1     13,007.6
 wire length (um)                     871,712      882,443
 synthesized cells                    68,481       68,139
 IR drop VDD / VSS                    1.63% / 1.68% 1.45% / 1.60%
-dclk port skew (ps)                  16.4         11.9
+dclk port skew, largest (ps)         16.4         11.9 (shift; 8.6 in func)
 clock slew at TT (ps)                43.0         36.6
 ==================================== ============ ============
 

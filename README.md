@@ -22,12 +22,18 @@ no tags.
 |---|---|---|---|---|
 | 1.0 | 0bfe579 | route-12 (flow commit ff5f671) | release-1 ([runs/release-1.rst](runs/release-1.rst)) | SIGNOFF PASS under the release bars, project checks and views, 56 minutes; CI 19 min 11 s |
 | 1.1 | 1f9c2bd | spares-2 (flow commit 4b3a8fb), route-12 with 76 spare groups | release-2 ([runs/release-2.rst](runs/release-2.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 41 min 30 s |
+| 1.2 | 0b8908a | recover-10 (flow commit 3debd5d), macro clock gates, hold and congestion recovery | release-3 ([runs/release-3.rst](runs/release-3.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 56 min 44 s |
 
 For each release, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the ECO
 stage's GDS, passed the whole sign-off under the release bars (its figures within the record tolerance of
 `runs/signoff.csv`), passed the project checks and built the views. Release 1.1 adds spare cells for
 metal-only changes and three bench runs to release 1.0, with the RTL unchanged. Its layout is spares-2's,
-byte for byte, and its sign-off figures are those of signoff-10, which recorded them. CI passed on release
+byte for byte, and its sign-off figures are those of signoff-10, which recorded them. Release 1.2 recovers
+power and area on release 1.1's outline with the bench locked: a clock gate on every macro clock pin, hold
+repair without padding and a floorplan that clears the congestion. Its layout is recover-10's, byte for byte,
+and its sign-off figures are those of signoff-12. Release 1.1's commit is unchanged, and it was not rebuilt in
+this release. Its bench differs from the one that the lock now holds, so a sign-off of it beside the present
+lock was not expected to pass, and none was run. CI passed on release
 1.0's commit in a clean clone with an empty HOME, with the function checks and the layout side by side, and
 on main at commit 3b4a8f5, with main's bench, in 17 min 38 s on a newly set-up machine (the function checks,
 mutants included, and the layout side by side; the project checks, `make checks`, passed there too).
@@ -61,9 +67,9 @@ macro, so those figures are estimates.
 | Congestion | release 1.2 at most 500 tracks over the adjusted capacity, no router violation | 486 in a global route of the finished layout from scratch (1,316 for spares-2), 381 before detailed routing; 0 router violations | `make report-congestion`, recover-10 |
 | Wire length and cell area | release 1.2 below spares-2's 871,712 um and 13,127.1 um2 | 882,443 um (1.2% above, open) and 13,007.6 um2 | signoff-12 |
 | Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift mode passes timing | recover-10 layout check, signoff-12 |
-| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew 11.9 ps of the 35.7 ps window | signoff-12 |
+| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | set against the mean clock arrival; dclk port skew at most 8.6 ps in func, of the 35.7 ps window | signoff-12 |
 | Outline | 2:1, long edge north, 62% starting utilization, die area at most 45,900 um2 | 302.94 x 151.47 um die (45,886 um2), 61.93% | signoff-12 goals, recover-10 layout check |
-| Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan | 670 north in order, 126 west, 38 south | recover-10 layout check |
+| Pins | north in the buffer manager's order, west AHB-Lite and command/status, south clocks, reset, scan; release 1.2 the pins of release 1.1 | 670 north in order, 126 west, 38 south; the 38 south pins 49.68 um east of release 1.1's (open) | recover-10 layout check, release-3 |
 | Layers | signals M1-M7, power M8-M9 | no signal above M7, supply pins on M9 | signoff-12 routing |
 | SLVT | at most 32% of cells | 6.2% (4,988 of 80,389) | recover-10 layout check |
 | Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.45%, VSS 1.60% at 238.4 mW | signoff-12 (estimate) |
@@ -71,7 +77,7 @@ macro, so those figures are estimates.
 | Spare cells | a group within a few ps of wire of any flop (specification, section Floorplan) | 79 groups, 1,106 spare cells of 141.7 um2; farthest flop 22.1 um from its group (limit 25 um) | `make report-spares` on recover-10 |
 | Iteration | at most 330 cycles | 304 cycles | signoff-12 bench |
 | Register file | flops and muxes, area and setup slack per port | 1,646.7 um2 with its input logic; R0 +145.7, R1 +121.6, R2 +86.0, W0 +305.6, W1 +308.5 ps at SS, extracted | `make report-rf` on recover-10 |
-| Mutants | sign-off's bar, 26 of 30 and 14 of 20 in control logic | default draw 29 and 18 (signoff-12); earlier draws in runs/mutants-1.rst | signoff-12 |
+| Mutants | sign-off's bar, 26 of 30 and 14 of 20 in control logic | default draw 29 and 18 (signoff-12, release-3); fresh seed 20261229 28 and 17 on the locked bench (mutants-7); earlier draws in runs/mutants-1.rst | signoff-12, mutants-7 |
 | Bench time | the twelve runs within 40 s together | 47 s by the bench check's note in signoff-12, beside the other checks; 34.9 s one after another at light load (signoff-11) | signoff-12 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable | signoff-12 |
 
@@ -93,6 +99,10 @@ empty.
 
 Open:
 
+- The 38 south pins (clocks, resets, test controls and scan) moved 49.68 um east with the middle state macro,
+  since the floorplan places them by that macro, where release 1.2 was to keep release 1.1's pins. The north
+  and west pins and the supply pins are unchanged. Placing the south pins by the die's centre needs another
+  layout and release run ([runs/release-3.rst](runs/release-3.rst), review row P10).
 - Hold at FF is +3.0 ps on the input llr_data[226], below the +5 ps that release 1.2 aimed to keep. The flow
   repairs hold to 5 ps on its own timing and reads that path 2.1 ps better than sign-off, and release 1.1's
   padding of endpoints that met the margin, which hid such differences, is gone. A larger margin on the port
@@ -103,9 +113,10 @@ Open:
 - The route stage's last incremental global route reads 2,349 tracks over after the hold cells that the routed
   wires do not need are taken out, where the router's memory still holds obsolete routes. A global route of the
   finished layout from scratch reads 486, and 381 before detailed routing.
-- The fresh mutant draws pass only narrowly (seed 20261225: 26 of 30 on the bench of commit 2680da1, run
-  mutants-6). Three of its survivors are faults of one lane in classes that the bench samples in a few lanes
-  only, and the bench is locked in this release, so another draw can still fall below the bar.
+- The fresh mutant draws pass, some only narrowly (seed 20261225: 26 of 30 on the bench of commit 2680da1, run
+  mutants-6; seed 20261229: 28 of 30 and 17 of 20 on the locked bench and release 1.2's RTL, mutants-7). The
+  survivors of mutants-7 (5, 7, 93, 98, 102) were not analysed, since the bench is locked (review rows M7.N),
+  and three of mutants-6's are faults of one lane in classes that the bench samples in a few lanes only.
 
 Known limits, not failures:
 
