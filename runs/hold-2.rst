@@ -20,8 +20,8 @@ padded endpoints that already met the margin, which the router's own message giv
     out, and lets hold fail by that much.
 
 Sign-off counts no coupling on hold and applies the 5% derate that the flow already applies, so that padding
-buys nothing that sign-off sees. On spares-2 it left 2,782 of the 2,793 flop D cells, and 4,217 of all 7,268, on
-endpoints that meet hold without them.
+buys nothing that sign-off sees. On spares-2 it left 2,782 of the 2,793 flop D cells, and 4,217 of all 7,268,
+on endpoints that meet hold without them.
 
 Fixes
 -----

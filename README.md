@@ -34,9 +34,10 @@ repair without padding and a floorplan that clears the congestion. Its layout is
 and its sign-off figures are those of signoff-12. Release 1.1's commit is unchanged, and it was not rebuilt in
 this release. Its bench differs from the one that the lock now holds, so a sign-off of it beside the present
 lock was not expected to pass, and none was run. CI passed on release
-1.0's commit in a clean clone with an empty HOME, with the function checks and the layout side by side, and
-on main at commit 3b4a8f5, with main's bench, in 17 min 38 s on a newly set-up machine (the function checks,
-mutants included, and the layout side by side; the project checks, `make checks`, passed there too).
+1.0's commit in a clean clone with an empty HOME, with the function checks and the layout side by side, on
+main at commit 3b4a8f5 in 17 min 38 s, and on release 1.2's commit 0b8908a in 26 min 51 s (`.ci/run` with an
+empty HOME in a clean clone; the function checks, mutants included, beside the layout, then the project
+checks with the power report).
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the ECO stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
