@@ -28,7 +28,7 @@ EQ_CHECK = python3 tools/equivalence.py --top $(TOP) --template tools/equivalenc
 # Layout netlist
 # The newest database of the layout stages is the last netlist of the flow, whichever stage the flow stopped
 # at. Physical cells are left out of it.
-EQ_LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch spares resize cts route final eco
+EQ_LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch spares resize cts route final eco metal
 EQ_DATABASE ?= $(firstword $(shell ls -t $(foreach stage,$(EQ_LAYOUT_STAGES),$(call database,$(stage))) 2>/dev/null))
 EQ_LAYOUT_NETLIST := $(EQ_BUILD)/layout_netlist/$(TOP).v
 
