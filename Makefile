@@ -12,8 +12,9 @@ include tools/tools.mk
 
 # STAGES
 # Each layout stage reads the database of the one before it. The ECO stage repairs what the filled layout still
-# misses on extracted wires, and writes the outputs.
-LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch spares resize cts route final eco
+# misses on extracted wires. The metal stage changes only wires of that layout, from release 1.3 on to put the
+# pins where the pin plan has them, and writes the outputs.
+LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch spares resize cts route final eco metal
 previous.pdn := floorplan
 previous.scan_swap := pdn
 previous.place := scan_swap
@@ -24,6 +25,7 @@ previous.cts := resize
 previous.route := cts
 previous.final := route
 previous.eco := final
+previous.metal := eco
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 database = $(BUILD)/$(1)/$(TOP).odb
@@ -33,10 +35,11 @@ command.synth = $(SYNTHESIS)
 inputs.floorplan := $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES)),\
   $(eval inputs.$(stage) := $(call database,$(previous.$(stage))) flow/settings.tcl flow/$(stage).tcl $(FUNC_SDC) $(SHIFT_SDC)))
+inputs.metal += flow/pin_plan.txt
 $(foreach stage,$(LAYOUT_STAGES),$(eval command.$(stage) = $$(LAYOUT)))
 
 .PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early flow_slack signoff ci FORCE
-all: eco
+all: metal
 
 synth: $(SYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(call database,$(stage))))
@@ -58,7 +61,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha256
 $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%.sha256
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
-	@grep -h -E '^(FLOORPLAN|SCAN|SPARES|CLOCK|TIMING|ROUTE|ECO)' $(@D)/$*.log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|SPARES|CLOCK|TIMING|ROUTE|ECO|METAL)' $(@D)/$*.log || true
 
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -92,59 +95,59 @@ runs/placed.png: $(call database,resize)
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # The map is that of a global route of the finished layout from scratch (make report-congestion).
-runs/congestion.png: $(call database,eco) flow/congestion_picture.py
+runs/congestion.png: $(call database,metal) flow/congestion_picture.py
 	$(MAKE) report-congestion
 	python3 flow/congestion_picture.py --def $(BUILD)/cts/$(TOP).def --report $(CHECKS_BUILD)/congestion/congestion.rpt \
 	  --lef $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x128.lef --png $@
 
 # Negative slack of the flow's final timing fails unless signoff/pending lists a slack miss.
-flow_slack: $(call database,eco)
-	@grep '^TIMING' $(BUILD)/eco/eco.log | tail -1 | tr -d ',' | \
+flow_slack: $(call database,metal)
+	@grep '^TIMING' $(BUILD)/metal/metal.log | tail -1 | tr -d ',' | \
 	  awk -v pending="$$(grep -c '^$(TOP):slack' signoff/pending 2>/dev/null)" \
 	  '{ for (i = 2; i < NF; i++) if ($$i ~ /^(setup|hold)$$/ && $$(i + 1) + 0 < 0) missed = missed " " $$(i - 1) " " $$i " " $$(i + 1) } \
 	   END { print "flow slack:" (missed == "" ? " none negative" : missed); if (missed != "" && pending + 0 == 0) exit 1 }'
 
 # The whole sign-off under the release bars, the project's own checks of what it does not measure, and the views.
-signoff: $(call database,eco)
+signoff: $(call database,metal)
 	$(SIGNOFF_RUN) --release
 	$(MAKE) check_routed
 	$(MAKE) checks
 	$(MAKE) views
 
 # Views of the block for a top level, one session each, and a timing model for each corner alone.
-# The views read the ECO stage's database as it stands and never run the flow, because every stage's stamp holds
-# the thread count and make views with other THREADS would otherwise rebuild the signed-off layout. A view is
-# written again when that database, the GDS beside it, its scripts or its constraints change.
+# The views read the last stage's database and constraints as they stand and never run the flow, because every
+# stage's stamp holds the thread count and make views with other THREADS would otherwise rebuild the signed-off
+# layout. A view is written again when that database, the GDS beside it, its scripts or its constraints change.
 VIEWS := $(BUILD)/views
-ECO_DATABASE := $(call database,eco)
-ECO_GDS := $(BUILD)/eco/$(TOP).gds
+LAYOUT_DATABASE := $(call database,metal)
+LAYOUT_GDS := $(BUILD)/metal/$(TOP).gds
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _slow.lib _fast.lib .func.sdc .shift.sdc)
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
 view = FLOW_VIEW=$(1) FLOW_CORNER=$(2) $(LAYOUT) flow/views.tcl > $(VIEWS)/$(1)$(2).log 2>&1 || { tail -30 $(VIEWS)/$(1)$(2).log; exit 1; }
 
-$(VIEWS)/eco.sha256: FORCE
-	@test -s $(ECO_DATABASE) || { echo "FAIL: no database $(ECO_DATABASE), run make eco first"; exit 1; }
+$(VIEWS)/layout.sha256: FORCE
+	@test -s $(LAYOUT_DATABASE) || { echo "FAIL: no database $(LAYOUT_DATABASE), run make metal first"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_DATABASE) $(ECO_GDS) > $@.new
+	@sha256sum $(LAYOUT_DATABASE) $(LAYOUT_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(VIEWS)/$(TOP).gds: $(VIEWS)/eco.sha256
-	cp $(ECO_GDS) $@
+$(VIEWS)/$(TOP).gds: $(VIEWS)/layout.sha256
+	cp $(LAYOUT_GDS) $@
 
-$(VIEWS)/$(TOP).lef: $(VIEWS)/eco.sha256 $(VIEW_SCRIPTS)
+$(VIEWS)/$(TOP).lef: $(VIEWS)/layout.sha256 $(VIEW_SCRIPTS)
 	$(call view,abstract)
 
-$(VIEWS)/$(TOP).spef: $(VIEWS)/eco.sha256 $(VIEW_SCRIPTS)
+$(VIEWS)/$(TOP).spef: $(VIEWS)/layout.sha256 $(VIEW_SCRIPTS)
 	$(call view,parasitics)
 
-$(VIEWS)/$(TOP).v: $(VIEWS)/eco.sha256 $(VIEW_SCRIPTS)
+$(VIEWS)/$(TOP).v: $(VIEWS)/layout.sha256 $(VIEW_SCRIPTS)
 	$(call view,netlist)
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/eco.sha256 $(VIEW_SCRIPTS) $(FUNC_SDC)
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/layout.sha256 $(VIEW_SCRIPTS) $(FUNC_SDC)
 	$(call view,timing,$*)
 	@grep -h '^VIEW' $(VIEWS)/timing$*.log
 
-$(VIEWS)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+$(VIEWS)/$(TOP).%.sdc: $(BUILD)/metal/$(TOP).%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -177,7 +180,7 @@ ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 ci-layout:
-	$(MAKE) eco
+	$(MAKE) metal
 	$(MAKE) flow_slack
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -190,6 +193,6 @@ ci-layout:
 	done
 
 # Project checks whose failure CI lets pass only where signoff/pending lists them by target name.
-PROJECT_CHECKS := check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo prove-mutants
+PROJECT_CHECKS := check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo prove-mutants
 include scripts/checks.mk
 include tools/equivalence.mk

@@ -26,7 +26,7 @@ if {$view eq "timing"} {
   set corner $::env(FLOW_CORNER)
   read_corner_libraries $corner
 }
-read_db $build/eco/$top.odb
+read_db $build/metal/$top.odb
 
 # ABSTRACT
 if {$view eq "abstract"} {

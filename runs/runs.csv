@@ -37,3 +37,6 @@ recover-9,75b03dd*,resize,42.7,0.0,-14.4,,,12608.0,76206,setup repair without ce
 recover-10,3debd5d,eco,38.9,0.0,5.1,2349,0,13007.6,80389,spare groups found on the legalized placement; 3508 hold cells; 486 tracks over in a global route from scratch; release 1.2 layout
 signoff-12,3debd5d,eco,46.3,0.0,3.0,2349,0,13007.6,80389,whole sign-off of recover-10 with --record; SIGNOFF PASS; 238.4 mW; bench locked at 91e1094
 release-3,0b8908a,eco,38.9,0.0,5.1,2349,0,13007.6,80389,fresh clone of the release 1.2 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to recover-10's
+metal-1,31a61e0*,metal,38.9,0.0,4.9,,0,13007.6,80389,release 1.1's south pins on recover-10 by a metal-only change; sign-off hold +2.2 ps at FF
+metal-2,31a61e0*,metal,38.9,0.0,5.0,,0,13007.6,80389,six input hold paths padded from spare cells; sign-off hold +2.7 ps at FF
+metal-3,31a61e0*,metal,38.9,0.0,5.1,,0,13007.6,80389,23 input hold paths padded from 31 spare cells; sign-off hold +3.2 ps at FF; frozen passes

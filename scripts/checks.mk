@@ -7,15 +7,20 @@ MACRO_MODELS := sim/fakeregfile_128x64.v sim/fakeram7_64x256.v sim/fakeram_256x1
 RUN_BENCH := python3 scripts/run_bench.py
 
 # The latest database with stitched chains.
-STITCHED_STAGES := eco final route cts resize spares scan_stitch
+STITCHED_STAGES := metal eco final route cts resize spares scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-database prove-mutants compare-slack report-congestion
-checks: check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo prove-mutants
+.PHONY: checks check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-database prove-mutants compare-slack report-congestion
+checks: check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo prove-mutants
 
 check-database:
 	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
 	@echo "database $(CHECK_DATABASE)"
+
+# PINS
+# Every pin of the final layout, with its layer, shapes and place, against the committed pin plan.
+check-pins:
+	python3 flow/pin_plan.py check $(BUILD)/metal/$(TOP).def flow/pin_plan.txt
 
 # CELL MODELS
 # The kit ships RVT models only. The netlists use LVT and SLVT cells of the same function, so the models are
@@ -115,14 +120,14 @@ report-spares: check-database
 	  || { echo "FAIL: exit $$status, log $(CHECKS_BUILD)/spares/report_spares.log"; exit 1; }
 
 # POWER BY GROUP
-# The bench's workload run on the ECO netlist gives every net's activity, and the report reads it on the ECO
+# The bench's workload run on the final netlist gives every net's activity, and the report reads it on the final
 # database at TT. The bench fails a handshake output that changes after its clock edge, so this run takes cell
 # models without the storage output delay. Its pass over every decoded word shows that no race between levels
 # of the tree reached the ports. POWER_UNITS in the environment replaces the patterns of a unit.
 POWER_BUILD := $(CHECKS_BUILD)/power
 POWER_CELLS := $(POWER_BUILD)/cells/cells.f
-POWER_NETLIST := $(BUILD)/eco/$(TOP).v
-POWER_DATABASE := $(call database,eco)
+POWER_NETLIST := $(BUILD)/metal/$(TOP).v
+POWER_DATABASE := $(call database,metal)
 POWER_ACTIVITY := $(POWER_BUILD)/workload.vcd
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
@@ -131,7 +136,7 @@ $(POWER_CELLS): scripts/map_cells.py
 
 report-power: THREADS = 4
 report-power: $(POWER_CELLS)
-	@test -s $(POWER_NETLIST) -a -s $(POWER_DATABASE) || { echo "FAIL: no ECO netlist and database under $(BUILD)/eco"; exit 1; }
+	@test -s $(POWER_NETLIST) -a -s $(POWER_DATABASE) || { echo "FAIL: no netlist and database under $(BUILD)/metal"; exit 1; }
 	@mkdir -p $(POWER_BUILD)
 	@rm -f $(POWER_ACTIVITY)
 	@start=$$(date +%s); \
