@@ -107,6 +107,19 @@ prove status_result status_trial_equivalence results_differ 25 6 \
   rtl/ldpc_trial_scheduler.sv rtl/ldpc_sequencer.sv "$mutant" tests/proofs/status_trial.sv
 echo "PROOF status result cleared after a failed decode: equivalent while sts_valid is high"
 
+# FIRST TRIAL'S THIRD PIN
+# The mutant clears bit 2 of the pins that the sequencer takes when a ranking ends with trials planned. That is
+# always trial 1, which pins c0 alone, so the bit is 0 there in the original too and no register can differ.
+# The bounded search therefore shows that the mutated path is taken, not that a signal differs.
+mutant=$out/ldpc_sequencer_pins.sv
+sed -e 's/^module ldpc_sequencer$/module ldpc_sequencer_mutant/' \
+    -e "/^        RANK_END: begin$/,/^        REPLAY: begin$/s/^\( *\)pin_valid <= next_pin_valid;$/\1pin_valid <= {1'b0, next_pin_valid[1:0]};/" \
+    rtl/ldpc_sequencer.sv > "$mutant"
+mutant_lines rtl/ldpc_sequencer.sv "$mutant" 2
+prove rank_end_pins rank_end_pins_equivalence first_trial_set 12 6 \
+  rtl/ldpc_trial_scheduler.sv rtl/ldpc_sequencer.sv "$mutant" tests/proofs/rank_end_pins.sv
+echo "PROOF third pin cleared at the first trial: equivalent"
+
 # ISSUE CONTROL
 # The concurrent assertions of ldpc_issue are beyond the proof's front end, so both the original and the
 # mutants are read from copies without them.
