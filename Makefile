@@ -193,6 +193,6 @@ ci-layout:
 	done
 
 # Project checks whose failure CI lets pass only where signoff/pending lists them by target name.
-PROJECT_CHECKS := check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo prove-mutants
+PROJECT_CHECKS := check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes prove-mutants
 include scripts/checks.mk
 include tools/equivalence.mk

@@ -19,6 +19,9 @@ Target                      Runs                                         Reads
 ``report-clock``            ``scripts/report_clock.tcl``                 latest stitched database, functional SDC
 ``report-hold``             ``scripts/report_hold.tcl``, once a mode     latest stitched database, each mode's SDC
 ``check-fifo``              ``tb/unit/v2c_fifo_tb.sv``, three seeds      FIFO and write-back RTL
+``check-lanes``             ``tb/ldpc_engine_tb.sv``, runs clean,        ``design.json`` sources, vectors and their
+                            trials, limits, pins and lanes, four-state,  reach files
+                            RTL
 =========================== ============================================ ==========================================
 
 Gate simulations use the kit's RVT cell models renamed to the LVT and SLVT cells at run time
@@ -194,6 +197,39 @@ V2C FIFO        write-back copy whose rank read comes a cycle early      0 slots
 
 The reset bench with hready tied to hreadyout shows why an interconnect must drive it. The address-phase flops
 of the registers have no reset, and their data phase cannot end while hready itself is unknown.
+
+Lanes reached
+-------------
+
+The bench prints, for every case that passes, the lanes, slots and pin positions at which the reference model
+shows its outcome depending on each lane step (*Testbench*, section Lanes reached). The check counts them over
+five runs, the sign-off runs clean, trials, limits and pins and the lanes run, which is not a sign-off run. It
+fails on any item that no case reaches, except those of the alias class, whose count it prints as a figure.
+Its run of 23.6 s with 4 threads read::
+
+    LANES sign: 384 of 384 reached, fewest cases at one item 26, most 43
+    LANES high: 96 of 96 reached, fewest cases at one item 1, most 6
+    LANES low: 96 of 96 reached, fewest cases at one item 1, most 3
+    LANES min2: 96 of 96 reached, fewest cases at one item 1, most 4
+    LANES pin: 288 of 288 reached, fewest cases at one item 1, most 3
+    LANES alias: 1087 of 1824 reached, fewest cases at one item 0, most 3 (reported, not checked)
+    LANES iteration: 1 of 1 reached, fewest cases at one item 1, most 1
+    LANES unload: 33 of 33 reached, fewest cases at one item 1, most 1
+    LANES every checked class reached at every lane, slot and position
+
+The lanes run alone reaches every item but Q below -31 in lane 26, which pins case 7 reaches. The four
+sign-off runs alone reach 315 of the 384 edge-sign items, 3 lanes each for Q above +31 and below -31, no lane
+for the all-15 second minimum and 22 of the 288 pin items.
+
+With the REACH lines of lanes_pins case 98 (cluster seed 80559 turned by 70 lanes) taken out of the lanes log,
+the check failed::
+
+    LANES pin: 286 of 288 reached, fewest cases at one item 0, most 3
+    FAIL: pin: 2 items reached by no case: c1 position 51, c2 position 30
+
+It failed as well, each tried once on an edited copy of the lanes log, on a missing log (``No such file or
+directory``), on a REACH line it cannot read (``unparsed line``) and on a run without REACH lines (``no REACH
+line``).
 
 What is not checked
 -------------------

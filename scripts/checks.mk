@@ -10,8 +10,8 @@ RUN_BENCH := python3 scripts/run_bench.py
 STITCHED_STAGES := metal eco final route cts resize spares scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-database prove-mutants compare-slack report-congestion
-checks: check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo prove-mutants
+.PHONY: checks check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-database prove-mutants compare-slack report-congestion
+checks: check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes prove-mutants
 
 check-database:
 	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
@@ -165,6 +165,21 @@ check-fifo:
 	  $(RUN_BENCH) --log $(CHECKS_BUILD)/fifo/seed_$$seed.log --show FIFO -- \
 	    $(call simulate,-f tb/unit/v2c_fifo.f,v2c_fifo_tb) +seed=$$seed +stall_percent=$$share $(FIFO_PLUSARGS) || exit 1; \
 	done
+
+# LANES REACHED
+# The bench's runs whose cases print the lanes they reach, on the RTL. The lanes run is not a sign-off run,
+# because it takes longer than the bench's time allows. The count fails on a lane, slot, pin position or
+# unload beat of any class that no passing case reaches, and prints the one-bit pin aliases as a figure only.
+LANE_RUNS := clean trials limits pins lanes
+LANE_CELLS := sim/ICGx2_ASAP7_75t_L.v sim/INVx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v
+
+check-lanes:
+	@mkdir -p $(CHECKS_BUILD)/lanes
+	@for run in $(LANE_RUNS); do \
+	  $(RUN_BENCH) --log $(CHECKS_BUILD)/lanes/$$run.log --show '^run ' -- \
+	    $(call simulate,$(RTL) $(MACRO_MODELS) $(LANE_CELLS) $(BENCH_FILES),ldpc_engine_tb) +test=$$run +reach || exit 1; \
+	done
+	python3 scripts/check_lanes.py --table $(CHECKS_BUILD)/lanes/reach.csv $(foreach run,$(LANE_RUNS),$(CHECKS_BUILD)/lanes/$(run).log)
 
 # MUTANT PROOFS
 # Survivors of the sign-off mutant check that are equivalent only together with a neighbouring module, or that

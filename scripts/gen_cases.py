@@ -10,12 +10,16 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 import ldpc_model as m  # noqa: E402
+import lane_reach  # noqa: E402
 
 OUTPUT = ROOT / "tests" / "cases"
 WORKERS = 4
 CLUSTER_LLR = 4
 CROWDED_FOLLOWERS = 6
 FLAG_CLEAR_SUITE = "limits"
+REACH_SUITES = ("trials", "limits", "pins", "lanes_limits", "lanes_pins")
+LANE_SUITES = ("lanes_limits", "lanes_pins")
+REACH_CLASSES = lane_reach.CLASSES + ("iteration",)
 
 
 # STIMULI
@@ -126,6 +130,10 @@ def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
 # (two pins at one lane position, in error clusters and in channel words at sigma 0.40). The crowded columns
 # come from a scan upward from 1 of column words at sigma 3.0, and their turns were chosen as a set cover, so
 # that the limits suite meets the flag clear after a pick at every lane position.
+# The error clusters of the lane cases come from scans upward from 60000 and 61500, of words whose base decode
+# fails at max_iter 4 with eight candidates and of words decoded within max_iter 6, and their turns were chosen
+# as a set cover over the lanes that the reference model shows for each. The short rescue comes from a scan
+# upward from 80000 of cluster words at max_iter 1.
 SUITES = {
     "clean": [
         Case("clean", "channel", 0.0, 11, command(10)),
@@ -178,7 +186,8 @@ SUITES = {
     ]
     + [Case("crowded column", "column", 3.0, seed, command(1, limit=1), rotate=lanes) for seed, lanes in (
         (1938, 32), (1938, 42), (2491, 1), (2491, 28), (2491, 84), (5633, 32), (7808, 26), (10089, 81),
-        (10640, 54), (12014, 92), (17489, 42), (18759, 52), (19274, 25), (23572, 69), (29234, 6), (29914, 20))],
+        (10640, 54), (12014, 92), (17489, 42), (18759, 52), (19274, 25), (23572, 69), (29234, 6), (29914, 20))]
+    + [Case("fixed", "channel", 0.38, 8, command(33, fixed=True))],
     "pins": [
         Case("pin", "channel", 0.39, 1007, command(3), "layer 11 first", rotate=64),
         Case("pin", "channel", 0.40, 1006, command(3)),
@@ -190,6 +199,18 @@ SUITES = {
         Case("aligned", "cluster", 0.0, 71467, command(3), rotate=9),
         Case("aligned", "channel", 0.40, 402857, command(3), rotate=20),
     ],
+    "lanes_limits": [Case("trapped", "cluster", 0.0, seed, command(4, limit=1), rotate=lanes) for seed, lanes in (
+        (60394, 0), (60394, 26), (60394, 64), (60394, 17), (60394, 8), (60394, 40), (60269, 80), (60269, 14),
+        (60394, 35), (60269, 16), (60394, 90), (60394, 58), (60394, 76), (60269, 3), (60394, 66), (60269, 5),
+        (60394, 11), (60394, 91), (60269, 21), (62218, 45), (60514, 12))],
+    "lanes_pins": [Case("rising", "cluster", 0.0, seed, command(6), rotate=lanes) for seed, lanes in (
+        (60054, 3), (60054, 74), (60126, 20), (60054, 29), (60054, 28), (60003, 17))]
+    + [Case("trapped", "cluster", 0.0, seed, command(4, limit=1), rotate=lanes) for seed, lanes in (
+        (60394, 6), (60394, 32), (60394, 38), (60394, 55), (60394, 30), (60394, 23), (60394, 53), (60394, 18),
+        (60394, 46), (60394, 24), (60394, 28), (60394, 44), (60394, 81), (60269, 61), (60514, 11), (60269, 48),
+        (60394, 16), (60095, 15), (60514, 17), (62218, 13), (62218, 15))]
+    + [Case("pin", "channel", 0.34, 7121, command(1), "layer 11 first", rotate=16)]
+    + [Case("turned rescue", "cluster", 0.0, 80559, command(1), rotate=lanes) for lanes in range(m.Z)],
     "load_error": [
         Case("repeat", "channel", 0.0, 21, command(10), "repeat"),
         Case("beyond", "channel", 0.0, 22, command(10), "beyond"),
@@ -342,11 +363,13 @@ def convergence(llr, fixed=False):
 
 
 class SaturationRecorder(m.Decoder):
-    # Keeps the lanes in which Q = APP - R_old passes -31 before saturation, for pinned and for all variables
+    # Keeps the lanes in which Q = APP - R_old passes -31 before saturation, for pinned and for all variables,
+    # and those in which it passes +31
     def __init__(self):
         super().__init__()
         self.pinned_lanes = set()
         self.lanes = set()
+        self.high_lanes = set()
 
     def layer(self, layer, n, last):
         if self.state_valid[layer]:
@@ -355,16 +378,17 @@ class SaturationRecorder(m.Decoder):
                                      self.edge_signs[layer])
             below = self.app[variables] - r_old < -m.APP_MAX
             self.lanes.update(int(lane) for lane in np.nonzero(below)[1])
+            self.high_lanes.update(int(lane) for lane in np.nonzero(self.app[variables] - r_old > m.APP_MAX)[1])
             self.pinned_lanes.update(int(lane) for lane in np.nonzero(below & self.pinned[variables])[1])
         return super().layer(layer, n, last)
 
 
-def base_saturation(llr, command):
-    # Lanes in which the base decode saturates a Q at -31
+def base_saturation(llr, command, high=False):
+    # Lanes in which the base decode saturates a Q at -31, or at +31
     decoder = SaturationRecorder()
     decoder.load(llr)
     decoder.attempt(max(command.max_iter, 1), command.fixed_iter)
-    return sorted(decoder.lanes)
+    return sorted(decoder.high_lanes if high else decoder.lanes)
 
 
 def pinned_saturation(llr, command, outcome):
@@ -373,6 +397,13 @@ def pinned_saturation(llr, command, outcome):
     decoder.load(llr, m.trial_pins(outcome.trial, outcome.candidates))
     decoder.attempt(max(command.max_iter, 1), command.fixed_iter)
     return sorted(decoder.pinned_lanes)
+
+
+def lane_steps(llr, command):
+    # Lanes where Q passes +31 and -31 before saturation, and lanes with a check whose 25 edges all reach
+    # magnitude 15 while the check before it in the lane did not end with a second minimum of 15
+    found = lane_reach.acting(llr, command, list(range(m.COLUMNS)))
+    return [sorted({item[0] for item in found[name]}) for name in ("high", "low", "min2")]
 
 
 def describe(case, word, llr):
@@ -483,6 +514,11 @@ def describe(case, word, llr):
         if lanes:
             return (f"decoded in {outcome.iterations} iterations, with Q below -31 before saturation in "
                     f"lane{'s' if len(lanes) > 1 else ''} {', '.join(str(lane) for lane in lanes)}")
+    if name == "rising" and outcome.result == m.DECODED and decoded_right(outcome, word):
+        lanes = base_saturation(llr, case.command, high=True)
+        if lanes:
+            return (f"decoded in {outcome.iterations} iterations, with Q above +31 before saturation in "
+                    f"lane{'s' if len(lanes) > 1 else ''} {', '.join(str(lane) for lane in lanes)}")
     if name == "saturated" and outcome.result == m.RESCUED and decoded_right(outcome, word):
         lanes = pinned_saturation(llr, case.command, outcome)
         if lanes:
@@ -500,6 +536,15 @@ def describe(case, word, llr):
                                  for column, positions in found.items())
             return (f"{count} of the {outcome.candidate_count} candidates follow an earlier candidate of their "
                     f"block column, at lane positions {lanes}")
+    if name == "turned" and outcome.result == m.RESCUED and decoded_right(outcome, word) and base is not None:
+        return (f"base decode fails after {base.iterations} iteration{'s' if base.iterations > 1 else ''} with "
+                f"{outcome.candidate_count} candidates, rescued by trial {trial}")
+    if name == "trapped" and outcome.result == m.FAILED and outcome.candidate_count > 0 and base is not None:
+        high, low, full = lane_steps(llr, case.command)
+        if high or low or full:
+            return (f"base decode fails after {case.command.max_iter} iterations with {outcome.candidate_count} "
+                    f"candidates, and over it and its trial Q passes +31 in {len(high)} lanes and -31 in {len(low)}, "
+                    f"and {len(full)} lanes hold a check whose 25 edges all have magnitude 15")
     if name in ("repeat", "beyond") and outcome.result == m.LOAD_ERROR:
         return {"repeat": "beat 57 repeats the column of beat 12", "beyond": "column 17 is sent as 117"}[name]
     return None
@@ -609,6 +654,55 @@ def write_suite(name, cases):
     return rows, cycles
 
 
+# LANES REACHED
+def _reach(job):
+    name, index, kind = job
+    case = SUITES[name][index]
+    _, llr = stimulus(case)
+    beats = beat_order(case)
+    if kind == "iteration":
+        outcome = m.Engine().run(llr.reshape(m.COLUMNS, m.Z), case.command, beats)
+        return job, [(0,)] if any(attempt.iterations > 32 for attempt in outcome.attempts) else []
+    return job, lane_reach.reached(llr, case.command, beats, kind)
+
+
+def write_reach(workers):
+    # One line a class for each case: the items at which a changed lane step changes what the bench checks
+    jobs = [(name, index, kind) for name in REACH_SUITES for index in range(len(SUITES[name])) for kind in REACH_CLASSES]
+    found = {}
+    with Pool(workers) as pool:
+        for job, reached in pool.imap_unordered(_reach, jobs):
+            found[job] = reached
+    for name in REACH_SUITES:
+        lines = []
+        for index in range(len(SUITES[name])):
+            for kind in REACH_CLASSES:
+                bits = np.zeros(lane_reach.REACH_BITS, dtype=np.uint8)
+                for item in found[(name, index, kind)]:
+                    bits[0 if kind == "iteration" else lane_reach.bit(kind, item)] = 1
+                lines.append(hex_word(bits, 1, lane_reach.REACH_BITS // 4))
+        (OUTPUT / f"{name}.reach.hex").write_text("\n".join(lines) + "\n")
+    for kind in REACH_CLASSES:
+        union = {item for (name, index, other), reached in found.items() if other == kind for item in reached}
+        total = 1 if kind == "iteration" else len(lane_reach.items(kind))
+        print(f"reach {kind}: {len(union)} of {total}")
+
+    # Every item of every lane class but alias must be reached, and the lanes suites should reach it alone.
+    missing = []
+    for kind in lane_reach.CLASSES:
+        if kind == "alias":
+            continue
+        union = {item for (name, index, other), reached in found.items() if other == kind for item in reached}
+        missing += [f"{kind} {lane_reach.item_name(kind, item)}" for item in lane_reach.items(kind) if item not in union]
+        lanes = {item for (name, index, other), reached in found.items()
+                 if other == kind and name in LANE_SUITES for item in reached}
+        others = [lane_reach.item_name(kind, item) for item in lane_reach.items(kind) if item not in lanes]
+        if others:
+            print(f"reach {kind}: the lanes suites miss {', '.join(others)}, which other suites reach")
+    if missing:
+        sys.exit(f"the suites reach no case at {len(missing)} items: {', '.join(missing[:12])}")
+
+
 def list_table(header, rows, widths):
     lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(str(w) for w in widths)}", ""]
     for row in [header] + rows:
@@ -651,6 +745,50 @@ after an earlier pick of its block column and a pick that another pass follows. 
 reaches that lane then drops a candidate from the list, and one that misses the lane lists a candidate
 twice. The generator stops if the suite no longer covers a lane position in either way.
 
+The lanes_limits and lanes_pins suites reach four lane steps in every lane: the edge sign stored for
+R_old, by lane and by slot of the four-slot edge-sign word, the saturation of Q above +31 and below -31,
+and the second minimum of a check whose 25 edges all have magnitude 15. Most of their first cases are
+error-cluster words whose base decode fails after four iterations with eight candidates. Such a decode
+keeps a few wrong decisions strongly held, so the reference model shows Q passing +31 and -31 in several
+lanes and checks with magnitude 15 on every edge, and the candidate list with its APP magnitudes changes
+when one of these steps is done otherwise in one of those lanes. The others are cluster words decoded in
+three or four iterations with Q above +31 in one to five lanes. The words and turns were chosen as a set
+cover over what the model shows for each. Lanes_pins case 27 turns trials case 13 by 16 lanes, which puts
+c2 at lane position 84.
+
+Lanes_pins cases 28 to 123 hold every pin slot at every lane position. They come from a scan of cluster
+words upward from seed 80000 with the reference model, for the shortest rescue in which each of c0, c1
+and c2 matters. Cluster seed 80559 with max_iter 1 fails its base decode with three candidates and is
+rescued by trial 7, and in each of its 96 turns the model shows that dropping or inverting c0, c1 or c2
+changes the outcome. Seeds 80024 (rescued by trial 1, one candidate) and 80199 (rescued by trial 3, two
+candidates) do the same for c0 alone and for c0 with c1, but three slots need level 3.
+
+Limits case 33 runs a noisy codeword for exactly 33 iterations, past the top bit of the iteration count.
+
+Lanes reached
+-------------
+
+For the trials, limits, pins, lanes_limits and lanes_pins suites the generator also writes
+``NAME.reach.hex``, made by ``scripts/lane_reach.py``. For each case and class it lists the items at which
+the reference model, with one lane step done otherwise, gives another outcome than the bench checks
+(status, decoded data or the candidate list). The steps are:
+
+* sign: the edge sign of one lane and slot read back inverted for R_old;
+* high and low: Q of one lane wrapped to six bits instead of saturated above +31 or below -31;
+* min2: in one lane, a check whose 25 edges all have magnitude 15 keeping the second minimum of the check
+  before it in the lane;
+* pin: the pin of one slot at one lane position dropped, and held at the other polarity (both must change
+  the outcome);
+* alias: the pin of one slot also held on the lane whose number differs from its position in one bit.
+
+A step is only tried where it acts in the model's own run, since elsewhere it changes nothing. The class
+iteration marks a case with an attempt of more than 32 iterations. The generator stops if the suites
+together miss an item of any class but alias, and it names the items that the two lanes suites miss (Q
+below -31 in lane 26, which pins case 7 reaches). Run with ``+reach``, the bench prints these lists as
+``REACH`` lines for every case that passes all its checks under the vector's command and trial limit, and
+``make check-lanes`` counts them by lane. It fails on an item of any class that no case reaches, except
+alias, whose count it prints as a figure only.
+
 Stimulus
 --------
 
@@ -661,6 +799,8 @@ Stimulus
 * Error cluster: a clean word of +-4 in which 3 to 11 variables, grown from one variable through shared
   checks, get LLRs from -8 to 2 in the direction of their codeword bit. This is how the finding 7 case was
   found. A search of 400 channel words at sigma 0.38 to 0.44 gave no such case.
+* Cluster words in the lane cases above come from the same seeds and growth, with trial limit 1 where the
+  base decode fails.
 * Column words: a noiseless word (LLRs of 4 and -4) in which one block column, drawn from the seed after
   the data bits, is sent through the channel at sigma. At sigma 3.0 and one iteration about 1 in 130 such
   words fails with six or seven of its eight candidates after an earlier one of their block column.
@@ -694,6 +834,9 @@ FORMAT_ROWS = [
     ["NAME.cand.hex", "8k + n", "candidate n: [13:0] variable, [20:16] APP magnitude, [31] valid. Entries at or above the count are 0"],
     ["NAME.dec.hex", "33k + b", "decoded beat b, 64 digits, bit i is data bit 256b + i. All zero for FAILED and LOAD_ERROR"],
     ["NAME.txt", "k", "a line describing the case, for readers only"],
+    ["NAME.reach.hex", "7k + r", "trials, limits, pins and the lanes suites only: 504 digits for class r of case k, 0 sign (bit 4j + s for lane j "
+     "and slot s), 1 high, 2 low and 3 min2 (bit j), 4 pin (bit 96p + j for slot p and position j), 5 alias "
+     "(bit 7(96p + j) + b for bit b of lane j's compare), 6 iteration (bit 0)"],
 ]
 
 
@@ -722,6 +865,8 @@ def main():
     parser.add_argument("--search", nargs=2, metavar=("SUITE", "INDEX"), help="scan seeds for the kind of this case")
     parser.add_argument("--first", type=int, default=1)
     parser.add_argument("--count", type=int, default=400)
+    parser.add_argument("--skip-reach", action="store_true", help="leave the reach files as they are")
+    parser.add_argument("--workers", type=int, default=WORKERS)
     args = parser.parse_args()
 
     if args.search:
@@ -731,6 +876,8 @@ def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
     summaries = {name: write_suite(name, cases) for name, cases in SUITES.items()}
     write_readme(summaries)
+    if not args.skip_reach:
+        write_reach(args.workers)
 
 
 if __name__ == "__main__":
