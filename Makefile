@@ -85,12 +85,19 @@ check_routed: $(call database,route)
 early: $(call database,resize)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF)
 
-picture: runs/placed.png runs/congestion.png
+picture: runs/placed.png runs/congestion.png runs/metal.png
 
 runs/placed.png: $(call database,resize)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $(BUILD))/resize/placed.png PICTURE_WIDTH=2400 \
 	  $(OPENROAD_SCRIPT) flow/picture.tcl > $(BUILD)/resize/picture.log 2>&1
 	$(SHRINK_PICTURE) $(BUILD)/resize/placed.png PNG8:$@
+
+# The final layout with only the wires that the metal stage routed again.
+runs/metal.png: $(call database,metal) flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/metal/$(TOP).def PICTURE_NETS=$(BUILD)/metal/changed_nets.txt \
+	  PICTURE_PNG=$(abspath $(BUILD))/metal/metal.png PICTURE_WIDTH=2400 \
+	  $(OPENROAD_SCRIPT) flow/picture.tcl > $(BUILD)/metal/picture.log 2>&1
+	$(SHRINK_PICTURE) $(BUILD)/metal/metal.png PNG8:$@
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 

@@ -232,6 +232,10 @@ if {[llength $changed_nets]} {
   detailed_route -output_drc $build/metal/drc.rpt -verbose 1
 }
 puts "METAL [llength $changed_nets] nets routed again"
+file mkdir $build/metal
+set listing [open $build/metal/changed_nets.txt w]
+foreach net $changed_nets { puts $listing [$net getName] }
+close $listing
 set violations [detailed_route_num_drvs]
 set faults [check_wiring]
 

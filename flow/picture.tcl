@@ -14,6 +14,20 @@ foreach name {VDD VSS} {
   }
 }
 
+# CHANGED NETS
+# A picture of a metal-only change keeps the wires of the nets that the change routed again, and no others.
+if {[info exists ::env(PICTURE_NETS)]} {
+  set source [open $::env(PICTURE_NETS)]
+  set kept [lsearch -all -inline -not [split [read $source] \n] {}]
+  close $source
+  set kept [lsort -unique $kept]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" || [lsearch -sorted $kept [$net getName]] >= 0} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "PICTURE wires of [llength $kept] changed nets kept"
+}
+
 # SPARE GROUPS
 # A spare group is a few microns across, too small to show here, so each gets a box on M8, which the picture
 # otherwise leaves empty, 1.5 um wider than the group on every side.

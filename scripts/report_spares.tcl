@@ -59,8 +59,9 @@ puts [format "SPARES %-22s | %5d | %7.1f, in %d groups with %d tie cells" all [l
   [dict size $groups] [expr {[llength [concat {*}[dict values $groups]]] - [llength $spares]}]]
 
 # CONNECTIONS AND PLACEMENT
-# Every input is on a net driven by a tie cell alone, but the clock pin of a spare flop, which must come from
-# dclk. Every output is on no net, and every spare and tie cell is fixed and untouchable.
+# A spare whose output drives a net is in use, and every one of its inputs must be on a net. A free spare has
+# every input on a net driven by a tie cell alone, but the clock pin of a spare flop, which must come from
+# dclk, and its output on no net. Every spare and tie cell is fixed and untouchable.
 proc tied {net} {
   global ties
   if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
@@ -68,13 +69,23 @@ proc tied {net} {
   expr {[llength $drivers] == 1 && [[lindex $drivers 0] getName] in $ties}
 }
 
+proc in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
 set inputs 0
 set clocks 0
+set used {}
 set untied {}
 set unclocked {}
-set connected {}
+set open {}
 set loose {}
 foreach inst $spares {
+  set busy [in_use $inst]
+  if {$busy} { dict incr used [[$inst getMaster] getName] }
   foreach iterm [$inst getITerms] {
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     if {[$iterm isInputSignal] && [string match DFF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -82,20 +93,21 @@ foreach inst $spares {
       if {[$iterm getNet] eq "NULL" || [clock_port [$iterm getNet]] ne "dclk"} { lappend unclocked $pin }
     } elseif {[$iterm isInputSignal]} {
       incr inputs
-      if {![tied [$iterm getNet]]} { lappend untied $pin }
-    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend connected "$pin on [[$iterm getNet] getName]"
+      if {$busy && [$iterm getNet] eq "NULL"} { lappend open $pin }
+      if {!$busy && ![tied [$iterm getNet]]} { lappend untied $pin }
     }
   }
 }
 foreach inst [concat {*}[dict values $groups]] {
   if {![$inst isFixed] || ![$inst isDoNotTouch]} { lappend loose "[$inst getName] [$inst getPlacementStatus]" }
 }
-puts "SPARES $inputs inputs, [llength $untied] not tied to a tie cell; $clocks flop clock pins, [llength $unclocked] not\
-  from dclk; [llength $connected] outputs connected; [llength $loose] cells not fixed or not dont_touch"
-if {[llength $untied]} { fail "inputs not tied: [lrange $untied 0 4]" }
+set busy_count [tcl::mathop::+ 0 {*}[dict values $used]]
+puts "SPARES $inputs inputs, [llength $untied] of free spares not tied to a tie cell, [llength $open] of spares in use\
+  on no net; $clocks flop clock pins, [llength $unclocked] not from dclk; [llength $loose] cells not fixed or not dont_touch"
+puts "SPARES $busy_count spares in use[expr {$busy_count ? ": [join [lmap {master cells} $used { string cat "$cells $master" }] {, }]" : ""}]"
+if {[llength $untied]} { fail "inputs of free spares not tied: [lrange $untied 0 4]" }
+if {[llength $open]} { fail "inputs of spares in use on no net: [lrange $open 0 4]" }
 if {[llength $unclocked]} { fail "flop clock pins not from dclk: [lrange $unclocked 0 4]" }
-if {[llength $connected]} { fail "outputs connected: [lrange $connected 0 4]" }
 if {[llength $loose]} { fail "cells that may move or change: [lrange $loose 0 4]" }
 
 # REACH
