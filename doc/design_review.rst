@@ -608,9 +608,10 @@ macro in every cycle, write_idle without the write-back's active), and the scrat
      - None in the bench. At the ports the release one or two dclk edges early only moves the rise of
        cmd_ready, which the interface bounds from above only (*Athyrium-LDPC engine interface*, section
        Resets). The hazard is an unsynchronized release, which a zero-delay simulation cannot show.
-     - Not covered. The synchronizer is declared to sign-off's crossing check (the reset entry for drst_n
+     - From release 1.3, run reset_d checks the release through SYNC_STATUS and fails on this mutant (row
+       M7.7). The synchronizer is also declared to sign-off's crossing check (the reset entry for drst_n
        and frst_n), which reads the design and not the mutants.
-     - open, accepted survivor
+     - covered (M7.7)
    * - M4.100
      - In lane 40 the min loop starts a new layer on every slot that carries the layer-first flag, valid
        or not (``ldpc_lane.sv`` line 112, ``min_valid`` stuck at 1 in ``new_layer``), so a bubble carrying
@@ -667,10 +668,15 @@ N of that draw.
        away (``ldpc_state_memory.sv`` line 68, bit 8 of the packing index's constant inverted). The
        check's note does not name the lane.
      - low
-     - None in this round. This is the class of M3.13, which the limits run covers in lanes 1 and 23 and
-       for the last slot of a word in lane 21 only.
-     - Not covered; listed under *Testbench*, section Limits, as faults in lanes that no vector reaches.
-     - open, known class
+     - None needed in the RTL. The lanes run reaches the class in every lane and at every slot of the
+       edge-sign word.
+     - The lanes run (lanes_limits and lanes_pins suites), which ``make check-lanes`` runs and counts (384 of
+       384 lanes and slots). It is not a sign-off run, so the sign-off mutant check does not see it. Scratch
+       copies in which one lane and slot takes the sign of the lane 32 away fail the lanes run and pass all
+       twelve sign-off runs: lane 40 slot 3 (from lane 8) fails lanes_limits cases 0, 3, 4, 6, 7, 9 and 11,
+       lane 55 slot 2 (from lane 23) lanes_limits cases 0, 1, 3, 4, 8, 9 and 11. A copy at lane 7 slot 0
+       fails limits case 3, a sign-off run.
+     - covered by a project check
    * - M5.22
      - The scoreboard never sets the pending bit of one column (``ldpc_scoreboard.sv`` line 25,
        ``set_column == COL_BITS'(c)`` stuck at 0).
@@ -683,11 +689,13 @@ N of that draw.
      - In lane 82, Q above +31 is not saturated (``ldpc_lane.sv`` line 50, the sign bit of the difference
        stuck at 1 in ``value > 7'sd31``), so it wraps to a negative value.
      - medium
-     - None in this round. Q passes +31 before saturation in 15 lanes of the twelve runs, and lane 82 is
-       not among those whose outcome depends on it.
-     - Not covered; listed under *Testbench*, section Limits. Turned words would move a saturating case
-       to lane 82 at the cost of one case a lane.
-     - open, known class
+     - None needed in the RTL. Turned error-cluster words put Q above +31 in every lane where the outcome
+       depends on it.
+     - The lanes run, in ``make check-lanes`` (96 of 96 lanes for Q above +31 and below -31, lane 26 below
+       -31 from pins case 7). A scratch copy whose lane 82 wraps Q above +31 fails lanes_limits case 11
+       and lanes_pins case 2, and passes all twelve sign-off runs. Copies at lanes 7, 44 and 93, and copies
+       that wrap Q below -31 in lanes 12 and 61, each fail the lanes run and pass all twelve sign-off runs.
+     - covered by a project check
    * - M5.96
      - In lane 37 the min loop starts a new layer on every slot that carries the layer-first flag
        (``ldpc_lane.sv`` line 112, ``min_valid`` stuck at 1 in ``new_layer``).
@@ -697,15 +705,18 @@ N of that draw.
      - covered, equivalent by argument
    * - M5.99
      - In lane 18 a new layer keeps the previous layer's second minimum as the bound for its own
-       (``ldpc_lane.sv`` line 116, ``new_layer`` stuck at 0 for ``base_min2``). The first magnitude below
-       15 pushes the stale value out, so the check's state is wrong only when all 25 of its edges have
-       magnitude 15. Its first edge then gets R of the stale minimum less the offset instead of 14, with
-       the same sign, on a variable whose \|Q\| is at least 15.
+       (``ldpc_lane.sv`` line 116, ``new_layer`` stuck at 0 for ``base_min2``). The check's state is wrong
+       only when all 25 of its edges have magnitude 15, and its first edge then gets R of the stale minimum
+       less the offset instead of 14.
      - low
-     - None in this round. No vector is built to meet that condition in lane 18, and whether it can change
-       an output was not worked out.
-     - Not covered, not shown equivalent.
-     - open, survivor
+     - None needed in the RTL. In a failed base decode of an error cluster such checks follow checks with a
+       smaller second minimum, and the reference model's candidate list and APP magnitudes change with the
+       stale value.
+     - The lanes run, in ``make check-lanes`` (96 of 96 lanes, none from the sign-off runs). A scratch copy
+       with the fault in lane 18 fails lanes_limits case 4 and passes all twelve sign-off runs. Copies in
+       lanes 3, 50 and 77 fail lanes_pins case 19, lanes_limits case 5 and lanes_pins case 26, and pass all
+       twelve sign-off runs.
+     - covered by a project check
 
 Findings of the recovery for release 1.2
 ----------------------------------------
@@ -818,7 +829,7 @@ Survivors of the draw with seed 20261229
 The draw with seed 20261229 (run mutants-7) was made once on the RTL of release 1.2 and the locked bench of
 commit 91e1094, and was not looked at before. It caught 28 of 30 and 17 of 20 in control logic, with one more
 proved equivalent by the check, so it passes. Its rows are M7.N for mutant N of that draw. With the bench locked,
-none was analysed in this release.
+none was analysed in release 1.2. Release 1.3 answers each of them (rows below, and runs/mutants-1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -832,35 +843,139 @@ none was analysed in this release.
      - status
    * - M7.5
      - Bit 4 of one pin position's compare in the APP pin override is stuck at 0 (``ldpc_app_memory.sv`` line
-       84), so a pin at some positions would land on another lane.
-     - not assessed
-     - None in this release.
-     - Not covered; pin positions are sampled by lane (*Testbench*, section Limits).
-     - open, survivor
+       84), so a pin at some positions would land on another lane or on none.
+     - low
+     - None needed in the RTL. Lanes_pins cases 28 to 123 turn a short rescue (cluster seed 80559,
+       max_iter 1, rescued by trial 7 with c0, c1 and c2 pinned) by each of 0 to 95 lanes, so that every pin
+       slot is held at every lane position. Lanes_pins case 27 turns trials case 13 by 16 lanes, which puts
+       c2 at lane position 84.
+     - The lanes run, in ``make check-lanes`` (pin 288 of 288 slot positions). A scratch copy whose c2
+       compare for lane 84 ignores bit 4 fails lanes_pins cases 27 and 56 (FAILED after 14 trials instead
+       of RESCUED) and passes all twelve sign-off runs. So do copies that drop bit 2 of c0's compare at
+       lane 85 (lanes_pins cases 27 and 98), bit 0 of c1's at lane 37 (cases 27 and 84), bit 1 of c0's at
+       lane 3 (case 112), bit 4 of c1's at lane 50 (case 97) and bit 3 of c2's at lane 91 (case 63). The
+       one-bit aliases (1,087 of 1,824 reached) are printed as a figure and do not fail the check.
+     - covered by a project check
    * - M7.7
-     - test_mode stuck at 1 at the bypass mux of the dclk reset synchronizer (``reset_sync.sv`` line 27), so
-       the reset pin drives the dclk reset directly, without its synchronizer.
-     - not assessed
-     - None in this release. Of the class of M4.25, which only moved cmd_ready's rise.
-     - Not covered.
-     - open, survivor
+     - In func mode the dclk reset bypass passes drst_n on as well (``reset_sync.sv`` line 27,
+       ``test_mode`` stuck at 1 at pin B2 of the bypass), so the dclk logic leaves reset at the first edge
+       after the pin rises, without the synchronizer. Assertion is unchanged. This is the mutant of M4.25.
+     - medium
+     - The release that *Athyrium-LDPC engine interface*, section Resets, specifies (two flops, taking
+       effect at the second or third edge after the pin), seen through SYNC_STATUS. Four dclk resets are
+       released where an fclk edge falls between the first and second dclk edges after the pin, and
+       SYNC_STATUS read from the next fclk edge must still show dclk_reset.
+     - Run reset_d, which fails on a scratch copy of the RTL with the mutant at all four releases
+       (SYNC_STATUS 0x00000001) and passes on the RTL. It answers M4.25 as well. The redraw of
+       seed 20261229 on the bench of commit 7c16f87 (mutants-10) caught mutant 7 in reset_d.
+     - covered
    * - M7.93
-     - ``!write & snapshot_word`` stuck at 1 in the AHB-Lite registers' ``snapshot_wait`` (``ahb_registers.sv``
-       line 111).
-     - not assessed
-     - None in this release.
-     - Not covered.
-     - open, survivor
+     - Every access whose data phase waits is held until the first snapshot after a reset has landed, not
+       only a read of a snapshot register (``ahb_registers.sv`` line 111, ``!write & snapshot_word`` stuck
+       at 1 in ``snapshot_wait``). A read of ID, CONFIG or SYNC_STATUS soon after an fclk reset takes extra
+       wait states.
+     - low
+     - Eight reads of ID, CONFIG and SYNC_STATUS back to back from the fourth fclk edge after an frst_n
+       pulse, each of which must take its one wait state (*Athyrium-LDPC engine interface*, section
+       Registers).
+     - Run reset_f, which fails on a scratch copy of the RTL with the mutant (the first read takes 4 wait
+       states) and passes on the RTL. The redraw of seed 20261229 on the bench of commit 7c16f87 (mutants-10) caught mutant
+       93 in reset_f.
+     - covered
    * - M7.98
-     - ``group_next[2:0] == 3'd7`` stuck at 1 in the unload gearbox's ``beat_ends_next`` (``unload_gearbox.sv``
-       line 54).
-     - not assessed
-     - None in this release.
-     - Not covered.
-     - open, survivor
+     - ``group_next[2:0] == 3'd7`` stuck at 1 in the unload gearbox's ``beat_ends_next``
+       (``unload_gearbox.sv`` line 54), so unl_ready falls whenever the output register is full, also before
+       a group that does not end a beat.
+     - none
+     - None needed. The gearbox only takes groups later, the credit FIFO of the unload holds them, and no
+       group or beat is lost. The interface fixes no latency for the decoded-data beats.
+     - Not killed. Clean case 0 unloaded with dec_ready held low for 12 cycles at each of its 33 beats
+       stalls the gearbox at every beat phase. A scratch copy with the fault passes all twelve sign-off
+       runs. The clean run, a sign-off run, fails copies with the phase 7, phase 2 or phase 5 term stuck
+       at 0, which load a beat into a full output register (the runs of commit 31a61e0 also caught those).
+     - open, accepted survivor
    * - M7.102
-     - ``pin_valid[2]`` stuck at 0 in the sequencer's ``if (planned == '0)`` (``ldpc_sequencer.sv`` line 282).
-     - not assessed
-     - None in this release.
-     - Not covered.
-     - open, survivor
+     - When a ranking ends with trials planned, the sequencer takes the pins of trial 1 with bit 2 of
+       pin_valid cleared (``ldpc_sequencer.sv`` line 282, ``pin_valid[2]`` stuck at 0 at the false input
+       of the ``planned == '0`` multiplexer).
+     - none
+     - None needed. Trial 1 pins c0 alone, so that bit is 0 in the design too.
+     - Equivalent, proved by ``make prove-mutants``: the design's and the mutant's sequencer, every input
+       free, agree on every output in every cycle, by induction with trial 0 holding no pin and the ranking
+       states holding trial 0. A bounded search first shows the mutated path taken (12 cycles), and the
+       proof fails on copies that clear bit 0 or set bit 2 there. The check's own proof did not settle it,
+       and it survives the redraw mutants-10.
+     - covered, equivalent
+
+Survivors of the draw with seed 20261226
+----------------------------------------
+
+The draw with seed 20261226 was made on the RTL of release 1.2 and the bench of commit 91e1094, and caught
+29 of 30 (one by a hang) and 15 of 20 in control logic. Its rows are M6.N for mutant N of that draw. Mutant
+101 (a decode past 32 iterations) and mutant 104 (the unload gearbox's ready) belong to the lane-level and
+gearbox work on the bench and have no row here. Three of the others were followed in a scratch simulation
+of the twelve runs of the bench below (689,996 dclk cycles out of reset), in which a copy of the RTL computed each
+mutant's register beside the design's and counted the cycles in which the two differ where the design
+reads them. Each count is nonzero for a shadow that is deliberately wrong, and the scratch copy is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M6.20
+     - A scoreboard bit is cleared in every cycle in which its own clear does not arrive
+       (``ldpc_scoreboard.sv`` line 27, ``clear_valid && clear_column == c`` inverted), so it lasts one
+       cycle after its set, and longer only if the clear comes in the very next cycle.
+     - none
+     - None needed, by the argument of M4.5. A column's clear comes from its write-back, many cycles after
+       its set, so the mutant's pending bits are a subset of the design's. lookup_busy stays 0 in both,
+       and write_idle is covered by the issue control's and the write-back's active.
+     - Equivalent by argument, no tool proof. In the scratch simulation no bit was set in the mutant's copy
+       and clear in the design's, and lookup_busy and write_idle computed from the copy equalled the
+       design's in every cycle, although any_pending differed in 12,221. Bits that are never cleared change
+       write_idle in 191,232 cycles.
+     - covered, equivalent by argument
+   * - M6.90
+     - The layer number of the slot at issue is also updated in cycles in which issue does not advance or
+       no run is active (``ldpc_issue.sv`` line 90, ``advance && a_valid`` stuck at 1 for a_layer).
+     - none
+     - None needed. The number changes only at a layer's last edge, and clears at a run's last slot. Issue
+       is held only at an iteration boundary, while the third slot of the next iteration waits, because
+       the scoreboard never holds it (M4.5). A run stops at its last slot, which clears the number, or at
+       a kill during that hold. The mutant's number therefore never differs from the design's.
+     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's a_layer equalled the
+       design's in every cycle after the first run start. A copy that steps at every advance, whatever the
+       edge, differed in 445,727 cycles.
+     - covered, equivalent by argument
+   * - M6.102
+     - The edge-sign read is also made for the slots of parity and ranking passes (``ldpc_issue.sv`` line
+       237, ``stage[0].decode`` stuck at 1 in ``sign_read``). A pass has one iteration, so this is one
+       more read of sign word 0 at its last slot, which every lane then loads into its R_old sign buffer.
+     - none
+     - None needed. A pass never reads R_old. The next decode reads it only from its second iteration, and
+       its own read at the last slot of the first iteration loads the buffers again before that. The extra
+       read takes slot position 3 of the four-slot cycle, which no other operation on the state macros
+       uses, and leaves their contents unchanged.
+     - Equivalent by argument, no tool proof. In the scratch simulation sign_read differed in 635 cycles,
+       each an extra load, and no lane read R_old while its last load was an extra one. Counting every
+       load as extra gives 206,349 such reads.
+     - covered, equivalent by argument
+   * - M6.107
+     - LAST_STATUS.result follows the status result in every cycle but a status transfer
+       (``status_counters.sv`` line 88, ``status_transfer`` inverted for last_result). It shows a
+       codeword's result once the sequencer has decided it, before the status is transferred, beside the
+       tag, trial and iterations of the status before.
+     - low
+     - A DECODED codeword after a LOAD_ERROR, with its status held back by the scheduler for 2.1 us, longer
+       than the snapshot bound, and LAST_STATUS read before the transfer (*Athyrium-LDPC engine
+       interface*, section LAST_STATUS).
+     - Run ahb, which fails on a scratch copy of the RTL with the mutant (LAST_STATUS 0x8000000c for
+       0x8000030c) and passes on the RTL. The same draw on the bench of commit 7c16f87
+       (mutants-9) caught mutant 107 in ahb.
+     - covered

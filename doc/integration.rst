@@ -99,18 +99,22 @@ Pin placement
      -
 
 Every bus runs with its bit 0 first, eastward on the north and south edges and southward on the west edge.
-A floorplan check in CI holds the sides and the order, and passed on release 1.2. The positions below are
-those of the abstract of run release-3.
+A floorplan check in CI holds the sides and the order. From release 1.3 on, every pin's layer, shape and place
+come from the pin plan ``flow/pin_plan.txt``, which was generated from release 1.1's layout, and
+``make check-pins`` compares the final DEF with it. Release 1.3's 836 pins equal release 1.1's, and the
+positions below are theirs.
 
 * North pins alternate between M5 and M7, 335 on each, from x = 2.35 um to 300.58 um, about 0.446 um
   apart.
 * West pins alternate between M4 and M6, 63 on each, from y = 101.44 um (cmd_valid) down to 51.17 um
   (ahb_hrdata[31]). Command and status take the part above y = 85.8 um, AHB-Lite the part below.
-* South pins are on M5, from x = 193.20 um (scan_in[0]) to 214.94 um (test_mode), over and beside the
-  middle state macro. dclk is at x = 211.97 um and fclk at 212.54 um. The floorplan places them by that
-  macro, so they moved 49.68 um east from release 1.1's positions (143.52 to 165.26 um) when the macro moved
-  to the fourth gap of the APP row. The north and west pins and the supply pins are where release 1.1 has
-  them.
+* South pins are on M5, from x = 143.52 um (scan_in[0]) to 165.26 um (test_mode). dclk is at x = 162.29 um
+  and fclk at 162.86 um.
+
+Release 1.2 is the one deviation. Its floorplan placed the 38 south pins by the middle state macro, so they
+stood 49.68 um east of these (x = 193.20 to 214.94 um, dclk at 211.97 um) when that macro moved to the fourth
+gap of the APP row. Its north, west and supply pins are those of the other releases. A top that took release
+1.2's LEF moves its south connections back for release 1.3.
 
 Power
 =====
@@ -345,33 +349,40 @@ Metal-only changes
 ==================
 
 The base layers hold 79 groups of spare cells (see *Athyrium-LDPC engine specification*, section Floorplan),
-so a later functional fix can be made in the metal and via layers alone, without a new set of base masks. A
-group holds inverters, NAND2, NOR2, AOI21, OAI21, AO22 and XOR2 gates, a buffer and two DFFHQNx1 flops. The
-gate inputs and flop D pins are tied to the group's TIEHI and TIELO cells, the outputs are open, and the flop
-clock pins are on dclk leaf nets. Every spare and tie cell is fixed and untouchable. A change is made as
-follows:
+so a later change can be made in the metal and via layers alone, without a new set of base masks. A group
+holds inverters, NAND2, NOR2, AOI21, OAI21, AO22 and XOR2 gates, a buffer and two DFFHQNx1 flops. The gate
+inputs and flop D pins are tied to the group's TIEHI and TIELO cells, the outputs are open, and the flop clock
+pins are on dclk leaf nets. Every spare and tie cell is fixed and untouchable.
 
-#. The RTL change stands as a patch in ``eco/`` that make applies to a copy, so the released RTL and scripts
-   still rebuild the released database. The patched copy is synthesized, and the netlist patch is read off
-   its difference with the released netlist, register names matching.
-#. The patch's gates are mapped onto spare cells of the groups nearest the logic they join. The cells of a
-   group are named ``spare_COLUMN_ROW_INDEX`` by its grid square, or ``spare_COLUMN_ROW_farN_INDEX`` for a
-   group placed for far flops, and the DEF gives their places.
-#. A script on the ECO stage's routed database disconnects each spare input that the patch uses from its tie
-   net and connects it to its signal net, connects the spare outputs, and moves the loads that the patch
-   takes over. No cell is added, removed, moved or resized. A spare flop for an fclk register moves its clock
-   pin to the leaf net of a nearby fclk flop.
-#. Only the nets whose pins changed lose their wires, and the fill stays. Global routing runs incrementally
-   over them and the detailed router routes them. Where it stops on pin access of an untouched net, that net's
-   wires are removed as well and the route is run again.
-#. The layout is extracted and timed at both corners. A spare flop takes the skew of its leaf, so its hold
-   path is checked like any other.
+Release 1.3 was made this way. The metal stage (``flow/metal.tcl``, ``make metal``) reads the ECO stage's
+routed database of release 1.2 and:
 
-The change has a sign-off configuration of its own with the release's limits, the resynthesized netlist as
-the synthesized one for the equivalence check, and a ``[frozen]`` table whose start is the released DEF and
-which keeps ``base_layers``, ``pins`` and ``outline``. Sign-off then fails if any cell, filler or tap has been
-added, removed or moved, so the change goes to the metal masks only. A patch that cannot be made from the
-groups within reach of its logic needs a base-layer change instead.
+#. Moves every pin whose shapes differ from the pin plan to the plan's layer, shape and place. A supply pin or
+   a pin with more than one shape that differs stops the stage.
+#. Pads the listed flops' D paths from spare cells. For each flop it queries the database for the nearest
+   group within the spares' reach of 25 um that has a free spare buffer, then two inverters, an AO22, two
+   NAND2 or two NOR2 gates, in that order. Every input of the spare leaves its tie net for the signal, its
+   output drives a new net, and the flop's D pin moves onto that net. The spare keeps its place and stays fixed.
+#. Removes the wires of every net whose pins changed (the nets of moved pins, the signal nets of the pads and
+   the tie nets that lost pins) inside an incremental global route, and the detailed router connects them among
+   the wires that stay. In release 1.3 that was 69 nets, and the router touched 135 in all, with no violation,
+   in about four minutes on eight threads.
+#. Stops if any cell other than a spare was added, removed, moved or changed, then extracts the wires, times
+   both modes at both corners, and writes the database, DEF, GDS with fill, netlist and the SDC of both modes.
+
+Sign-off judges the result by the ``[frozen]`` table of ``signoff/ldpc_engine.toml``. Its start is the ECO
+stage's DEF, and it keeps the ports, netlist, clock tree, logic, placement, base layers, pin order and outline,
+except for the spare cells used and the flops behind them, each listed by name. ``make check-pins`` holds every
+pin to the plan. Run metal-1 shows why a pin move needs timing care: the longer clock root cost 0.8 ps of hold
+on the north inputs, which the pads repaired (runs/metal-1.rst).
+
+A functional fix would add two steps that release 1.3 did not need. The RTL change is synthesized, and the
+changed registers' fan-in cones are read off the new netlist (register names match) and mapped onto spare gates
+of the groups nearest the logic they join, connected by the same query and rewiring. Sign-off's ``files.synth``
+then names the resynthesized netlist, so that the equivalence check compares the layout with it. A spare flop
+for an fclk register needs its clock pin moved to the leaf net of a nearby fclk flop. A patch that the groups
+within reach cannot hold needs a base-layer change instead. The stage does not handle a detailed route that stops
+on pin access of an untouched net; that was not met in release 1.3.
 
 Partners
 ========

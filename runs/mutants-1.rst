@@ -29,6 +29,9 @@ mutants-5    20261224      25 of 30        18 of 20           17 min     2, 5, 8
 mutants-6    20261225      26 of 30        18 of 20           17 min     3, 5, 22, 31 and 96, 99 (bench of 2680da1)
 signoff-12   default       29 of 30        18 of 20           in run     23, and 96, 105 (control; release 1.2 RTL)
 mutants-7    20261229      28 of 30        17 of 20           16 min     5, 7 and 93, 98, 102 (release 1.2 RTL, bench of 91e1094)
+mutants-8    20261226      29 of 30        15 of 20           23 min     20 and 90, 101, 102, 104, 107 (release 1.2 RTL, bench of 91e1094)
+mutants-9    20261226      29 of 30        16 of 20           20 min     20 and 90, 101, 102, 104 (release 1.2 RTL, bench of 7c16f87)
+mutants-10   20261229      29 of 30        18 of 20           17 min     5 and 98, 102 (release 1.2 RTL, bench of 7c16f87)
 ============ ============= =============== ================== ========== ========================================
 
 In mutants-2 every survivor of the release 1.0 draw but 27 failed a run: 2, 3 and 6 in pins, 28 and 99 in test_mode,
@@ -149,3 +152,57 @@ in the check's words:
 None of them lies in the wrappers that this release changed. They were not analysed in this release, since the
 bench is locked; their rows M7.N in *Athyrium-LDPC engine design review* are open.
 
+Release 1.3: draws with seeds 20261226 and 20261229
+---------------------------------------------------
+
+The draw mutants-8, with seed 20261226, was made once on the RTL of release 1.2 and the bench of commit
+91e1094, with ``signoff run signoff/ldpc_engine.toml --only mutants --seed 20261226 -j 4`` beside other work
+on the machine, and is recorded as it came out. It passes the bar::
+
+    PASS  mutants      2 of 2 items passed, 1390 s
+
+with 29 of 30 caught (one of them by a hang) and 15 of 20 in control logic. Its survivors, in the check's
+words:
+
+* 20: ``ldpc_scoreboard.sv`` line 27, ``clear_valid && clear_column == COL_BITS'(c)`` inverted, in the logic
+  of ``pending_q``
+* 90 (control): ``ldpc_issue.sv`` line 90, ``advance && a_valid`` stuck at 1 as the condition of
+  ``end else if (advance && a_valid) begin``, in the logic of ``a_layer``
+* 101 (control): ``ldpc_issue.sv`` line 77, ``a_iteration[5]`` stuck at 0
+* 102 (control): ``ldpc_issue.sv`` line 237, ``stage[311]`` stuck at 1 in ``stage[0].valid & stage[0].decode``,
+  in the logic of ``sign_read``
+* 104 (control): ``unload_gearbox.sv`` line 63, ``beat_ends_next`` stuck at 1 in ``!beat_ends_next``, in the
+  logic of ``unl_ready``
+* 107 (control): ``status_counters.sv`` line 88, ``status_transfer`` inverted as the condition of
+  ``end else if (status_transfer) begin``, in the logic of ``last_result``
+
+Mutant 25 of this draw (the clock pin of a V2C FIFO macro's clock gate stuck at 0) was caught by the clean
+run. The rows M6.N of *Athyrium-LDPC engine design review* give each survivor's answer, and rows M7.7, M7.93
+and M7.102 those of mutants-7. Three checks were added to the bench, each seen failing on a scratch copy of
+the RTL with its mutant and passing on the RTL: LAST_STATUS while a status is held back (ahb, mutant 107),
+dclk resets released beside an fclk edge with SYNC_STATUS read at the next one (reset_d, M7.7 and M4.25)
+and plain register reads before the first snapshot after an fclk reset (reset_f, M7.93). ``make
+prove-mutants`` proves M7.102 equivalent. Mutants 20, 90 and 102 are equivalent by argument, with a scratch
+simulation of the twelve runs in which each mutant's register never differed from the design's where the
+design reads it. Mutants 101 and 104, and M7.5 and M7.98, are in the classes of the lane-level and gearbox
+work on the bench and were not analysed here.
+
+The same draw on the bench of commit 7c16f87 (mutants-9, ``-j 4`` beside other work) caught 107 in ahb and passes with
+29 of 30 and 16 of 20::
+
+    PASS  mutants      2 of 2 items passed, 1229 s
+
+The draw with seed 20261229 on the bench of commit 7c16f87 (mutants-10, ``-j 4`` beside other work) caught mutant 7 in
+reset_d and 93 in reset_f, and passes with 29 of 30 and 18 of 20, with one more proved equivalent by the
+check::
+
+    PASS  mutants      2 of 2 items passed, 1039 s
+
+Its survivors are 5 and 98, left to the lane-level and gearbox work, and 102, which ``make prove-mutants``
+proves equivalent and the check's own proof did not settle.
+
+With the new checks, bench checks took 37.0 s for the twelve runs at a load average of 4 to 7, and 44.3 and
+43.6 s at 9 to 13, over the 40 s aim, against 32.7 and 38.5 s for the bench of commit 91e1094 in the same
+conditions. The checks add about 4,100 dclk cycles, nearly all in ahb, and most of each difference lay in
+runs that did not change. Not run: gate-level simulation of the new checks (no netlist in this build) and
+coverage.
