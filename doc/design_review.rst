@@ -817,11 +817,23 @@ in the order of the specification's recovery plan (section Power).
        of the APP row moved them 49.68 um east (dclk from x = 162.29 to 211.97 um), where release 1.2 was to
        keep release 1.1's pins. The floorplan check holds sides and order, not positions, and passed.
      - medium
-     - None in this release. The fix is to place the south pins by the die's centre rather than by the macro,
-       and it needs another layout, sign-off and release run.
-     - The pin comparison of the ECO stage's DEF with spares-2's: 796 of 834 signal pins and the supply pins
-       unchanged, the 38 south pins moved (runs/release-3.rst).
-     - open
+     - Release 1.3 moves the 38 pins back to release 1.1's places by a metal-only change on release 1.2's
+       layout (the metal stage), from a pin plan generated from spares-2's DEF. The floorplan still places
+       them by the macro, and the specification's floorplan section names the pin plan as their source.
+     - ``make check-pins``, which fails on release 1.2's DEF (38 pins differ) and passes on the metal stage's;
+       ``scripts/compare_pins.py`` against spares-2's DEF finds 0 moved (runs/metal-1.rst).
+     - covered
+   * - P11
+     - The pins of P10, put back on release 1.2's layout, lengthen the dclk root by about 5 um. The capture
+       clock of an input flop then comes about 2 ps later at FF, and the port budgets' reference register,
+       launched without common path credit, moves by less, so sign-off read hold on north inputs down to
+       +2.2 ps (run metal-1), below release 1.2's +3.0 ps.
+     - medium
+     - The metal stage pads the 23 input paths that read below 4.5 ps from spare cells of the nearest groups
+       (buffers, inverter pairs and gates with every input on the signal), with no cell added or moved.
+     - Sign-off's slack and frozen checks on run metal-3: hold +3.2 ps at FF on an internal path, every port
+       path above +4.0 ps, frozen 9 of 9 with the 54 listed changes (runs/metal-1.rst).
+     - covered
 
 Survivors of the draw with seed 20261229
 ----------------------------------------
