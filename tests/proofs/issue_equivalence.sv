@@ -114,10 +114,11 @@ module issue_equivalence
   end
 
   // INDUCTION STRENGTHENING
-  // Two mutants are proved with these assertions. One loads max_iter_q in every cycle: the copies then
-  // differ only while the issue control is idle, and a command, the only source of a new value, is taken
-  // only then. The other marks more slots fresh: only a kill reads the flag, and at a kill every valid slot
-  // in stages 0 to 2 was issued after the iteration's last slot, so the original marks it fresh too.
+  // The mutants fall into two groups. One loads max_iter_q in every cycle: the copies then differ only
+  // while the issue control is idle, and a command, the only source of a new value, is taken only then.
+  // The others mark more slots fresh or drop more slots at a kill: only a kill reads the flag, and at a kill
+  // every valid slot in stages 0 to 2 was issued after the iteration's last slot, so the original marks it
+  // fresh too.
   function automatic logic last_slot(slot_meta_t slot);
     return slot.valid && slot.decode && slot.layer_last && slot.layer == LAYER_BITS'(LAYERS - 1);
   endfunction
@@ -134,10 +135,12 @@ module issue_equivalence
   (* keep *) logic settings_differ;
   (* keep *) logic pending_differ;
   (* keep *) logic kill_differ;
+  (* keep *) logic flag_differ;
 
   assign settings_differ = u_mutant.max_iter_q != u_original.max_iter_q;
   assign pending_differ = u_mutant.decision_pending != u_original.decision_pending;
   assign kill_differ = u_mutant.kill & !u_mutant.stage[1].fresh;
+  assign flag_differ = u_mutant.kill & (u_mutant.stage[1].fresh != u_original.stage[1].fresh);
   assign issue_idle = !original.active & !original.fire;
 
   always_comb begin

@@ -12,7 +12,9 @@ module issue_reach
     .cand_count (4'd0), .unl_done (1'b1), .lookup_busy (1'b0), .layer_bad (1'b0), .flip_diff (1'b0)
   );
 
-  always_comb
+  always_comb begin
     kill_reached : assert (!u_pair.kill_differ);
+    flag_reached : assert (!u_pair.flag_differ);
+  end
 
 endmodule

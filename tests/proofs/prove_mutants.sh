@@ -184,3 +184,38 @@ grep -q 'Induction step proven: SUCCESS' "$out/issue_kill.log" || {
   exit 1
 }
 echo "PROOF scoreboard set stopped by every kill: equivalent"
+
+# The fourth mutant holds the fresh flag of stage 1 at 1, so that a kill drops the slot in stage 1 from both the
+# scoreboard set and stage 2. The flag goes on down the pipeline, where nothing reads it. The copy sets the flag at
+# every edge, reset included, which differs from the stuck register only at the zero start, where stage 1 is
+# empty. As for the third mutant, one converging decode shows a kill that meets stage 1 unmarked.
+mutant=$out/ldpc_issue_fresh.sv
+sed -e 's/^module ldpc_issue$/module ldpc_issue_mutant/' \
+    -e '/^        stage\[s\] <= stage\[s-1\];$/{n;s/$/\n    stage[1].fresh <= 1'"'"'b1;/}' \
+    "$issue" > "$mutant"
+mutant_lines "$issue" "$mutant" 2
+
+fresh_design="read_slang rtl/ldpc_pkg.sv rtl/ldpc_core_pkg.sv $issue_design $mutant tests/proofs/issue_equivalence.sv"
+if "$yosys" -q -l "$out/issue_fresh_reach.log" -p "$fresh_design tests/proofs/issue_reach.sv --top issue_reach; \
+  hierarchy -top issue_reach; proc; flatten; memory; opt_clean; chformal -lower; dffunmap; \
+  sim -clock clk -zinit -n 400 -assert" > /dev/null 2>&1; then
+  echo "FAIL: no kill with stage 1 unmarked in 400 cycles of one decode, log $out/issue_fresh_reach.log"
+  exit 1
+fi
+if ! grep -q 'Assertion issue_reach.flag_reached .* failed' "$out/issue_fresh_reach.log" \
+   || [ "$(grep -c '^Failed assertion' "$out/issue_fresh_reach.log")" -ne 1 ]; then
+  echo "FAIL: the decode of $out/issue_fresh_reach.log did not end at the kill alone"
+  exit 1
+fi
+
+if ! "$yosys" -q -l "$out/issue_fresh.log" -p "$fresh_design --top issue_equivalence; \
+  hierarchy -top issue_equivalence; proc; flatten; memory; opt_clean; chformal -lower; dffunmap; \
+  sat -tempinduct -prove-asserts -set-init-zero -maxsteps 4 -verify" > /dev/null; then
+  echo "FAIL: issue_fresh mutant not proved equivalent, log $out/issue_fresh.log"
+  exit 1
+fi
+grep -q 'Induction step proven: SUCCESS' "$out/issue_fresh.log" || {
+  echo "FAIL: no induction result in $out/issue_fresh.log"
+  exit 1
+}
+echo "PROOF fresh flag of stage 1 held at 1: equivalent"
