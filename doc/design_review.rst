@@ -922,11 +922,11 @@ none was analysed in release 1.2. Release 1.3 answers each of them (rows below, 
 Survivors of the draw with seed 20261226
 ----------------------------------------
 
-The draw with seed 20261226 was made on the RTL of release 1.2 and the bench of commit 91e1094, and caught
-29 of 30 (one by a hang) and 15 of 20 in control logic. Its rows are M6.N for mutant N of that draw. Mutant
-101 (a decode past 32 iterations) and mutant 104 (the unload gearbox's ready) belong to the lane-level and
-gearbox work on the bench and have no row here. Three of the others were followed in a scratch simulation
-of the twelve runs of the bench below (689,996 dclk cycles out of reset), in which a copy of the RTL computed each
+The draw with seed 20261226 was made on the RTL of release 1.2 and the bench of commit 91e1094 (run mutants-8),
+and caught 29 of 30 (one by a hang) and 15 of 20 in control logic. Its rows are M6.N for mutant N of that draw.
+Redrawn on the bench of commit d4b5929 (mutants-12), it caught 101 in limits and 107 in ahb, and 20, 90, 102 and
+104 survive. Three of them were followed in a scratch simulation of the twelve runs of the bench of commit
+7c16f87 (689,996 dclk cycles out of reset), in which a copy of the RTL computed each
 mutant's register beside the design's and counted the cycles in which the two differ where the design
 reads them. Each count is nonzero for a shadow that is deliberately wrong, and the scratch copy is not kept.
 
@@ -991,3 +991,151 @@ reads them. Each count is nonzero for a shadow that is deliberately wrong, and t
        0x8000030c) and passes on the RTL. The same draw on the bench of commit 7c16f87
        (mutants-9) caught mutant 107 in ahb.
      - covered
+   * - M6.101
+     - Bit 5 of the issue control's iteration count ``a_iteration`` stuck at 0 (``ldpc_issue.sv`` line 77),
+       so no attempt counts past iteration 31 and a decode with max_iter above 32 never ends.
+     - medium
+     - None needed in the RTL. Limits case 33 runs a noisy codeword for exactly 33 iterations.
+     - The limits run, a sign-off run, so the sign-off mutant check sees it. A scratch copy with the bit
+       stuck at 0 fails limits case 33 (no status within 66,400 cycles), passes the other eleven sign-off
+       runs, and passed all twelve runs on the vectors of commit 31a61e0. Stuck at 1, the count jumps past
+       32 after the first iteration, and the old runs already failed it (noisy case 0 reports 34 iterations
+       for 2).
+     - covered; the redraw mutants-12 caught mutant 101 in limits
+   * - M6.104
+     - ``beat_ends_next`` stuck at 1 in the unload gearbox's ``!beat_ends_next`` (``unload_gearbox.sv`` line 63,
+       the logic of unl_ready), so unl_ready falls whenever the output register will be full, also before a
+       group that does not end a beat.
+     - none
+     - None needed. As with M7.98, the gearbox only takes groups later, the unload's credit FIFO holds them,
+       and no group or beat is lost. The interface fixes no latency for the decoded-data beats.
+     - Not killed: the redraw mutants-12 ran the twelve sign-off runs on it, among them the clean run with
+       dec_ready held low at each of the 33 beats, and every beat and status was checked and passed.
+     - open, accepted survivor (latency only)
+
+Survivors of the draw with seed 20261230
+----------------------------------------
+
+The draw with seed 20261230 (run mutants-11) was made once on the RTL of release 1.2 and the bench of commit
+d4b5929, and caught 25 of 30, below the bar of 26, with one more set aside by the check, and 18 of 20 in control
+logic. Its rows are M11.N for mutant N of that draw. Five of them were followed in a scratch simulation of the
+twelve runs of the bench of commit 2aeffb0 (709,328 dclk cycles out of reset), in which a copy of the RTL computed
+each mutant's register or macro contents beside the design's and counted the cycles in which the two differ where
+the design reads them. Each count is nonzero for a shadow that is deliberately wrong, and the scratch copy is not
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M11.4
+     - The fresh flag of issue stage 1 is stuck at 1 (``ldpc_issue.sv`` line 197, ``stage[298]``), so a kill
+       drops the slot in stage 1 from the scoreboard set and from stage 2 whether or not it is fresh, and
+       stages 2 to 6 carry the flag set. M4.2 had the same bit stuck only where set_valid reads it (line 214),
+       so this mutant is analysed on its own.
+     - none
+     - None needed. A kill follows the decision on an iteration's last slot, and every valid slot in stages 0
+       to 2 was issued after that slot, so the design marks it fresh and drops it too. Nothing reads the flag
+       in stages 2 to 6.
+     - Equivalent, proved by ``make prove-mutants`` with the wrapper of M3.11: all outputs and every stage field
+       but the flag (and the flip rule of an empty slot) agree in every cycle. A simulation of one converging decode first shows a kill that meets
+       stage 1 empty and unmarked, where the mutant's flag differs. The proof fails on a copy that holds the
+       flag at 0, which keeps a valid stage-1 slot through the kill of a two-iteration decode that converges
+       after its first and so changes set_valid. In the scratch simulation stage 1 held a valid slot at 51 of
+       the 62 kills, each of them fresh, and was empty at the other 11.
+     - covered, equivalent
+   * - M11.11
+     - The scoreboard never sets the pending bit of one column (``ldpc_scoreboard.sv`` line 25,
+       ``set_column == COL_BITS'(c)`` stuck at 0). This is the mutant of M5.22, on the same line and signal.
+       Neither draw's note names the column.
+     - none
+     - None needed, by the argument of M4.5 and M5.22. The mutant's pending bits are a subset of the design's,
+       lookup_busy stays 0 in both, and write_idle is covered by the issue control's and the write-back's
+       active.
+     - Equivalent by argument, no tool proof. The scratch simulation covered every column at once. lookup_busy
+       was never 1, and write_idle computed with no pending bit at all equalled the design's in every cycle,
+       although any_pending was 1 in 287,028 cycles. Bits that are never cleared change write_idle in 195,642
+       cycles.
+     - covered, equivalent by argument
+   * - M11.19
+     - The write enable of V2C FIFO macro 0 is stuck at 1 (``sram_sp_64x256.sv`` line 23, pin we_in), so each
+       FIFO read also writes the staged word into the pair being read. This is the fault of mutant 27 of the
+       release 1.0 draw (row M27), now behind the wrapper's clock gate, which opens in exactly the cycles of
+       the chip enable.
+     - none
+     - None needed, by the argument of M27. The macro model returns the old word in a write cycle, and the pair
+       that the extra write overwrites has just been read. It is written again before its next read, since
+       reads follow writes in order, fewer than 64 pairs wait and a run start sets both pointers to 0.
+     - Equivalent by argument under the macro model's read-during-write behavior, no tool proof. In the scratch
+       simulation a copy of macro 0 written at every access gave the design's word in all 233,234 reads that
+       the FIFO takes (no read of a pair never written). Its contents differed from the design's macro, as
+       its read register showed in 243,007 other cycles. A model that returns the new word in a write cycle
+       differs in 232,267 of the reads.
+     - open: equivalent under the model
+   * - M11.20
+     - The reset value of the flip memory's read_q is 1 (``ldpc_flip_memory.sv`` line 49), so the three
+       flip-history macros are read at every dclk edge in reset and at the first edge after it, at whatever
+       column the read address register holds.
+     - none
+     - None needed. A read changes no macro contents. Every user of the flip register (the tracker at issue
+       stage 2, a flag clear, the ranking and the unload) takes it two cycles after a read of its own, which
+       replaces the extra read's data.
+     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's flip register, computed
+       from the macro contents beside the design's, differed in 5,865 cycles after 2,230 extra reads (runs
+       reset_d and test_mode), and in none of the 474,863 cycles in which a user took it. A shadow that reads
+       the next column instead differs in 471,753 of them. The check did not set this mutant aside.
+     - covered, equivalent by argument
+   * - M11.29
+     - The write enable of state macro 1 is stuck at 1 (``sram_sp_256x128.sv`` line 23, pin we_in), so each
+       edge-sign read and state prefetch for lanes 32 to 63 also writes the word that the data register holds
+       into the word being read.
+     - none
+     - None needed. The macro model returns the old word in a write cycle, and every word that is read is
+       written again before its next read. An edge-sign word is written 9 slots after its read (words 73 and
+       74 at slots 0 and 4 of the next iteration), and a layer's state words are prefetched in the layer
+       before it and stored in the layer after it. In a run's first iteration no word is read before it is
+       written there.
+     - Equivalent by argument under the macro model's read-during-write behavior, no tool proof. In the scratch
+       simulation a copy of macro 1 written at every access gave the design's word in all 73,723 reads (no
+       read of a word never written). Its contents differed from the design's macro, as its read register
+       showed in 119,536 other cycles. A model that returns the new word in a write cycle differs in 72,214
+       of the reads.
+     - open: equivalent under the model
+   * - M11.96
+     - LAST_STATUS.trial follows the status trial in every cycle but a status transfer (``status_counters.sv``
+       line 88, ``status_transfer`` inverted for last_trial). It shows a held-back status's trial beside the
+       tag and result of the status before. This is the fault of M6.107 in the trial field. The held-back
+       status of the ahb run was a DECODED codeword, whose trial 0 matched the status before.
+     - low
+     - A codeword rescued by trial 2 behind a status of trial 0, its status held back at sts_ready for longer
+       than the snapshot bound (2 us), and LAST_STATUS read before the transfer (*Athyrium-LDPC engine
+       interface*, section LAST_STATUS).
+     - Run ahb from commit 2aeffb0, which fails on a scratch copy of the RTL with the mutant (LAST_STATUS
+       0x8001200d for 0x8001000d) and passes on the RTL. No draw has run on that bench yet.
+     - covered
+   * - M11.101
+     - In the fclk half of the crossing reset, a round left pending by a reset starts only while the dclk
+       acknowledge, as synchronized into fclk, is still high (``crossing_reset.sv`` line 40,
+       ``!peer_acknowledge_sync`` inverted). No earlier draw had this line. M3.102 is line 34 of the dclk half,
+       and M24 and the default draw's 23 are line 52.
+     - low
+     - None. The condition matters only when the fclk half leaves reset with its round pending and no request
+       raised. That needs the previous round's acknowledge high at every edge of the reset. fclk sees that
+       acknowledge high for at most two edges after its request falls, and each reset pin must stay low for
+       at least 7.5 ns, three fclk cycles (*Athyrium-LDPC engine interface*, section Resets). A shorter frst_n
+       pulse in that window leaves the mutant's fclk half in reset for good, so cmd_ready stays low and
+       SYNC_STATUS.config_pending stays 1, while the design recovers.
+     - Not equivalent, and not reachable within the interface. A scratch run in a copy of the bench (not kept)
+       released a first frst_n pulse and started a second one after each delay from 0 to 39.75 ns, in
+       0.25 ns steps. Each pair was followed by a CONFIG write. With second pulses of 7.5 ns the design and
+       the mutant pass all 160 pairs, and the design never left reset in that state. With pulses of 5.0 ns,
+       below the minimum, the design passes and met the state 11 times. The mutant fails 9 pairs there
+       (cmd_ready still low 1,100 ns after the reset). In the twelve runs the state never arose in the fclk
+       half.
+     - open, accepted survivor

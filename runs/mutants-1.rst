@@ -32,6 +32,8 @@ mutants-7    20261229      28 of 30        17 of 20           16 min     5, 7 an
 mutants-8    20261226      29 of 30        15 of 20           23 min     20 and 90, 101, 102, 104, 107 (release 1.2 RTL, bench of 91e1094)
 mutants-9    20261226      29 of 30        16 of 20           20 min     20 and 90, 101, 102, 104 (release 1.2 RTL, bench of 7c16f87)
 mutants-10   20261229      29 of 30        18 of 20           17 min     5 and 98, 102 (release 1.2 RTL, bench of 7c16f87)
+mutants-11   20261230      25 of 30        18 of 20           23 min     4, 11, 19, 20, 29 and 96, 101 (release 1.2 RTL, bench of d4b5929)
+mutants-12   20261226      29 of 30        17 of 20           29 min     20 and 90, 102, 104 (release 1.2 RTL, bench of d4b5929; redraw)
 ============ ============= =============== ================== ========== ========================================
 
 In mutants-2 every survivor of the release 1.0 draw but 27 failed a run: 2, 3 and 6 in pins, 28 and 99 in test_mode,
@@ -206,3 +208,62 @@ With the new checks, bench checks took 37.0 s for the twelve runs at a load aver
 conditions. The checks add about 4,100 dclk cycles, nearly all in ahb, and most of each difference lay in
 runs that did not change. Not run: gate-level simulation of the new checks (no netlist in this build) and
 coverage.
+
+Release 1.3: fresh draws
+------------------------
+
+The lanes run is a project check, so the draws below run the twelve sign-off runs only. Each was made once,
+beside other work on the machine, and is recorded as it came out. Seed 20261230 ran on the bench of commit
+d4b5929, and seeds 20261231 and 20270102 on that of commit 2aeffb0, which adds the check that answers its
+mutant 96.
+
+Seed 20261230
+~~~~~~~~~~~~~
+
+The draw mutants-11, with seed 20261230, was made once on the RTL of release 1.2 and the bench of commit
+d4b5929, with ``signoff run signoff/ldpc_engine.toml --only mutants --seed 20261230 -j 4``, and is recorded as it
+came out. It fails the bar::
+
+    FAIL  mutants      1 of 2 items passed, 1400 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+with 25 of 30 caught against 26, and 18 of 20 in control logic. The check set mutant 24 aside (the test enable
+of a prefetch clock gate in the check-state register file) and redrew it. Its survivors, in the check's words:
+
+* 4: ``ldpc_issue.sv`` line 197, ``stage[298]`` stuck at 1 (the fresh flag of issue stage 1)
+* 11: ``ldpc_scoreboard.sv`` line 25, ``set_column == COL_BITS'(c)`` stuck at 0, in the logic of ``pending_q``
+* 19: ``sram_sp_64x256.sv`` line 23, ``write_q`` stuck at 1 at pin we_in of V2C FIFO macro 0
+* 20: ``ldpc_flip_memory.sv`` line 49, the value after ``read_q <= 1'b0;`` stuck at 1, in the logic of ``read_q``
+* 29: ``sram_sp_256x128.sv`` line 23, ``write_q`` stuck at 1 at pin we_in of state macro 1
+* 96 (control): ``status_counters.sv`` line 88, ``status_transfer`` inverted as the condition of
+  ``end else if (status_transfer) begin``, in the logic of ``last_trial``
+* 101 (control): ``crossing_reset.sv`` line 40, ``!peer_acknowledge_sync`` inverted, in the logic of the fclk
+  half's ``request``
+
+Only mutant 96 was a gap in the bench. The ahb run of commit 2aeffb0 holds back the status of a codeword rescued
+by trial 2 behind one of trial 0, and fails on a scratch copy of the RTL with the mutant. None of the five
+survivors over all modules changes an output under the macro models. ``make prove-mutants`` proves mutant 4
+equivalent. Mutants 11 and 20 are equivalent by argument, and 19 and 29 are equivalent under the macro model,
+which returns the old word in a write cycle. Each of the four was backed by a scratch simulation of the twelve
+runs of commit 2aeffb0, in which the mutant's register or macro contents never differed from the design's where
+the design reads them. Mutant 11 repeats M5.22, and 19 repeats release 1.0's mutant 27 behind the clock gate of
+release 1.2. Mutant 101 changes behavior only after an frst_n pulse shorter than the interface's 7.5 ns minimum,
+in the tail of the previous reset's handshake. After such a pulse the mutant's fclk half stays in reset. Rows
+M11.N of *Athyrium-LDPC engine design review* give each answer.
+
+Not run: a redraw of this seed on the bench of commit 2aeffb0. It could catch 96, which is in control logic, but
+no test can catch the five survivors over all modules under the macro models, so that part stays at 25 of 30
+unless the check's own proof settles one of them. It settled none in this draw.
+
+Redraw of seed 20261226
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw with seed 20261226 was made again on the bench of commit d4b5929 (mutants-12, ``-j 3``), to see the
+lane-level and gearbox work on the mutants of mutants-8 that it answers. It passes::
+
+    PASS  mutants      2 of 2 items passed, 1726 s
+
+with 29 of 30 and 17 of 20. Mutant 101 (``a_iteration[5]`` stuck at 0) failed limits case 33, and 107 failed the
+held status in ahb. Its survivors are 20, 90 and 102, equivalent by argument (rows M6.20, M6.90 and M6.102), and
+104 (``beat_ends_next`` stuck at 1 in the gearbox's ``unl_ready``), which only delays decoded-data beats
+(row M6.104).
