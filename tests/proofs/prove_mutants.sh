@@ -219,3 +219,35 @@ grep -q 'Induction step proven: SUCCESS' "$out/issue_fresh.log" || {
   exit 1
 }
 echo "PROOF fresh flag of stage 1 held at 1: equivalent"
+
+# CROSSING HOLD WITHOUT ITS RESET
+# The mutant takes crossing_hold from pending, request and the peer's reset at the edges inside a reset too,
+# rather than setting it. It then differs only after the first edge of a reset, while rst_n still drives
+# crossing_rst and acknowledge, and pending is set from that edge on. The wrapper assumes that a reset lasts
+# two edges or more, which the reset pins' minimum length gives, so both searches take its assumptions.
+mutant=$out/crossing_reset_mutant.sv
+sed -e 's/^module crossing_reset (/module crossing_reset_mutant (/' \
+    -e "s/^\( *\)crossing_hold <= 1'b1;$/\1crossing_hold <= pending | request | peer_in_reset;/" \
+    rtl/crossing_reset.sv > "$mutant"
+mutant_lines rtl/crossing_reset.sv "$mutant" 2
+
+hold_design="read_slang rtl/sync_2ff.sv rtl/crossing_reset.sv $mutant tests/proofs/crossing_hold.sv \
+  --top crossing_hold_equivalence; hierarchy -top crossing_hold_equivalence; proc; flatten; opt_clean; \
+  chformal -lower; dffunmap"
+
+if ! "$yosys" -q -l "$out/crossing_hold_reach.log" -p "$hold_design; \
+  chformal -remove -assert; sat -seq 6 -set-init-zero -set-assumes -prove holds_differ 0 -falsify" > /dev/null; then
+  echo "FAIL: no sequence of 6 cycles makes crossing_hold of the mutant differ, log $out/crossing_hold_reach.log"
+  exit 1
+fi
+
+if ! "$yosys" -q -l "$out/crossing_hold.log" -p "$hold_design; \
+  sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6 -verify" > /dev/null; then
+  echo "FAIL: crossing hold mutant not proved equivalent, log $out/crossing_hold.log"
+  exit 1
+fi
+grep -q 'Induction step proven: SUCCESS' "$out/crossing_hold.log" || {
+  echo "FAIL: no induction result in $out/crossing_hold.log"
+  exit 1
+}
+echo "PROOF crossing hold set only from pending in reset: equivalent for resets of two edges or more"
