@@ -1139,3 +1139,187 @@ kept.
        (cmd_ready still low 1,100 ns after the reset). In the twelve runs the state never arose in the fclk
        half.
      - open, accepted survivor
+
+Survivors of the draws with seeds 20261231 and 20270102
+-------------------------------------------------------
+
+The draws with seeds 20261231 (run mutants-13) and 20270102 (run mutants-14) were each made once on the RTL of
+release 1.2 and the bench of commit 2aeffb0. Mutants-13 caught 25 of 30, below the bar of 26, and 20 of 20 in
+control logic. Mutants-14 caught 26 of 30 and 18 of 20, which passes. Their rows are M13.N and M14.N for mutant
+N of each draw. The place of a mutant that the check's note leaves open (the lane of M13.0, M14.6, the column
+of M13.15 and M14.12) was read from the check's mutated netlist. Most rows rest on a scratch simulation of
+the twelve runs (709,314 dclk cycles out of reset), in which a copy of the RTL computed each mutant's register
+or macro output beside the design's and counted the cycles in which the two differ where the design reads
+them. Its bench is that of commit 2aeffb0 except in the ahb run, where two single writes are each followed by
+a read of ID. For M13.15, M13.23, M14.12 and M14.106 a control copy that is deliberately wrong shows that the
+count sees a difference. M14.9 and M14.92 had no control. The scratch copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M13.0
+     - Bit 4 of pin c1's position is inverted in its compare with lane 95 (``ldpc_app_memory.sv`` line 84,
+       ``pin_position[11]``), so c1 at lane position 79 is also placed on lane 95, and c1 at position 95
+       is not placed at all. This is the class of M7.5 (bit 4 of c2's compare for lane 84).
+     - low
+     - None needed in the RTL. Lanes_pins cases 28 to 123 hold every pin slot at every lane position.
+     - The lanes run, in ``make check-lanes``. It is not a sign-off run, so the draw did not see it. With
+       this exact mutant the check's own mutant build fails the lanes run in lanes_pins cases 30 and 46
+       (turns by 2 and 18 lanes, c1 at positions 79 and 95: FAILED after 14 trials instead of RESCUED by
+       trial 7), and it passes the lanes run with no mutant. A scratch copy with the mutant fails the same
+       two cases and passes the twelve runs, as the draw found.
+     - covered by a project check
+   * - M13.3
+     - SYNC_STATUS.config_pending falls one cycle after a write or after the fclk crossing reset ends,
+       whether or not the copy was sent (``ahb_registers.sv`` line 188, ``!config_sent`` stuck at 0). A
+       CONFIG or COUNTER_CLEAR write that arrives while the previous copy is in flight is then never sent.
+       config_pending reads 0 once the earlier copy lands, while dclk keeps the older trial limit, and a
+       counter clear waits for the next write. After a reset the copy is sent in the first cycle out of the
+       crossing reset in both, so only a write that meets a copy in flight differs, also one made while
+       the copy of a reset is in flight.
+     - medium
+     - Two writes back to back, the second while the copy of the first is in flight, then SYNC_STATUS read
+       until config_pending is 0 and the second value used (*Athyrium-LDPC engine interface*, sections CONFIG
+       and SYNC_STATUS). In the ahb run, CONFIG 1 then CONFIG 15 before the trials case run with limit 15,
+       and CONFIG then COUNTER_CLEAR in place of the single clear write.
+     - The ahb run after release 1.3 (the bench on main, not that of the release commit). In the twelve runs
+       of release 1.3 no write met a copy in flight. A scratch copy of the bench with the two pairs
+       fails the ahb run on a copy of the RTL with the mutant ("trials case 0 with CONFIG 15 written right
+       behind CONFIG 1: sts_result FAILED, expected RESCUED", sts_trial 1 for 2, and "after COUNTER_CLEAR,
+       DECODED_COUNT: 0x010 reads 0x00000005, expected 0x00000000"). Each pair fails alone, and the ahb
+       run with neither passes the mutant. The design passes with both pairs (37,346 dclk cycles in the
+       ahb run). The mutant also passes reset_d, reset_f and test_mode. The bench's ahb run with the pairs
+       fails again on a copy with the mutant (sts_result FAILED for RESCUED) and passes on the RTL.
+     - covered after release 1.3
+   * - M13.15
+     - A clear of column 46 also clears the pending bit of column 42 (``ldpc_scoreboard.sv`` line 27, bit 2
+       of ``clear_column`` stuck at 0 in the compare with 42).
+     - none
+     - None needed, by the argument of M4.5 and M6.20. The mutant only clears a bit early, so its pending
+       bits are a subset of the design's. lookup_busy stays 0 in both, and write_idle is covered by the
+       issue control's and the write-back's active.
+     - Equivalent by argument, no tool proof. In the scratch simulation no clear of column 46 (2,745 of
+       them) met the pending bit of 42 (set in 87,840 cycles), so the mutant's bits equalled the design's
+       in every cycle, and lookup_busy was never 1. A control that never clears bit 42 changes write_idle
+       in 195,628 cycles.
+     - covered, equivalent by argument
+   * - M13.23
+     - The read enable pin of APP macro 0 is stuck at 1 (``sram_1r1w_128x64.sv`` line 33, pin ren_in).
+     - none
+     - None needed. The read clock of the macro comes from the wrapper's clock gate, which opens exactly in
+       the cycles of read_en in func mode, so the pin differs only at edges that the macro never sees. In
+       shift mode (scan_en high) the gate opens at every edge and the mutant's macro reads each time. A
+       capture would then take other read data, which the interface leaves open (*Athyrium-LDPC engine
+       interface*, section Ports, scan_en).
+     - Equivalent in func mode under the macro model, by argument, no tool proof. In the scratch simulation
+       the read clock of macro 0 rose 466,602 times, never with read_en low, and a copy read with ren_in at
+       1 gave the design's read data in every cycle. A copy read at every clock edge differs in 241,656
+       cycles. The check did not set this mutant aside.
+     - open: equivalent in func mode
+   * - M13.28
+     - In the fclk half of the crossing reset, crossing_hold takes pending, request and the peer's reset at
+       the edges inside a reset too, rather than being set (``crossing_reset.sv`` line 48, frst_n stuck at 1
+       in the logic of crossing_hold). The acknowledge keeps its reset. M24 and the default draw's 23
+       changed the same register at line 52, outside reset, so this mutant is analysed on its own.
+     - none
+     - None needed. The mutant differs only after the first edge of a reset, where all three are 0. rst_n
+       still holds crossing_rst and the acknowledge there, and pending is set from that edge on. A reset
+       seen at a single edge would leave crossing_rst low for one cycle after it. That needs an frst_n pulse
+       below the 7.5 ns minimum (*Athyrium-LDPC engine interface*, section Resets).
+     - Equivalent for resets of two edges or more, proved by ``make prove-mutants`` (tests/proofs,
+       crossing_hold.sv), which assumes that length. A bounded search first shows crossing_hold differing.
+       The proof fails without the assumption (crossing_rst 0 for 1 after a one-edge reset), and on a copy
+       that resets crossing_hold to 0. In the scratch simulation 76 fclk resets made the mutant's
+       crossing_hold differ at 74 first edges, with rst_n still low at the next edge each time.
+     - covered, equivalent under the reset minimum
+   * - M14.5
+     - ``!beat_ends_next`` stuck at 0 in the unload gearbox's unl_ready (``unload_gearbox.sv`` line 63), so
+       unl_ready falls whenever the output register will be full. This is the mutant of M6.104, on the same
+       line and term.
+     - none
+     - None needed, by the argument of M6.104 and M7.98. The gearbox only takes groups later, and no group
+       or beat is lost. The interface fixes no latency for the decoded-data beats.
+     - Not killed. The draw ran the twelve sign-off runs on it, among them the clean run with dec_ready held
+       low at each of the 33 beats, and every beat and status passed.
+     - open, accepted survivor (latency only)
+   * - M14.6
+     - At lane position 3 the negative polarity of pins c0 and c1 is lost (``ldpc_app_memory.sv`` line 91,
+       ``forced_negative[3]`` stuck at 0 after pins c0 and c1), so they are pinned to +31. c2 keeps its
+       polarity there. A rescue that needs c0 or c1 at -31 in lane position 3 then fails.
+     - medium
+     - A test, proposed and not yet in the bench: pin polarity at every lane position in both polarities
+       (*Athyrium-LDPC engine specification*, section Ranking and trials). Two turned pins cases close this
+       mutant: pins case 0 (seed 1007) turned by 62 lanes rather than 64, which puts c0 at lane position 3
+       for trial 2 (-31), and pins case 3 (seed 1957) turned by 6 lanes, which puts c1 at lane position 3
+       for trial 4 (-31). For the class, the lanes run would need a rescue whose pins are all -31 (trial
+       14) in every turn, and the pin count in ``make check-lanes`` would count each polarity.
+     - Not yet in the bench. The lanes run passes the mutant, because its 96 turned rescues end at trial 7,
+       which pins all three slots to +31, so only +31 is held at every lane position. A scratch pins suite of the
+       two cases, generated by the reference model, fails on the check's own mutant build and on a scratch
+       copy (case 0: FAILED after trial 2 for RESCUED by trial 2, case 1: FAILED after trial 6 for RESCUED
+       by trial 4), and passes on the RTL.
+     - open, test proposed
+   * - M14.9
+     - The V2C FIFO's read_issued_q has no reset (``ldpc_v2c_fifo.sv`` line 81, drst_n stuck at 1 in the
+       logic of read_issued_q), so it takes read_next at the edges inside a dclk reset.
+     - none
+     - None needed. Only read_capture_q reads it, and that register keeps its reset. read_next comes from
+       the write-back's and the issue control's registers, which the first reset edge clears, so from the
+       second edge read_issued_q is 0 in both. A dclk reset lasts at least 10 edges (*Athyrium-LDPC engine
+       interface*, section Resets).
+     - Equivalent for resets of two edges or more, by argument, no tool proof. In the scratch simulation of
+       the twelve runs no reset edge met a FIFO read, because no dclk reset of the bench falls in a decode.
+       A scratch addition to the reset_d run reset dclk at 24 points of a noisy decode, and 12 first reset
+       edges met a read. The mutant's register then differed in 12 cycles, all inside the reset, and a
+       scratch copy with the mutant passes that run, as does the design.
+     - covered, equivalent by argument
+   * - M14.12
+     - The scoreboard never sets the pending bit of column 77 (``ldpc_scoreboard.sv`` line 25, set_valid
+       stuck at 0 in the term for 77). This is the effect of M5.22 and M11.11 on the same line, reached
+       through set_valid.
+     - none
+     - None needed, by the argument of M4.5 and M5.22. The mutant's pending bits are a subset of the
+       design's, lookup_busy stays 0 in both, and write_idle is covered by the issue control's and the
+       write-back's active.
+     - Equivalent by argument, no tool proof. In the scratch simulation column 77 was set 2,745 times and
+       the mutant's bit differed in 87,840 cycles, while its lookup_busy and write_idle equalled the
+       design's in every cycle. The control of M13.15 changes write_idle in 195,628 cycles.
+     - covered, equivalent by argument
+   * - M14.92
+     - The issue control takes every iteration as a later one for the state memory schedule
+       (``ldpc_issue.sv`` line 232, later_iteration stuck at 1). In iteration 1 the mutant adds the
+       edge-sign reads at each fourth slot, the edge-sign writes of slots 0 and 4 (words 73 and 74), the
+       state prefetches of layers 0 to 10 and the stores of layer 0.
+     - none
+     - None needed. The extra operations take the same slot positions and addresses as in later
+       iterations, so no two meet on the port. Iteration 1 reads no R_old. The design's own sign read at
+       its last slot and its prefetches in its last layer and in every later layer load the buffers again
+       before their first use. Each word that an extra write fills is written again before the design
+       reads it, since the design reads no word in a run before writing it.
+     - Equivalent by argument under the macro model, no tool proof. In the scratch simulation the mutant
+       made 38,822 extra reads and 1,974 extra writes. The design never read a word whose last write was
+       an extra one, and no slot with R_old reached issue in iteration 1.
+     - covered, equivalent by argument
+   * - M14.106
+     - Bit 4 of the slot number at issue inverts in every cycle in which it does not advance
+       (``ldpc_issue.sv`` line 90, ``a_slot[4]`` inverted in the hold of ``advance && a_valid``). The ROM
+       reads its own copy, rom_slot.
+     - none
+     - None needed. While a run is active, issue stops only for the four-cycle hold at an iteration boundary
+       or for a failed lookup, which stops it for two cycles, so the bit has returned at the next advance.
+       A kill ends the run without the flip, and a run start clears the number. Empty entries carry the
+       flipped bit, but the lanes take slot bits 1:0 only and every other reader of a slot is gated by its
+       valid bit.
+     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's slot equalled the
+       design's in all 466,704 cycles in which a valid slot advanced. It differed in 121,016 cycles, 1,274
+       of them inside holds and the rest with no run active. All 637 holds (2,548 cycles) were of even
+       length. A control that inverts the bit in three of the four hold cycles differs in 93,034 advancing
+       cycles.
+     - covered, equivalent by argument

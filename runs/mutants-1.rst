@@ -34,6 +34,8 @@ mutants-9    20261226      29 of 30        16 of 20           20 min     20 and 
 mutants-10   20261229      29 of 30        18 of 20           17 min     5 and 98, 102 (release 1.2 RTL, bench of 7c16f87)
 mutants-11   20261230      25 of 30        18 of 20           23 min     4, 11, 19, 20, 29 and 96, 101 (release 1.2 RTL, bench of d4b5929)
 mutants-12   20261226      29 of 30        17 of 20           29 min     20 and 90, 102, 104 (release 1.2 RTL, bench of d4b5929; redraw)
+mutants-13   20261231      25 of 30        20 of 20           26 min     0, 3, 15, 23, 28 (release 1.2 RTL, bench of 2aeffb0)
+mutants-14   20270102      26 of 30        18 of 20           27 min     5, 6, 9, 12 and 92, 106 (release 1.2 RTL, bench of 2aeffb0)
 ============ ============= =============== ================== ========== ========================================
 
 In mutants-2 every survivor of the release 1.0 draw but 27 failed a run: 2, 3 and 6 in pins, 28 and 99 in test_mode,
@@ -267,3 +269,70 @@ with 29 of 30 and 17 of 20. Mutant 101 (``a_iteration[5]`` stuck at 0) failed li
 held status in ahb. Its survivors are 20, 90 and 102, equivalent by argument (rows M6.20, M6.90 and M6.102), and
 104 (``beat_ends_next`` stuck at 1 in the gearbox's ``unl_ready``), which only delays decoded-data beats
 (row M6.104).
+
+Seed 20261231
+~~~~~~~~~~~~~
+
+The draw mutants-13, with seed 20261231, was made once on the RTL of release 1.2 and the bench of commit
+2aeffb0, with ``signoff run signoff/ldpc_engine.toml --only mutants --seed 20261231 -j 3`` beside other work,
+and is recorded as it came out. It fails the bar::
+
+    FAIL  mutants      1 of 2 items passed, 1582 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+with 25 of 30 caught against 26. All 20 mutants in control logic were caught, and the check proved one more
+equivalent there. It set mutant 25 aside (the test enable of the clock gate of V2C FIFO macro 4) and redrew
+it. Its survivors, in the check's words:
+
+* 0: ``ldpc_app_memory.sv`` line 84, ``pin_position[11]`` inverted in ``pin_position[p] == LANE_BITS'(j)``
+  (bit 4 of c1's compare, for lane 95)
+* 3: ``ahb_registers.sv`` line 188, ``!config_sent`` stuck at 0 in ``config_pending & !config_sent``
+* 15: ``ldpc_scoreboard.sv`` line 27, ``clear_column[2]`` stuck at 0 in ``clear_column == COL_BITS'(c)``
+  (the compare with column 42)
+* 23: ``sram_1r1w_128x64.sv`` line 33, ``read_q`` stuck at 1 at pin ren_in of APP macro 0
+* 28: ``crossing_reset.sv`` line 48, frst_n stuck at 1 as the condition of ``if (!rst_n) begin``, in the
+  logic of the fclk half's ``crossing_hold``
+
+Mutant 3 is a gap in the bench. It drops a CONFIG or COUNTER_CLEAR write that arrives while the previous copy
+is in flight, and no sign-off run writes that fast. Two pairs of back-to-back writes in the ahb run, followed by
+a decode with the second limit and by a counter check, fail on a scratch copy of the RTL with the mutant and pass
+on the RTL. It was added to the ahb run after release 1.3, whose bench does not hold it. Mutant 0 is
+killed by the lanes run, a project check that the draw does not run: the check's own build with this mutant
+fails lanes_pins cases 30 and 46. ``make prove-mutants`` proves mutant 28 equivalent for resets that last two
+edges or more, which the interface's 7.5 ns minimum gives. Mutant 15 is equivalent by the argument of M4.5, and
+mutant 23 is equivalent in func mode under the macro model, because the read clock of the macro is gated by the
+same enable. Scratch simulations of the twelve runs back both. Rows M13.N of *Athyrium-LDPC engine design
+review* give each answer.
+
+Not run: a redraw of this seed with the added ahb check. It could catch mutant 3, which would give 26 of 30.
+
+Seed 20270102
+~~~~~~~~~~~~~
+
+The draw mutants-14, with seed 20270102, was made once on the same RTL and bench with ``-j 3``, and passes::
+
+    PASS  mutants      2 of 2 items passed, 1626 s
+
+with 26 of 30, one set aside (the test enable of another V2C FIFO clock gate), and 18 of 20 in control
+logic with one more proved equivalent. Its survivors, in the check's words:
+
+* 5: ``unload_gearbox.sv`` line 63, ``!beat_ends_next`` stuck at 0 in ``!beat_ends_next | !beat_full_next``
+* 6: ``ldpc_app_memory.sv`` line 91, ``forced_negative[j] | (pin_hit[p] & pin_place[p][j] & pin_negative[p])``
+  stuck at 0 (lane position 3, after pins c0 and c1)
+* 9: ``ldpc_v2c_fifo.sv`` line 81, drst_n stuck at 1 in ``if (!rst_n) begin``, in the logic of
+  ``read_issued_q``
+* 12: ``ldpc_scoreboard.sv`` line 25, ``set_valid`` stuck at 0 in ``set_valid && set_column == COL_BITS'(c)``
+  (the term for column 77)
+* 92 (control): ``ldpc_issue.sv`` line 232, ``later_iteration`` stuck at 1
+* 106 (control): ``ldpc_issue.sv`` line 90, ``a_slot[4]`` inverted in the hold of
+  ``end else if (advance && a_valid) begin``
+
+Mutant 6 is a gap in the bench, and one the lanes run does not close. It pins c0 and c1 to +31 where the
+trial asks for -31 at lane position 3. The lanes run holds each pin slot at every lane position only with
+trial 7, which pins all three to +31, and passes the mutant. A scratch pins suite of two turned cases (c0 at
+-31 and c1 at -31 at lane position 3) fails on the mutant and passes on the RTL. It is proposed with a
+negative-polarity set of turns for the lanes run and not added. Mutant 5 repeats M6.104 and only delays
+decoded-data beats. Mutants 9, 12, 92 and 106 are equivalent by argument, 9 for resets of two edges or more.
+The scratch simulation of the twelve runs backs 12, 92 and 106. No dclk reset of the bench falls in a decode,
+so mutant 9 differed only in a scratch addition to the reset_d run with resets at 24 points of a decode, which
+the design and a copy with the mutant both pass. Rows M14.N give each answer.
