@@ -5,11 +5,12 @@ Athyrium-LDPC engine integration notes
 The engine is delivered as a hard macro, ``ldpc_engine``, of 302.94 x 151.47 um in ASAP7 with its long
 edge north. The controller places four of them, each abutting a buffer manager on its north edge. The block
 holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7 and brings its
-supply out on M9. The layout of release 1.2 (run recover-10) passed the whole sign-off in run signoff-12. It
-holds 79 groups of spare cells for metal-only changes (see Metal-only changes). Release 1.1 (spares-2,
-signoff-10 and release-2) has the same outline, macros, north and west pins, with the middle state macro
-under the third gap of the APP row rather than the fourth and the 38 south pins 49.68 um further west (see
-Pin placement).
+supply out on M9. The layout of release 1.3 (run metal-3) passed the whole sign-off in run signoff-13. It is
+release 1.2's layout (recover-10) with a change of metal only, which puts the 38 south pins back where release
+1.1 has them, so release 1.3's pins equal release 1.1's (see Pin placement). It holds 79 groups of spare
+cells for metal-only changes, 31 of whose cells pad hold paths (see Metal-only changes). Release 1.1
+(spares-2) has the same outline, macros and pins, with the middle state macro under the third gap of the APP
+row rather than the fourth.
 
 The ports and their behaviour are specified in *Athyrium-LDPC engine interface*. These notes cover what
 the chip team needs to place, connect, time and test the block.
@@ -18,12 +19,12 @@ Hand-off views
 ==============
 
 ``make views`` puts every view into ``build/views``. It writes the LEF, netlist, SPEF and Liberty from the
-ECO stage's database, each in a tool session of its own, copies the GDS and the constraints beside them, and
-fails when any of the eight files is missing or empty. It does not run the flow, so ``make eco`` comes
-first after any change. A view is written again only when the ECO stage's database or GDS, the views
-script, the flow's settings or the constraints change. The release run release-3 wrote the present set of eight files
-with ``make views`` from the ECO stage's database of release 1.2. Its netlist is the ECO stage's
-netlist, byte for byte, and its GDS is a copy of the ECO stage's.
+metal stage's database, each in a tool session of its own, copies the GDS and the metal stage's SDC beside
+them, and fails when any of the eight files is missing or empty. It does not run the flow, so ``make metal``
+comes first after any change. A view is written again only when the metal stage's database or GDS, the views
+script, the flow's settings or the constraints change. The release run release-4 wrote the present set of eight
+files with ``make views`` from the metal stage's database of release 1.3. Its netlist is the metal stage's
+netlist, byte for byte, and its GDS is a copy of the metal stage's.
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +35,12 @@ netlist, byte for byte, and its GDS is a copy of the ECO stage's.
      - corner and mode
      - what the top does with it
    * - GDS
-     - the ECO stage, after fill, copied as it is
+     - the metal stage, after fill, copied as it is
      -
      - merges it at stream-out. It holds the standard cells, taps and filler cells. The 20 SRAM macros are
        empty cells of their own names, since the kit has only abstract views of them
    * - LEF
-     - the views script, an abstract of the ECO database
+     - the views script, an abstract of the metal stage's database
      -
      - places the block and routes to its pins, keeps its own wires off the blockage and connects its grid
        to the M9 supply pins (see Power)
@@ -49,16 +50,16 @@ netlist, byte for byte, and its GDS is a copy of the ECO stage's.
      - times the ports at the top, setup at SS and hold at FF, and takes the clock insertion from the
        clock tree path arcs
    * - sign-off netlist
-     - the views script, from the ECO database without taps and fillers
+     - the views script, from the metal stage's database without taps and fillers
      -
      - flat timing, gate-level simulation and the top's LVS. It contains the scan chains, the clock trees
        and the 20 macros by name
    * - SPEF
-     - the views script, an extraction of the ECO database
+     - the views script, an extraction of the metal stage's database
      - every corner (the kit has one set of extraction rules)
      - flat timing, read onto the block's instance with the netlist
    * - SDC
-     - copies of the block's constraints
+     - the metal stage's copies of the block's constraints
      - func and shift
      - gives the budgets that the block was closed to, and the constraints for flat timing of its paths
 
@@ -120,7 +121,7 @@ Power
 =====
 
 The block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
-every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run release-3 they are:
+every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run release-4 they are:
 
 * 27 VDD straps and 28 VSS straps, each 1.6 um wide, running north to south from y = 2.151 um to
   149.319 um;
@@ -136,7 +137,7 @@ reach every strap along its length, and none of its own M8 or M9 may cross the b
 The limit on static IR drop is the specification's 3% of the supply per rail. It covers the sum of the top's
 drop down to the block's M9 pins and the block's own drop below them. The block's drop is analysed from
 ideal sources at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20
-macros) and the cells' power from the workload run's activity, 238.4 mW at TT in all. In run signoff-12 the
+macros) and the cells' power from the workload run's activity, 238.4 mW at TT in all. In run signoff-13 the
 block's own drop was 1.45% on VDD (10.1 mV, at APP macro 2) and 1.60% on VSS (11.2 mV, at a macro clock
 buffer beside the east end of the APP row). This leaves the top 1.55% on VDD and 1.40% on VSS at the block's
 pins. The figures rest on the macros' typical-only power and are estimates.
@@ -168,7 +169,8 @@ the block. The block was closed with a BUFx4_ASAP7_75t_L driving every input, th
 The port budgets count from each clock's mean arrival at the block's registers. The top must therefore
 balance the clock at its partners' flops against the arrival at the block's clock pin plus this mean, at
 each corner. The table gives the insertion from an ideal edge at the pin on extracted wires, with the SDC's
-5% derates, as run release-3 measured it in the session of each timing view. The mean lies midway between
+5% derates, as run release-4 measured it in the session of each timing view of release 1.3 (release-3's
+views of release 1.2 read 0.3 to 0.6 ps less). The mean lies midway between
 early and late arrival. The clock tree path range is that of the Liberty view's rising arcs at 0 ps
 transition at the pin, and it grows with the transition.
 
@@ -182,21 +184,23 @@ transition at the pin, and it grows with the transition.
      - clock tree path, SS (ps)
      - clock tree path, FF (ps)
    * - dclk
-     - 296.6
-     - 177.2
-     - 259.8 to 337.4
-     - 152.2 to 191.4
+     - 296.9
+     - 177.5
+     - 260.2 to 337.8
+     - 152.6 to 191.7
    * - fclk
-     - 205.8
-     - 130.1
-     - 185.8 to 214.0
-     - 116.9 to 134.9
+     - 206.4
+     - 130.7
+     - 186.4 to 214.6
+     - 117.4 to 135.5
 
 Sign-off takes the same mean from the functional SDC as it stands, with the BUFx4_ASAP7_75t_L driving the
 clock pins, whereas the views' sessions leave that driving cell out (see Hand-off views). The driving cell
 accounts for part of the difference between sign-off's means below and the views' above. Sign-off also holds
 the port registers within 5% of the period of the mean at every corner (35.7 ps on dclk, 125 ps on fclk) and
-the clock slew at TT within 60 ps. Run signoff-12 passed both checks, with a clock slew of 36.6 ps at TT.
+the clock slew at TT within 60 ps. Run signoff-13 passed both checks on release 1.3, with a clock slew of 36.6 ps
+at TT. Release 1.3's south pins lengthen the dclk root by 5.3 um and the fclk root by 4.6 um against release 1.2,
+which moves the means by 4.5 and 0.8 ps at SS (runs/metal-1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -206,14 +210,14 @@ the clock slew at TT within 60 ps. Run signoff-12 passed both checks, with a clo
      - mean arrival, SS, TT and FF (ps)
      - port register skew, SS, TT and FF (ps)
    * - dclk
-     - 308.6, 228.8 and 183.1
-     - 7.4, 8.1 and 8.6 (window 35.7)
+     - 313.1, 232.0 and 185.5
+     - 7.4, 8.2 and 8.6 (window 35.7)
    * - fclk
-     - 225.8, 171.4 and 140.4
+     - 226.5, 172.0 and 141.0
      - 7.4, 5.6 and 3.4 (window 125)
 
-The project's clock report (``make report-clock``) gives the spread of the trees on the database of release 1.2
-(recover-10) with extracted wires. It reads the functional SDC, driving cell included, and takes each register clock pin's
+The project's clock report (``make report-clock``) gives the spread of the trees on the database of release 1.3
+(metal-3) with extracted wires. It reads the functional SDC, driving cell included, and takes each register clock pin's
 latest rising arrival at SS and earliest at FF. The clock gates' own clock pins are left out.
 
 .. list-table::
@@ -230,19 +234,19 @@ latest rising arrival at SS and earliest at FF. The clock gates' own clock pins 
      - port register spread, SS (ps)
    * - dclk
      - 19,179
-     - 310.8 to 349.4 (mean 330.0)
-     - 158.6 to 180.2
+     - 313.0 to 351.7 (mean 332.3)
+     - 159.6 to 181.3
      - 38.7
      - 727
-     - 324.6 to 338.6 (mean 330.2)
+     - 327.0 to 341.0 (mean 332.5)
      - 14.0 of 35.7
    * - fclk
      - 415
-     - 217.4 to 243.9 (mean 239.7)
-     - 118.4 to 131.9
+     - 218.4 to 244.9 (mean 240.7)
+     - 118.9 to 132.5
      - 26.5
      - 54
-     - 236.9 to 242.7
+     - 237.8 to 243.6
      - 5.8 of 125
 
 The resets are synchronized inside the block, both at assertion and at release. A reset of one domain
@@ -296,15 +300,16 @@ or clock-to-output.
      - 3480 (dclk), 3440 (fclk)
      - 3480 (dclk), 3440 (fclk)
 
-Every minimum input and output delay is 0. The block met these budgets in run signoff-12. Its worst setup
+Every minimum input and output delay is 0. The block met these budgets in run signoff-13. Its worst setup
 path at SS (+46.3 ps) lies between two ranking registers, so every port path has at least that slack.
 
 Hold at the top
 ===============
 
-The worst hold slack of the block is +3.0 ps at FF in run signoff-12, on the input path from llr_data[226]
-to its register in the load unit, which the Liberty views carry as the pin's hold constraint. Inside the
-block the worst hold is +9.4 ps at TT and +17.0 ps at SS, between registers. The Liberty views carry the port
+The worst hold slack of the block is +3.2 ps at FF in run signoff-13, between two registers of the check-state
+register file. Every port path keeps more than +4.0 ps at FF, which the Liberty views carry as the pins' hold
+constraints, and 23 north and command inputs of release 1.3 pass a spare cell that pads their hold. Inside
+the block the worst hold is +9.2 ps at TT and +16.5 ps at SS, between registers. The Liberty views carry the port
 paths only, so the block's inner paths are timed at the top by a flat run with the netlist and the SPEF. No
 such run has been made, so these figures hold for the block alone with the BUFx4_ASAP7_75t_L on its clock
 pins. A flat run can read hold a few ps worse than the block alone, because the top's clock driver, its
@@ -339,11 +344,11 @@ in functional use. scan_out is then low. Neither SDC times a change of scan_en o
 should switch them only while both clocks are stopped.
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], of 1,214 and 1,215 flops, with 6 DLLx1
-lockup latches where a chain passes from one clock tree to the other (recover-10). In shift, scan_en opens
+lockup latches where a chain passes from one clock tree to the other (recover-10, unchanged in release 1.3). In shift, scan_en opens
 every clock gate, and test_mode lets the reset pins drive the resets directly, so drst_n and frst_n are
 timed against the tester clock in shift like any other input. The shift SDC times dclk and fclk as one
 clock, with no skew between their pins, so any skew between them at the top comes out of the shift
-margins. In run signoff-12 shift mode passed at SS, TT and FF.
+margins. In run signoff-13 shift mode passed at SS, TT and FF.
 
 Metal-only changes
 ==================
@@ -415,10 +420,10 @@ Estimates
 The SRAM macros have typical-only views, which stand in at SS and FF with a 10% derate. Figures that rest
 on them are estimates:
 
-* the static IR drop (signoff-12), which uses the macros' typical Liberty power plus the specification's
+* the static IR drop (signoff-13), which uses the macros' typical Liberty power plus the specification's
   2.5 and 3.5 mW a macro;
 * any timing figure on a path into or out of a macro, and any arc of the Liberty views that passes a
   macro's model.
 
 No port path passes a macro, since every port is registered at the block's edge. The worst setup and hold
-paths of signoff-12 quoted above pass none either.
+paths of signoff-13 quoted above pass none either.

@@ -41,3 +41,4 @@ metal-1,31a61e0*,metal,38.9,0.0,4.9,,0,13007.6,80389,release 1.1's south pins on
 metal-2,31a61e0*,metal,38.9,0.0,5.0,,0,13007.6,80389,six input hold paths padded from spare cells; sign-off hold +2.7 ps at FF
 metal-3,31a61e0*,metal,38.9,0.0,5.1,,0,13007.6,80389,23 input hold paths padded from 31 spare cells; sign-off hold +3.2 ps at FF; frozen passes
 signoff-13,2aeffb0,metal,38.9,0.0,5.1,,0,13007.6,80389,whole sign-off of metal-3 with --record; SIGNOFF PASS; frozen passes; hold +3.2 ps at FF; 238.4 mW
+release-4,6651e78,metal,38.9,0.0,5.1,,0,13007.6,80389,fresh clone of the release 1.3 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to signoff-13's

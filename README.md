@@ -25,6 +25,7 @@ no tags.
 | 1.0 | 0bfe579 | route-12 (flow commit ff5f671) | release-1 ([runs/release-1.rst](runs/release-1.rst)) | SIGNOFF PASS under the release bars, project checks and views, 56 minutes; CI 19 min 11 s |
 | 1.1 | 1f9c2bd | spares-2 (flow commit 4b3a8fb), route-12 with 76 spare groups | release-2 ([runs/release-2.rst](runs/release-2.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 41 min 30 s |
 | 1.2 | 0b8908a | recover-10 (flow commit 3debd5d), macro clock gates, hold and congestion recovery | release-3 ([runs/release-3.rst](runs/release-3.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 56 min 44 s |
+| 1.3 | 6651e78 | metal-3, as the flow builds it from commit 2f324a1: recover-10 with release 1.1's south pins and 23 hold pads from spare cells, by a metal-only change | release-4 ([runs/release-4.rst](runs/release-4.rst)) | SIGNOFF PASS under the release bars (30 checks, frozen among them), project checks with the pin check and the lane count, and views, 68 min 11 s; metal DEF and GDS byte-identical to signoff-13's |
 
 For each release, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the last
 stage's GDS, passed the whole sign-off under the release bars, passed the project checks and built the views.
@@ -34,8 +35,11 @@ pin, hold repair without padding and a floorplan that clears the congestion. Rel
 layout with a change of metal only: the 38 south pins back at release 1.1's places, from a pin plan generated
 from release 1.1's layout, and the north input hold paths that the longer clock root shortened padded from
 spare cells ([runs/metal-1.rst](runs/metal-1.rst)). Its bench reaches every lane with each lane-level class.
-Releases 1.1 and 1.2 stay buildable from their commits and were not rebuilt in this release. Release 1.3's
-row is added with its release run, release-4, from a fresh clone of this commit.
+Releases 1.1 and 1.2 stay buildable from their commits and were not rebuilt in this release. After release
+1.3's commit, main adds one check to the ahb run (a CONFIG write right behind another, review row M13.3), a
+proof to `make prove-mutants` and the records of the release run and the fresh mutant draws; its layout and
+constraints are the release's. A DRC draw of 100 other windows with seed 20261233 on release 1.3's GDS found no violation
+([runs/release-4.rst](runs/release-4.rst)).
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
@@ -57,7 +61,7 @@ plus the specification's figure for each macro, so those figures are estimates.
 | fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | signoff-13 |
 | Hold | 8 ps uncertainty, also at FF; release 1.3 not below release 1.2's +3.0 ps at FF (aim +5 ps) | +3.2 ps worst, at FF, on an internal register-file path; every port path above +4 ps | signoff-13 |
 | Pins | release 1.3: all 836 pins equal release 1.1's | 836 of 836 equal to the pin plan and to spares-2 (0 moved); north 670 in order, west 126, south 38 | `make check-pins`, `scripts/compare_pins.py`, signoff-13 frozen |
-| Metal-only change | no cell added, moved or resized except spare cells that a fix or a pin net uses | `[frozen]` passes with ports, netlist (but 31 spares in use and the 23 flops behind them), clock tree, logic, placement, base layers, pin order and outline kept; 0 cells added, removed, resized or moved, 135 nets rerouted | signoff-13 |
+| Metal-only change | no cell added, moved or resized except spare cells that a fix or a pin net uses | `[frozen]` passes with ports, netlist (but 31 spares in use and the 23 flops behind them), clock tree, logic, placement, base layers, pin order and outline kept; 0 cells added, removed, resized or moved, 135 nets rerouted. The 31 spares pad 23 input paths behind their port buffers, not the moved pins' own nets, for the hold that the longer clock root took (runs/metal-1.rst) | signoff-13 |
 | Power | at most 245 mW at TT on the workload run | 238.4 mW (238.4 mW in release 1.2) | signoff-13 (estimate) |
 | Clock insertion | port budgets set against the mean clock arrival | dclk mean arrival at the port registers 313.1 ps at SS and 185.5 ps at FF (308.6 and 183.1 in release 1.2); dclk port skew at most 8.6 ps in func, of the 35.7 ps window | signoff-13, runs/metal-1.rst |
 | Hold cells | at most 4,500, under 5% of each class on endpoints that keep hold without them | 3,508, as release 1.2 | `make report-hold` |
@@ -74,7 +78,7 @@ plus the specification's figure for each macro, so those figures are estimates.
 | Iteration | at most 330 cycles | 304 cycles | signoff-13 bench |
 | Register file | flops and muxes, area and setup slack per port | 1,646.7 um2 with its input logic; R0 +145.7, R1 +121.7, R2 +85.9, W0 +305.5, W1 +309.1 ps at SS, extracted | `make report-rf` on metal-3 |
 | Lane coverage | each lane-level class in every lane and at every lane position | every class at every one of its items: edge sign 384 of 384 lanes and slots, Q above +31 and below -31 96 and 96, all-saturated second minimum 96, pin slot by position 288, iteration past 32, 33 unload beats | `make check-lanes` |
-| Mutants | default draw and three fresh seeds each at least 28 of 30 and 16 of 20 in control logic | default draw 29 of 30 and 18 of 20 (signoff-13); fresh seeds 20261230 25 of 30 and 18 of 20 (mutants-11) and 20261231 25 of 30, with 2 more proved equivalent by the check, and 20 of 20 (mutants-13), both below 28 and the check's own bar of 26 over all modules (open); seed 20270102 in progress (mutants-14) | signoff-13, mutants-11, -13, -14 |
+| Mutants | default draw and three fresh seeds each at least 28 of 30 and 16 of 20 in control logic | default draw 29 of 30 and 18 of 20 (signoff-13); fresh seeds 20261230 25 of 30 and 18 of 20 (mutants-11) and 20261231 25 of 30, with 2 more proved equivalent by the check, and 20 of 20 (mutants-13), both below 28 and below the check's own bar of 26 over all modules, and 20270102 26 of 30 and 18 of 20 (mutants-14), at the bar but below 28 (open) | signoff-13, mutants-11, -13, -14 |
 | Bench time | the sign-off runs within 40 s together, alone | 37.4 s for the twelve sign-off runs, beside two mutant draws; the lanes run (763 us simulated, 17 s) is a project check | signoff-13, `make check-lanes` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, frozen among them; not applicable: antenna (the kit has no antenna rules), rebuilt (no `[[rebuilt]]` view is listed), levels (no macro is a hardened block with a GDS and no netlist), faults (no `[[fault]]` is listed), record (the figures were written, not compared) | signoff-13 |
 
@@ -104,12 +108,15 @@ Open:
   check therefore does not run it, and lane-level mutants that only it kills survive a sign-off draw
   (*Testbench*, section Runs).
 - The fresh draws with seeds 20261230 and 20261231 catch 25 of 30 over all modules, below this release's aim of 28
-  and below the check's own bar of 26, though they meet 16 of 20 in control logic (18 and 20). Of seed
-  20261230's five survivors over all modules, one is proved equivalent by `make prove-mutants`, two are
-  equivalent by argument and two under the macro model, with scratch simulations (review rows M11.N), so no test
-  can raise that draw. Seed 20261231's survivors are being analysed (a pin compare bit that only the lanes run
-  reaches, config_pending cleared one cycle after a write, a scoreboard bit, an idle macro read and a reset
-  crossing's hold). Survivor 96 of seed 20261230 was a bench gap, answered by commit 2aeffb0.
+  and below the check's own bar of 26, and seed 20270102 catches 26; all three meet 16 of 20 in control logic
+  (18, 20 and 18). Most survivors change no output: of the 14 over all modules, `make prove-mutants` proves two,
+  seven are equivalent by argument or under the macro model with scratch simulations, and two only delay
+  decoded-data beats (review rows M11.N, M13.N, M14.N). No test can raise seed 20261230's draw for that reason.
+  Three were bench gaps: mutant 96 of seed 20261230 (last_trial), answered in the release's ahb run; mutant 3 of
+  seed 20261231 (config_pending with a copy in flight), answered in the ahb run after the release commit; and
+  mutant 6 of seed 20270102, a pin's negative polarity at one lane position, still open, since the lanes run
+  holds each pin slot at every position with +31 only (a negative-polarity set of turns is proposed). Mutant 0
+  of seed 20261231 is killed by the lanes run, which the draws do not run.
 - The route stage's last incremental global route reads 2,349 tracks over after the hold cells that the routed
   wires do not need are taken out, where the router's memory still holds obsolete routes. A global route of
   release 1.2's finished layout from scratch reads 486, and 381 before detailed routing.
