@@ -110,9 +110,10 @@ Open:
 - The fresh draws with seeds 20261230 and 20261231 catch 25 of 30 over all modules, below this release's aim of 28
   and below the check's own bar of 26, and seed 20270102 catches 26; all three meet 16 of 20 in control logic
   (18, 20 and 18). Most survivors change no output: of the 14 over all modules, `make prove-mutants` proves two,
-  seven are equivalent by argument or under the macro model with scratch simulations, and two only delay
-  decoded-data beats (review rows M11.N, M13.N, M14.N). No test can raise seed 20261230's draw for that reason.
-  Three were bench gaps: mutant 96 of seed 20261230 (last_trial), answered in the release's ahb run; mutant 3 of
+  eight are equivalent by argument or under the macro model with scratch simulations (one of them, M13.23, in
+  func mode only), one only delays decoded-data beats, one is killed by the lanes run alone and two are bench
+  gaps (review rows M11.N, M13.N, M14.N). No test can raise seed 20261230's draw for that reason. Three
+  survivors in all were bench gaps: mutant 96 of seed 20261230 (last_trial), answered in the release's ahb run; mutant 3 of
   seed 20261231 (config_pending with a copy in flight), answered in the ahb run after the release commit; and
   mutant 6 of seed 20270102, a pin's negative polarity at one lane position, still open, since the lanes run
   holds each pin slot at every position with +31 only (a negative-polarity set of turns is proposed). Mutant 0
