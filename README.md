@@ -39,7 +39,10 @@ Releases 1.1 and 1.2 stay buildable from their commits and were not rebuilt in t
 1.3's commit, main adds one check to the ahb run (a CONFIG write right behind another, review row M13.3), a
 proof to `make prove-mutants` and the records of the release run and the fresh mutant draws; its layout and
 constraints are the release's. A DRC draw of 100 other windows with seed 20261233 on release 1.3's GDS found no violation
-([runs/release-4.rst](runs/release-4.rst)).
+([runs/release-4.rst](runs/release-4.rst)). CI passed on commit 9f74fde, which holds release 1.3's layout and the ahb
+check added after it, in 26 min 48 s (`.ci/run` with an empty HOME in a clean clone: the function checks, the
+default mutant draw included, beside the flow to the metal stage, then the project checks with the pin check
+and the lane count).
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
