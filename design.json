@@ -40,8 +40,8 @@
   "clocks": [
     {
       "port": "dclk",
-      "period_ns": 0.714,
-      "target_ns": 0.714
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "fclk",

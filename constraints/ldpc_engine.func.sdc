@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name dclk -period 714 [get_ports dclk]
+create_clock -name dclk -period 625 [get_ports dclk]
 create_clock -name fclk -period 2500 [get_ports fclk]
 set_clock_uncertainty -setup 20 [get_clocks dclk]
 set_clock_uncertainty -setup 60 [get_clocks fclk]
@@ -65,18 +65,18 @@ set_input_delay 0 -clock dclk [get_ports drst_n]
 set_input_delay 0 -clock fclk [get_ports frst_n]
 # drst_n and frst_n are asynchronous and enter only through the two-flop reset synchronizers, so their wires are
 # bounded to one dclk period.
-set_max_delay 714 -ignore_clock_latency -from [get_ports {drst_n frst_n}]
+set_max_delay 625 -ignore_clock_latency -from [get_ports {drst_n frst_n}]
 # A release is not timed against either clock, so hold is left to the synchronizers.
 set_false_path -hold -from [get_ports {drst_n frst_n}]
 
 # CROSSINGS BETWEEN DCLK AND FCLK
 # Configuration words cross under a toggle handshake and the fclk reset through a two-flop synchronizer, so each
 # must settle within one dclk period, ahead of the synchronized toggle.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks dclk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks dclk]
 # The clocks are asynchronous and have no hold relation.
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks dclk]
 # Counters, status and the candidate list cross as held snapshots under a toggle handshake, and the dclk reset
 # through a two-flop synchronizer, with the same one-period bound.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks fclk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks fclk]
 # The clocks are asynchronous and have no hold relation.
 set_false_path -hold -from [get_clocks dclk] -to [get_clocks fclk]
