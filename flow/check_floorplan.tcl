@@ -43,6 +43,8 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 check outline/aspect [expr {abs($die_width - 2 * $die_height) < 0.01}] [format "die %.3f x %.3f um" $die_width $die_height]
+check outline/release [expr {abs($die_width - 302.94) < 0.001 && abs($die_height - 151.47) < 0.001}] \
+  [format "die %.3f x %.3f um, release 1.1's 302.940 x 151.470 um" $die_width $die_height]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 proc area_of {inst} {

@@ -99,21 +99,9 @@ puts "METAL [llength $moved_nets] pins moved to the plan"
 report_pin_nets before $moved_nets
 
 # HOLD PADS FROM SPARE CELLS
-# The south pins lengthen the dclk root by 5 um, which delays the capture clock by about 2 ps at FF under the
-# late derate, while the port budgets' reference register moves by less and by a different amount in each
-# routing. Sign-off read north input paths down to +2.2 ps of hold at FF (run metal-1), and +2.7 ps with the six
-# worst padded (metal-2). Every port path below 4.5 ps in metal-2, and the six of metal-1, get a pad from the
-# nearest spare group ahead of the flop's D pin.
-set hold_pads {
-  u_load_unit.beat_data\[226\]$_DFF_P_ u_load_unit.beat_data\[279\]$_DFF_P_ u_load_unit.beat_data\[164\]$_DFF_P_
-  u_load_unit.beat_data\[236\]$_DFF_P_ u_load_unit.beat_data\[255\]$_DFF_P_ u_load_unit.beat_data\[24\]$_DFF_P_
-  u_load_unit.beat_data\[152\]$_DFF_P_ u_load_unit.beat_data\[128\]$_DFF_P_ u_load_unit.beat_data\[246\]$_DFF_P_
-  u_load_unit.beat_data\[278\]$_DFF_P_ u_load_unit.beat_data\[47\]$_DFF_P_ u_load_unit.beat_data\[42\]$_DFF_P_
-  u_load_unit.beat_data\[18\]$_DFF_P_ u_load_unit.beat_data\[15\]$_DFF_P_ u_load_unit.beat_data\[6\]$_DFF_P_
-  u_load_unit.beat_valid$_SDFF_PP0_ u_load_unit.beat_data\[7\]$_DFF_P_ u_load_unit.beat_data\[143\]$_DFF_P_
-  u_load_unit.beat_data\[61\]$_DFF_P_ u_decoder.u_sequencer.tag_q\[0\]$_DFFE_PP_ u_load_unit.beat_data\[36\]$_DFF_P_
-  u_load_unit.beat_data\[134\]$_DFF_P_ u_load_unit.beat_data\[263\]$_DFF_P_
-}
+# A metal-only change lists here the flops whose D paths take a pad from the nearest spare group. Release 2.0's
+# layout is built in full with the pins of the plan, so it has none; release 1.3's list stands in its commit.
+set hold_pads {}
 
 # A pad is a spare buffer, or a pair of spare inverters of one group, or a spare gate with every input on the
 # signal (AO22 passes it, NAND2 and NOR2 invert it). The options are taken in this order, each from the nearest
@@ -236,7 +224,8 @@ file mkdir $build/metal
 set listing [open $build/metal/changed_nets.txt w]
 foreach net $changed_nets { puts $listing [$net getName] }
 close $listing
-set violations [detailed_route_num_drvs]
+# With no net to route, the detailed router never ran in this session and the ECO stage's wiring stands.
+set violations [expr {[llength $changed_nets] ? [detailed_route_num_drvs] : 0}]
 set faults [check_wiring]
 
 # CELLS

@@ -13,7 +13,8 @@ set macro_lefs [lmap macro $macro_masters { string cat $platform/lef/$macro.lef 
 set corner_tags {slow SS fast FF}
 
 # FLOORPLAN
-set target_utilization 0.62
+set target_utilization 0.62                ;# release 1.1's, which sized the outline
+set die_rows 545                       ;# 302.94 x 151.47 um, release 1.1's outline, kept for the controller top
 set core_margin 2.16                   ;# 8 rows, 40 sites
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

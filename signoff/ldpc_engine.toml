@@ -10,36 +10,6 @@ synth = "$build/synth/ldpc_engine.v"
 def = "$build/metal/ldpc_engine.def"
 gds = "$build/metal/ldpc_engine.gds"
 
-# METAL-ONLY CHANGE
-# The base is the ECO stage's layout, read as DEF, since sign-off's tools cannot read the router's database.
-[frozen]
-start = "$build/eco/ldpc_engine.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pin_order", "outline"]
-# The spare cells that pad hold paths, and the flops whose D pins they now drive.
-except = [
-  "spare_0_5_far1_1", "spare_0_5_far1_10", "spare_0_5_far1_11", "spare_0_5_far1_13",
-  "spare_0_5_far1_2", "spare_0_5_far1_4", "spare_0_5_far1_5", "spare_0_5_far1_8",
-  "spare_0_5_far1_9", "spare_1_4_far1_5", "spare_1_5_10", "spare_1_5_13",
-  "spare_1_5_5", "spare_1_5_9", "spare_3_5_13", "spare_3_5_5",
-  "spare_3_5_9", "spare_4_5_11", "spare_4_5_13", "spare_4_5_5",
-  "spare_4_5_9", "spare_5_5_10", "spare_5_5_11", "spare_5_5_13",
-  "spare_5_5_5", "spare_5_5_9", "spare_6_5_10", "spare_6_5_13",
-  "spare_6_5_5", "spare_6_5_9", "spare_7_5_far1_5",
-  "u_load_unit.beat_data[226]$_DFF_P_", "u_load_unit.beat_data[279]$_DFF_P_",
-  "u_load_unit.beat_data[164]$_DFF_P_", "u_load_unit.beat_data[236]$_DFF_P_",
-  "u_load_unit.beat_data[255]$_DFF_P_", "u_load_unit.beat_data[24]$_DFF_P_",
-  "u_load_unit.beat_data[152]$_DFF_P_", "u_load_unit.beat_data[128]$_DFF_P_",
-  "u_load_unit.beat_data[246]$_DFF_P_", "u_load_unit.beat_data[278]$_DFF_P_",
-  "u_load_unit.beat_data[47]$_DFF_P_", "u_load_unit.beat_data[42]$_DFF_P_",
-  "u_load_unit.beat_data[18]$_DFF_P_", "u_load_unit.beat_data[15]$_DFF_P_",
-  "u_load_unit.beat_data[6]$_DFF_P_", "u_load_unit.beat_valid$_SDFF_PP0_",
-  "u_load_unit.beat_data[7]$_DFF_P_", "u_load_unit.beat_data[143]$_DFF_P_",
-  "u_load_unit.beat_data[61]$_DFF_P_", "u_decoder.u_sequencer.tag_q[0]$_DFFE_PP_",
-  "u_load_unit.beat_data[36]$_DFF_P_", "u_load_unit.beat_data[134]$_DFF_P_",
-  "u_load_unit.beat_data[263]$_DFF_P_",
-]
-reason = "release 1.3 puts the south pins back at release 1.1's places and reroutes only their nets; spare cells in place pad the input hold paths that the longer clock root shortened, so the netlist differs only at those spares and the flops behind them"
-
 # MODES
 [[mode]]
 name = "func"
