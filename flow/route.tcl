@@ -21,6 +21,19 @@ global_route -end_incremental -congestion_report_file $build/route/congestion.rp
 estimate_parasitics -global_routing
 report_summary
 
+# The overflow that the detailed router starts from is the stage's congestion figure.
+set edges 0
+set tracks 0
+set report [open $build/route/congestion.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {congestion:([0-9]+)} $line -> over]} {
+    incr edges
+    incr tracks $over
+  }
+}
+close $report
+puts "ROUTE global route for the detailed router: $edges gcell edges above the adjusted capacity by $tracks tracks"
+
 # DETAILED ROUTE
 detailed_route -output_drc $build/route/drc.rpt -verbose 1
 
@@ -40,7 +53,9 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 global_route -start_incremental
 set removed [remove_unneeded_hold_cells $hold_margin]
-global_route -end_incremental -congestion_report_file $build/route/congestion_routed.rpt -allow_congestion
+# This incremental route only gives the changed nets guides. The routes that it keeps in memory are those of the
+# first global route, so its overflow is no measure of the routed design and no report is written.
+global_route -end_incremental -allow_congestion
 if {$removed} {
   detailed_route -output_drc $build/route/drc.rpt -verbose 1
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args -hold_missed_only \
