@@ -44,6 +44,32 @@ module ldpc_ranking
     return low;
   endfunction
 
+  // The first valid pick of least magnitude, or the first pick when none is valid, which is what a tree of
+  // lesser() gives. Every pair is compared at once and a one-hot select follows, so the depth is one compare
+  // rather than one for each level of the tree.
+  function automatic pick_t least(pick_t [7:0] pick);
+    logic [7:0][7:0] no_greater;
+    logic [7:0]      wins;
+    pick_t           result;
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < i; j++)
+        no_greater[j][i] = pick[j].magnitude <= pick[i].magnitude;
+    for (int i = 0; i < 8; i++) begin
+      wins[i] = pick[i].valid;
+      for (int j = 0; j < i; j++)
+        if (pick[j].valid && no_greater[j][i])
+          wins[i] = 1'b0;
+      for (int j = i + 1; j < 8; j++)
+        if (pick[j].valid && !no_greater[i][j])
+          wins[i] = 1'b0;
+    end
+    result = (wins == '0) ? pick[0] : '0;
+    for (int i = 0; i < 8; i++)
+      if (wins[i])
+        result = result | pick[i];
+    return result;
+  endfunction
+
   // FIRST TREE STAGE, FOUR VARIABLES A BRANCH
   pick_t [BRANCHES-1:0] branch;
   pick_t [BRANCHES-1:0] branch_q;
@@ -52,13 +78,14 @@ module ldpc_ranking
 
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
-      pick_t leaf [LEAVES];
+      pick_t [7:0] leaf;
+      leaf = '0;
       for (int x = 0; x < LEAVES; x++) begin
         leaf[x].valid = flags[b*LEAVES + x] & returned[(b*LEAVES + x)*APP_BITS + APP_BITS - 1];
         leaf[x].magnitude = returned[(b*LEAVES + x)*APP_BITS +: 5];
         leaf[x].position = 7'(b*LEAVES + x);
       end
-      branch[b] = lesser(lesser(leaf[0], leaf[1]), lesser(leaf[2], leaf[3]));
+      branch[b] = least(leaf);
     end
   end
 
@@ -78,12 +105,8 @@ module ldpc_ranking
   logic [COL_BITS-1:0]  trio_column_q;
 
   always_comb begin
-    for (int x = 0; x < 3; x++) begin
-      pick_t quad [4];
-      for (int y = 0; y < 4; y++)
-        quad[y] = lesser(branch_q[TRIO*x + 2*y], branch_q[TRIO*x + 2*y + 1]);
-      trio[x] = lesser(lesser(quad[0], quad[1]), lesser(quad[2], quad[3]));
-    end
+    for (int x = 0; x < 3; x++)
+      trio[x] = least(branch_q[TRIO*x +: TRIO]);
   end
 
   always_ff @(posedge clk) begin

@@ -135,6 +135,63 @@ module ldpc_sequencer
   assign clear_read = (state_q == FLAG_CLEAR) && (clear_step_q == 3'd0);
   assign clear_write = (state_q == FLAG_CLEAR) && (clear_step_q == 3'd3);
 
+  // The port handshakes settle late in the cycle, so the state that each one brings is chosen last, behind the
+  // next state that the other conditions give.
+  state_t state_next;
+  logic   command_taken;
+  logic   replay_taken;
+  logic   status_taken;
+
+  assign command_taken = (state_q == IDLE) & accept;
+  assign replay_taken = (state_q == REPLAY) & rpl_valid_q & rpl_ready;
+  assign status_taken = (state_q == STATUS) & sts_valid_q & sts_ready;
+
+  always_comb begin
+    state_next = state_q;
+    case (state_q)
+      IDLE, REPLAY, STATUS: ;
+      LOAD:
+        if (load_done)
+          state_next = load_error ? STATUS : DECODE;
+      DECODE:
+        if (run_done)
+          state_next = run_success ? UNLOAD : PARITY_WAIT;
+      PARITY_WAIT:
+        if (write_idle)
+          state_next = PARITY;
+      PARITY:
+        if (run_done) begin
+          if (run_success)
+            state_next = UNLOAD;
+          else if (trial_q == '0 && !no_trials_q && limit_q != '0)
+            state_next = RANK_WAIT;
+          else if (trial_q != '0 && more_trials)
+            state_next = REPLAY;
+          else
+            state_next = STATUS;
+        end
+      RANK_WAIT:
+        if (write_idle)
+          state_next = RANK;
+      RANK:
+        if (run_done)
+          state_next = RANK_FLUSH;
+      RANK_FLUSH:
+        if (write_idle)
+          state_next = pass_found ? FLAG_CLEAR : RANK_END;
+      FLAG_CLEAR:
+        if (clear_step_q == 3'd4)
+          state_next = (cand_count == 4'(CANDIDATES)) ? RANK_END : RANK_WAIT;
+      RANK_END:
+        state_next = (planned == '0) ? STATUS : REPLAY;
+      UNLOAD:
+        if (unl_done)
+          state_next = STATUS;
+      default:
+        state_next = IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -169,7 +226,6 @@ module ldpc_sequencer
       case (state_q)
         IDLE: begin
           if (accept) begin
-            state_q <= LOAD;
             load_start <= 1'b1;
             load_open <= 1'b1;
             trial_q <= '0;
@@ -181,13 +237,11 @@ module ldpc_sequencer
           if (load_done) begin
             load_open <= 1'b0;
             if (load_error) begin
-              state_q <= STATUS;
               sts_valid_q <= 1'b1;
               sts_result <= RESULT_LOAD_ERROR;
               sts_trial <= '0;
               sts_iterations <= '0;
             end else begin
-              state_q <= DECODE;
               run_start <= 1'b1;
               run_kind <= RUN_DECODE;
             end
@@ -197,20 +251,16 @@ module ldpc_sequencer
         DECODE: begin
           if (run_done) begin
             if (run_success) begin
-              state_q <= UNLOAD;
               unload_start <= 1'b1;
               sts_result <= (trial_q == '0) ? RESULT_DECODED : RESULT_RESCUED;
               sts_trial <= trial_q;
               sts_iterations <= run_iterations;
-            end else begin
-              state_q <= PARITY_WAIT;
             end
           end
         end
 
         PARITY_WAIT: begin
           if (write_idle) begin
-            state_q <= PARITY;
             run_start <= 1'b1;
             run_kind <= RUN_PARITY;
           end
@@ -220,20 +270,16 @@ module ldpc_sequencer
           if (run_done) begin
             sts_iterations <= max_iter_q;
             if (run_success) begin
-              state_q <= UNLOAD;
               unload_start <= 1'b1;
               sts_result <= (trial_q == '0) ? RESULT_DECODED : RESULT_RESCUED;
               sts_trial <= trial_q;
             end else if (trial_q == '0 && !no_trials_q && limit_q != '0) begin
-              state_q <= RANK_WAIT;
               list_clear <= 1'b1;
             end else if (trial_q != '0 && more_trials) begin
-              state_q <= REPLAY;
               trial_q <= trial_next;
               pin_valid <= next_pin_valid;
               pin_negative <= next_pin_negative;
             end else begin
-              state_q <= STATUS;
               sts_valid_q <= 1'b1;
               sts_result <= RESULT_FAILED;
               sts_trial <= trial_q;
@@ -243,49 +289,32 @@ module ldpc_sequencer
 
         RANK_WAIT: begin
           if (write_idle) begin
-            state_q <= RANK;
             run_start <= 1'b1;
             run_kind <= RUN_RANK;
             pass_start <= 1'b1;
           end
         end
 
-        RANK: begin
-          if (run_done)
-            state_q <= RANK_FLUSH;
-        end
-
         // The pass's pick is final once the write-back and the ranking tree have drained.
         RANK_FLUSH: begin
           if (write_idle) begin
             if (pass_found) begin
-              state_q <= FLAG_CLEAR;
               pass_append <= 1'b1;
               clear_step_q <= '0;
-            end else begin
-              state_q <= RANK_END;
             end
           end
         end
 
         FLAG_CLEAR: begin
           clear_step_q <= clear_step_q + 3'd1;
-          if (clear_step_q == 3'd4) begin
-            if (cand_count == 4'(CANDIDATES))
-              state_q <= RANK_END;
-            else
-              state_q <= RANK_WAIT;
-          end
         end
 
         RANK_END: begin
           if (planned == '0) begin
-            state_q <= STATUS;
             sts_valid_q <= 1'b1;
             sts_result <= RESULT_FAILED;
             sts_trial <= '0;
           end else begin
-            state_q <= REPLAY;
             trial_q <= trial_next;
             pin_valid <= next_pin_valid;
             pin_negative <= next_pin_negative;
@@ -294,29 +323,30 @@ module ldpc_sequencer
 
         REPLAY: begin
           if (rpl_valid_q && rpl_ready) begin
-            state_q <= LOAD;
             load_start <= 1'b1;
             load_open <= 1'b1;
           end
         end
 
         UNLOAD: begin
-          if (unl_done) begin
-            state_q <= STATUS;
+          if (unl_done)
             sts_valid_q <= 1'b1;
-          end
         end
 
         STATUS: begin
-          if (sts_valid_q && sts_ready) begin
-            state_q <= IDLE;
+          if (sts_valid_q && sts_ready)
             sts_valid_q <= 1'b0;
-          end
         end
 
-        default: state_q <= IDLE;
+        default: ;
       endcase
 
+      if (command_taken || replay_taken)
+        state_q <= LOAD;
+      else if (status_taken)
+        state_q <= IDLE;
+      else
+        state_q <= state_next;
       rpl_valid_q <= (state_q == REPLAY) & write_idle & !(rpl_valid_q && rpl_ready);
       sts_tag <= tag_q;
     end
