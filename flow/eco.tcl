@@ -18,10 +18,23 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_constraints {func shift}
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# PORT HOLD
+# Sign-off read the north inputs' hold 2.6 ps and more below the flow (run speed-4: +4.4 ps at FF on llr_data[2],
+# where the flow reads above +7), because the north registers sit 27 ps after the port budgets' reference register
+# and the two timers pick that register on their own extractions. Their minimum input delay is taken 3 ps lower
+# while the stage repairs, and set back for its reports. The control inputs keep theirs, since padding them took
+# 9 ps from their setup paths into the sequencer.
+set port_hold_extra 3                  ;# ps
+set_mode func
+set reference [at_mean_arrival dclk]
+set dclk_inputs $::north_inputs
+set_input_delay {*}$reference -min -$port_hold_extra $dclk_inputs
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set limits_before [limit_violations]
-puts [format "ECO found setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_before $hold_before $limits_before]
+puts [format "ECO found setup %.1f ps, hold %.1f ps with the input ports held tighter, %d slew and capacitance violations" \
+  $setup_before $hold_before $limits_before]
 
 # REPAIR
 # Only a miss of a limit or of the hold margin is repaired, so that a clean layout reaches the outputs unchanged.
@@ -40,6 +53,11 @@ if {$repaired} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   if {$violations || $faults} { error "the ECO left $violations router violations and $faults wiring faults" }
 }
+
+set ports_after [worst_slack -min]
+set_input_delay {*}$reference -min 0 $dclk_inputs
+puts [format "ECO hold %.1f ps with the input ports held %d ps tighter, %.1f ps as the constraints give it" \
+  $ports_after $port_hold_extra [worst_slack -min]]
 
 # REPORTS
 report_checks -path_delay max -group_path_count 1 -format end

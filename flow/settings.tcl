@@ -72,15 +72,19 @@ set spare_search 5.0                   ;# um around the logic's centroid searche
 set spare_reach 25.0                   ;# um, Manhattan, from any flop to its nearest group
 
 # CLOCK TREE
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers shorten the insertion delay, and with it the 5% derate on the tree branches that a path does not
+# share, which the port paths pay on the whole insertion.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 30                  ;# ps, inside the port registers' window of 5% of the period
 # Hold repair pads only the ends that miss the margin. Left to itself, it also pads ends that meet it, against
 # coupling and variation that sign-off does not count: the route stage of run spares-2 added 3,941 hold cells
 # where 66 ends missed the margin.
-set hold_margin 5                      ;# ps
+# Sign-off read 1.4 to 2 ps less hold at FF than the flow on macro and register-file paths, so the flow repairs to
+# 7 ps for a 5 ps target.
+set hold_margin 7                      ;# ps
 set setup_margin 25                    ;# ps of setup slack that repair aims for and hold padding may not take
-set macro_gate_buffer BUFx4_ASAP7_75t_L    ;# drives a macro clock gate's clock pin from beside the tree driver
+set macro_gate_buffer BUFx4_ASAP7_75t_SL   ;# drives a macro clock gate's clock pin from beside the tree driver
 set macro_clock_lead 2                 ;# tree levels between a macro's clock gate and the nearest leaf buffer
 
 # FILL
