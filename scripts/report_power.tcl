@@ -157,6 +157,7 @@ proc on_clock_net {inst} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set group_of [dict create]
+set flavour_of [dict create]
 set physical 0
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
@@ -190,6 +191,7 @@ foreach inst [$block getInsts] {
     set group other
   }
   dict set group_of $name [list $group [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
+  if {[regexp {_ASAP7_75t_(L|SL)$} $cell -> flavour]} { dict set flavour_of $name $flavour }
 }
 
 # POWER OF EVERY CELL
@@ -292,6 +294,22 @@ puts $csv [format "total,%d,%.2f,%.4f,%.4f,%.4f,%.4f" $cells $area $internal $sw
 close $csv
 puts "POWER table [file normalize $::env(CHECK_TABLE)], $physical fill and tap cells left out"
 if {[llength $empty]} { fail "groups without cells: [join $empty {, }]" }
+
+# THRESHOLD VOLTAGE
+# Standard cells by flavour, with their share of the cells and their leakage at this corner. SLVT is held to 32%.
+set flavour_cells {L 0 SL 0}
+set flavour_leakage {L 0.0 SL 0.0}
+dict for {name flavour} $flavour_of {
+  dict incr flavour_cells $flavour
+  dict set flavour_leakage $flavour [expr {[dict get $flavour_leakage $flavour] + [lindex [dict get $power $name] 2] * 1e3}]
+}
+set standard [expr {[dict get $flavour_cells L] + [dict get $flavour_cells SL]}]
+if {$standard == 0} { fail "no standard cells of either flavour" }
+foreach {flavour label} {L LVT SL SLVT} {
+  puts [format "POWER flavour %-5s %7d cells, %5.1f%% of the standard cells, leakage %.4f mW" $label \
+    [dict get $flavour_cells $flavour] [expr {100.0 * [dict get $flavour_cells $flavour] / $standard}] \
+    [dict get $flavour_leakage $flavour]]
+}
 
 # The groups must add up to the design's own figure, or a cell was missed.
 if {abs($total - $design_total * 1e3) > 1e-4 * $design_total * 1e3} {
