@@ -48,6 +48,7 @@ module engine_registers
   logic fclk_acknowledge;
   logic fclk_crossing_rst;
   logic dclk_in_reset;
+  logic fclk_in_reset;
 
   crossing_reset u_crossing_reset_dclk (
     .clk              (dclk),
@@ -56,7 +57,7 @@ module engine_registers
     .peer_acknowledge (fclk_acknowledge),
     .request          (dclk_request),
     .acknowledge      (dclk_acknowledge),
-    .peer_in_reset    (),
+    .peer_in_reset    (fclk_in_reset),
     .crossing_rst     (dclk_crossing_rst)
   );
 
@@ -117,6 +118,7 @@ module engine_registers
   logic [CONFIG_BITS-1:0] config_held;
   logic                   config_acknowledge;
   logic                   config_landed;
+  logic                   config_valid;
   logic [CONFIG_BITS-1:0] config_dclk;
 
   crossing_send #(
@@ -145,10 +147,13 @@ module engine_registers
     .held_data    (config_held),
     .acknowledge  (config_acknowledge),
     .landed       (config_landed),
-    .valid        (cfg_valid),
+    .valid        (config_valid),
     .data         (config_dclk)
   );
 
+  // An fclk reset closes the command port as soon as its request is synchronized, two edges ahead of the
+  // crossing reset, so that cmd_ready falls within 16 dclk cycles of frst_n at 625 ps as well.
+  assign cfg_valid = config_valid & !fclk_in_reset;
   assign cfg_trial_limit = config_dclk[3:0];
   assign counter_clear = config_landed & config_dclk[4];
 

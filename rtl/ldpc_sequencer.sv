@@ -87,8 +87,8 @@ module ldpc_sequencer
   logic                  no_trials_q;
   logic [3:0]            limit_q;
 
-  assign accept = cmd_valid & cmd_ready_q;
-  assign cmd_ready = cmd_ready_q & rst_n;
+  assign accept = cmd_valid & cmd_ready_q & cfg_valid;
+  assign cmd_ready = cmd_ready_q & cfg_valid & rst_n;
 
   always_ff @(posedge clk) begin
     if (accept) begin
