@@ -30,10 +30,25 @@ set_mode func
 set reference [at_mean_arrival dclk]
 set dclk_inputs $::north_inputs
 set_input_delay {*}$reference -min -$port_hold_extra $dclk_inputs
+
+# MACRO HOLD
+# Sign-off also read a FIFO macro's write data 2.2 ps below the flow (run speed-6: +4.8 ps at FF, the flow +7.0),
+# so the macros' clock pins take 2 ps more hold uncertainty while the stage repairs.
+set macro_hold_extra 2                 ;# ps
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {clk rclk wclk}} { lappend macro_clock_pins [get_pins "[$inst getName]/$pin"] }
+  }
+}
+if {![llength $macro_clock_pins]} { error "no macro clock pins found" }
+set_clock_uncertainty -hold [expr {8 + $macro_hold_extra}] $macro_clock_pins
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set limits_before [limit_violations]
-puts [format "ECO found setup %.1f ps, hold %.1f ps with the input ports held tighter, %d slew and capacitance violations" \
+puts [format "ECO found setup %.1f ps, hold %.1f ps with the north and macro inputs held tighter, %d slew and capacitance violations" \
   $setup_before $hold_before $limits_before]
 
 # REPAIR
@@ -56,8 +71,9 @@ if {$repaired} {
 
 set ports_after [worst_slack -min]
 set_input_delay {*}$reference -min 0 $dclk_inputs
-puts [format "ECO hold %.1f ps with the input ports held %d ps tighter, %.1f ps as the constraints give it" \
-  $ports_after $port_hold_extra [worst_slack -min]]
+unset_clock_uncertainty -hold $macro_clock_pins
+puts [format "ECO hold %.1f ps with the north inputs and macro inputs held tighter, %.1f ps as the constraints give it" \
+  $ports_after [worst_slack -min]]
 
 # REPORTS
 report_checks -path_delay max -group_path_count 1 -format end
