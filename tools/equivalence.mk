@@ -44,3 +44,21 @@ equivalence:
 equivalence-synth:
 	@test -f $(SYNTH_NETLIST) || { echo "FAIL: no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
 	$(EQ_CHECK) --netlist $(SYNTH_NETLIST) --work $(EQ_BUILD)/synth
+
+# Equivalence of the synthesized netlist with the RTL of another commit, for an RTL change that is meant to keep
+# the function cycle for cycle. The reference RTL is taken from git, with the same file list.
+EQ_REFERENCE ?=
+EQ_REFERENCE_TREE := $(EQ_BUILD)/reference/tree
+EQ_REFERENCE_CHECK = python3 tools/equivalence.py --top $(TOP) --template tools/equivalence.yaml \
+  --rtl $(addprefix $(EQ_REFERENCE_TREE)/,$(RTL)) --lib $(EQ_LIBERTY) --clock $(EQ_CLOCKS) --hold $(EQ_HOLD) \
+  --remove-port $(EQ_REMOVED_PORTS) --stages $(EQ_STAGES) --threads $(EQ_THREADS) --budget $(EQ_BUDGET) \
+  --synthesis $(GATESYN) --checker $(EQCHECK)
+
+.PHONY: equivalence-reference
+equivalence-reference:
+	@test -n "$(EQ_REFERENCE)" || { echo "FAIL: name the reference commit as EQ_REFERENCE"; exit 1; }
+	@test -f $(SYNTH_NETLIST) || { echo "FAIL: no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
+	rm -rf $(EQ_BUILD)/reference
+	mkdir -p $(EQ_REFERENCE_TREE)
+	git archive $(EQ_REFERENCE) rtl | tar -x -C $(EQ_REFERENCE_TREE)
+	$(EQ_REFERENCE_CHECK) --netlist $(SYNTH_NETLIST) --work $(EQ_BUILD)/reference/work
