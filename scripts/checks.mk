@@ -134,6 +134,9 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 $(POWER_CELLS): scripts/map_cells.py
 	python3 scripts/map_cells.py --kit $(KIT_VERILOG) --out $(@D) --clock-to-output 0
 
+# The workload runs at the dclk period that design.json states, as sign-off's power check runs it.
+DCLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "dclk"))')
+
 report-power: THREADS = 4
 report-power: $(POWER_CELLS)
 	@test -s $(POWER_NETLIST) -a -s $(POWER_DATABASE) || { echo "FAIL: no netlist and database under $(BUILD)/metal"; exit 1; }
@@ -141,7 +144,7 @@ report-power: $(POWER_CELLS)
 	@rm -f $(POWER_ACTIVITY)
 	@start=$$(date +%s); \
 	$(call simulate_gates_with,-f $(POWER_CELLS) $(MACRO_MODELS) $(POWER_NETLIST) $(BENCH_FILES) sim/power_dump.sv,ldpc_engine_tb,power_dump) \
-	  +test=workload +power_vcd=$(POWER_ACTIVITY) > $(POWER_BUILD)/workload.log 2>&1; \
+	  +test=workload +period_ns=$(DCLK_PERIOD_NS) +power_vcd=$(POWER_ACTIVITY) > $(POWER_BUILD)/workload.log 2>&1; \
 	status=$$?; grep -E '^(run |BENCH|FIGURE)' $(POWER_BUILD)/workload.log; \
 	echo "POWER workload run on the ECO netlist in $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 || { echo "FAIL: simulator exit $$status, log $(POWER_BUILD)/workload.log"; exit 1; }
