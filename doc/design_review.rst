@@ -1323,3 +1323,86 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
        length. A control that inverts the bit in three of the four hold cycles differs in 93,034 advancing
        cycles.
      - covered, equivalent by argument
+
+Findings of the 1.6 GHz grade
+-----------------------------
+
+These findings were raised while release 2.0 was taken to 625 ps on release 1.3's outline, pins and macros.
+The runs are in runs/speed-1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - Release 1.3's layout at 625 ps misses setup at SS on 679 endpoints, worst -42.7 ps in the ranking tree,
+       then the ports (-41.7), the inverse rotator (-37.2), issue control, status counters and lane loop.
+     - high
+     - Timing repair at 625 ps, the ranking and sequencer changes of G2 and G3, SLVT clock buffers (see the
+       specification, section *Speed grade of release 2.0*).
+     - Run speed-1 (the class count) and the slack check of each later run; release 2.0's whole sign-off.
+     - covered
+   * - G2
+     - The ranking tree's eight-to-one pick runs through 20 logic levels, -42.7 ps at SS (speed-1).
+     - medium
+     - Each pick compares every pair at once and selects one-hot, with the same result as the tree, ties and
+       an empty set included.
+     - Equivalence of the netlist synthesized from the new RTL against release 1.3's RTL passes; the ranking
+       class is above +31 ps at SS in speed-3 and later.
+     - covered
+   * - G3
+     - cmd_valid, rpl_ready and sts_ready reach the sequencer state through the enable and next-state logic of
+       every state, +5.5 ps at SS after the flow's repair (speed-3), under the 360 ps input budget.
+     - medium
+     - The state that a handshake brings is chosen last, behind the next state of the other conditions.
+     - Equivalence against release 1.3's RTL passes; the port class is +20.9 ps at SS in speed-4.
+     - covered
+   * - G4
+     - At 625 ps the bench's reset_f and test_mode runs find cmd_ready high 16 dclk edges (10 ns) into an fclk
+       reset on release 1.3's RTL, since the reset takes up to 7.5 ns in the fclk domain and five dclk edges
+       after it.
+     - high
+     - The configuration's valid bit falls with the synchronized request of the fclk half's crossing reset,
+       two edges before the crossing hold, and closes the command port.
+     - reset_f and test_mode, which fail on release 1.3's RTL at 625 ps (3 and 1 misses) and pass on the new
+       RTL at 625 and 714 ps; sign-off's bench check at 625 ps.
+     - covered
+   * - G5
+     - Sign-off reads hold at FF 1.5 to 2 ps below the flow on macro and register-file paths, and 2.6 ps and
+       more below it on the north inputs, whose registers clock 27 ps after the port budgets' reference register
+       (speed-3: +3.0 ps; speed-4: +4.4 ps on llr_data[2]).
+     - medium
+     - The flow repairs hold to 7 ps, and the ECO stage repairs the north inputs 3 ps tighter still.
+     - Run speed-5: hold +5.3 ps at FF in both modes, every port above +6.6 ps; release 2.0's whole sign-off.
+     - covered
+   * - G6
+     - The global route from scratch varies with the placement on one floorplan: 323 tracks over in speed-3 and
+       610 in speed-4 (544 without hold cells), 264 of them where FIFO3's and the lanes' wires cross the lower
+       half of the middle state macro on M6.
+     - medium
+     - None beyond the placement of release 2.0 (see the README for its figure).
+     - ``make report-congestion`` on each layout.
+     - see the README
+   * - G7
+     - The route stage printed the overflow of its last incremental global route, 2,349 tracks in release 1.3,
+       where routes in memory were stale after the hold cells were taken out.
+     - low
+     - The stage's figure is the global route that the detailed router follows; the later incremental routes
+       write no report.
+     - The route stage's ROUTE line beside ``make report-congestion`` in each speed run.
+     - covered
+   * - G8
+     - The floorplan placed the south pins by the middle state macro, and the outline followed the cells, so a
+       full layout would not keep release 1.1's pins or outline.
+     - high
+     - The floorplan places all 834 signal pins from the pin plan and fixes the die at 545 rows; the floorplan
+       check holds the outline.
+     - ``make check-pins`` on the metal stage's DEF, which fails on release 1.2's DEF; ``check_floorplan``'s
+       outline item; the metal stage of every speed run moves no pin.
+     - covered

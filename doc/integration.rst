@@ -5,12 +5,14 @@ Athyrium-LDPC engine integration notes
 The engine is delivered as a hard macro, ``ldpc_engine``, of 302.94 x 151.47 um in ASAP7 with its long
 edge north. The controller places four of them, each abutting a buffer manager on its north edge. The block
 holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7 and brings its
-supply out on M9. The layout of release 1.3 (run metal-3) passed the whole sign-off in run signoff-13. It is
-release 1.2's layout (recover-10) with a change of metal only, which puts the 38 south pins back where release
-1.1 has them, so release 1.3's pins equal release 1.1's (see Pin placement). It holds 79 groups of spare
-cells for metal-only changes, 31 of whose cells pad hold paths (see Metal-only changes). Release 1.1
-(spares-2) has the same outline, macros and pins, with the middle state macro under the third gap of the APP
-row rather than the fourth.
+supply out on M9. It comes in two speed grades. Release 2.0 runs dclk at 625 ps (1.6 GHz); its layout (run
+speed-7) is a full layout of every stage and passed the whole sign-off in run signoff-14. Release 1.3 runs
+dclk at 714 ps (1.4 GHz); its layout (run metal-3) is release 1.2's with a change of metal only and passed in
+run signoff-13. Both have release 1.1's outline and pins, and the same 20 macros at the same places and
+orientations, so a top that has placed one takes the other by changing only its timing views and its clock
+(see Clocks and resets). fclk, scan shift and every port budget are the same in both. Each holds its own groups
+of spare cells for metal-only changes (see Metal-only changes). Figures below are release 2.0's unless they
+name release 1.3.
 
 The ports and their behaviour are specified in *Athyrium-LDPC engine interface*. These notes cover what
 the chip team needs to place, connect, time and test the block.
@@ -137,10 +139,11 @@ reach every strap along its length, and none of its own M8 or M9 may cross the b
 The limit on static IR drop is the specification's 3% of the supply per rail. It covers the sum of the top's
 drop down to the block's M9 pins and the block's own drop below them. The block's drop is analysed from
 ideal sources at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20
-macros) and the cells' power from the workload run's activity, 238.4 mW at TT in all. In run signoff-13 the
-block's own drop was 1.45% on VDD (10.1 mV, at APP macro 2) and 1.60% on VSS (11.2 mV, at a macro clock
-buffer beside the east end of the APP row). This leaves the top 1.55% on VDD and 1.40% on VSS at the block's
-pins. The figures rest on the macros' typical-only power and are estimates.
+macros) and the cells' power from the workload run's activity, 264.8 mW at TT in all for release 2.0 at
+625 ps. In run signoff-14 the block's own drop was 1.60% on VDD (11.2 mV) and 1.71% on VSS (12.0 mV), both at
+flip macro 1 by the middle of the APP row. This leaves the top 1.40% on VDD and 1.29% on VSS at the block's pins.
+Release 1.3 drew 238.4 mW and dropped 1.45% and 1.60% (signoff-13). The figures rest on the macros'
+typical-only power and are estimates.
 
 Clocks and resets
 =================
@@ -197,10 +200,11 @@ transition at the pin, and it grows with the transition.
 Sign-off takes the same mean from the functional SDC as it stands, with the BUFx4_ASAP7_75t_L driving the
 clock pins, whereas the views' sessions leave that driving cell out (see Hand-off views). The driving cell
 accounts for part of the difference between sign-off's means below and the views' above. Sign-off also holds
-the port registers within 5% of the period of the mean at every corner (35.7 ps on dclk, 125 ps on fclk) and
-the clock slew at TT within 60 ps. Run signoff-13 passed both checks on release 1.3, with a clock slew of 36.6 ps
-at TT. Release 1.3's south pins lengthen the dclk root by 5.3 um and the fclk root by 4.6 um against release 1.2,
-which moves the means by 4.5 and 0.8 ps at SS (runs/metal-1.rst).
+the port registers within 5% of the period of the mean at every corner (31.25 ps on dclk in release 2.0, 35.7 ps
+in release 1.3, and 125 ps on fclk) and the clock slew at TT within 60 ps. Run signoff-14 passed both checks on
+release 2.0, with a clock slew of 39.9 ps at TT, and signoff-13 on release 1.3 with 36.6 ps. Release 2.0's tree
+is built of SLVT buffers, so its dclk arrives 72 ps earlier at SS than release 1.3's, and a top that switches
+grades must balance its clock again.
 
 .. list-table::
    :header-rows: 1
@@ -209,16 +213,22 @@ which moves the means by 4.5 and 0.8 ps at SS (runs/metal-1.rst).
    * - clock
      - mean arrival, SS, TT and FF (ps)
      - port register skew, SS, TT and FF (ps)
-   * - dclk
+   * - dclk, release 2.0
+     - 241.1, 182.7 and 150.8
+     - 7.7, 8.9 and 9.3 (window 31.25)
+   * - fclk, release 2.0
+     - 185.8, 141.8 and 117.5
+     - 1.7, 1.6 and 1.3 (window 125)
+   * - dclk, release 1.3
      - 313.1, 232.0 and 185.5
      - 7.4, 8.2 and 8.6 (window 35.7)
-   * - fclk
+   * - fclk, release 1.3
      - 226.5, 172.0 and 141.0
      - 7.4, 5.6 and 3.4 (window 125)
 
-The project's clock report (``make report-clock``) gives the spread of the trees on the database of release 1.3
-(metal-3) with extracted wires. It reads the functional SDC, driving cell included, and takes each register clock pin's
-latest rising arrival at SS and earliest at FF. The clock gates' own clock pins are left out.
+The project's clock report (``make report-clock``) gives the spread of the trees on the database of release 2.0
+(speed-7) with extracted wires. It reads the functional SDC, driving cell included, and takes each register
+clock pin's latest rising arrival at SS and earliest at FF. The clock gates' own clock pins are left out.
 
 .. list-table::
    :header-rows: 1
@@ -233,21 +243,21 @@ latest rising arrival at SS and earliest at FF. The clock gates' own clock pins 
      - port registers, SS (ps)
      - port register spread, SS (ps)
    * - dclk
-     - 19,179
-     - 313.0 to 351.7 (mean 332.3)
-     - 159.6 to 181.3
-     - 38.7
-     - 727
-     - 327.0 to 341.0 (mean 332.5)
-     - 14.0 of 35.7
+     - 19,169
+     - 238.1 to 273.4 (mean 257.7)
+     - 127.7 to 149.6
+     - 35.4
+     - 729
+     - 250.3 to 265.0 (mean 259.6)
+     - 14.7 of 31.2
    * - fclk
      - 415
-     - 218.4 to 244.9 (mean 240.7)
-     - 118.9 to 132.5
-     - 26.5
+     - 185.6 to 196.6 (mean 195.4)
+     - 102.3 to 109.1
+     - 11.0
      - 54
-     - 237.8 to 243.6
-     - 5.8 of 125
+     - 193.5 to 195.6
+     - 2.1 of 125
 
 The resets are synchronized inside the block, both at assertion and at release. A reset of one domain
 alone is legal at any time, and *Athyrium-LDPC engine interface*, section Resets, gives what the partners
@@ -300,21 +310,20 @@ or clock-to-output.
      - 3480 (dclk), 3440 (fclk)
      - 3480 (dclk), 3440 (fclk)
 
-Every minimum input and output delay is 0. The block met these budgets in run signoff-13. Its worst setup
-path at SS (+46.3 ps) lies between two ranking registers, so every port path has at least that slack.
+Every minimum input and output delay is 0. Release 2.0 met these budgets in run signoff-14 at 625 ps. Its worst
+setup path at SS (+17.0 ps) runs from cmd_valid into the sequencer, so the command, status and replay inputs
+have the least margin of any path in the block. Release 1.3 met them in signoff-13 with +46.3 ps.
 
 Hold at the top
 ===============
 
-The worst hold slack of the block is +3.2 ps at FF in run signoff-13, between two registers of the check-state
-register file. Every port path keeps more than +4.0 ps at FF, which the Liberty views carry as the pins' hold
-constraints, and 23 north and command inputs of release 1.3 pass a spare cell that pads their hold. Inside
-the block the worst hold is +9.2 ps at TT and +16.5 ps at SS, between registers. The Liberty views carry the port
-paths only, so the block's inner paths are timed at the top by a flat run with the netlist and the SPEF. No
-such run has been made, so these figures hold for the block alone with the BUFx4_ASAP7_75t_L on its clock
-pins. A flat run can read hold a few ps worse than the block alone, because the top's clock driver, its
-wire to the block's pins and the common-path credit differ from the block's own constraints, so the top's flat
-run at FF must confirm the margin.
+The worst hold slack of release 2.0 is +6.5 ps at FF in run signoff-14, on a FIFO macro's write data, and every
+port path keeps more than +7.0 ps at FF, which the Liberty views carry as the pins' hold constraints. Release
+1.3's worst is +3.2 ps at FF (signoff-13). The Liberty views carry the port paths only, so the block's inner
+paths are timed at the top by a flat run with the netlist and the SPEF. No such run has been made, so these
+figures hold for the block alone with the BUFx4_ASAP7_75t_L on its clock pins. A flat run can read hold a few ps
+worse than the block alone, because the top's clock driver, its wire to the block's pins and the common-path
+credit differ from the block's own constraints, so the top's flat run at FF must confirm the margin.
 
 Modes and scan
 ==============
@@ -344,11 +353,11 @@ in functional use. scan_out is then low. Neither SDC times a change of scan_en o
 should switch them only while both clocks are stopped.
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], of 1,214 and 1,215 flops, with 6 DLLx1
-lockup latches where a chain passes from one clock tree to the other (recover-10, unchanged in release 1.3). In shift, scan_en opens
+lockup latches where a chain passes from one clock tree to the other, in release 2.0 (speed-7) as in release 1.3. In shift, scan_en opens
 every clock gate, and test_mode lets the reset pins drive the resets directly, so drst_n and frst_n are
 timed against the tester clock in shift like any other input. The shift SDC times dclk and fclk as one
 clock, with no skew between their pins, so any skew between them at the top comes out of the shift
-margins. In run signoff-13 shift mode passed at SS, TT and FF.
+margins. In runs signoff-14 and signoff-13 shift mode passed at SS, TT and FF.
 
 Metal-only changes
 ==================
@@ -375,11 +384,17 @@ routed database of release 1.2 and:
 #. Stops if any cell other than a spare was added, removed, moved or changed, then extracts the wires, times
    both modes at both corners, and writes the database, DEF, GDS with fill, netlist and the SDC of both modes.
 
-Sign-off judges the result by the ``[frozen]`` table of ``signoff/ldpc_engine.toml``. Its start is the ECO
-stage's DEF, and it keeps the ports, netlist, clock tree, logic, placement, base layers, pin order and outline,
+Sign-off judged release 1.3 by a ``[frozen]`` table in ``signoff/ldpc_engine.toml``. Its start was the ECO
+stage's DEF, and it kept the ports, netlist, clock tree, logic, placement, base layers, pin order and outline,
 except for the spare cells used and the flops behind them, each listed by name. ``make check-pins`` holds every
 pin to the plan. Run metal-1 shows why a pin move needs timing care: the longer clock root cost 0.8 ps of hold
 on the north inputs, which the pads repaired (runs/metal-1.rst).
+
+Release 2.0 is a new layout, so its configuration has no ``[frozen]`` table, and its metal stage moves no pin
+and lists no pad. The procedure stays usable on it. A metal-only change to release 2.0 lists its flops in the
+stage's ``hold_pads`` (or its pin moves in the plan), and adds a ``[frozen]`` table whose start is release
+2.0's ECO DEF, with the same keep list and the changed spares and flops under ``except``. Release 2.0 holds its
+own spare groups, placed for its layout (``make report-spares``).
 
 A functional fix would add two steps that release 1.3 did not need. The RTL change is synthesized, and the
 changed registers' fan-in cones are read off the new netlist (register names match) and mapped onto spare gates
@@ -420,10 +435,11 @@ Estimates
 The SRAM macros have typical-only views, which stand in at SS and FF with a 10% derate. Figures that rest
 on them are estimates:
 
-* the static IR drop (signoff-13), which uses the macros' typical Liberty power plus the specification's
+* the power and static IR drop (signoff-14 and signoff-13), which use the macros' typical Liberty power plus the specification's
   2.5 and 3.5 mW a macro;
 * any timing figure on a path into or out of a macro, and any arc of the Liberty views that passes a
   macro's model.
 
-No port path passes a macro, since every port is registered at the block's edge. The worst setup and hold
-paths of signoff-13 quoted above pass none either.
+No port path passes a macro, since every port is registered at the block's edge. The worst setup path of
+signoff-14 quoted above passes none, and its worst hold path ends at a FIFO macro's write data, so that figure
+is an estimate.

@@ -897,11 +897,12 @@ since that layout took 633 fewer hold cells.
 Timing budget
 =============
 
-A dclk stage has 714 ps. After 20 ps setup uncertainty, about 70 ps clock-to-output and 15 ps setup (the
-DFFHQNx1 flop at SS with a moderate load), 609 ps remain, and the 5% derate leaves about 580 ps for logic
-and wire. A path out of a macro starts after the macro's 218 ps access time, derated by 10% as an
-instance with only a typical view, which leaves about 420 ps. A path into a macro ends 50 ps before the
-edge, which leaves about 545 ps. Both macro figures are estimates.
+A dclk stage has 625 ps in release 2.0, the 1.6 GHz grade, and 714 ps in release 1.3. After 20 ps setup
+uncertainty, about 70 ps clock-to-output and 15 ps setup (the DFFHQNx1 flop at SS with a moderate load), 520 ps
+remain, and the 5% derate leaves about 495 ps for logic and wire (580 ps at 714 ps). A path out of a macro
+starts after the macro's 218 ps access time, derated by 10% as an instance with only a typical view, which
+leaves about 335 ps (420 ps). A path into a macro ends 50 ps before the edge, which leaves about 460 ps
+(545 ps). The macro figures are estimates. The table gives the budgets at 625 ps.
 
 .. list-table::
    :header-rows: 1
@@ -911,39 +912,39 @@ edge, which leaves about 545 ps. Both macro figures are estimates.
      - budget (ps)
      - what fits in it
    * - RD (0)
-     - 545 (estimate)
+     - 460 (estimate)
      - read address and enable from their registers to the 12 macros, wire and buffers only
    * - 1
-     - 420 (estimate)
+     - 335 (estimate)
      - macro read data into the output registers beside the macros
    * - ROT1 (2)
-     - 580
+     - 495
      - four rotator levels near the macros, and the flip tracker's compare
    * - ROT2 (3)
-     - 580
+     - 495
      - three rotator levels and the wire to the lanes, up to about 300 um, and beside them the R0 read
        and R_old
    * - SUB (4)
-     - 580
+     - 495
      - subtraction, saturation, clipping and parity
    * - MIN (5)
-     - 580
+     - 495
      - comparison with min1 and min2 and the update, a loop within one lane
    * - WB (31 + k)
-     - 580
+     - 495
      - R1 read and R_new
    * - IROT1 (32 + k)
-     - 580
+     - 495
      - the saturating addition with Q from the register behind the FIFO macros, and three inverse-rotator
        levels
    * - IROT2 (33 + k)
-     - 580
+     - 495
      - four inverse-rotator levels across the die
    * - WR (34 + k)
-     - 580
+     - 495
      - load or write-back select and pin override into the APP write register
    * - 35 + k
-     - 545 (estimate)
+     - 460 (estimate)
      - write data from its register into the APP macros
 
 The issue control takes the ROM word and the scoreboard verdict from registers ahead of RD, so the read
@@ -951,6 +952,105 @@ address registers drive the macros with wire and buffers only. The rotator's sev
 are split over two stages each way, and one more stage is free within the write-back turnaround if the
 wire needs it. The port budgets are given in *Athyrium-LDPC engine integration notes*, section Port
 budgets.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 runs dclk at 625 ps (1.6 GHz) on release 1.3's outline, pins, macros and function, with fclk, scan
+shift and every port budget unchanged. We first timed release 1.3's layout under the 625 ps constraints (run
+speed-1, sign-off's timing checks only) and counted the failing setup endpoints by path class with
+``scripts/path_classes.py``. Only func at SS fails, 679 of 42,022 endpoints. TT, FF and shift pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - class
+     - failing
+     - worst (ps)
+     - TNS (ps)
+     - worst path
+   * - ranking tree
+     - 36
+     - -42.7
+     - -1,147
+     - branch_q to trio_q, 21 logic cells
+   * - ports
+     - 32
+     - -41.7
+     - -600
+     - cmd_valid into the sequencer's tag_q
+   * - inverse rotator
+     - 584
+     - -37.2
+     - -6,200
+     - a lane's Q plus R into first_q, six full adders and three multiplexer levels
+   * - issue control
+     - 1
+     - -36.3
+     - -36
+     - max_iter_q into c_ok
+   * - status counters
+     - 12
+     - -34.7
+     - -155
+     - status_result into the 32-bit failed_count
+   * - lane loop (min and second min)
+     - 14
+     - -10.7
+     - -78
+     - old magnitude into q_q
+   * - rotator, register-file read and write, APP and FIFO macros, crossings
+     - 0
+     - +1.2 and above
+     - 0
+     -
+
+The worst register paths are almost all cell delay: 554 to 607 ps of cells against 2 to 8 ps of net delay as
+the timer splits it, with the wire's load inside the cell delays. Each launches at 331 to 337 ps and captures
+at 288 to 294 ps, so the 5% derate on the clock tree's 300 ps of insertion costs 41 to 45 ps, of which
+reconvergence credit gives back 14 to 30 ps. The port paths pay the derate on the whole insertion, since their
+reference register shares no branch with the capture register.
+
+The plan for each class follows from those paths. None adds a cycle, because the bench requires the iteration
+of 304 cycles with no scoreboard hold, and a stage in the write-back would lengthen the hold at the iteration
+boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - class
+     - change
+     - cost
+   * - every class
+     - timing repair at 625 ps, with SLVT where slack needs it, within the 32% bound
+     - cells and leakage (reported by ``make report-power``)
+   * - ranking tree
+     - each four-to-one and eight-to-one pick compares every pair at once and selects one-hot, which gives the
+       same pick as the tree of two-way compares, ties and an empty set included
+     - 28 five-bit compares for each eight-to-one pick in place of 7
+   * - ports
+     - the sequencer chooses the state that a handshake at cmd_valid, rpl_ready or sts_ready brings last,
+       behind the next state of the other conditions
+     - none
+   * - clock tree
+     - SLVT buffers, which shorten the insertion and the derate on it
+     - leakage of about 1,000 buffers
+   * - inverse rotator, issue control, status counters, lane loop
+     - timing repair only. The min and second-min update stays a single-cycle loop in its lane, and the first
+       three inverse-rotator levels stay ahead of first_q, so that a layer's first APP write-back still lands
+       within 12 cycles of its last APP read
+     - cells
+   * - hold
+     - repair to 7 ps for a 5 ps target, since sign-off reads 1.5 to 2 ps less than the flow, and the north
+       inputs 3 ps tighter still in the ECO stage, since their registers clock 27 ps after the port budgets'
+       reference register
+     - hold cells (at most 4,500)
+
+Both RTL changes keep the function cycle for cycle: the netlist synthesized from the new RTL is equivalent to
+release 1.3's RTL (``tools/equivalence.py`` with the earlier RTL as reference). The runs that followed are in
+runs/speed-1.rst, and release 2.0's figures are in the README.
 
 Power
 =====

@@ -16,7 +16,8 @@ setup_tns_ps    total negative setup slack
 hold_wns_ps     worst dclk hold slack
 overflow        tracks that global routing left above the capacity less the 25% kept back, all within
                 the tracks that exist, at the route stage's last global route; from recover-1 on that
-                route follows the removal of hold cells and overstates the layout (congestion-2.rst)
+                route follows the removal of hold cells and overstates the layout (congestion-2.rst), and
+                from speed-3 on it is the global route that the detailed router follows
 drc             violations left by the detailed router
 cell_area_um2   area of the standard cells without macros, taps and fillers
 =============== ==========================================================================================

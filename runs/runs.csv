@@ -42,3 +42,10 @@ metal-2,31a61e0*,metal,38.9,0.0,5.0,,0,13007.6,80389,six input hold paths padded
 metal-3,31a61e0*,metal,38.9,0.0,5.1,,0,13007.6,80389,23 input hold paths padded from 31 spare cells; sign-off hold +3.2 ps at FF; frozen passes
 signoff-13,2aeffb0,metal,38.9,0.0,5.1,,0,13007.6,80389,whole sign-off of metal-3 with --record; SIGNOFF PASS; frozen passes; hold +3.2 ps at FF; 238.4 mW
 release-4,6651e78,metal,38.9,0.0,5.1,,0,13007.6,80389,fresh clone of the release 1.3 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to signoff-13's
+speed-1,0b796ae*,metal,,,,,,13007.6,80389,release 1.3's layout timed by sign-off at 625 ps; 679 setup endpoints miss at SS in func (worst -42.7 ps; ranking tree; ports; inverse rotator)
+speed-2,0b796ae*,eco,5.4,0.0,5.1,385,0,13218.9,82059,flow at 625 ps with release 1.3's RTL; pins from the plan; sign-off setup +8.8 ps at SS; hold +3.7 ps at FF; 3661 hold cells
+speed-3,0b796ae*,eco,4.9,0.0,5.0,257,0,13137.0,80503,ranking tree compares every pair; SLVT clock buffers; sign-off setup +5.5 ps; hold +3.0 ps; 323 tracks over from scratch; 264.5 mW
+speed-4,0b796ae*,eco,11.4,0.0,7.1,662,0,13200.4,81677,port handshakes chosen last; hold repaired to 7 ps; sign-off setup +20.9 ps; hold +4.4 ps; 610 tracks over from scratch
+speed-5,0b11ef8*,eco,11.4,0.0,7.1,662,0,13206.9,81789,speed-4 with the north inputs held 3 ps tighter in the ECO stage; sign-off setup +20.4 ps; hold +5.3 ps
+speed-6,9c43e6d,eco,15.0,0.0,7.0,452,0,13099.4,81432,command port closes with the synchronized fclk reset request; sign-off setup +17.3 ps; hold +4.8 ps; 425 tracks over from scratch
+speed-7,af35ffe,metal,15.0,0.0,7.0,452,0,13100.3,81448,speed-6 with the macro clock pins held 2 ps tighter in the ECO stage; sign-off setup +17.0 ps; hold +6.5 ps; 3208 hold cells
