@@ -88,9 +88,9 @@ mutant_lines() {
 # leaves the payload open. The wrapper compares sts_trial only while sts_valid is high.
 mutant=$out/ldpc_sequencer_mutant.sv
 sed -e 's/^module ldpc_sequencer$/module ldpc_sequencer_mutant/' \
-    -e 's/^\( *\)state_q <= PARITY_WAIT;$/&\n\1sts_trial <= trial_q;/' \
+    -e '/^        DECODE: begin$/,/^        end$/ s/^\( *\)sts_iterations <= run_iterations;$/&\n\1end else begin\n\1  sts_trial <= trial_q;/' \
     rtl/ldpc_sequencer.sv > "$mutant"
-mutant_lines rtl/ldpc_sequencer.sv "$mutant" 2
+mutant_lines rtl/ldpc_sequencer.sv "$mutant" 3
 prove status_trial status_trial_equivalence trials_differ 25 6 \
   rtl/ldpc_trial_scheduler.sv rtl/ldpc_sequencer.sv "$mutant" tests/proofs/status_trial.sv
 echo "PROOF status trial after a failed decode: equivalent while sts_valid is high"
@@ -100,9 +100,9 @@ echo "PROOF status trial after a failed decode: equivalent while sts_valid is hi
 # any status, so the wrapper above, which compares the payload only while sts_valid is high, serves it too.
 mutant=$out/ldpc_sequencer_result.sv
 sed -e 's/^module ldpc_sequencer$/module ldpc_sequencer_mutant/' \
-    -e "s/^\( *\)state_q <= PARITY_WAIT;$/&\n\1sts_result[1] <= 1'b0;/" \
+    -e "/^        DECODE: begin$/,/^        end$/ s/^\( *\)sts_iterations <= run_iterations;$/&\n\1end else begin\n\1  sts_result[1] <= 1'b0;/" \
     rtl/ldpc_sequencer.sv > "$mutant"
-mutant_lines rtl/ldpc_sequencer.sv "$mutant" 2
+mutant_lines rtl/ldpc_sequencer.sv "$mutant" 3
 prove status_result status_trial_equivalence results_differ 25 6 \
   rtl/ldpc_trial_scheduler.sv rtl/ldpc_sequencer.sv "$mutant" tests/proofs/status_trial.sv
 echo "PROOF status result cleared after a failed decode: equivalent while sts_valid is high"
