@@ -111,3 +111,19 @@ misses). The fclk reset reaches the command port through the fclk reset synchron
 request, its dclk synchronizer, the crossing hold, the configuration's valid bit and cmd_ready's register, up to
 7.5 ns and five dclk edges, which fit in 16 edges at 714 ps and not at 625 ps. The configuration's valid bit
 now also falls with the synchronized request, two edges earlier, and both runs pass at 625 and 714 ps.
+
+A metal-only change on release 2.0 (metal-4)
+--------------------------------------------
+
+To show that the metal-only procedure stays usable, a scratch copy of the metal stage with two flops in its
+``hold_pads`` ran on speed-7's ECO database, and a scratch configuration with a ``[frozen]`` table (start: that
+ECO DEF, the integration notes' keep list, the two spares and two flops under ``except``) judged it::
+
+    METAL hold pad on u_load_unit.beat_data[2]$_DFF_P_ from spare_1_5_5 (BUFx2_ASAP7_75t_L), 12.0 um from the flop
+    METAL hold pad on u_decoder.u_sequencer.tag_q[0]$_DFFE_PP_ from spare_6_5_5 (BUFx2_ASAP7_75t_L), 4.5 um from the flop
+    METAL 4 nets routed again
+    METAL cells: 0 added, 0 removed, 0 moved or changed
+    METAL 0 router violations, 0 wiring faults
+    PASS  frozen       9 of 9 items passed, 329 s
+
+Neither copy is kept, and the change's timing was not signed off.

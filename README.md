@@ -131,10 +131,11 @@ The tools are the `signoff` command, the synthesis, layout, simulation and equiv
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, then sign-off's lock, design, bench, coverage and mutant checks beside the flow to a routed, filled and repaired layout, the flow's slack, equivalence, early sign-off and the floorplan and project checks |
-| `make metal` | synthesis through routing, fill, the ECO stage and the metal stage with its GDS (about 12 minutes on 8 threads) |
+| `make metal` | synthesis through routing, fill, the ECO stage and the metal stage with its GDS (about 22 minutes on 8 threads) |
 | `make signoff` | rebuilds every stage, runs the whole sign-off under the release bars and the project checks, and builds the views |
 | `make views` | the hand-off views into `build/views` from the metal stage's database |
 | `make checks` | the pins against the pin plan, scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell, spare-cell and power reports, FIFO unit bench, the lane count of the bench, proofs of mutants that change no output or only a payload the interface leaves open |
 | `make report-congestion`, `make compare-slack` | a global route of the finished layout from scratch; the flow's slack of the worst endpoints beside a sign-off run's |
+| `make equivalence-reference EQ_REFERENCE=COMMIT` | the synthesized netlist against the RTL of another commit, for an RTL change meant to keep the function cycle for cycle |
 
 `.ci/run` installs what it needs and calls `make ci`.
