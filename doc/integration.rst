@@ -24,9 +24,9 @@ Hand-off views
 metal stage's database, each in a tool session of its own, copies the GDS and the metal stage's SDC beside
 them, and fails when any of the eight files is missing or empty. It does not run the flow, so ``make metal``
 comes first after any change. A view is written again only when the metal stage's database or GDS, the views
-script, the flow's settings or the constraints change. The release run release-4 wrote the present set of eight
-files with ``make views`` from the metal stage's database of release 1.3. Its netlist is the metal stage's
-netlist, byte for byte, and its GDS is a copy of the metal stage's.
+script, the flow's settings or the constraints change. The release run release-5 wrote release 2.0's set of
+eight files with ``make views`` from the metal stage's database, and release-4 wrote release 1.3's. In both the
+netlist is the metal stage's netlist, byte for byte, and the GDS is a copy of the metal stage's.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,8 @@ Power
 =====
 
 The block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
-every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstract of run release-4 they are:
+every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstracts of runs release-4 and
+release-5 they are:
 
 * 27 VDD straps and 28 VSS straps, each 1.6 um wide, running north to south from y = 2.151 um to
   149.319 um;
@@ -172,26 +173,35 @@ the block. The block was closed with a BUFx4_ASAP7_75t_L driving every input, th
 The port budgets count from each clock's mean arrival at the block's registers. The top must therefore
 balance the clock at its partners' flops against the arrival at the block's clock pin plus this mean, at
 each corner. The table gives the insertion from an ideal edge at the pin on extracted wires, with the SDC's
-5% derates, as run release-4 measured it in the session of each timing view of release 1.3 (release-3's
-views of release 1.2 read 0.3 to 0.6 ps less). The mean lies midway between
-early and late arrival. The clock tree path range is that of the Liberty view's rising arcs at 0 ps
-transition at the pin, and it grows with the transition.
+5% derates, as the release runs measured it in the session of each timing view: release-5 for release 2.0 and
+release-4 for release 1.3. The mean lies midway between early and late arrival. The clock tree path range is
+that of the Liberty view's rising arcs at 0 ps transition at the pin, and it grows with the transition.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 18 19 19 22 22
 
    * - clock
      - mean arrival, SS (ps)
      - mean arrival, FF (ps)
      - clock tree path, SS (ps)
      - clock tree path, FF (ps)
-   * - dclk
+   * - dclk, release 2.0
+     - 218.9
+     - 141.1
+     - 185.1 to 264.2
+     - 117.1 to 155.2
+   * - fclk, release 2.0
+     - 159.3
+     - 106.1
+     - 148.1 to 163.6
+     - 98.4 to 109.1
+   * - dclk, release 1.3
      - 296.9
      - 177.5
      - 260.2 to 337.8
      - 152.6 to 191.7
-   * - fclk
+   * - fclk, release 1.3
      - 206.4
      - 130.7
      - 186.4 to 214.6

@@ -49,3 +49,5 @@ speed-4,0b796ae*,eco,11.4,0.0,7.1,662,0,13200.4,81677,port handshakes chosen las
 speed-5,0b11ef8*,eco,11.4,0.0,7.1,662,0,13206.9,81789,speed-4 with the north inputs held 3 ps tighter in the ECO stage; sign-off setup +20.4 ps; hold +5.3 ps
 speed-6,9c43e6d,eco,15.0,0.0,7.0,452,0,13099.4,81432,command port closes with the synchronized fclk reset request; sign-off setup +17.3 ps; hold +4.8 ps; 425 tracks over from scratch
 speed-7,af35ffe,metal,15.0,0.0,7.0,452,0,13100.3,81448,speed-6 with the macro clock pins held 2 ps tighter in the ECO stage; sign-off setup +17.0 ps; hold +6.5 ps; 3208 hold cells
+signoff-14,af35ffe,metal,15.0,0.0,7.0,452,0,13100.3,81448,whole sign-off of speed-7 with --record; SIGNOFF PASS; setup +17.0 ps at SS; hold +6.5 ps at FF; 264.8 mW
+release-5,2148ad4,metal,15.0,0.0,7.0,452,0,13100.3,81448,fresh clone of the release 2.0 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to signoff-14's

@@ -29,7 +29,7 @@ equal, so a top changes only its timing views and its clock between them.
 | 1.1 | 1f9c2bd | spares-2 (flow commit 4b3a8fb), route-12 with 76 spare groups | release-2 ([runs/release-2.rst](runs/release-2.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 41 min 30 s |
 | 1.2 | 0b8908a | recover-10 (flow commit 3debd5d), macro clock gates, hold and congestion recovery | release-3 ([runs/release-3.rst](runs/release-3.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 56 min 44 s |
 | 1.3 (1.4 GHz grade) | 6651e78 | metal-3, as the flow builds it from commit 2f324a1: recover-10 with release 1.1's south pins and 23 hold pads from spare cells, by a metal-only change | release-4 ([runs/release-4.rst](runs/release-4.rst)) | SIGNOFF PASS under the release bars (30 checks, frozen among them), project checks with the pin check and the lane count, and views, 68 min 11 s; metal DEF and GDS byte-identical to signoff-13's |
-| 2.0 (1.6 GHz grade) | the commit that adds this row | speed-7, a full layout at 625 ps on release 1.3's outline, pins and macros ([runs/speed-1.rst](runs/speed-1.rst)) | release-5, from a fresh clone of that commit | not yet run; the whole sign-off signoff-14 of the same layout passed |
+| 2.0 (1.6 GHz grade) | 2148ad4 | speed-7, a full layout at 625 ps on release 1.3's outline, pins and macros ([runs/speed-1.rst](runs/speed-1.rst)) | release-5 ([runs/release-5.rst](runs/release-5.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with the pin check, the lane count and nine mutant proofs, and views, 73 min 26 s; metal DEF and GDS byte-identical to signoff-14's |
 
 For each release, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the last
 stage's GDS, passed the whole sign-off under the release bars, passed the project checks and built the views.
@@ -42,7 +42,12 @@ changes three things, each named by a report or a failing run: the ranking tree 
 and the sequencer chooses a port handshake's state last (both equivalent to release 1.3's RTL cycle for cycle,
 `make equivalence-reference`), and the command port closes two dclk edges earlier in an fclk reset, which the
 bench's reset_f and test_mode runs need at 625 ps (review row G4). The bench is release 1.3's. Release 1.3 stays
-buildable from its commit and stays the 1.4 GHz grade's hand-off; it was not rebuilt in this release.
+buildable from its commit and stays the 1.4 GHz grade's hand-off; it was not rebuilt in this release. A DRC draw
+of 100 other windows with seed 20261234 on release 2.0's GDS found no violation
+([runs/release-5.rst](runs/release-5.rst)). After release 2.0's commit, main adds only the records of the release
+run, the metal-only trial and the views' figures; its flow, RTL and constraints are the release's. CI for
+release 2.0 runs on the stop that lands this change and has not been seen yet; the last CI seen passed on
+release 1.3's commit 9f74fde in 26 min 48 s.
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
