@@ -52,3 +52,17 @@ Beside the release run, ``signoff run signoff/ldpc_engine.toml --only drc --seed
 100 other windows of release 2.0's GDS (the same file, byte for byte) and passed, 3 of 3 items, in 3,445 s.
 signoff-14 and the release run both check the default draw's 100 windows, so with this draw at most 200 of the
 496 windows have been checked on release 2.0, fewer where the two draws overlap; the rest have not.
+
+After the release
+-----------------
+
+CI ran ``.ci/run`` in a fresh clone of commit 749d80e (release 2.0's flow, RTL and constraints with the
+release's records) with an empty HOME and passed in 561 s (9 min 21 s). Its layout half rebuilt every stage to the
+metal stage with the flow's final setup +15.0 ps and hold +7.0 ps (no negative slack), and proved the routed
+netlist equivalent to the RTL, and the floorplan check passed 29 of 29 on the routed and resized databases. Its
+function half passed lock, design (14 of 14), bench (16 of 16), coverage and mutants.
+
+On the same commit, with nothing else running on the machine, ``signoff run signoff/ldpc_engine.toml -j 8 --only
+lock,bench`` (run bench-alone) passed 16 of 16 and gave 11.2 s of simulation for the twelve sign-off runs
+(figure rtl_simulation_s), against the 40 s that the bench must stay within. The earlier figures of 37.4 to
+55.0 s were taken with the machine shared.

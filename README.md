@@ -45,9 +45,9 @@ bench's reset_f and test_mode runs need at 625 ps (review row G4). The bench is 
 buildable from its commit and stays the 1.4 GHz grade's hand-off; it was not rebuilt in this release. A DRC draw
 of 100 other windows with seed 20261234 on release 2.0's GDS found no violation
 ([runs/release-5.rst](runs/release-5.rst)). After release 2.0's commit, main adds only the records of the release
-run, the metal-only trial and the views' figures; its flow, RTL and constraints are the release's. CI for
-release 2.0 runs on the stop that lands this change and has not been seen yet; the last CI seen passed on
-release 1.3's commit 9f74fde in 26 min 48 s.
+run, the metal-only trial and the views' figures; its flow, RTL and constraints are the release's. CI
+(`.ci/run` in a fresh clone with an empty HOME) passed on commit 749d80e, which holds release 2.0's flow, RTL and
+constraints, in 9 min 21 s ([runs/release-5.rst](runs/release-5.rst), section After the release).
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
@@ -69,7 +69,7 @@ figure for each macro, so those figures are estimates.
 | fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | passes | signoff-14 |
 | Hold | 8 ps uncertainty, also at FF; 2.0 at least +5 ps at FF | +6.5 ps at FF, on a FIFO macro's write data; every port path above +7 ps | +3.2 ps at FF | signoff-14 |
 | Hold cells | at most 4,500 | 3,208: 2,176 on macro data, 431 behind ports, 285 on flop D, 296 on scan inputs | 3,508 | `make report-hold` |
-| Power | 2.0: at most 286 mW at TT on the workload run (1.3's energy per cycle at 1.6 GHz plus 5%); 1.3: at most 245 mW | 264.8 mW (3,099 nJ over the 11.7 us run), against the limit of 286 mW mW | 238.4 mW | signoff-14 (estimate) |
+| Power | 2.0: at most 286 mW at TT on the workload run (1.3's energy per cycle at 1.6 GHz plus 5%); 1.3: at most 245 mW | 264.8 mW (3,099 nJ over the 11.7 us run), against the limit of 286 mW | 238.4 mW | signoff-14 (estimate) |
 | Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.60%, VSS 1.71% | VDD 1.45%, VSS 1.60% | signoff-14 (estimate) |
 | SLVT | at most 32% of cells | 13.5% (10,969 of 81,448 cells), 0.135 mW of leakage at TT against 0.085 mW in the LVT cells | 6.2% | `make report-power` |
 | Pins | all 836 pins equal the pin plan and release 1.1's | 836 of 836 equal to the plan, to spares-2 and to release 1.3 (0 moved), placed by the floorplan | 836 of 836, by a metal-only change | `make check-pins`, `scripts/compare_pins.py` |
@@ -83,7 +83,7 @@ figure for each macro, so those figures are estimates.
 | Iteration | at most 330 cycles; a layer's first APP write-back within 12 cycles of its last APP read | 304 cycles; no stage added to the loop, and the turnaround assertion holds in every bench run | 304 | signoff-14 bench |
 | Cells | about 82,000 (limit 164,000) | 69,564 after synthesis (19,430 flops), 81,448 after routing, 3,208 of them hold cells and 1,184 spare and tie cells | 68,139 after synthesis, 80,389 after routing | signoff-14 |
 | Spare cells | a group within 25 um of every flop | 74 groups, 1,036 spare cells, none in use; farthest flop 22.6 um | 79 groups, 31 cells in use; 22.1 um | `make report-spares` |
-| Bench time | the sign-off runs within 40 s together, alone | 55.0 s for the twelve sign-off runs, with the machine shared; not timed alone | 37.4 s | signoff-14 |
+| Bench time | the sign-off runs within 40 s together, alone | 11.2 s for the twelve sign-off runs on an otherwise idle machine (55.0 s in signoff-14, with the machine shared) | 37.4 s, with the machine shared | bench-alone at 749d80e |
 | Mutants | the default draw at the sign-off bar | 29 of 30 and 18 of 20, the survivors of release 1.3 (23, 96, 105) | 29 of 30 and 18 of 20 | signoff-14 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; not applicable: frozen (no metal-only change), antenna, rebuilt, levels, faults, record (the figures were written, not compared) | SIGNOFF PASS, 29 checks | signoff-14 |
 
