@@ -129,8 +129,13 @@ puts "CLOCK [llength $macro_gates] macro clock gates by their tree drivers, each
 # SCAN ORDER
 # The chains were stitched by location before the tree, so most successive flops sat on different leaf buffers
 # and their QN to SI paths needed hold cells. Between its lockup latches, each chain now takes its flops leaf by
-# leaf, nearest leaf next, keeping the first and last flop of every run in place. A flop's SI is taken straight
-# from the QN net of the flop before it, and buffers left without a load are removed.
+# leaf, keeping the first and last flop of every run in place. A flop's SI is taken straight from the QN net of
+# the flop before it, and buffers left without a load are removed.
+# A step between two leaves pays the derate of both branches below their common tree net. With the nearest leaf
+# next, 296 scan inputs kept hold cells (release 2.0's first layout), most on steps whose leaves clocked within
+# 5 ps of each other but met only near the root. The next leaf is therefore the one whose common net with the
+# current leaf lies fewest levels up, among the leaves within the step reach of the nearest.
+set scan_step_reach 10.0               ;# um
 proc chain_elements {k} {
   global block
   set elements {}
@@ -145,22 +150,67 @@ proc chain_elements {k} {
   }
 }
 
+proc tree_path {net} {
+  set path {}
+  while 1 {
+    lappend path [$net getName]
+    set driver [net_driver $net]
+    if {$driver eq ""} { return $path }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return $path
+    }
+  }
+}
+
+# Levels from the first leaf up to the common tree net of both
+proc divergence {from to} {
+  global tree_paths
+  if {$from eq $to} { return 0 }
+  set level 0
+  set target [dict get $tree_paths $to]
+  foreach net [dict get $tree_paths $from] {
+    if {$net in $target} { return $level }
+    incr level
+  }
+  return 99
+}
+
 proc leaf_order {first flops} {
+  global scan_step_reach block
+  set reach_dbu [expr {$scan_step_reach * [$block getDefUnits]}]
   set groups {}
   foreach flop $flops { dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop }
   lassign [$first getLocation] x y
+  set current [[[$first findITerm CLK] getNet] getName]
   set order {}
   while {[dict size $groups]} {
-    set best {}
+    set distances {}
     dict for {leaf members} $groups {
+      set least {}
       foreach flop $members {
         lassign [$flop getLocation] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+        if {$least eq "" || $distance < $least} { set least $distance }
       }
+      lappend distances [list $least $leaf]
     }
-    set members [dict get $groups [lindex $best 1]]
-    dict unset groups [lindex $best 1]
+    set distances [lsort -integer -index 0 $distances]
+    set reach [expr {[lindex $distances 0 0] + $reach_dbu}]
+    set best {}
+    foreach entry $distances {
+      lassign $entry distance leaf
+      if {$distance > $reach} break
+      set level [divergence $current $leaf]
+      if {$best eq "" || $level < [lindex $best 0]} { set best [list $level $leaf] }
+    }
+    set current [lindex $best 1]
+    set members [dict get $groups $current]
+    dict unset groups $current
     while {[llength $members]} {
       set nearest {}
       set index 0
@@ -187,6 +237,24 @@ proc leaf_pairs {flops} {
   return $shared
 }
 
+# Steps between leaves whose common tree net lies more than one level up
+proc far_steps {flops} {
+  set far 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    if {[divergence [[[$a findITerm CLK] getNet] getName] [[[$b findITerm CLK] getNet] getName]] > 1} { incr far }
+  }
+  return $far
+}
+
+set tree_paths {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  if {![dict exists $tree_paths [$leaf getName]]} { dict set tree_paths [$leaf getName] [tree_path $leaf] }
+}
+
+set far_before 0
+set far_after 0
 set pairs_before 0
 set pairs_after 0
 set pairs_total 0
@@ -204,6 +272,8 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set order [concat [list $first] [leaf_order $first [lrange $run 1 end-1]] [list [lindex $run end]]]
     incr pairs_before [leaf_pairs $run]
     incr pairs_after [leaf_pairs $order]
+    incr far_before [far_steps $run]
+    incr far_after [far_steps $order]
     incr pairs_total [expr {[llength $run] - 1}]
     foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
       set si [$flop findITerm SI]
@@ -236,7 +306,7 @@ foreach name [lsort -unique $old_nets] {
   if {$net ne "NULL"} { remove_unloaded_buffers $net }
 }
 set removed [expr {$removed - [llength [$block getInsts]]}]
-puts "SCAN reordered by leaf: $pairs_before to $pairs_after of $pairs_total successive flop pairs share a leaf, $removed buffers removed"
+puts "SCAN reordered by leaf: $pairs_before to $pairs_after of $pairs_total successive flop pairs share a leaf, $far_before to $far_after steps between leaves that meet above their parents, $removed buffers removed"
 
 # TIMING REPAIR
 # Port budgets now count from the mean clock arrival, so the constraints are read again, with shift mode.

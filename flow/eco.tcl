@@ -33,8 +33,9 @@ set_input_delay {*}$reference -min -$port_hold_extra $dclk_inputs
 
 # MACRO HOLD
 # Sign-off also read a FIFO macro's write data 2.2 ps below the flow (run speed-6: +4.8 ps at FF, the flow +7.0),
-# so the macros' clock pins take 2 ps more hold uncertainty while the stage repairs.
-set macro_hold_extra 2                 ;# ps
+# and an APP macro's 3.4 ps below it with 2 ps more (run chain-4: +5.6 ps), so the macros' clock pins take 3 ps
+# more hold uncertainty while the stage repairs.
+set macro_hold_extra 3                 ;# ps
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
