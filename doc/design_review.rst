@@ -1329,7 +1329,7 @@ Findings of the 1.6 GHz grade
 -----------------------------
 
 These findings were raised while release 2.0 was taken to 625 ps on release 1.3's outline, pins and macros.
-The runs are in runs/speed-1.rst.
+The runs are in runs/speed-1.rst and runs/chain-1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -1407,3 +1407,21 @@ The runs are in runs/speed-1.rst.
      - ``make check-pins`` on the metal stage's DEF, which fails on release 1.2's DEF; ``check_floorplan``'s
        outline item; the metal stage of every speed run moves no pin.
      - covered
+   * - G9
+     - Release 2.0's first layout (speed-7) held 296 hold cells on scan inputs, on chain steps from one leaf to
+       the next. At FF the two flops of such a step clock within 5 ps of each other, but their leaves meet
+       near the root, and the derate on both branches below the common net calls for the cells (chain-1).
+     - low
+     - The clock tree stage takes next the leaf that meets the current leaf fewest tree levels up, within
+       10 um of the nearest.
+     - ``make report-hold``: 96 scan input cells in chain-5 against 296 in speed-7; the stage's SCAN line counts
+       6,093 steps between leaves that meet above their parents before the order and 331 after it.
+     - covered
+   * - G10
+     - The flop D hold cells pay for the flow's 7 ps margin on paths whose capture clock comes a median 24.8 ps
+       after launch, derates included: in chain-5, 439 of 441 cover ends that meet hold at 0 ps without them.
+       Their count ranges from 280 to 441 over runs chain-1 to chain-5 with no change to functional paths.
+     - low
+     - None in this release. A tree skew limit of 20 ps in place of 30 (chain-2) cost 21 ps of setup in the flow.
+     - ``make report-hold`` on each layout (runs/chain-1.rst).
+     - open

@@ -1045,8 +1045,13 @@ boundary.
    * - hold
      - repair to 7 ps for a 5 ps target, since sign-off reads 1.5 to 2 ps less than the flow, and the north
        inputs 3 ps tighter still in the ECO stage, since their registers clock 27 ps after the port budgets'
-       reference register
+       reference register, and the macro clock pins 3 ps tighter there, since sign-off reads macro data up to
+       3.4 ps below the flow
      - hold cells (at most 4,500)
+   * - scan chain steps
+     - between two leaves, the next leaf is the one that meets the current leaf fewest tree levels up, since a
+       step pays the derate of both branches below their common net (runs/chain-1.rst)
+     - a few um of scan wire a step, within 10 um of the nearest leaf
 
 Both RTL changes keep the function cycle for cycle: the netlist synthesized from the new RTL is equivalent to
 release 1.3's RTL (``tools/equivalence.py`` with the earlier RTL as reference). The runs that followed are in

@@ -51,3 +51,8 @@ speed-6,9c43e6d,eco,15.0,0.0,7.0,452,0,13099.4,81432,command port closes with th
 speed-7,af35ffe,metal,15.0,0.0,7.0,452,0,13100.3,81448,speed-6 with the macro clock pins held 2 ps tighter in the ECO stage; sign-off setup +17.0 ps; hold +6.5 ps; 3208 hold cells
 signoff-14,af35ffe,metal,15.0,0.0,7.0,452,0,13100.3,81448,whole sign-off of speed-7 with --record; SIGNOFF PASS; setup +17.0 ps at SS; hold +6.5 ps at FF; 264.8 mW
 release-5,2148ad4,metal,15.0,0.0,7.0,452,0,13100.3,81448,fresh clone of the release 2.0 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to signoff-14's
+chain-1,9303c77*,eco,6.8,0.0,7.1,368,0,13085.8,81542,speed-7 with each chain's next leaf the nearest that clocks no more than 4 ps later; 296 to 246 hold cells on scan inputs; 3134 hold cells
+chain-2,9303c77*,eco,-6.3,-46.6,7.1,508,0,13087.3,81728,speed-7 with the tree's skew limit at 20 ps in place of 30; setup missed by the flow; 3301 hold cells; not kept
+chain-3,9303c77*,eco,9.8,0.0,7.0,391,0,13090.3,81620,next leaf the one that meets the current leaf fewest tree levels up; 106 hold cells on scan inputs; sign-off setup +23.2 ps; hold +6.2 ps
+chain-4,9303c77*,metal,17.5,0.0,7.1,344,0,13098.0,81665,chain-3's order without its timing session before the reorder; 96 hold cells on scan inputs; sign-off setup +19.9 ps; hold +5.6 ps on an APP macro's write data
+chain-5,0128b50,metal,17.5,0.0,7.1,344,0,13098.9,81681,chain-4 with the macro clock pins held 3 ps tighter in the ECO stage; sign-off setup +19.6 ps; hold +5.9 ps; 3164 hold cells

@@ -1,15 +1,15 @@
 name,figure,value
 ldpc_engine,bench_iteration_cycles,304
-ldpc_engine,cell_area_um2,13100.3
+ldpc_engine,cell_area_um2,13098.9
 ldpc_engine,core_area_um2,43941.9
 ldpc_engine,die_area_um2,45886.3
 ldpc_engine,excepted_endpoints,720
 ldpc_engine,exceptions,11
-ldpc_engine,hold_slack_ns,0.006471
+ldpc_engine,hold_slack_ns,0.00591
 ldpc_engine,max_delays_ns,0.625
 ldpc_engine,period_ns,0.625
-ldpc_engine,power_mw,264.807
-ldpc_engine,setup_slack_ns,0.016951
+ldpc_engine,power_mw,264.775
+ldpc_engine,setup_slack_ns,0.01956
 ldpc_engine,synth_cells,69564
 ldpc_engine,timed_endpoints,83390
-ldpc_engine,wire_length_um,893367
+ldpc_engine,wire_length_um,895909
