@@ -804,14 +804,14 @@ in the order of the specification's recovery plan (section Power).
      - low
      - None in this release. Hold is met, and a larger margin on the port paths needs another layout and sign-off.
      - Whole sign-off signoff-12 (hold met at every corner in both modes). Release 2.0 repairs to 7 ps and reads
-       +6.5 ps at FF in signoff-14 (row G5).
+       +5.9 ps at FF in signoff-15 (row G5).
      - open in release 1.3 (+3.2 ps), covered in release 2.0
    * - P9
      - Wire length of release 1.2 is 882,443 um, 1.2% above release 1.1's 871,712 um, where the recovery aimed
        below it. The floorplan that brings the congestion under 500 tracks costs wire with the gated netlist.
      - low
      - None in this release (runs/congestion-2.rst).
-     - Whole sign-off signoff-12. Release 2.0 has 893,367 um after repair at 625 ps (signoff-14).
+     - Whole sign-off signoff-12. Release 2.0 has 895,909 um after repair at 625 ps (signoff-15).
      - open
    * - P10
      - The floorplan places the 38 south pins by the middle state macro, so moving that macro to the fourth gap

@@ -6,7 +6,7 @@ The engine is delivered as a hard macro, ``ldpc_engine``, of 302.94 x 151.47 um 
 edge north. The controller places four of them, each abutting a buffer manager on its north edge. The block
 holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7 and brings its
 supply out on M9. It comes in two speed grades. Release 2.0 runs dclk at 625 ps (1.6 GHz); its layout (run
-speed-7) is a full layout of every stage and passed the whole sign-off in run signoff-14. Release 1.3 runs
+chain-5) is a full layout of every stage and passed the whole sign-off in run signoff-15. Release 1.3 runs
 dclk at 714 ps (1.4 GHz); its layout (run metal-3) is release 1.2's with a change of metal only and passed in
 run signoff-13. Both have release 1.1's outline and pins, and the same 20 macros at the same places and
 orientations, so a top that has placed one takes the other by changing only its timing views and its clock
@@ -24,7 +24,7 @@ Hand-off views
 metal stage's database, each in a tool session of its own, copies the GDS and the metal stage's SDC beside
 them, and fails when any of the eight files is missing or empty. It does not run the flow, so ``make metal``
 comes first after any change. A view is written again only when the metal stage's database or GDS, the views
-script, the flow's settings or the constraints change. The release run release-5 wrote release 2.0's set of
+script, the flow's settings or the constraints change. The release run release-6 wrote release 2.0's set of
 eight files with ``make views`` from the metal stage's database, and release-4 wrote release 1.3's. In both the
 netlist is the metal stage's netlist, byte for byte, and the GDS is a copy of the metal stage's.
 
@@ -124,7 +124,7 @@ Power
 
 The block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7 straps under an M8 and M9 mesh
 every 10.8 um. Its VDD and VSS pins are the M9 straps of that mesh. In the abstracts of runs release-4 and
-release-5 they are:
+release-6 they are:
 
 * 27 VDD straps and 28 VSS straps, each 1.6 um wide, running north to south from y = 2.151 um to
   149.319 um;
@@ -141,7 +141,7 @@ The limit on static IR drop is the specification's 3% of the supply per rail. It
 drop down to the block's M9 pins and the block's own drop below them. The block's drop is analysed from
 ideal sources at its M9 pins, with 2.5 mW per 1R1W macro and 3.5 mW per single-port macro (58 mW for the 20
 macros) and the cells' power from the workload run's activity, 264.8 mW at TT in all for release 2.0 at
-625 ps. In run signoff-14 the block's own drop was 1.60% on VDD (11.2 mV) and 1.71% on VSS (12.0 mV), both at
+625 ps. In run signoff-15 the block's own drop was 1.60% on VDD (11.2 mV) and 1.71% on VSS (12.0 mV), both at
 flip macro 1 by the middle of the APP row. This leaves the top 1.40% on VDD and 1.29% on VSS at the block's pins.
 Release 1.3 drew 238.4 mW and dropped 1.45% and 1.60% (signoff-13). The figures rest on the macros'
 typical-only power and are estimates.
@@ -173,9 +173,10 @@ the block. The block was closed with a BUFx4_ASAP7_75t_L driving every input, th
 The port budgets count from each clock's mean arrival at the block's registers. The top must therefore
 balance the clock at its partners' flops against the arrival at the block's clock pin plus this mean, at
 each corner. The table gives the insertion from an ideal edge at the pin on extracted wires, with the SDC's
-5% derates, as the release runs measured it in the session of each timing view: release-5 for release 2.0 and
+5% derates, as the release runs measured it in the session of each timing view: release-6 for release 2.0 and
 release-4 for release 1.3. The mean lies midway between early and late arrival. The clock tree path range is
-that of the Liberty view's rising arcs at 0 ps transition at the pin, and it grows with the transition.
+that of the Liberty view's rising arcs at 0 ps transition at the pin, and it grows with the transition. For release 2.0 the path ranges are
+those of its first layout (speed-7, release-5), whose tree the final layout keeps; they were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -187,13 +188,13 @@ that of the Liberty view's rising arcs at 0 ps transition at the pin, and it gro
      - clock tree path, SS (ps)
      - clock tree path, FF (ps)
    * - dclk, release 2.0
-     - 218.9
-     - 141.1
+     - 219.2
+     - 141.4
      - 185.1 to 264.2
      - 117.1 to 155.2
    * - fclk, release 2.0
-     - 159.3
-     - 106.1
+     - 158.9
+     - 105.8
      - 148.1 to 163.6
      - 98.4 to 109.1
    * - dclk, release 1.3
@@ -211,8 +212,8 @@ Sign-off takes the same mean from the functional SDC as it stands, with the BUFx
 clock pins, whereas the views' sessions leave that driving cell out (see Hand-off views). The driving cell
 accounts for part of the difference between sign-off's means below and the views' above. Sign-off also holds
 the port registers within 5% of the period of the mean at every corner (31.25 ps on dclk in release 2.0, 35.7 ps
-in release 1.3, and 125 ps on fclk) and the clock slew at TT within 60 ps. Run signoff-14 passed both checks on
-release 2.0, with a clock slew of 39.9 ps at TT, and signoff-13 on release 1.3 with 36.6 ps. Release 2.0's tree
+in release 1.3, and 125 ps on fclk) and the clock slew at TT within 60 ps. Run signoff-15 passed both checks on
+release 2.0, with a clock slew of 36.3 ps at TT, and signoff-13 on release 1.3 with 36.6 ps. Release 2.0's tree
 is built of SLVT buffers, so its dclk arrives 72 ps earlier at SS than release 1.3's, and a top that switches
 grades must balance its clock again.
 
@@ -224,11 +225,11 @@ grades must balance its clock again.
      - mean arrival, SS, TT and FF (ps)
      - port register skew, SS, TT and FF (ps)
    * - dclk, release 2.0
-     - 241.1, 182.7 and 150.8
-     - 7.7, 8.9 and 9.3 (window 31.25)
+     - 240.6, 182.4 and 150.6
+     - 8.3, 9.1 and 9.3 (window 31.25)
    * - fclk, release 2.0
-     - 185.8, 141.8 and 117.5
-     - 1.7, 1.6 and 1.3 (window 125)
+     - 190.5, 145.0 and 120.2
+     - 0.9, 1.1 and 1.0 (window 125)
    * - dclk, release 1.3
      - 313.1, 232.0 and 185.5
      - 7.4, 8.2 and 8.6 (window 35.7)
@@ -236,8 +237,9 @@ grades must balance its clock again.
      - 226.5, 172.0 and 141.0
      - 7.4, 5.6 and 3.4 (window 125)
 
-The project's clock report (``make report-clock``) gives the spread of the trees on the database of release 2.0
-(speed-7) with extracted wires. It reads the functional SDC, driving cell included, and takes each register
+The project's clock report (``make report-clock``) gives the spread of the trees on the database of release 2.0's
+first layout (speed-7) with extracted wires. On the final layout (release-6) it gives dclk 237.6 to 274.9 ps at SS
+(mean 258.1), 128.1 to 150.0 ps at FF, skew 37.3 ps, and the 729 port registers a spread of 16.3 ps. It reads the functional SDC, driving cell included, and takes each register
 clock pin's latest rising arrival at SS and earliest at FF. The clock gates' own clock pins are left out.
 
 .. list-table::
@@ -320,15 +322,15 @@ or clock-to-output.
      - 3480 (dclk), 3440 (fclk)
      - 3480 (dclk), 3440 (fclk)
 
-Every minimum input and output delay is 0. Release 2.0 met these budgets in run signoff-14 at 625 ps. Its worst
-setup path at SS (+17.0 ps) runs from cmd_valid into the sequencer, so the command, status and replay inputs
+Every minimum input and output delay is 0. Release 2.0 met these budgets in run signoff-15 at 625 ps. Its worst
+setup path at SS (+19.6 ps) runs from cmd_valid into the sequencer, so the command, status and replay inputs
 have the least margin of any path in the block. Release 1.3 met them in signoff-13 with +46.3 ps.
 
 Hold at the top
 ===============
 
-The worst hold slack of release 2.0 is +6.5 ps at FF in run signoff-14, on a FIFO macro's write data, and every
-port path keeps more than +7.0 ps at FF, which the Liberty views carry as the pins' hold constraints. Release
+The worst hold slack of release 2.0 is +5.9 ps at FF in run signoff-15, on a scan step between two FIFO
+registers (even_q[29] to odd_q[4]), and every input port path keeps at least +6.7 ps at FF (cmd_tag[7]), which the Liberty views carry as the pins' hold constraints. Release
 1.3's worst is +3.2 ps at FF (signoff-13). The Liberty views carry the port paths only, so the block's inner
 paths are timed at the top by a flat run with the netlist and the SPEF. No such run has been made, so these
 figures hold for the block alone with the BUFx4_ASAP7_75t_L on its clock pins. A flat run can read hold a few ps
@@ -363,11 +365,11 @@ in functional use. scan_out is then low. Neither SDC times a change of scan_en o
 should switch them only while both clocks are stopped.
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], of 1,214 and 1,215 flops, with 6 DLLx1
-lockup latches where a chain passes from one clock tree to the other, in release 2.0 (speed-7) as in release 1.3. In shift, scan_en opens
+lockup latches where a chain passes from one clock tree to the other, in release 2.0 (chain-5) as in release 1.3. In shift, scan_en opens
 every clock gate, and test_mode lets the reset pins drive the resets directly, so drst_n and frst_n are
 timed against the tester clock in shift like any other input. The shift SDC times dclk and fclk as one
 clock, with no skew between their pins, so any skew between them at the top comes out of the shift
-margins. In runs signoff-14 and signoff-13 shift mode passed at SS, TT and FF.
+margins. In runs signoff-15 and signoff-13 shift mode passed at SS, TT and FF.
 
 Metal-only changes
 ==================
@@ -404,10 +406,12 @@ Release 2.0 is a new layout, so its configuration has no ``[frozen]`` table, and
 and lists no pad. The procedure stays usable on it. A metal-only change to release 2.0 lists its flops in the
 stage's ``hold_pads`` (or its pin moves in the plan), and adds a ``[frozen]`` table whose start is release
 2.0's ECO DEF, with the same keep list and the changed spares and flops under ``except``. Release 2.0 holds its
-own spare groups, placed for its layout (``make report-spares``). A trial of the procedure on release 2.0 (run
-metal-4, a scratch copy of the stage and of the configuration, not kept) padded two flops, beat_data[2] and
+own spare groups, placed for its layout (``make report-spares``). A trial of the procedure on release 2.0's first
+layout (run metal-4 on speed-7, a scratch copy of the stage and of the configuration, not kept) padded two flops, beat_data[2] and
 the sequencer's tag_q[0], from spare buffers 12.0 and 4.5 um away, routed 4 nets again with no violation and
-no cell added or moved, and passed sign-off's frozen check, 9 of 9 with the 4 listed changes.
+no cell added or moved, and passed sign-off's frozen check, 9 of 9 with the 4 listed changes. The final
+layout (chain-5) differs from speed-7 only from the clock tree on and has the same spare groups, and the trial
+was not repeated on it.
 
 A functional fix would add two steps that release 1.3 did not need. The RTL change is synthesized, and the
 changed registers' fan-in cones are read off the new netlist (register names match) and mapped onto spare gates
@@ -448,11 +452,11 @@ Estimates
 The SRAM macros have typical-only views, which stand in at SS and FF with a 10% derate. Figures that rest
 on them are estimates:
 
-* the power and static IR drop (signoff-14 and signoff-13), which use the macros' typical Liberty power plus the specification's
+* the power and static IR drop (signoff-15 and signoff-13), which use the macros' typical Liberty power plus the specification's
   2.5 and 3.5 mW a macro;
 * any timing figure on a path into or out of a macro, and any arc of the Liberty views that passes a
   macro's model.
 
-No port path passes a macro, since every port is registered at the block's edge. The worst setup path of
-signoff-14 quoted above passes none, and its worst hold path ends at a FIFO macro's write data, so that figure
-is an estimate.
+No port path passes a macro, since every port is registered at the block's edge. Neither the worst setup path
+nor the worst hold path of signoff-15 quoted above passes a macro. The next hold path, +6.2 ps at FF into a FIFO
+macro's write data, is an estimate.

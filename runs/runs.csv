@@ -56,3 +56,5 @@ chain-2,9303c77*,eco,-6.3,-46.6,7.1,508,0,13087.3,81728,speed-7 with the tree's 
 chain-3,9303c77*,eco,9.8,0.0,7.0,391,0,13090.3,81620,next leaf the one that meets the current leaf fewest tree levels up; 106 hold cells on scan inputs; sign-off setup +23.2 ps; hold +6.2 ps
 chain-4,9303c77*,metal,17.5,0.0,7.1,344,0,13098.0,81665,chain-3's order without its timing session before the reorder; 96 hold cells on scan inputs; sign-off setup +19.9 ps; hold +5.6 ps on an APP macro's write data
 chain-5,0128b50,metal,17.5,0.0,7.1,344,0,13098.9,81681,chain-4 with the macro clock pins held 3 ps tighter in the ECO stage; sign-off setup +19.6 ps; hold +5.9 ps; 3164 hold cells
+signoff-15,0128b50,metal,17.5,0.0,7.1,344,0,13098.9,81681,whole sign-off of chain-5 with --record; SIGNOFF PASS; setup +19.6 ps at SS; hold +5.9 ps at FF; 264.8 mW
+release-6,2a0836a,metal,17.5,0.0,7.1,344,0,13098.9,81681,fresh clone of the release 2.0 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to signoff-15's

@@ -29,7 +29,7 @@ equal, so a top changes only its timing views and its clock between them.
 | 1.1 | 1f9c2bd | spares-2 (flow commit 4b3a8fb), route-12 with 76 spare groups | release-2 ([runs/release-2.rst](runs/release-2.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 41 min 30 s |
 | 1.2 | 0b8908a | recover-10 (flow commit 3debd5d), macro clock gates, hold and congestion recovery | release-3 ([runs/release-3.rst](runs/release-3.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 56 min 44 s |
 | 1.3 (1.4 GHz grade) | 6651e78 | metal-3, as the flow builds it from commit 2f324a1: recover-10 with release 1.1's south pins and 23 hold pads from spare cells, by a metal-only change | release-4 ([runs/release-4.rst](runs/release-4.rst)) | SIGNOFF PASS under the release bars (30 checks, frozen among them), project checks with the pin check and the lane count, and views, 68 min 11 s; metal DEF and GDS byte-identical to signoff-13's |
-| 2.0 (1.6 GHz grade) | 2148ad4 | speed-7, a full layout at 625 ps on release 1.3's outline, pins and macros ([runs/speed-1.rst](runs/speed-1.rst)) | release-5 ([runs/release-5.rst](runs/release-5.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with the pin check, the lane count and nine mutant proofs, and views, 73 min 26 s; metal DEF and GDS byte-identical to signoff-14's |
+| 2.0 (1.6 GHz grade) | 2a0836a | chain-5 (flow commit 0128b50), a full layout at 625 ps on release 1.3's outline, pins and macros ([runs/speed-1.rst](runs/speed-1.rst), [runs/chain-1.rst](runs/chain-1.rst)) | release-6 ([runs/release-6.rst](runs/release-6.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with the pin check, the lane count and nine mutant proofs, and views, 27 min 27 s; metal DEF and GDS byte-identical to signoff-15's |
 
 For each release, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the last
 stage's GDS, passed the whole sign-off under the release bars, passed the project checks and built the views.
@@ -42,12 +42,14 @@ changes three things, each named by a report or a failing run: the ranking tree 
 and the sequencer chooses a port handshake's state last (both equivalent to release 1.3's RTL cycle for cycle,
 `make equivalence-reference`), and the command port closes two dclk edges earlier in an fclk reset, which the
 bench's reset_f and test_mode runs need at 625 ps (review row G4). The bench is release 1.3's. Release 1.3 stays
-buildable from its commit and stays the 1.4 GHz grade's hand-off; it was not rebuilt in this release. A DRC draw
-of 100 other windows with seed 20261234 on release 2.0's GDS found no violation
-([runs/release-5.rst](runs/release-5.rst)). After release 2.0's commit, main adds only the records of the release
-run, the metal-only trial and the views' figures; its flow, RTL and constraints are the release's. CI
-(`.ci/run` in a fresh clone with an empty HOME) passed on commit 749d80e, which holds release 2.0's flow, RTL and
-constraints, in 9 min 21 s ([runs/release-5.rst](runs/release-5.rst), section After the release).
+buildable from its commit and stays the 1.4 GHz grade's hand-off; it was not rebuilt in this release. Release
+2.0's clock tree stage orders each scan chain's leaves by the tree, so that its steps need 96 hold cells in place
+of 296 (review row G9); its first candidate, commit 2148ad4 with layout speed-7 (release-5), passed too and was
+replaced by it. A DRC draw of 100 other windows with seed 20261222 on release 2.0's GDS found no violation
+([runs/release-6.rst](runs/release-6.rst)). After release 2.0's commit, main adds only the records of the
+release run; its flow, RTL and constraints are the release's. CI has not been seen on release 2.0's commit; it
+passed on commit 749d80e, with the first candidate's flow, in 9 min 21 s ([runs/release-5.rst](runs/release-5.rst),
+section After the release).
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
@@ -57,42 +59,43 @@ Status below.
 
 ## Targets and results
 
-Release 2.0's figures are those of the whole sign-off run signoff-14 ([runs/signoff-14.rst](runs/signoff-14.rst)),
-made with `--record` on the layout speed-7 at commit af35ffe, unless a row names another run. Release 1.3's are
+Release 2.0's figures are those of the whole sign-off run signoff-15 ([runs/signoff-15.rst](runs/signoff-15.rst)),
+made with `--record` on the layout chain-5 at commit 0128b50, unless a row names another run. Release 1.3's are
 those of signoff-13 ([runs/signoff-13.rst](runs/signoff-13.rst)). Paths into the SRAM macros rest on their
 typical-only timing views, and the power and IR drop on their typical Liberty power plus the specification's
 figure for each macro, so those figures are estimates.
 
 | Target | Specification | Release 2.0, 1.6 GHz | Release 1.3, 1.4 GHz | Run (2.0) |
 |---|---|---|---|---|
-| dclk | 2.0: 625 ps, 1.3: 714 ps; 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV; 2.0 at least +10 ps at SS | setup +17.0 ps at SS, on cmd_valid into the sequencer; func and shift pass at SS, TT and FF | +46.3 ps at SS, between two ranking registers | signoff-14 |
-| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | passes | signoff-14 |
-| Hold | 8 ps uncertainty, also at FF; 2.0 at least +5 ps at FF | +6.5 ps at FF, on a FIFO macro's write data; every port path above +7 ps | +3.2 ps at FF | signoff-14 |
-| Hold cells | at most 4,500 | 3,208: 2,176 on macro data, 431 behind ports, 285 on flop D, 296 on scan inputs | 3,508 | `make report-hold` |
-| Power | 2.0: at most 286 mW at TT on the workload run (1.3's energy per cycle at 1.6 GHz plus 5%); 1.3: at most 245 mW | 264.8 mW (3,099 nJ over the 11.7 us run), against the limit of 286 mW | 238.4 mW | signoff-14 (estimate) |
-| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.60%, VSS 1.71% | VDD 1.45%, VSS 1.60% | signoff-14 (estimate) |
-| SLVT | at most 32% of cells | 13.5% (10,969 of 81,448 cells), 0.135 mW of leakage at TT against 0.085 mW in the LVT cells | 6.2% | `make report-power` |
+| dclk | 2.0: 625 ps, 1.3: 714 ps; 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV; 2.0 at least +10 ps at SS | setup +19.6 ps at SS, on cmd_valid into the sequencer; func and shift pass at SS, TT and FF | +46.3 ps at SS, between two ranking registers | signoff-15 |
+| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | passes | signoff-15 |
+| Hold | 8 ps uncertainty, also at FF; 2.0 at least +5 ps at FF | +5.9 ps at FF, on a scan step between two FIFO registers | +3.2 ps at FF | signoff-15 |
+| Hold cells | at most 4,500 | 3,164: 2,178 on macro data, 429 behind ports, 441 on flop D, 96 on scan inputs (296 in the first layout, speed-7) | 3,508 | `make report-hold` |
+| Power | 2.0: at most 286 mW at TT on the workload run (1.3's energy per cycle at 1.6 GHz plus 5%); 1.3: at most 245 mW | 264.8 mW (3,099 nJ over the 11.7 us run), against the limit of 286 mW | 238.4 mW | signoff-15 (estimate) |
+| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.60%, VSS 1.71% | VDD 1.45%, VSS 1.60% | signoff-15 (estimate) |
+| SLVT | at most 32% of cells | 14.2% (11,584 of 81,681 cells), 0.137 mW of leakage at TT against 0.084 mW in the LVT cells | 6.2% | `make report-power` |
 | Pins | all 836 pins equal the pin plan and release 1.1's | 836 of 836 equal to the plan, to spares-2 and to release 1.3 (0 moved), placed by the floorplan | 836 of 836, by a metal-only change | `make check-pins`, `scripts/compare_pins.py` |
-| Outline and macros | 302.94 x 151.47 um (45,886 um2), the same 20 macros | equal to release 1.3's: die, and every macro's master, place and orientation; starting utilization 62.20% | 45,886 um2, 61.93% | `check_floorplan` (29 of 29), signoff-14 |
-| Clock insertion | port budgets set against the mean clock arrival | dclk mean arrival at the port registers 241.1 ps at SS, 182.7 at TT and 150.8 at FF; port skew at most 9.3 ps (window 31.25 ps); tree skew 26.5 ps; clock slew 39.9 ps at TT | dclk mean 313.1 ps at SS, 185.5 at FF | signoff-14, `make report-clock` |
-| Congestion | at most 500 tracks over the adjusted capacity from scratch, no router violation | 361 tracks from scratch (452 in the global route that the detailed router follows); 0 router violations | 486 | speed-7, `make report-congestion` |
-| Wire length and cell area | reported against release 1.3 | 893,367 um (1.1% above release 1.3) and 13,100.3 um2 (0.7% above) | 883,535 um and 13,007.6 um2 | signoff-14 |
-| Register file | flops and muxes, area and setup slack per port at 625 ps, every port positive | 1,629.1 um2 with its input logic; R0 +96.8, R1 +76.6, R2 +58.0, W0 +265.1, W1 +226.1 ps at SS | 1,646.7 um2; R0 +145.7, R1 +121.7, R2 +85.9, W0 +305.5, W1 +309.1 ps | `make report-rf` |
-| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift passes timing | the same | `make check-scan`, signoff-14 |
-| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | unchanged, against the mean clock arrival | the same | signoff-14 |
-| Iteration | at most 330 cycles; a layer's first APP write-back within 12 cycles of its last APP read | 304 cycles; no stage added to the loop, and the turnaround assertion holds in every bench run | 304 | signoff-14 bench |
-| Cells | about 82,000 (limit 164,000) | 69,564 after synthesis (19,430 flops), 81,448 after routing, 3,208 of them hold cells and 1,184 spare and tie cells | 68,139 after synthesis, 80,389 after routing | signoff-14 |
+| Outline and macros | 302.94 x 151.47 um (45,886 um2), the same 20 macros | equal to release 1.3's: die, and every macro's master, place and orientation; starting utilization 62.20% | 45,886 um2, 61.93% | `check_floorplan` (29 of 29), signoff-15 |
+| Clock insertion | port budgets set against the mean clock arrival | dclk mean arrival at the port registers 240.6 ps at SS, 182.4 at TT and 150.6 at FF; port skew at most 9.3 ps (window 31.25 ps); tree skew 27.1 ps; clock slew 36.3 ps at TT | dclk mean 313.1 ps at SS, 185.5 at FF | signoff-15, `make report-clock` |
+| Congestion | at most 500 tracks over the adjusted capacity from scratch, no router violation | 411 tracks from scratch (344 in the global route that the detailed router follows); 0 router violations | 486 | chain-5, `make report-congestion` |
+| Wire length and cell area | reported against release 1.3 | 895,909 um (1.4% above release 1.3) and 13,098.9 um2 (0.7% above) | 883,535 um and 13,007.6 um2 | signoff-15 |
+| Register file | flops and muxes, area and setup slack per port at 625 ps, every port positive | 1,633.8 um2 with its input logic; R0 +77.4, R1 +68.5, R2 +41.3, W0 +251.4, W1 +221.6 ps at SS (release-6) | 1,646.7 um2; R0 +145.7, R1 +121.7, R2 +85.9, W0 +305.5, W1 +309.1 ps | `make report-rf` |
+| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift passes timing | the same | `make check-scan`, signoff-15 |
+| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | unchanged, against the mean clock arrival | the same | signoff-15 |
+| Iteration | at most 330 cycles; a layer's first APP write-back within 12 cycles of its last APP read | 304 cycles; no stage added to the loop, and the turnaround assertion holds in every bench run | 304 | signoff-15 bench |
+| Cells | about 82,000 (limit 164,000) | 69,564 after synthesis (19,430 flops), 81,681 after routing, 3,164 of them hold cells and 1,184 spare and tie cells | 68,139 after synthesis, 80,389 after routing | signoff-15 |
 | Spare cells | a group within 25 um of every flop | 74 groups, 1,036 spare cells, none in use; farthest flop 22.6 um | 79 groups, 31 cells in use; 22.1 um | `make report-spares` |
-| Bench time | the sign-off runs within 40 s together, alone | 11.2 s for the twelve sign-off runs on an otherwise idle machine (55.0 s in signoff-14, with the machine shared) | 37.4 s, with the machine shared | bench-alone at 749d80e |
-| Mutants | the default draw at the sign-off bar | 29 of 30 and 18 of 20, the survivors of release 1.3 (23, 96, 105) | 29 of 30 and 18 of 20 | signoff-14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; not applicable: frozen (no metal-only change), antenna, rebuilt, levels, faults, record (the figures were written, not compared) | SIGNOFF PASS, 29 checks | signoff-14 |
+| Bench time | the sign-off runs within 40 s together, alone | 12.9 s for the twelve sign-off runs in signoff-15 beside its other checks, 11.2 s with nothing else running (bench-alone at 749d80e) | 37.4 s, with the machine shared | signoff-15 |
+| Mutants | the default draw at the sign-off bar | 29 of 30 and 18 of 20, the survivors of release 1.3 (23, 96, 105) | 29 of 30 and 18 of 20 | signoff-15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; not applicable: frozen (no metal-only change), antenna, rebuilt, levels, faults, record (the figures were written, not compared) | SIGNOFF PASS, 29 checks | signoff-15 |
 
 ## Status
 
-Closed in release 2.0: timing at 625 ps in both modes at SS, TT and FF with +17.0 ps setup at SS and +6.5 ps hold
+Closed in release 2.0: timing at 625 ps in both modes at SS, TT and FF with +19.6 ps setup at SS and +5.9 ps hold
 at FF, the pins and outline of release 1.1 placed by the floorplan, the same macros, the register file at 625
 ps, power and IR drop within their limits, hold cells, SLVT, congestion from scratch, spare cells, the
-iteration, the whole sign-off (signoff-14) and the default mutant draw. Closed before and kept: the
+iteration, the scan chain steps' hold cells (296 to 96, review row G9), the whole sign-off (signoff-15) and the
+default mutant draw. Closed before and kept: the
 specification, the bit-exact reference model and its tests, the testbench (twelve sign-off runs and the lanes
 run, locked for this release), coverage, lane coverage (`make check-lanes`), equivalence of the final netlist
 with the RTL, scan insertion and chain checks, DRC and LVS, gate-level simulation, the ECO and metal stages and
@@ -100,13 +103,17 @@ the hand-off views (`make views`). [signoff/pending](signoff/pending) is empty.
 
 Open:
 
-- Hold cells still pad where skew or a chain step is the cause: 285 cells on flop D pins, whose capture clock
-  comes a median 24 ps after launch, and 296 on scan inputs; a margin of 5 ps would not need 255 of these 581
-  (`make report-hold`). The clock tree was not tightened for them.
+- Hold cells on flop D pins still pad where skew and the derates are the cause: 441 cells, whose capture clock
+  comes a median 24.8 ps after launch, derates included, and 439 of which cover ends that meet hold at 0 ps
+  without them (`make report-hold`, review row G10). A tree skew limit of 20 ps in place of 30 cost 21 ps of
+  setup (run chain-2), and their count ranged from 280 to 441 over runs with no change to functional paths
+  ([runs/chain-1.rst](runs/chain-1.rst)). The 96 scan input cells that remain were not traced to their steps.
 - The congestion from scratch varies with the placement on one floorplan, from 323 to 610 tracks over in the
-  speed runs, where FIFO3's and the lanes' wires cross the lower half of the middle state macro on M6 (review
-  row G6). Release 2.0's 361 is within the target, but no run made the crossing impossible.
-- Wire length, against release 1.3's 883,535 um and spares-2's 871,712 um (review row P9): release 2.0 has 893,367 um, 1.1% above release 1.3 and 2.5% above spares-2, and 13,100.3 um2 of cells, from the repair at 625 ps.
+  speed runs and from 344 to 508 in the global routes of the chain runs, where FIFO3's and the lanes' wires cross
+  the lower half of the middle state macro on M6 (review row G6). Release 2.0's 411 is within the target, but
+  no run made the crossing impossible.
+- Wire length, against release 1.3's 883,535 um and spares-2's 871,712 um (review row P9): release 2.0 has 895,909 um, 1.4% above release 1.3 and 2.8% above spares-2, and 13,098.9 um2 of cells, from the
+  repair at 625 ps and the scan steps that reach past the nearest leaf.
 - Bench gap M14.6 (a pin's negative polarity at one lane position) stays open for a later bench job, since the
   bench is locked for this release. The lanes run is a project check, not a sign-off run, and lane-level mutants
   that only it kills survive a sign-off draw. Fresh mutant draws were not repeated on release 2.0's RTL; the
