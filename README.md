@@ -47,9 +47,8 @@ buildable from its commit and stays the 1.4 GHz grade's hand-off; it was not reb
 of 296 (review row G9); its first candidate, commit 2148ad4 with layout speed-7 (release-5), passed too and was
 replaced by it. A DRC draw of 100 other windows with seed 20261222 on release 2.0's GDS found no violation
 ([runs/release-6.rst](runs/release-6.rst)). After release 2.0's commit, main adds only the records of the
-release run; its flow, RTL and constraints are the release's. CI has not been seen on release 2.0's commit; it
-passed on commit 749d80e, with the first candidate's flow, in 9 min 21 s ([runs/release-5.rst](runs/release-5.rst),
-section After the release).
+release run; its flow, RTL and constraints are the release's. CI (`.ci/run` in a fresh clone with an empty HOME)
+passed on commit 1f49410, which holds release 2.0's flow, RTL and constraints, in 11 min 28 s.
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
