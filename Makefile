@@ -118,7 +118,7 @@ flow_slack: $(call database,metal)
 signoff: $(call database,metal)
 	$(SIGNOFF_RUN) --release
 	$(MAKE) check_routed
-	$(MAKE) checks
+	$(MAKE) project-checks
 	$(MAKE) views
 
 # Views of the block for a top level, one session each, and a timing model for each corner alone.
@@ -193,13 +193,19 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) check_routed
 	$(MAKE) check
+	$(MAKE) project-checks
+
+# Project checks whose failure CI and the release run let pass only where signoff/pending lists them by target
+# name. make checks runs the same list and fails on any of them.
+PROJECT_CHECKS := check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all prove-mutants prove-mutants-open
+
+.PHONY: project-checks
+project-checks:
 	@for target in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$target && continue; \
 	  grep -q "^$$target " signoff/pending || exit 1; \
 	  echo "$$target failed, and signoff/pending lists it"; \
 	done
 
-# Project checks whose failure CI lets pass only where signoff/pending lists them by target name.
-PROJECT_CHECKS := check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes prove-mutants
 include scripts/checks.mk
 include tools/equivalence.mk

@@ -10,8 +10,8 @@ RUN_BENCH := python3 scripts/run_bench.py
 STITCHED_STAGES := metal eco final route cts resize spares scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-database prove-mutants compare-slack report-congestion
-checks: check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes prove-mutants
+.PHONY: checks check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all check-database prove-mutants prove-mutants-open compare-slack report-congestion
+checks: check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all prove-mutants prove-mutants-open
 
 check-database:
 	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
@@ -170,19 +170,37 @@ check-fifo:
 	done
 
 # LANES REACHED
-# The bench's runs whose cases print the lanes they reach, on the RTL. The lanes run is not a sign-off run,
-# because it takes longer than the bench's time allows. The count fails on a lane, slot, pin position or
-# unload beat of any class that no passing case reaches, and prints the one-bit pin aliases as a figure only.
-LANE_RUNS := clean trials limits pins lanes
+# The twelve sign-off runs of design.json, each with its own plusargs, print the lanes that their cases reach on
+# the RTL. The count fails on a lane, slot, pin position, polarity or unload beat of any class that no passing case
+# reaches, and prints the one-bit pin aliases as a figure only. check-lanes-all adds the lanes run, which is not a
+# sign-off run because it takes longer than the bench's time allows.
+comma := ,
+LANE_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+LANE_QUIET := load_errors
 LANE_CELLS := sim/ICGx2_ASAP7_75t_L.v sim/INVx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v
+lane_logs = $(foreach run,$(1),$(CHECKS_BUILD)/lanes/$(firstword $(subst $(comma), ,$(subst +test=,,$(run)))).log)
 
-check-lanes:
+# Runs the listed runs one after another, stopping at the first that fails
+define run_lanes
 	@mkdir -p $(CHECKS_BUILD)/lanes
-	@for run in $(LANE_RUNS); do \
-	  $(RUN_BENCH) --log $(CHECKS_BUILD)/lanes/$$run.log --show '^run ' -- \
-	    $(call simulate,$(RTL) $(MACRO_MODELS) $(LANE_CELLS) $(BENCH_FILES),ldpc_engine_tb) +test=$$run +reach || exit 1; \
+	@for run in $(1); do \
+	  name=$${run%%$(comma)*}; name=$${name#+test=}; \
+	  $(RUN_BENCH) --log $(CHECKS_BUILD)/lanes/$$name.log --show '^run ' -- \
+	    $(call simulate,$(RTL) $(MACRO_MODELS) $(LANE_CELLS) $(BENCH_FILES),ldpc_engine_tb) \
+	    $$(echo $$run | tr '$(comma)' ' ') +reach || exit 1; \
 	done
-	python3 scripts/check_lanes.py --table $(CHECKS_BUILD)/lanes/reach.csv $(foreach run,$(LANE_RUNS),$(CHECKS_BUILD)/lanes/$(run).log)
+endef
+
+.PHONY: check-lanes-all
+check-lanes:
+	$(call run_lanes,$(LANE_RUNS))
+	python3 scripts/check_lanes.py --table $(CHECKS_BUILD)/lanes/reach.csv $(foreach run,$(LANE_QUIET),--quiet $(run)) \
+	  $(call lane_logs,$(LANE_RUNS))
+
+check-lanes-all:
+	$(call run_lanes,$(LANE_RUNS) +test=lanes)
+	python3 scripts/check_lanes.py --table $(CHECKS_BUILD)/lanes/reach_all.csv $(foreach run,$(LANE_QUIET),--quiet $(run)) \
+	  $(call lane_logs,$(LANE_RUNS) +test=lanes)
 
 # MUTANT PROOFS
 # Survivors of the sign-off mutant check that are equivalent only together with a neighbouring module, or that
@@ -191,6 +209,10 @@ YOSYS ?= yosys
 
 prove-mutants:
 	YOSYS=$(YOSYS) bash tests/proofs/prove_mutants.sh $(CHECKS_BUILD)/proofs
+
+# Proofs that did not decide within their bound. Each fails, so the review rows that rest on them stay open.
+prove-mutants-open:
+	YOSYS=$(YOSYS) PROOFS_OPEN=1 bash tests/proofs/prove_mutants.sh $(CHECKS_BUILD)/proofs_open
 
 # GLOBAL ROUTE OF THE FINISHED LAYOUT
 # Not among the checks: a figure for comparing layouts, each routed globally from scratch on its placement.

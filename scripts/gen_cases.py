@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from multiprocessing import Pool
 from pathlib import Path
 
@@ -17,8 +17,18 @@ WORKERS = 4
 CLUSTER_LLR = 4
 CROWDED_FOLLOWERS = 6
 FLAG_CLEAR_SUITE = "limits"
-REACH_SUITES = ("trials", "limits", "pins", "lanes_limits", "lanes_pins")
+REACH_SUITES = ("noisy", "trials", "trials_turned", "workload", "limits", "pins", "lanes_limits", "lanes_pins")
 LANE_SUITES = ("lanes_limits", "lanes_pins")
+# Classes whose every item the sign-off suites alone must reach, and classes counted only
+SIGNOFF_CLASSES = ("sign", "high", "low", "min2")
+COUNTED_CLASSES = ("alias", "negative", "positive")
+TRIALS_TURN = 85
+# Lane positions of c0 in the turned rescues of the pins suite, which have no pin of either polarity elsewhere in
+# the sign-off suites
+PIN_LANES = (
+    0, 1, 2, 4, 7, 11, 12, 14, 15, 16, 17, 18, 19, 23, 25, 28, 31, 32, 35, 36, 38, 42, 43, 44, 45, 46, 47, 48, 49,
+    50, 51, 53, 54, 55, 56, 57, 58, 59, 60, 61, 62, 63, 64, 65, 67, 71, 72, 73, 74, 75, 78, 79, 82, 85, 87, 88,
+    89, 90, 91, 92)
 REACH_CLASSES = lane_reach.CLASSES + ("iteration",)
 
 
@@ -133,7 +143,10 @@ def command(max_iter, fixed=False, no_trials=False, limit=m.MAX_TRIALS):
 # The error clusters of the lane cases come from scans upward from 60000 and 61500, of words whose base decode
 # fails at max_iter 4 with eight candidates and of words decoded within max_iter 6, and their turns were chosen
 # as a set cover over the lanes that the reference model shows for each. The short rescue comes from a scan
-# upward from 80000 of cluster words at max_iter 1.
+# upward from 80000 of cluster words at max_iter 1. The later limits and pins cases come from scans of cluster
+# words with the lane steps of lane_reach.py, upward from 60000 and 68000 for words that stay trapped for up to 12
+# iterations, upward from 60000 for words decoded in 3 to 6, and upward from 80000 at max_iter 1 for rescues, and
+# their turns from a weighted set cover over the items that the model shows for each turn, per dclk cycle.
 SUITES = {
     "clean": [
         Case("clean", "channel", 0.0, 11, command(10)),
@@ -165,6 +178,7 @@ SUITES = {
         Case("single iteration", "channel", 0.34, 7121, command(1), "layer 11 first"),
         Case("shadowed candidate", "channel", 0.40, 62118, command(3, limit=1), "layer 11 first"),
     ],
+    "trials_turned": [],
     "limits": [
         Case("returned flip", "channel", 0.40, 67, command(2, limit=1)),
         Case("returned flip", "channel", 0.40, 60, command(3, limit=1)),
@@ -187,7 +201,13 @@ SUITES = {
     + [Case("crowded column", "column", 3.0, seed, command(1, limit=1), rotate=lanes) for seed, lanes in (
         (1938, 32), (1938, 42), (2491, 1), (2491, 28), (2491, 84), (5633, 32), (7808, 26), (10089, 81),
         (10640, 54), (12014, 92), (17489, 42), (18759, 52), (19274, 25), (23572, 69), (29234, 6), (29914, 20))]
-    + [Case("fixed", "channel", 0.38, 8, command(33, fixed=True))],
+    + [Case("fixed", "channel", 0.38, 8, command(33, fixed=True))]
+    + [Case("trapped", "cluster", 0.0, 64160, command(max_iter, limit=1), rotate=lanes) for max_iter, lanes in (
+        (8, 17), (8, 73), (8, 87), (10, 18))]
+    + [Case("rising", "cluster", 0.0, seed, command(6), rotate=lanes) for seed, lanes in (
+        (60487, 2), (60487, 4), (60487, 11), (60487, 13), (60487, 31), (60487, 32), (60487, 33), (60487, 48),
+        (60487, 50), (60487, 52), (60487, 66), (60487, 68), (60487, 72), (60487, 73), (60487, 91), (60487, 92),
+        (60313, 2), (60358, 81), (60955, 68), (61911, 50), (61966, 45), (62961, 61))],
     "pins": [
         Case("pin", "channel", 0.39, 1007, command(3), "layer 11 first", rotate=64),
         Case("pin", "channel", 0.40, 1006, command(3)),
@@ -198,7 +218,11 @@ SUITES = {
         Case("saturating", "cluster", 0.0, 60124, command(6), rotate=93),
         Case("aligned", "cluster", 0.0, 71467, command(3), rotate=9),
         Case("aligned", "channel", 0.40, 402857, command(3), rotate=20),
-    ],
+        Case("pin", "channel", 0.39, 1007, command(3), "layer 11 first", rotate=62),
+        Case("pin", "channel", 0.40, 1957, command(3), rotate=6),
+        Case("turned rescue", "cluster", 0.0, 84115, command(1), rotate=61),
+    ]
+    + [Case("turned rescue", "cluster", 0.0, 80044, command(1), rotate=(lane - 38) % m.Z) for lane in PIN_LANES],
     "lanes_limits": [Case("trapped", "cluster", 0.0, seed, command(4, limit=1), rotate=lanes) for seed, lanes in (
         (60394, 0), (60394, 26), (60394, 64), (60394, 17), (60394, 8), (60394, 40), (60269, 80), (60269, 14),
         (60394, 35), (60269, 16), (60394, 90), (60394, 58), (60394, 76), (60269, 3), (60394, 66), (60269, 5),
@@ -218,6 +242,10 @@ SUITES = {
     "workload": [Case("clean", "channel", 0.0, 31, command(2, fixed=True))]
     + [Case("noisy", "channel", 0.40, seed, command(12)) for seed in range(2001, 2009)],
 }
+
+
+SUITES["trials_turned"] = [replace(case, rotate=TRIALS_TURN) for case in SUITES["trials"]
+                          if case.kind not in ("unrecoverable", "single iteration")]
 
 
 # CASE CHECKS
@@ -538,7 +566,7 @@ def describe(case, word, llr):
                     f"block column, at lane positions {lanes}")
     if name == "turned" and outcome.result == m.RESCUED and decoded_right(outcome, word) and base is not None:
         return (f"base decode fails after {base.iterations} iteration{'s' if base.iterations > 1 else ''} with "
-                f"{outcome.candidate_count} candidates, rescued by trial {trial}")
+                f"{outcome.candidate_count} candidate{'s' if outcome.candidate_count > 1 else ''}, rescued by trial {trial}")
     if name == "trapped" and outcome.result == m.FAILED and outcome.candidate_count > 0 and base is not None:
         high, low, full = lane_steps(llr, case.command)
         if high or low or full:
@@ -682,23 +710,22 @@ def write_reach(workers):
                     bits[0 if kind == "iteration" else lane_reach.bit(kind, item)] = 1
                 lines.append(hex_word(bits, 1, lane_reach.REACH_BITS // 4))
         (OUTPUT / f"{name}.reach.hex").write_text("\n".join(lines) + "\n")
-    for kind in REACH_CLASSES:
-        union = {item for (name, index, other), reached in found.items() if other == kind for item in reached}
-        total = 1 if kind == "iteration" else len(lane_reach.items(kind))
-        print(f"reach {kind}: {len(union)} of {total}")
-
-    # Every item of every lane class but alias must be reached, and the lanes suites should reach it alone.
+    # Every item of the first four classes must be reached by the sign-off suites alone, and the pins of every slot
+    # at every position by all suites together. The classes by polarity and the aliases are counted only.
     missing = []
-    for kind in lane_reach.CLASSES:
-        if kind == "alias":
-            continue
+    for kind in REACH_CLASSES:
+        total = 1 if kind == "iteration" else len(lane_reach.items(kind))
         union = {item for (name, index, other), reached in found.items() if other == kind for item in reached}
-        missing += [f"{kind} {lane_reach.item_name(kind, item)}" for item in lane_reach.items(kind) if item not in union]
-        lanes = {item for (name, index, other), reached in found.items()
-                 if other == kind and name in LANE_SUITES for item in reached}
-        others = [lane_reach.item_name(kind, item) for item in lane_reach.items(kind) if item not in lanes]
-        if others:
-            print(f"reach {kind}: the lanes suites miss {', '.join(others)}, which other suites reach")
+        signoff = {item for (name, index, other), reached in found.items()
+                   if other == kind and name not in LANE_SUITES for item in reached}
+        print(f"reach {kind}: {len(union)} of {total}, {len(signoff)} without the lanes suites")
+        if kind in SIGNOFF_CLASSES:
+            missing += [f"{kind} {lane_reach.item_name(kind, item)}" for item in lane_reach.items(kind) if item not in signoff]
+        elif kind not in COUNTED_CLASSES and kind != "iteration":
+            missing += [f"{kind} {lane_reach.item_name(kind, item)}" for item in lane_reach.items(kind) if item not in union]
+        if kind in lane_reach.POLARITIES:
+            lanes = {item[1] for item in signoff}
+            print(f"reach {kind} by lane: {len(lanes)} of {m.Z} without the lanes suites")
     if missing:
         sys.exit(f"the suites reach no case at {len(missing)} items: {', '.join(missing[:12])}")
 
@@ -765,6 +792,29 @@ candidates) do the same for c0 alone and for c0 with c1, but three slots need le
 
 Limits case 33 runs a noisy codeword for exactly 33 iterations, past the top bit of the iteration count.
 
+Limits cases 34 to 59 and the trials_turned suite make the sign-off runs reach the edge sign, Q saturation in
+both signs and the all-15 second minimum in every lane and slot, without the lanes suites. They were chosen
+as a weighted set cover: the candidates were every turn of each word found by a scan of cluster words with
+the reference model, and the cost of a case was its estimate of dclk cycles in the bench (about 300 a
+ranking pass, 500 a parity pass, 300 an iteration and 180 between cases). Cases 34 to 37 turn cluster seed
+64160, whose decode stays trapped with eight candidates: at max_iter 8 and 10 (8,790 and 10,000 cycles with
+its trial) it reaches the second minimum in 45 and 53 lanes, Q above +31 in 8, below -31 in 9, and the edge
+sign at all 384 lanes and slots. Cases 38 to 59 are cluster words decoded in 4 iterations (1,650 cycles),
+which reach Q above +31 and below -31 in 2 to 10 lanes each, mostly seed 60487 (5 lanes each way). The 26
+cases cost an estimated 72,600 cycles, and 72,329 in the limits run. The trials_turned suite is the trials
+suite turned by 85 lanes, without its two cases of 14 trials. The backpressure run decodes it in place of
+the trials suite at no extra cycles, so every trials case's pins and checks are also met 85 lanes away. The
+model shows each turned case with the description and status of its original.
+
+Pins cases 9 and 10 turn trials case 0 by 62 lanes and pins case 3 by 6, which puts c0 (trial 2) and c1
+(trial 4) at lane position 3 held at -31, where the rescue needs that polarity. Pins case 11 turns cluster
+seed 84115 (max_iter 1, three candidates, rescued by trial 9) by 61 lanes, which puts c1 at position 95 and
+c2 at 84, the lanes of two pin compares that the sign-off runs had not met. Pins cases 12 to 71 turn cluster
+seed 80044 at max_iter 1 (one candidate, rescued by trial 2, about 3,400 cycles) so that c0 sits at each of
+60 lane positions that no other sign-off case pins in either polarity. Trial 1 pins c0 to +31 and fails,
+and trial 2 pins it to -31 and rescues, so the model shows both polarities at that position. This is the
+cheapest rescue found that shows both, and each turn adds two items of the pin classes by lane.
+
 Lanes reached
 -------------
 
@@ -779,15 +829,17 @@ the reference model, with one lane step done otherwise, gives another outcome th
   before it in the lane;
 * pin: the pin of one slot at one lane position dropped, and held at the other polarity (both must change
   the outcome);
-* alias: the pin of one slot also held on the lane whose number differs from its position in one bit.
+* alias: the pin of one slot also held on the lane whose number differs from its position in one bit;
+* negative and positive: the pin of one slot at one lane position held at +31 in every trial that holds it at
+  -31 there, or at -31 where it is held at +31.
 
 A step is only tried where it acts in the model's own run, since elsewhere it changes nothing. The class
-iteration marks a case with an attempt of more than 32 iterations. The generator stops if the suites
-together miss an item of any class but alias, and it names the items that the two lanes suites miss (Q
-below -31 in lane 26, which pins case 7 reaches). Run with ``+reach``, the bench prints these lists as
-``REACH`` lines for every case that passes all its checks under the vector's command and trial limit, and
-``make check-lanes`` counts them by lane. It fails on an item of any class that no case reaches, except
-alias, whose count it prints as a figure only.
+iteration marks a case with an attempt of more than 32 iterations. The files are written for the noisy,
+trials, trials_turned, workload, limits, pins and lanes suites. The generator prints the count of each
+class with and without the lanes suites. It stops if the suites other than the lanes suites miss an item of
+sign, high, low or min2, or if all suites together miss an item of pin. Run with ``+reach``, the bench
+prints these lists as ``REACH`` lines for every case that passes all its checks under the vector's command
+and trial limit, and ``make check-lanes`` counts them by lane.
 
 Stimulus
 --------
@@ -834,9 +886,9 @@ FORMAT_ROWS = [
     ["NAME.cand.hex", "8k + n", "candidate n: [13:0] variable, [20:16] APP magnitude, [31] valid. Entries at or above the count are 0"],
     ["NAME.dec.hex", "33k + b", "decoded beat b, 64 digits, bit i is data bit 256b + i. All zero for FAILED and LOAD_ERROR"],
     ["NAME.txt", "k", "a line describing the case, for readers only"],
-    ["NAME.reach.hex", "7k + r", "trials, limits, pins and the lanes suites only: 504 digits for class r of case k, 0 sign (bit 4j + s for lane j "
-     "and slot s), 1 high, 2 low and 3 min2 (bit j), 4 pin (bit 96p + j for slot p and position j), 5 alias "
-     "(bit 7(96p + j) + b for bit b of lane j's compare), 6 iteration (bit 0)"],
+    ["NAME.reach.hex", "9k + r", "noisy, trials, trials_turned, workload, limits, pins and the lanes suites only: 504 digits for class r of "
+     "case k, 0 sign (bit 4j + s for lane j and slot s), 1 high, 2 low and 3 min2 (bit j), 4 pin, 6 negative and 7 positive "
+     "(bit 96p + j for slot p and position j), 5 alias (bit 7(96p + j) + b for bit b of lane j's compare), 8 iteration (bit 0)"],
 ]
 
 

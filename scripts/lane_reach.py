@@ -8,9 +8,10 @@ sys.path.insert(0, str(ROOT / "model"))
 import ldpc_model as m  # noqa: E402
 
 # LANE STEPS
-# sign by lane and slot of the edge-sign word, high, low and min2 by lane, pin by pin slot and lane position,
-# alias by pin slot, lane and bit of the position compare
-CLASSES = ("sign", "high", "low", "min2", "pin", "alias")
+# sign by lane and slot of the edge-sign word, high, low and min2 by lane, pin, negative and positive by pin slot
+# and lane position, alias by pin slot, lane and bit of the position compare
+CLASSES = ("sign", "high", "low", "min2", "pin", "alias", "negative", "positive")
+POLARITIES = ("negative", "positive")
 REACH_BITS = 2016
 SLOTS = 4
 PIN_SLOTS = 3
@@ -34,7 +35,7 @@ def items(name):
         return [(j, b) for j in range(m.Z) for b in range(SLOTS)]
     if name in ("high", "low", "min2"):
         return [(j,) for j in range(m.Z)]
-    if name == "pin":
+    if name in ("pin",) + POLARITIES:
         return [(p, j) for p in range(PIN_SLOTS) for j in range(m.Z)]
     if name == "alias":
         return alias_items()
@@ -47,7 +48,7 @@ def bit(name, item):
         return SLOTS * item[0] + item[1]
     if name in ("high", "low", "min2"):
         return item[0]
-    if name == "pin":
+    if name in ("pin",) + POLARITIES:
         return m.Z * item[0] + item[1]
     if name == "alias":
         return (m.Z * item[0] + item[1]) * LANE_BITS + item[2]
@@ -59,14 +60,15 @@ def item_name(name, item):
         return f"lane {item[0]} slot {item[1]}"
     if name in ("high", "low", "min2"):
         return f"lane {item[0]}"
-    if name == "pin":
+    if name in ("pin",) + POLARITIES:
         return f"c{item[0]} position {item[1]}"
     return f"c{item[0]} lane {item[1]} bit {item[2]}"
 
 
 class LaneStep(m.Decoder):
     # The reference decoder with one lane step changed: a stored edge sign read back inverted, Q wrapped
-    # instead of saturated, a stale second minimum, or a pin dropped, inverted or repeated on another lane.
+    # instead of saturated, a stale second minimum, or a pin dropped, inverted, inverted only where it holds one
+    # polarity, or repeated on another lane.
     def __init__(self, change, item):
         super().__init__()
         self.change = change
@@ -84,6 +86,12 @@ class LaneStep(m.Decoder):
                 pins = [pin for slot, pin in enumerate(pins) if slot != p]
                 if self.change == "invert":
                     pins.insert(p, (variable, -value))
+        if self.change in POLARITIES and pins:
+            p, j = self.item
+            if p < len(pins) and pins[p][0] % m.Z == j and (pins[p][1] < 0) == (self.change == "negative"):
+                self.seen = True
+                variable, value = pins[p]
+                pins[p] = (variable, -value)
         if self.change == "alias" and pins:
             p, j, k = self.item
             if p < len(pins) and pins[p][0] % m.Z == j ^ (1 << k):
@@ -168,9 +176,10 @@ class Watch(m.Decoder):
         self.stale_min2 = m.MAG_MAX
 
     def load(self, llr, pins=()):
-        for p, (variable, _) in enumerate(pins):
+        for p, (variable, value) in enumerate(pins):
             position = variable % m.Z
             self.found["pin"].add((p, position))
+            self.found["negative" if value < 0 else "positive"].add((p, position))
             for k in range(LANE_BITS):
                 if position ^ (1 << k) < m.Z:
                     self.found["alias"].add((p, position ^ (1 << k), k))
