@@ -285,12 +285,14 @@ A run named as failing on a mutant failed in that draw's own simulation of it.
      - None needed. The macro model returns the old word in a write cycle, so the read data is
        unchanged, and the pair that the extra write overwrites has just been read; it is written again
        before it is next read, since reads follow writes in order and fewer than 64 pairs wait.
-     - Equivalent by argument under the macro model's read-during-write behavior, with a simulation of
-       the nine runs of release 1.0 in which no FIFO pair was read twice without a write in between (a
-       scratch instrumentation, not kept). No tool proof. A macro that returned the new word in a write
-       cycle would make the mutant visible, and run limits fails on a FIFO macro that is also written
-       in cycles without an access.
-     - open: survivor of the redraw, equivalent under the model
+     - Proved in two parts. ``make prove-mutants`` (memories_fifo_macro.sv) proves the wrapper with we_in at 1
+       equal to the original after every read, under the macro model reduced to one word at a free address and on
+       the netlist from clk2fflogic, provided that no word is read twice without a write in between. Without that
+       order, and on a control that writes only in read cycles, the proof gives a counterexample. The order
+       itself, together with no FIFO write and read in one cycle, is checked on the sequencer, issue control,
+       scoreboard, write-back and FIFO pointers (memories_fifo_order.sv) by open_memories.sh with abc pdr, which
+       did not decide it within 1500 s.
+     - open, undecided (read order, abc pdr for 1500 s)
    * - M28
      - With test_mode = 1 the dclk reset no longer bypasses its synchronizer (``reset_sync.sv`` line 22,
        ``test_mode`` stuck at 0), so the reset and the gated handshake outputs follow drst_n two dclk
@@ -350,10 +352,12 @@ A run named as failing on a mutant failed in that draw's own simulation of it.
        at word position 0, and the only holds are the four-cycle hold at an iteration boundary, whose
        first bubble writes at the edge that stores the word, and scoreboard stalls, which this code
        table never produces.
-     - Equivalent by argument, with a scratch simulation of the nine runs of release 1.0 in which every
-       stored edge-sign word of every lane equalled the one the mutant would store (39,712 stores, 0
-       stall cycles). No tool proof, since the argument rests on the schedule of a whole run.
-     - open: survivor of the default draw, equivalent by argument
+     - tests/proofs/open_issue_lanes.sh on tests/proofs/issue_lanes_sign.sv: the mutant lane beside lane 82 of
+       the lane array, driven by the issue control and the sequencer under the no-stall result of M6.90, with the
+       sign buffer compared where the state memory stores it. The base case holds for 10 cycles, but k-induction
+       to depth 10 in SBY does not close, because no invariant bounding the entries in which the two buffers
+       differ has been found.
+     - open, undecided (k-induction to depth 10)
    * - D3
      - The layout had no spare cells, so a functional change after hand-off needed every layer again.
      - medium
@@ -509,11 +513,13 @@ as failing on a mutant failed in that draw's own bench binary with the mutant on
      - None needed. In those three cycles the issue control is still active, or the layer's columns are
        still pending in the scoreboard (decode runs), or the previous layer's last two stages are still
        busy (parity and ranking passes, which never stall).
-     - Equivalent by argument, with a scratch simulation of the twelve runs in which write_idle with the
-       mutant's active equalled the design's in all 596,821 cycles (3,798 of them with only the first
-       three stages busy); the check reports differences when the active is cut altogether. No tool
-       proof.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` (wrapper ``tests/proofs/scoreboard_equivalence.sv``): beside the design's
+       sequencer, issue control, scoreboard and write-back, every other input free, the mutant's write-back gives
+       the same write_idle and the same other outputs in every cycle, by k-induction in SBY. A simulation of one
+       decode first shows the mutant's active differing, at the start of the first layer's write-back. The proof
+       fails on a copy whose active keeps only the rotate stage, and that copy's write_idle differs from the
+       design's when the same decode ends.
+     - covered, proved equivalent
    * - M3.102
      - A dclk reset no longer sets pending in the dclk half's crossing reset (``crossing_reset.sv`` line
        34), so a second drst_n pulse that falls entirely in the tail of the first one's handshake gets
@@ -565,11 +571,15 @@ macro in every cycle, write_idle without the write-back's active), and the scrat
        Pipeline), so lookup_busy stays 0 in both. In write_idle, any_pending is covered by the issue
        control's and the write-back's active, since a bit is set while its slot is in the issue pipeline
        and cleared by the write-back, which starts before the layer's last slot leaves it.
-     - Equivalent by argument, no tool proof. In the scratch simulation, lookup_busy was never 1 in the
-       686,075 cycles of the twelve runs, and write_idle computed with the mutant's bits, or with no
-       pending bits at all, equalled the design's in every cycle, although any_pending differed in 12,190.
-       STALL_CYCLES reads 0 in the ahb and workload runs.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` (wrapper ``tests/proofs/scoreboard_equivalence.sv``): with the design's
+       sequencer, issue control and write-back, every other input free, the mutant's scoreboard gives the same
+       write_idle in every cycle and the same lookup_busy whenever the looked-up slot is valid, by k-induction in
+       SBY. The proof also shows that the design's pending bits are exactly the columns of the decode slots
+       between their set and their clear, that lookup_busy is never 1 for a valid slot, and that the mutant's
+       bits are a subset of the design's. A bounded search first shows the mutant's bits differing. The proof
+       fails on a copy that never clears column 42, whose lookup_busy differs when slot 200 reads column 42 again
+       in the same decode.
+     - covered, proved equivalent
    * - M4.8
      - A ranking pick's flag clear also flips F of lane position 85 in the picked block column
        (``ldpc_flip_memory.sv`` line 103, ``clear_mask[85]`` inverted): a pick elsewhere in the column
@@ -621,9 +631,15 @@ macro in every cycle, write_idle without the write-back's active), and the scrat
        flag follows the last slot of a layer. The finished state is captured at the edge at which the first
        slot after the last one updates the accumulator, so it always holds the last valid slot's result,
        and a reset by a bubble is overwritten by the next layer's first slot.
-     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's accumulator of lane 40
-       differed from the design's in 226,341 cycles and in none of the 18,072 captures.
-     - covered, equivalent by argument
+     - Proved in make prove-mutants on tests/proofs/issue_lanes_min.sv with LANE = 40. The mutant lane sits
+       beside lane 40 of the lane array, both on the array's group registers, which the issue control and the
+       sequencer drive, with lookups, layer_bad and all lane data free. fifo_data, the sign buffers, app_new and
+       the layer parity agree in every cycle, and the accumulator agrees where the register file takes it, in the
+       cycle after a layer's last slot leaves stage 5 (the capture of check_state_rf is modelled in the wrapper).
+       k-induction of 10 steps in SBY. A bounded search of 16 cycles shows the accumulators differing. A control
+       copy that restarts the loop on a bubble without the flag fails the induction. No bounded search has yet
+       shown the control's outputs differing (40 cycles found none).
+     - covered, proved equivalent
    * - M4.103
      - The clock gate of the V2C FIFO's current word is always enabled (``ldpc_v2c_fifo.sv`` line 47,
        ``read_capture_q`` stuck at 1 in its enable), so the word also loads the waiting odd column between
@@ -631,9 +647,13 @@ macro in every cycle, write_idle without the write-back's active), and the scrat
      - none
      - None needed. The write-back sum reads the word only in a cycle after a capture or an odd-slot
        load, which are the gate's enables, and a write-back sequence never stalls.
-     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's word equalled the
-       design's in all 451,764 cycles in which the sum read it, and in every other cycle as well.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` (memories_current_gate.sv) on the FIFO and its mutant with the
+       write-back, whose stage 5 input is left free like every other input. Both gates of current_q are enabled
+       in the cycle before every add stage of the write-back, where the lanes take q_back, so current_q loads the
+       same word in both copies before each use. The gated clock is taken as an enable on dclk, which
+       memories_gate.sv proves on the netlist from clk2fflogic (a control without the enable fails). A control
+       that drops odd_next from the gate's enable fails the proof with a counterexample.
+     - covered, proved equivalent at every use of q_back
 
 Survivors of the draw with seed 20261225
 ----------------------------------------
@@ -668,55 +688,56 @@ N of that draw.
        away (``ldpc_state_memory.sv`` line 68, bit 8 of the packing index's constant inverted). The
        check's note does not name the lane.
      - low
-     - None needed in the RTL. The lanes run reaches the class in every lane and at every slot of the
-       edge-sign word.
-     - The lanes run (lanes_limits and lanes_pins suites), which ``make check-lanes`` runs and counts (384 of
-       384 lanes and slots). It is not a sign-off run, so the sign-off mutant check does not see it. Scratch
-       copies in which one lane and slot takes the sign of the lane 32 away fail the lanes run and pass all
-       twelve sign-off runs: lane 40 slot 3 (from lane 8) fails lanes_limits cases 0, 3, 4, 6, 7, 9 and 11,
-       lane 55 slot 2 (from lane 23) lanes_limits cases 0, 1, 3, 4, 8, 9 and 11. A copy at lane 7 slot 0
-       fails limits case 3, a sign-off run.
-     - covered by a project check
+     - None needed in the RTL. Limits cases 34 to 37, cluster words trapped for 8 and 10 iterations and turned by
+       17, 73, 87 and 18 lanes, reach the class in every lane and at every slot of the edge-sign word in a
+       sign-off run.
+     - The limits run (384 of 384 lanes and slots in the twelve sign-off runs, ``make check-lanes``). Scratch
+       copies in which one lane and slot takes the sign of the lane 32 away fail the sign-off runs: lane 40 slot
+       3 (from lane 8) fails limits case 34 (candidate list) and backpressure (trials_turned case 2, FAILED for
+       RESCUED), and lane 55 slot 2 (from lane 23) fails limits case 34. The RTL passes all twelve runs.
+     - covered
    * - M5.22
      - The scoreboard never sets the pending bit of one column (``ldpc_scoreboard.sv`` line 25,
        ``set_column == COL_BITS'(c)`` stuck at 0).
      - none
      - None needed, by the argument of M4.5: the mutant's pending bits are a subset of the design's.
-     - Equivalent by argument, no tool proof. In the scratch simulation of M4.5 write_idle without any
-       pending bit equalled the design's in every cycle, and lookup_busy was never 1.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` with the wrapper of M4.5 for column 47, the column of slot 0. A bounded
+       search shows the mutant's bit differing. The wrapper holds nothing specific to the column, so the copy for
+       any other column is the same script with another number. Columns 14 and 92 were also proved that way by
+       hand. The proof fails on a copy in which a set of column 76 also sets 77, whose lookup_busy differs when
+       slot 115 reads column 77.
+     - covered, proved equivalent
    * - M5.31
      - In lane 82, Q above +31 is not saturated (``ldpc_lane.sv`` line 50, the sign bit of the difference
        stuck at 1 in ``value > 7'sd31``), so it wraps to a negative value.
      - medium
-     - None needed in the RTL. Turned error-cluster words put Q above +31 in every lane where the outcome
-       depends on it.
-     - The lanes run, in ``make check-lanes`` (96 of 96 lanes for Q above +31 and below -31, lane 26 below
-       -31 from pins case 7). A scratch copy whose lane 82 wraps Q above +31 fails lanes_limits case 11
-       and lanes_pins case 2, and passes all twelve sign-off runs. Copies at lanes 7, 44 and 93, and copies
-       that wrap Q below -31 in lanes 12 and 61, each fail the lanes run and pass all twelve sign-off runs.
-     - covered by a project check
+     - None needed in the RTL. Limits cases 38 to 59, cluster words decoded in four iterations and turned, put Q
+       above +31 and below -31 in every lane where the outcome depends on it.
+     - The limits run (96 of 96 lanes for Q above +31 and below -31 in the twelve sign-off runs, ``make
+       check-lanes``). A scratch copy whose lane 82 wraps Q above +31 fails limits case 50, which then finds no
+       status within the bench's 23,200 cycles for a decoded case, because the wrapped value sends the decode
+       into trials. The RTL passes all twelve runs.
+     - covered
    * - M5.96
      - In lane 37 the min loop starts a new layer on every slot that carries the layer-first flag
        (``ldpc_lane.sv`` line 112, ``min_valid`` stuck at 1 in ``new_layer``).
      - none
      - None needed, by the argument of M4.100, which holds in every lane.
-     - Equivalent by argument, no tool proof. The scratch simulation of M4.100 followed lane 40.
-     - covered, equivalent by argument
+     - Proved in make prove-mutants on tests/proofs/issue_lanes_min.sv with LANE = 37, as for M4.100 (same
+       wrapper, same bound, same control).
+     - covered, proved equivalent
    * - M5.99
      - In lane 18 a new layer keeps the previous layer's second minimum as the bound for its own
        (``ldpc_lane.sv`` line 116, ``new_layer`` stuck at 0 for ``base_min2``). The check's state is wrong
        only when all 25 of its edges have magnitude 15, and its first edge then gets R of the stale minimum
        less the offset instead of 14.
      - low
-     - None needed in the RTL. In a failed base decode of an error cluster such checks follow checks with a
-       smaller second minimum, and the reference model's candidate list and APP magnitudes change with the
-       stale value.
-     - The lanes run, in ``make check-lanes`` (96 of 96 lanes, none from the sign-off runs). A scratch copy
-       with the fault in lane 18 fails lanes_limits case 4 and passes all twelve sign-off runs. Copies in
-       lanes 3, 50 and 77 fail lanes_pins case 19, lanes_limits case 5 and lanes_pins case 26, and pass all
-       twelve sign-off runs.
-     - covered by a project check
+     - None needed in the RTL. Limits cases 34 to 37 have checks whose 25 edges all have magnitude 15 after a
+       check with a smaller second minimum, in every lane, and the reference model's candidate list changes with
+       the stale value.
+     - The limits run (96 of 96 lanes in the twelve sign-off runs, ``make check-lanes``). A scratch copy with the
+       fault in lane 18 fails limits cases 35 and 37 (candidate lists). The RTL passes all twelve runs.
+     - covered
 
 Findings of the recovery for release 1.2
 ----------------------------------------
@@ -858,17 +879,13 @@ none was analysed in release 1.2. Release 1.3 answers each of them (rows below, 
      - Bit 4 of one pin position's compare in the APP pin override is stuck at 0 (``ldpc_app_memory.sv`` line
        84), so a pin at some positions would land on another lane or on none.
      - low
-     - None needed in the RTL. Lanes_pins cases 28 to 123 turn a short rescue (cluster seed 80559,
-       max_iter 1, rescued by trial 7 with c0, c1 and c2 pinned) by each of 0 to 95 lanes, so that every pin
-       slot is held at every lane position. Lanes_pins case 27 turns trials case 13 by 16 lanes, which puts
-       c2 at lane position 84.
-     - The lanes run, in ``make check-lanes`` (pin 288 of 288 slot positions). A scratch copy whose c2
-       compare for lane 84 ignores bit 4 fails lanes_pins cases 27 and 56 (FAILED after 14 trials instead
-       of RESCUED) and passes all twelve sign-off runs. So do copies that drop bit 2 of c0's compare at
-       lane 85 (lanes_pins cases 27 and 98), bit 0 of c1's at lane 37 (cases 27 and 84), bit 1 of c0's at
-       lane 3 (case 112), bit 4 of c1's at lane 50 (case 97) and bit 3 of c2's at lane 91 (case 63). The
-       one-bit aliases (1,087 of 1,824 reached) are printed as a figure and do not fail the check.
-     - covered by a project check
+     - None needed in the RTL. Pins case 11, cluster seed 84115 turned by 61 lanes, puts c1 at lane position 95
+       and c2 at 84 in a rescue by trial 9. Other positions of c1 and c2 stay covered by the lanes run only
+       (*Testbench*, section Limits).
+     - The pins run. A scratch copy whose c2 compare for lane 84 never matches fails pins case 11 (FAILED after
+       14 trials, expected RESCUED by trial 9), and the RTL passes all twelve runs. The lanes run, in ``make
+       check-lanes-all``, holds every slot at every lane position at +31.
+     - covered for c2 at lane position 84; the class by slot is open in the sign-off runs
    * - M7.7
      - In func mode the dclk reset bypass passes drst_n on as well (``reset_sync.sv`` line 27,
        ``test_mode`` stuck at 1 at pin B2 of the bypass), so the dclk logic leaves reset at the first edge
@@ -949,11 +966,10 @@ reads them. Each count is nonzero for a shadow that is deliberately wrong, and t
      - None needed, by the argument of M4.5. A column's clear comes from its write-back, many cycles after
        its set, so the mutant's pending bits are a subset of the design's. lookup_busy stays 0 in both,
        and write_idle is covered by the issue control's and the write-back's active.
-     - Equivalent by argument, no tool proof. In the scratch simulation no bit was set in the mutant's copy
-       and clear in the design's, and lookup_busy and write_idle computed from the copy equalled the
-       design's in every cycle, although any_pending differed in 12,221. Bits that are never cleared change
-       write_idle in 191,232 cycles.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` with the wrapper of M4.5, by k-induction of two steps, the second showing
+       that a column's clear never arrives in the cycle after its set. A bounded search first shows the mutant's
+       bits differing. The proof fails on a copy that never clears column 42.
+     - covered, proved equivalent
    * - M6.90
      - The layer number of the slot at issue is also updated in cycles in which issue does not advance or
        no run is active (``ldpc_issue.sv`` line 90, ``advance && a_valid`` stuck at 1 for a_layer).
@@ -962,10 +978,19 @@ reads them. Each count is nonzero for a shadow that is deliberately wrong, and t
        is held only at an iteration boundary, while the third slot of the next iteration waits, because
        the scoreboard never holds it (M4.5). A run stops at its last slot, which clears the number, or at
        a kill during that hold. The mutant's number therefore never differs from the design's.
-     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's a_layer equalled the
-       design's in every cycle after the first run start. A copy that steps at every advance, whatever the
-       edge, differed in 445,727 cycles.
-     - covered, equivalent by argument
+     - Proved in make prove-mutants on tests/proofs/issue_lanes_layer.sv. The design's and the mutant's issue
+       control run side by side behind the sequencer, with every other input free, and agree at every output in
+       every cycle by k-induction of 4 steps. The state memory address is compared while op_valid is high, and
+       the layer number of empty slots is not compared, because after a reset in the middle of a run the mutant's
+       number can step while no run is active and nothing reads the layer of an empty slot. The proof assumes
+       that no scoreboard lookup fails. That assumption is proved on tests/proofs/issue_lanes_no_stall.sv, which
+       takes the sequencer, the issue control, the scoreboard and the write-back: the pending slots form a window
+       of at most 32 slots behind the slot looked up, and two slots of one column in this code table are at least
+       47 slots apart (k-induction of 4 steps). Without the assumption a bounded search of 36 cycles makes the
+       mutant's a_layer differ at a failed lookup on a layer's last edge, and the induction fails. A control copy
+       that steps the number in every waiting cycle is not proved, and a scoreboard copy that never clears column
+       14 fails the no-stall proof.
+     - covered, proved equivalent under no failed scoreboard lookup
    * - M6.102
      - The edge-sign read is also made for the slots of parity and ranking passes (``ldpc_issue.sv`` line
        237, ``stage[0].decode`` stuck at 1 in ``sign_read``). A pass has one iteration, so this is one
@@ -1059,11 +1084,10 @@ kept.
      - None needed, by the argument of M4.5 and M5.22. The mutant's pending bits are a subset of the design's,
        lookup_busy stays 0 in both, and write_idle is covered by the issue control's and the write-back's
        active.
-     - Equivalent by argument, no tool proof. The scratch simulation covered every column at once. lookup_busy
-       was never 1, and write_idle computed with no pending bit at all equalled the design's in every cycle,
-       although any_pending was 1 in 287,028 cycles. Bits that are never cleared change write_idle in 195,642
-       cycles.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` as M5.22, the same mutant (column 47 in the script, columns 14 and 92 by
+       hand). The wrapper holds nothing specific to the column. The proof fails on a copy in which a set of
+       column 76 also sets 77.
+     - covered, proved equivalent
    * - M11.19
      - The write enable of V2C FIFO macro 0 is stuck at 1 (``sram_sp_64x256.sv`` line 23, pin we_in), so each
        FIFO read also writes the staged word into the pair being read. This is the fault of mutant 27 of the
@@ -1073,12 +1097,14 @@ kept.
      - None needed, by the argument of M27. The macro model returns the old word in a write cycle, and the pair
        that the extra write overwrites has just been read. It is written again before its next read, since
        reads follow writes in order, fewer than 64 pairs wait and a run start sets both pointers to 0.
-     - Equivalent by argument under the macro model's read-during-write behavior, no tool proof. In the scratch
-       simulation a copy of macro 0 written at every access gave the design's word in all 233,234 reads that
-       the FIFO takes (no read of a pair never written). Its contents differed from the design's macro, as
-       its read register showed in 243,007 other cycles. A model that returns the new word in a write cycle
-       differs in 232,267 of the reads.
-     - open: equivalent under the model
+     - Proved in two parts. ``make prove-mutants`` (memories_fifo_macro.sv) proves the wrapper with we_in at 1
+       equal to the original after every read, under the macro model reduced to one word at a free address and on
+       the netlist from clk2fflogic, provided that no word is read twice without a write in between. Without that
+       order, and on a control that writes only in read cycles, the proof gives a counterexample. The order
+       itself, together with no FIFO write and read in one cycle, is checked on the sequencer, issue control,
+       scoreboard, write-back and FIFO pointers (memories_fifo_order.sv) by open_memories.sh with abc pdr, which
+       did not decide it within 1500 s.
+     - open, undecided (read order, abc pdr for 1500 s)
    * - M11.20
      - The reset value of the flip memory's read_q is 1 (``ldpc_flip_memory.sv`` line 49), so the three
        flip-history macros are read at every dclk edge in reset and at the first edge after it, at whatever
@@ -1087,11 +1113,15 @@ kept.
      - None needed. A read changes no macro contents. Every user of the flip register (the tracker at issue
        stage 2, a flag clear, the ranking and the unload) takes it two cycles after a read of its own, which
        replaces the extra read's data.
-     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's flip register, computed
-       from the macro contents beside the design's, differed in 5,865 cycles after 2,230 extra reads (runs
-       reset_d and test_mode), and in none of the 474,863 cycles in which a user took it. A shadow that reads
-       the next column instead differs in 471,753 of them. The check did not set this mutant aside.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` (memories_flip_read.sv) on the flip memory and its mutant with the
+       sequencer, issue control, write-back and unload that issue its reads and take the flip register, every
+       other input free. In both copies a read is issued three cycles before every use (the tracker at issue
+       stage 2, a flag clear, the ranking at the write-back's write stage and the unload's push), and the read
+       and write port registers agree, so the flip register and the macro contents agree wherever they are used.
+       The flip register and the macros are the same logic in both copies and are left out, with the read clock
+       gate taken as an enable (memories_gate.sv). A bounded search shows read_q differing after a reset edge,
+       and a control that drops the tracker's read request gives a counterexample within 12 cycles.
+     - covered, proved equivalent at every use of the flip register
    * - M11.29
      - The write enable of state macro 1 is stuck at 1 (``sram_sp_256x128.sv`` line 23, pin we_in), so each
        edge-sign read and state prefetch for lanes 32 to 63 also writes the word that the data register holds
@@ -1102,12 +1132,13 @@ kept.
        74 at slots 0 and 4 of the next iteration), and a layer's state words are prefetched in the layer
        before it and stored in the layer after it. In a run's first iteration no word is read before it is
        written there.
-     - Equivalent by argument under the macro model's read-during-write behavior, no tool proof. In the scratch
-       simulation a copy of macro 1 written at every access gave the design's word in all 73,723 reads (no
-       read of a word never written). Its contents differed from the design's macro, as its read register
-       showed in 119,536 other cycles. A model that returns the new word in a write cycle differs in 72,214
-       of the reads.
-     - open: equivalent under the model
+     - Proved in two parts. ``make prove-mutants`` (memories_state_macro.sv) proves the wrapper with we_in at 1
+       equal to the original after every read, under the macro model reduced to one word at a free address and on
+       the netlist from clk2fflogic, provided that no word is read twice without a write in between. Without that
+       order, and on a control that writes only in read cycles, the proof gives a counterexample. The order
+       itself is checked on the sequencer, issue control and state memory registers (memories_state_order.sv) by
+       open_memories.sh with abc pdr, which did not decide it within 1500 s.
+     - open, undecided (read order, abc pdr for 1500 s)
    * - M11.96
      - LAST_STATUS.trial follows the status trial in every cycle but a status transfer (``status_counters.sv``
        line 88, ``status_transfer`` inverted for last_trial). It shows a held-back status's trial beside the
@@ -1123,23 +1154,32 @@ kept.
    * - M11.101
      - In the fclk half of the crossing reset, a round left pending by a reset starts only while the dclk
        acknowledge, as synchronized into fclk, is still high (``crossing_reset.sv`` line 40,
-       ``!peer_acknowledge_sync`` inverted). No earlier draw had this line. M3.102 is line 34 of the dclk half,
-       and M24 and the default draw's 23 are line 52.
-     - low
-     - None. The condition matters only when the fclk half leaves reset with its round pending and no request
-       raised. That needs the previous round's acknowledge high at every edge of the reset. fclk sees that
-       acknowledge high for at most two edges after its request falls, and each reset pin must stay low for
-       at least 7.5 ns, three fclk cycles (*Athyrium-LDPC engine interface*, section Resets). A shorter frst_n
-       pulse in that window leaves the mutant's fclk half in reset for good, so cmd_ready stays low and
-       SYNC_STATUS.config_pending stays 1, while the design recovers.
-     - Not equivalent, and not reachable within the interface. A scratch run in a copy of the bench (not kept)
-       released a first frst_n pulse and started a second one after each delay from 0 to 39.75 ns, in
-       0.25 ns steps. Each pair was followed by a CONFIG write. With second pulses of 7.5 ns the design and
-       the mutant pass all 160 pairs, and the design never left reset in that state. With pulses of 5.0 ns,
-       below the minimum, the design passes and met the state 11 times. The mutant fails 9 pairs there
-       (cmd_ready still low 1,100 ns after the reset). In the twelve runs the state never arose in the fclk
-       half.
-     - open, accepted survivor
+       ``!peer_acknowledge_sync`` inverted). The redraw of seed 20261230 on commit 88672d1 has it as mutant
+       102. A reset that the fclk half sees at exactly the two edges after its handshake ends meets that
+       acknowledge still high at both, so the half leaves reset with the round pending and no request.
+       The mutant then never raises the request. The fclk half of every crossing stays in reset until the
+       next frst_n, SYNC_STATUS reads 0x00000001, a CONFIG write never reaches dclk and a read of a snapshot
+       word never completes, while the design starts the round once the acknowledge falls.
+     - medium
+     - None in the RTL, since line 40 is the design's handling of this case. The reset is legal. A 7.5 ns
+       frst_n pulse whose fall and rise both land in the aperture of the reset synchronizer's first flop
+       can be sampled low at two edges only, because each change takes effect at the second or third edge
+       (*Athyrium-LDPC engine interface*, section Resets), which is the two-edge minimum that M13.28
+       assumes. The failing sequence is a first frst_n pulse of six fclk cycles or more, then a second pulse
+       falling just after the first fclk edge after the pin rose and rising 7.5 ns later, with both samples
+       near the edges resolved high. The reset_f run gains that case, with a pulse of 2.2 fclk cycles
+       standing in for the two-edge outcome because simulation has no metastability, followed by a CONFIG
+       write in the first cycle, SYNC_STATUS read until config_pending is 0, and a trials case run with
+       the new limit.
+     - The reset_f run with the two-edge case, which fails on a scratch copy of the RTL with the mutant in
+       the fclk half ("SYNC_STATUS still 0x00000001 1020 ns after a configuration write or reset") at
+       625 and 714 ps and passes on the RTL (36,298 dclk cycles instead of 34,457). The twelve runs without
+       the case pass the mutant, as the draw found. A two-clock search of both halves, design beside mutant
+       (not kept), finds the outputs differing after 40 steps when the synchronized frst_n may be low for
+       two edges. With three edges or more and three dclk edges or more inside each fclk cycle, abc pdr
+       proves them equal, and with three edges and only two dclk edges per fclk cycle the outputs differ
+       again. The same inversion in the dclk half as well fails the reset_d run.
+     - covered
 
 Survivors of the draws with seeds 20261231 and 20270102
 -------------------------------------------------------
@@ -1170,13 +1210,11 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
        ``pin_position[11]``), so c1 at lane position 79 is also placed on lane 95, and c1 at position 95
        is not placed at all. This is the class of M7.5 (bit 4 of c2's compare for lane 84).
      - low
-     - None needed in the RTL. Lanes_pins cases 28 to 123 hold every pin slot at every lane position.
-     - The lanes run, in ``make check-lanes``. It is not a sign-off run, so the draw did not see it. With
-       this exact mutant the check's own mutant build fails the lanes run in lanes_pins cases 30 and 46
-       (turns by 2 and 18 lanes, c1 at positions 79 and 95: FAILED after 14 trials instead of RESCUED by
-       trial 7), and it passes the lanes run with no mutant. A scratch copy with the mutant fails the same
-       two cases and passes the twelve runs, as the draw found.
-     - covered by a project check
+     - None needed in the RTL. Pins case 11 puts c1 at lane position 95 in a rescue by trial 9.
+     - The pins run. A scratch copy with the mutant fails pins case 11 (FAILED after 14 trials, expected RESCUED
+       by trial 9), and the RTL passes all twelve runs. c1 at lane position 79, the other position that the
+       mutant moves, is not held by a sign-off case.
+     - covered
    * - M13.3
      - SYNC_STATUS.config_pending falls one cycle after a write or after the fclk crossing reset ends,
        whether or not the copy was sent (``ahb_registers.sv`` line 188, ``!config_sent`` stuck at 0). A
@@ -1206,11 +1244,11 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
      - None needed, by the argument of M4.5 and M6.20. The mutant only clears a bit early, so its pending
        bits are a subset of the design's. lookup_busy stays 0 in both, and write_idle is covered by the
        issue control's and the write-back's active.
-     - Equivalent by argument, no tool proof. In the scratch simulation no clear of column 46 (2,745 of
-       them) met the pending bit of 42 (set in 87,840 cycles), so the mutant's bits equalled the design's
-       in every cycle, and lookup_busy was never 1. A control that never clears bit 42 changes write_idle
-       in 195,628 cycles.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` with the wrapper of M4.5. The mutant's bits never differ from the
+       design's, because column 42's slot 200 clears two cycles before slot 202 of column 46 and its other slots
+       are far from 46's. A simulation of one decode therefore shows only that a clear of column 46 reaches the
+       mutated term. The proof fails on a copy that never clears column 42.
+     - covered, proved equivalent
    * - M13.23
      - The read enable pin of APP macro 0 is stuck at 1 (``sram_1r1w_128x64.sv`` line 33, pin ren_in).
      - none
@@ -1219,11 +1257,13 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
        shift mode (scan_en high) the gate opens at every edge and the mutant's macro reads each time. A
        capture would then take other read data, which the interface leaves open (*Athyrium-LDPC engine
        interface*, section Ports, scan_en).
-     - Equivalent in func mode under the macro model, by argument, no tool proof. In the scratch simulation
-       the read clock of macro 0 rose 466,602 times, never with read_en low, and a copy read with ren_in at
-       1 gave the design's read data in every cycle. A copy read at every clock edge differs in 241,656
-       cycles. The check did not set this mutant aside.
-     - open: equivalent in func mode
+     - Proved equivalent in func mode by ``make prove-mutants`` (memories_app_read.sv). The wrapper macro and its
+       mutant run side by side with scan_en held at 0 and every other input free, with the macro model reduced to
+       one word at a free address (memories_word_models.sv) and on the netlist from clk2fflogic, so that the
+       latch of the read clock gate is modelled as it is. The induction closes at length 1, and a bounded search
+       shows the mutant's ren_in differing. The same proof gives a counterexample with scan_en free, and on a
+       control that ties ren_in to 0.
+     - covered, proved equivalent under scan_en held at 0 (func mode) and the macro model
    * - M13.28
      - In the fclk half of the crossing reset, crossing_hold takes pending, request and the peer's reset at
        the edges inside a reset too, rather than being set (``crossing_reset.sv`` line 48, frst_n stuck at 1
@@ -1255,18 +1295,14 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
        ``forced_negative[3]`` stuck at 0 after pins c0 and c1), so they are pinned to +31. c2 keeps its
        polarity there. A rescue that needs c0 or c1 at -31 in lane position 3 then fails.
      - medium
-     - A test, proposed and not yet in the bench: pin polarity at every lane position in both polarities
-       (*Athyrium-LDPC engine specification*, section Ranking and trials). Two turned pins cases close this
-       mutant: pins case 0 (seed 1007) turned by 62 lanes rather than 64, which puts c0 at lane position 3
-       for trial 2 (-31), and pins case 3 (seed 1957) turned by 6 lanes, which puts c1 at lane position 3
-       for trial 4 (-31). For the class, the lanes run would need a rescue whose pins are all -31 (trial
-       14) in every turn, and the pin count in ``make check-lanes`` would count each polarity.
-     - Not yet in the bench. The lanes run passes the mutant, because its 96 turned rescues end at trial 7,
-       which pins all three slots to +31, so only +31 is held at every lane position. A scratch pins suite of the
-       two cases, generated by the reference model, fails on the check's own mutant build and on a scratch
-       copy (case 0: FAILED after trial 2 for RESCUED by trial 2, case 1: FAILED after trial 6 for RESCUED
-       by trial 4), and passes on the RTL.
-     - open, test proposed
+     - Pins cases 9 and 10: pins case 0 (seed 1007) turned by 62 lanes, which puts c0 at lane position 3 for the
+       rescue by trial 2 (-31), and pins case 3 (seed 1957) turned by 6 lanes, which puts c1 at lane position 3
+       for trial 4 (-31). Pins cases 12 to 71 hold c0 at -31 at 60 further positions.
+     - The pins run. A scratch copy with the mutant fails pins case 9 (sts_result FAILED, expected RESCUED) and
+       case 10 (sts_trial 6, expected 4), and the RTL passes all twelve runs. The sign-off runs hold a pin at -31
+       where it matters at 79 of the 96 lane positions (any slot) and at 83 of the 288 slot positions
+       (*Testbench*, section Lanes reached).
+     - covered
    * - M14.9
      - The V2C FIFO's read_issued_q has no reset (``ldpc_v2c_fifo.sv`` line 81, drst_n stuck at 1 in the
        logic of read_issued_q), so it takes read_next at the edges inside a dclk reset.
@@ -1275,12 +1311,14 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
        the write-back's and the issue control's registers, which the first reset edge clears, so from the
        second edge read_issued_q is 0 in both. A dclk reset lasts at least 10 edges (*Athyrium-LDPC engine
        interface*, section Resets).
-     - Equivalent for resets of two edges or more, by argument, no tool proof. In the scratch simulation of
-       the twelve runs no reset edge met a FIFO read, because no dclk reset of the bench falls in a decode.
-       A scratch addition to the reset_d run reset dclk at 24 points of a noisy decode, and 12 first reset
-       edges met a read. The mutant's register then differed in 12 cycles, all inside the reset, and a
-       scratch copy with the mutant passes that run, as does the design.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` (memories_fifo_reset.sv) on the FIFO and its mutant, with the issue
+       control and the write-back that form read_next and every other input free, for dclk resets of two edges or
+       more (*Athyrium-LDPC engine interface*, section Resets, gives at least 10). The registers that steer the
+       FIFO datapath agree in every cycle, and the datapath is the same logic in both copies, so q_back agrees. A
+       36-cycle search shows read_issued_q differing inside a reset. Without the reset length the same search
+       finds a reset of one edge that changes read_capture_q, and a control with read_issued_q reset to 1 fails
+       the proof with a counterexample.
+     - covered, proved equivalent under a dclk reset of two edges or more
    * - M14.12
      - The scoreboard never sets the pending bit of column 77 (``ldpc_scoreboard.sv`` line 25, set_valid
        stuck at 0 in the term for 77). This is the effect of M5.22 and M11.11 on the same line, reached
@@ -1289,10 +1327,10 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
      - None needed, by the argument of M4.5 and M5.22. The mutant's pending bits are a subset of the
        design's, lookup_busy stays 0 in both, and write_idle is covered by the issue control's and the
        write-back's active.
-     - Equivalent by argument, no tool proof. In the scratch simulation column 77 was set 2,745 times and
-       the mutant's bit differed in 87,840 cycles, while its lookup_busy and write_idle equalled the
-       design's in every cycle. The control of M13.15 changes write_idle in 195,628 cycles.
-     - covered, equivalent by argument
+     - Proved by ``make prove-mutants`` with the wrapper of M4.5. A simulation of one decode first shows the
+       mutant's bit of column 77 differing when slot 115 is set. The proof fails on a copy in which a set of
+       column 76 also sets 77, whose lookup_busy differs when slot 115 reads column 77.
+     - covered, proved equivalent
    * - M14.92
      - The issue control takes every iteration as a later one for the state memory schedule
        (``ldpc_issue.sv`` line 232, later_iteration stuck at 1). In iteration 1 the mutant adds the
@@ -1318,12 +1356,14 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
        A kill ends the run without the flip, and a run start clears the number. Empty entries carry the
        flipped bit, but the lanes take slot bits 1:0 only and every other reader of a slot is gated by its
        valid bit.
-     - Equivalent by argument, no tool proof. In the scratch simulation the mutant's slot equalled the
-       design's in all 466,704 cycles in which a valid slot advanced. It differed in 121,016 cycles, 1,274
-       of them inside holds and the rest with no run active. All 637 holds (2,548 cycles) were of even
-       length. A control that inverts the bit in three of the four hold cycles differs in 93,034 advancing
-       cycles.
-     - covered, equivalent by argument
+     - Proved in make prove-mutants on tests/proofs/issue_lanes_slot.sv. The design's and the mutant's issue
+       control run side by side behind the sequencer, with every other input free (failed lookups included), and
+       agree at every output in every cycle by k-induction of 4 steps. Bit 4 of the slot number of an empty slot
+       is not compared, since the lanes take bits 1:0 of it, the FIFO bit 0, and every other reader is gated by
+       valid. A bounded search of 20 cycles shows the mutant's bit differing inside a run, at a failed lookup. A
+       control copy that sets the bit instead of inverting it is not proved, and a search of 24 cycles finds its
+       outputs differing.
+     - covered, proved equivalent
 
 Findings of the 1.6 GHz grade
 -----------------------------

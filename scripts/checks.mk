@@ -211,8 +211,9 @@ prove-mutants:
 	YOSYS=$(YOSYS) bash tests/proofs/prove_mutants.sh $(CHECKS_BUILD)/proofs
 
 # Proofs that did not decide within their bound. Each fails, so the review rows that rest on them stay open.
+OPEN_PROOF_SECONDS ?= 120
 prove-mutants-open:
-	YOSYS=$(YOSYS) PROOFS_OPEN=1 bash tests/proofs/prove_mutants.sh $(CHECKS_BUILD)/proofs_open
+	YOSYS=$(YOSYS) PROOFS_OPEN=1 PDR_SECONDS=$(OPEN_PROOF_SECONDS) bash tests/proofs/prove_mutants.sh $(CHECKS_BUILD)/proofs_open
 
 # GLOBAL ROUTE OF THE FINISHED LAYOUT
 # Not among the checks: a figure for comparing layouts, each routed globally from scratch on its placement.

@@ -8,6 +8,23 @@ cd "$root"
 
 command -v "$yosys" > /dev/null || { echo "FAIL: $yosys not found"; exit 1; }
 
+source tests/proofs/proof_steps.sh
+
+# UNDECIDED PROOFS
+# With PROOFS_OPEN set, only the proofs that did not decide within their bound run, and each of them fails.
+if [ -n "${PROOFS_OPEN:-}" ]; then
+  open=$(ls tests/proofs/open_*.sh 2> /dev/null || true)
+  if [ -z "$open" ]; then
+    echo "no undecided proofs"
+    exit 0
+  fi
+  status=0
+  for script in $open; do
+    YOSYS=$yosys bash "$script" "$out" || status=1
+  done
+  exit $status
+fi
+
 # COLUMN MASK WITHOUT ITS RESET
 # The mutant drops !rst_n from the clear of column_mask and error_seen in load_unit. It is equivalent only
 # together with the sequencer, which raises load_start with load_open, so it is proved on the pair with
@@ -46,41 +63,6 @@ grep -q 'Induction step proven: SUCCESS' "$out/column_mask.log" || {
   exit 1
 }
 echo "PROOF column mask without its reset: equivalent"
-
-# FURTHER MUTANTS
-# Each one is proved beside the original in a wrapper of tests/proofs, after a bounded search has shown
-# that the mutant's own signal can differ, so that the proof is not empty. Registers start at zero.
-prove() {
-  local name=$1 top=$2 differ=$3 reach=$4 steps=$5
-  shift 5
-  local design="read_slang rtl/ldpc_pkg.sv rtl/ldpc_core_pkg.sv $* --top $top; \
-    hierarchy -top $top; proc; flatten; memory; opt_clean; chformal -lower; dffunmap"
-
-  if ! "$yosys" -q -l "$out/${name}_reach.log" -p "$design; \
-    chformal -remove; sat -seq $reach -set-init-zero -prove $differ 0 -falsify" > /dev/null; then
-    echo "FAIL: no sequence of $reach cycles makes $differ of the $name mutant differ, log $out/${name}_reach.log"
-    exit 1
-  fi
-
-  if ! "$yosys" -q -l "$out/$name.log" -p "$design; \
-    sat -tempinduct -prove-asserts -set-init-zero -maxsteps $steps -verify" > /dev/null; then
-    echo "FAIL: $name mutant not proved equivalent, log $out/$name.log"
-    exit 1
-  fi
-  grep -q 'Induction step proven: SUCCESS' "$out/$name.log" || {
-    echo "FAIL: no induction result in $out/$name.log"
-    exit 1
-  }
-}
-
-mutant_lines() {
-  local changed
-  changed=$(diff "$1" "$2" | grep -c '^>' || true)
-  if [ "$changed" -ne "$3" ]; then
-    echo "FAIL: the mutant $2 changed $changed lines of $1 instead of $3"
-    exit 1
-  fi
-}
 
 # STATUS TRIAL AFTER A FAILED DECODE
 # The mutant writes sts_trial at every end of a decode run, failed ones too. Every path from there to a
@@ -251,3 +233,9 @@ grep -q 'Induction step proven: SUCCESS' "$out/crossing_hold.log" || {
   exit 1
 }
 echo "PROOF crossing hold set only from pending in reset: equivalent for resets of two edges or more"
+
+# FURTHER GROUPS
+for group in scoreboard issue_lanes memories; do
+  test -s "tests/proofs/prove_$group.sh" || { echo "FAIL: tests/proofs/prove_$group.sh is missing"; exit 1; }
+  source "tests/proofs/prove_$group.sh"
+done
