@@ -207,7 +207,8 @@ SUITES = {
     + [Case("rising", "cluster", 0.0, seed, command(6), rotate=lanes) for seed, lanes in (
         (60487, 2), (60487, 4), (60487, 11), (60487, 13), (60487, 31), (60487, 32), (60487, 33), (60487, 48),
         (60487, 50), (60487, 52), (60487, 66), (60487, 68), (60487, 72), (60487, 73), (60487, 91), (60487, 92),
-        (60313, 2), (60358, 81), (60955, 68), (61911, 50), (61966, 45), (62961, 61))],
+        (60313, 2), (60358, 81), (60955, 68), (61911, 50), (61966, 45), (62961, 61))]
+    + [Case("crowded column", "column", 3.0, 10089, command(1, limit=1), rotate=82)],
     "pins": [
         Case("pin", "channel", 0.39, 1007, command(3), "layer 11 first", rotate=64),
         Case("pin", "channel", 0.40, 1006, command(3)),
@@ -805,6 +806,11 @@ cases cost an estimated 72,600 cycles, and 72,329 in the limits run. The trials_
 suite turned by 85 lanes, without its two cases of 14 trials. The backpressure run decodes it in place of
 the trials suite at no extra cycles, so every trials case's pins and checks are also met 85 lanes away. The
 model shows each turned case with the description and status of its original.
+
+Limits case 60 turns limits case 24's word by 82 lanes instead of 81, which puts its candidate 5873 (APP
+magnitude 0) at lane position 17 beside variable 5872 (magnitude 1) at position 16, both flagged in an
+unsatisfied check. A first tree stage that lets both leaves of that pair win, and so passes the OR of their
+magnitudes, then lists variable 5858 in its place.
 
 Pins cases 9 and 10 turn trials case 0 by 62 lanes and pins case 3 by 6, which puts c0 (trial 2) and c1
 (trial 4) at lane position 3 held at -31, where the rescue needs that polarity. Pins case 11 turns cluster
