@@ -600,15 +600,17 @@ macro in every cycle, write_idle without the write-back's active), and the scrat
        bit 0 of ``forced_negative[j] ? -6'sd31 : 6'sd31`` inverted).
      - none
      - None needed. The signs, and with them the start signs, parity and flip history, are unchanged. A
-       pinned variable's Q is at least 16 in magnitude in both (Q saturates at 31 and -31, and |R_old| is
+       pinned variable's Q is at least 16 in magnitude in both (Q saturates at 31 and -31, and \|R_old\| is
        at most 15), so the min loop sees it as 15 either way, and the check states and every R agree.
        The pinned variable's own write-back is overwritten by the pin, and the ranking, the one place
-       where |APP| is read, runs before any pin is set.
+       where \|APP\| is read, runs before any pin is set.
      - Equivalent by argument, no tool proof. A scratch copy of the reference model with pins of +30 and
        -32 gave the same outputs and the same decoder state after every attempt in the 41 cases of the
        trials, limits and pins suites and in 55,053 searched words (145,654 pinned trial attempts). A
        control copy that lets -32 reach Q unsaturated differs in 11 of the 41 cases.
-     - covered, equivalent by argument
+       No proof was attempted. An honest scope needs the pinned APP value through the lane and the ranking,
+       beyond the lane-level wrappers of tests/proofs.
+     - open, equivalent by argument, not proved
    * - M4.25
      - In functional mode the dclk reset bypass passes drst_n straight on as well (``reset_sync.sv``
        line 27, ``test_mode`` stuck at 1 at the AO22's B2), so the dclk logic leaves reset at the first
@@ -1000,10 +1002,19 @@ reads them. Each count is nonzero for a shadow that is deliberately wrong, and t
        its own read at the last slot of the first iteration loads the buffers again before that. The extra
        read takes slot position 3 of the four-slot cycle, which no other operation on the state macros
        uses, and leaves their contents unchanged.
-     - Equivalent by argument, no tool proof. In the scratch simulation sign_read differed in 635 cycles,
-       each an extra load, and no lane read R_old while its last load was an extra one. Counting every
-       load as extra gives 206,349 such reads.
-     - covered, equivalent by argument
+     - Proved in make prove-mutants on tests/proofs/schedule_sign_read.sv. The sequencer drives the design's and
+       the mutant's issue control side by side, each with its own state memory on one-word models of the state
+       macros (a free tracked address, zero at the start in both), with lookups, layer_bad, flip_diff, the
+       memory's write data and all lane data free. The design's lane array runs on the original memory and a
+       mutant lane sits beside lane 45 on the mutant's loads. The issue outputs, the prefetch where the register
+       file takes it and that lane's outputs agree in every cycle (fifo_data where the FIFO writes it), by
+       k-induction of 8 steps in SBY. The strengthening follows the design's own sign read from issue to the
+       lanes' load register, so that a buffer changed by an extra read is loaded again before a slot with R_old
+       reaches the lane. A simulation of a failed one-iteration decode and its parity pass shows the mutant's
+       sign_read differing at the pass's last slot. A control copy that drops the read at an iteration's last
+       slot fails the induction, and a simulation of a two-iteration decode shows its lane outputs differing at
+       the start of the second iteration.
+     - covered, proved equivalent
    * - M6.107
      - LAST_STATUS.result follows the status result in every cycle but a status transfer
        (``status_counters.sv`` line 88, ``status_transfer`` inverted for last_result). It shows a
@@ -1345,7 +1356,10 @@ count sees a difference. M14.9 and M14.92 had no control. The scratch copies are
      - Equivalent by argument under the macro model, no tool proof. In the scratch simulation the mutant
        made 38,822 extra reads and 1,974 extra writes. The design never read a word whose last write was
        an extra one, and no slot with R_old reached issue in iteration 1.
-     - covered, equivalent by argument
+       A proof was tried on the state memory scope of M6.102 and not finished: a bounded search in that scope
+       fails at step 8 on the assertion that both memories take the same writes, as the mutant adds writes in
+       iteration 1, and a proof needs a last-writer invariant for words 73 and 74 and the layer 11 state words.
+     - open, equivalent by argument, not proved
    * - M14.106
      - Bit 4 of the slot number at issue inverts in every cycle in which it does not advance
        (``ldpc_issue.sv`` line 90, ``a_slot[4]`` inverted in the hold of ``advance && a_valid``). The ROM
@@ -1465,3 +1479,272 @@ The runs are in runs/speed-1.rst and runs/chain-1.rst.
      - None in this release. A tree skew limit of 20 ps in place of 30 (chain-2) cost 21 ps of setup in the flow.
      - ``make report-hold`` on each layout (runs/chain-1.rst).
      - open
+
+Survivors of release 2.1's draws
+--------------------------------
+
+The draws with seeds 20270110 (mutants-18), 20270111 (mutants-19) and 20270112 (mutants-20) were made once on
+release 2.0's RTL and the bench of commit d7b4cf1, and the redraws of seeds 20261230 (mutants-21), 20261231
+(mutants-22) and 20270102 (mutants-23) on the same bench (runs/mutants-2.rst). Their rows are D110.N, D111.N and
+D112.N for mutant N of the three fresh draws, and D230.N and D102.N for mutants of the redraws of seeds 20261230
+and 20270102 that have no row of their own. The redraws' other survivors repeat rows above (M11.N, M13.N and
+M14.N). Each proof named here is in ``make prove-mutants``, with a bounded search or a simulation that shows
+the mutant's own signal differing and a control copy that the same proof rejects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D110.13
+     - The fclk half of the configuration crossing sends a pending copy also while the previous copy is in
+       flight (``crossing_send.sv`` line 27, ``!busy`` stuck at 1 in sent of u_config_send). A CONFIG or
+       COUNTER_CLEAR write that meets a copy in flight toggles the request again at once and changes the held
+       data before the acknowledgment, and config_pending falls as soon as the request has toggled. At the
+       interface's clocks every request level lasts a whole fclk cycle, which is longer than the three dclk
+       edges the receiving half needs to take it, so every copy lands and the newest lands last. The ports
+       differ only in SYNC_STATUS.config_pending, which falls earlier and can read 0, 1 and 0 again while the
+       older copy's acknowledgment returns. CONFIG 1 and CONFIG 15 written back to back, one idle cycle and a
+       read of SYNC_STATUS give 0 on the mutant and 1 on the design, and the mutant's dclk side holds 15
+       before that read completes.
+     - low
+     - None needed in the RTL. The interface fixes only that config_pending returns to 0 within 1 us of the
+       last write and that a 0 means the newest copy has landed (*Athyrium-LDPC engine interface*, sections
+       SYNC_STATUS and Crossings). The mutant keeps both at the specified clocks, so no bench check can fail it
+       honestly. Note that it breaks the crossing's rule that held data stays stable while requested. Copies
+       are then lost only with a dclk period longer than the fclk period, where both toggles can fall between
+       two dclk samples, and held data can change while it is taken when three dclk edges exceed an fclk cycle
+       or a synchronizer resolves an edge late. Neither is within the interface's clocks.
+     - Not killed. A scratch simulation of the register block with the mutant in u_config_send beside the design
+       (fclk at 2.5 ns, dclk at 714 ps and 625 ps, three dclk phases) wrote CONFIG 1 and CONFIG 15 back to back
+       and read SYNC_STATUS after 0 to 4 idle cycles. After 1, 3 or 4 idle cycles the mutant read 0 and the
+       design 1, and after 0 or 2 both read 1. In every case the mutant's dclk side held 15 before the read
+       completed, and both held 15 afterwards. With dclk at 3 ns, outside the interface, the same writes left
+       the mutant's dclk side at 14 for good while SYNC_STATUS read 0, and the design's took 15.
+     - open, accepted survivor (latency only)
+   * - D110.22
+     - The pending bit of column 22 is kept only in the cycle after its set (``ldpc_scoreboard.sv`` line 26, the
+       held value stuck at 0 for column 22).
+     - none
+     - None needed, by the argument of M4.5. The mutant's bits are a subset of the design's.
+     - Proved by ``make prove-mutants`` with the wrapper of M4.5, by k-induction of one step in SBY. A simulation
+       of one decode first shows the mutant's bit differing. The proof fails on a control that never clears
+       column 22, whose lookup_busy differs in the same decode when slot 177 reads 22 again.
+     - covered, proved equivalent
+   * - D110.90
+     - The sequencer also loads pin_negative when a ranking ends with no trial planned (``ldpc_sequencer.sv``
+       line 313, ``planned == '0`` stuck at 0 in the logic of pin_negative). That ranking belongs to trial 0,
+       so the scheduler gives the polarity of trial 1, which is 0, and a negative pin that an earlier command
+       left behind is cleared. pin_valid is 0 there, since the command cleared it.
+     - none
+     - None needed. Every later write of pin_valid writes pin_negative too, and the app memory reads
+       pin_negative only through pin_hit, which holds pin_valid.
+     - Proved in make prove-mutants on tests/proofs/draw110_pins.sv. The design's and the mutant's sequencer
+       with their trial schedulers run side by side with every other input free, and agree at every output in
+       every cycle by k-induction of 6 steps, pin_negative where pin_valid is set. A bounded search of 32 cycles
+       shows the mutant's pin_negative differing after two commands, the first of which leaves c0 negative. A
+       control copy that inverts c0 whenever trials are planned fails the base case.
+     - covered, proved equivalent
+   * - D110.93
+     - The issue control prefetches the next layer's state in every layer of iteration 1, not only in the last
+       (``ldpc_issue.sv`` line 240, ``stage[0].layer == LAST_LAYER`` stuck at 1 in prefetch). It adds the
+       state reads of layers 1 to 11 during layers 0 to 10 of iteration 1, at the slots and prefetch counts
+       that later iterations use. This is the prefetch part of M14.92 alone, without its extra writes.
+     - none
+     - None needed. The extra operations are reads, so no word of the state macros changes. They take slot
+       position 1, where no other operation issues, so none meets a sign read, sign write or store on the port,
+       and prefetch_count counts the same in both. They load NEXT in the check-state register file, which OLD
+       copies at each layer start, but every slot of iteration 1 has old_valid low and the lanes take no R_old.
+       The design's own prefetches in layer 11 of iteration 1 and in every layer after it load all four
+       subsets of NEXT again before a slot with old_valid reads OLD.
+     - Equivalent by argument under the macro model, no tool proof. The twelve runs of the draw passed the
+       mutant. The last-writer invariant that stopped the proof of M14.92 is not needed here, as the mutant adds
+       no write. A proof needs the state memory scope of M6.102 with the check-state register file, comparing
+       OLD only where old_valid is set.
+     - open, equivalent by argument, not proved
+   * - D110.94
+     - The scoreboard lookup is never busy (``ldpc_scoreboard.sv`` line 33, ``lookup_column < COLUMNS`` stuck
+       at 0).
+     - none
+     - None needed. With this code table the design's issue never meets a pending column (*Athyrium-LDPC engine
+       specification*, section Pipeline), so lookup_busy is 0 for every valid slot in both.
+     - Proved by ``make prove-mutants`` with the wrapper of M4.5, which compares lookup_busy for valid slots and
+       proves the design's lookup_busy 0 for them, by k-induction of one step in SBY. No search found the
+       mutant's lookup_busy differing even for an empty slot (a bounded search of 16 cycles and a simulation
+       of one converging decode), so the proof has no reach step. The controls of D110.22 and D112.10 show
+       that the wrapper sees a lookup_busy that differs for a valid slot.
+     - covered, proved equivalent
+   * - D110.106
+     - In the unload's credit FIFO a push that meets a pop at a count of 4 no longer writes entry 3
+       (``ldpc_unload.sv`` line 69, ``count_q == 3'(i + 1)`` stuck at 0 for i = 3).
+     - none
+     - None needed. Credits, reads in flight and entries always add up to the depth of 4, so a full FIFO has
+       no read in flight and no push, and the mutated term is never true.
+     - Proved in make prove-mutants on tests/proofs/draw110_unload.sv. The design's and the mutant's unload run
+       side by side with every input free, reset included, and read_next, read_column, unl_valid and, while
+       unl_valid is high, unl_bits agree in every cycle by k-induction of 6 steps, with the credit sum and the
+       live entries as strengthening. As the mutant's registers cannot differ, the bounded search of 12 cycles
+       shows instead that a full FIFO is popped. A control copy that drops the same push at a count of 3 into
+       entry 2 fails the base case.
+     - covered, proved equivalent
+   * - D111.13
+     - A clear of column 19 clears the pending bit of column 83, and the clear of 83 itself no longer does
+       (``ldpc_scoreboard.sv`` line 27, bit 6 of the constant inverted in ``clear_column == 83``). The bit of 83
+       stays set from its own write-back until the next write-back of 19.
+     - none
+     - None needed. Every read of column 83 (slots 24, 125 and 262) is followed by a read of 19 (slots 85, 144
+       and 274) before 83 is read again or the iteration ends, so the late bit is never looked up, and while it
+       is set the slots between are pending in the design too, so write_idle is the same.
+     - Proved by ``make prove-mutants`` (tests/proofs/prove_survivors.sh) with the wrapper of M4.5, in which the
+       subset invariant is replaced by the exact late window of column 83, taken from the slot aged 35 in the
+       wrapper's line of issued slots. Beside the design's sequencer, issue control and write-back, every other
+       input free, the mutant's scoreboard gives the same write_idle in every cycle and the same lookup_busy
+       for every valid slot, by k-induction of one step in SBY. A simulation of one decode first shows the
+       mutant's bit differing. The proof fails on a control that compares with 115 (bit 5 inverted), which
+       never clears column 83, and the same decode shows that control's lookup_busy differing.
+     - covered, proved equivalent
+   * - D111.90
+     - The read-arrival register of the unload keeps shifting through a dclk reset instead of being cleared
+       (``ldpc_unload.sv`` line 32, rst_n stuck at 1 for arrive_q). A read request in the cycle before a reset
+       can then push a stale FIFO entry after it.
+     - none
+     - None needed. The read requests stop at the first edge of a reset, so arrive_q is empty from the fourth
+       edge on. A reset pin stays low for at least 7.5 ns, which is twelve dclk edges at 1.6 GHz
+       (*Athyrium-LDPC engine interface*, section Resets).
+     - Proved by ``make prove-mutants`` (wrapper ``tests/proofs/survivors_unload.sv``): the design's and the
+       mutant's unload with start, start_signs and unl_ready free agree on read_next, read_column and
+       unl_valid in every cycle, and on unl_bits while unl_valid is high, by k-induction, assuming resets of
+       four edges or more. A bounded search first shows arrive_q differing. With resets of three edges a
+       bounded search of 12 cycles finds unl_valid rising in the mutant alone after the reset, and the proof
+       fails on a control that resets arrive_q to 3'b100.
+     - covered, proved equivalent under resets of four edges or more
+   * - D111.107
+     - sts_trial is written in every cycle of the parity state as if the pass had ended (``ldpc_sequencer.sv``
+       line 270, run_done stuck at 1 for sts_trial), so the port shows the trial number early while sts_valid
+       is low.
+     - none
+     - None needed. The value written is trial_q, which changes only when the pass ends, and every path from
+       there to a status writes sts_trial again. The interface leaves the payload open while its valid is low.
+     - Proved by ``make prove-mutants`` with the wrapper of M3.99 (tests/proofs/status_trial.sv): the design's
+       and the mutant's sequencer, every input free, agree on every output in every cycle, sts_trial compared
+       while sts_valid is high. A bounded search first shows sts_trial differing. On a control that never
+       writes sts_trial at the end of a pass, a bounded search of 30 cycles breaks the wrapper's assertions.
+     - covered, proved equivalent at the interface
+   * - D112.5
+     - In the first stage of the ranking tree the leaf at lane position 16 is no longer beaten by a smaller
+       valid leaf at position 17 and is beaten by an equal or greater one instead (``ldpc_ranking.sv`` line 63,
+       ``!no_greater[i][j]`` inverted for leaves 0 and 1 of branch 4). Where position 16 loses, no leaf may win
+       and the first leaf is returned, which is the design's pick. But when both are flagged in an unsatisfied
+       check, \|APP\| at 16 is above that at 17 and neither 18 nor 19 is valid below position 16's value, both
+       leaves win and the one-hot select ORs them. The branch then passes position 17 with the OR of the two
+       magnitudes, which is greater than \|APP\| at 17.
+     - low
+     - Limits case 60: limits case 24's word turned by 82 lanes instead of 81, which puts candidate 5873 (\|APP\|
+       0) at lane position 17 beside variable 5872 (\|APP\| 1) at position 16, both flagged in an unsatisfied
+       check.
+     - The limits run. A scratch copy of the RTL with the mutant in branch 4 alone fails limits case 60
+       (CANDIDATE_1 reads variable 5858 with magnitude 1, expected 5873 with magnitude 0) and passes the other
+       eleven runs, and the RTL passes all twelve. A bounded search on the design's and the mutant's ranking side
+       by side, every input free, makes the candidate list differ within 6 cycles. The reference model finds 31
+       picks of this kind at other lane positions in the limits and lanes suites, so the same fault in another
+       branch pair can pass. The redraw of seed 20270112 on the bench with limits case 60 (mutants-24)
+       caught mutant 5 in limits.
+     - covered
+   * - D112.10
+     - The pending bit of column 23 is cleared by the clear of any column (``ldpc_scoreboard.sv`` line 27,
+       ``clear_column == 23`` stuck at 1 in ``clear_valid && clear_column == 23``).
+     - none
+     - None needed, by the argument of M4.5. The mutant only clears the bit early, so its pending bits are a
+       subset of the design's, lookup_busy stays 0 in both, and write_idle is covered by the issue control's
+       and the write-back's active.
+     - Proved by ``make prove-mutants`` with the wrapper of M4.5, by k-induction of one step in SBY. A simulation
+       of one decode first shows the mutant's bit differing. The proof fails on a control that never clears
+       column 23, whose lookup_busy differs in the same decode when slot 183 reads 23 again.
+     - covered, proved equivalent
+   * - D112.91
+     - In the decode state, sts_iterations takes run_iterations in every cycle in which the issue control is
+       not done and its last verdict was good, and no longer at the end of the run (``ldpc_sequencer.sv``
+       line 253, done inverted as the condition of ``if (run_success)`` for sts_iterations).
+     - none expected
+     - None yet. In a converging decode the verdict of slot 298 is good whenever that of slot 299 is, since
+       layer_bad is raised only at a layer's last slot and the other terms only accumulate, and both slots
+       carry the same iteration, so the last write before the end gives the same value. Failed decodes write
+       sts_iterations again in the parity state.
+     - No proof was made. The argument needs the lane array's timing of layer_bad beside the issue control and
+       the sequencer, and was not written in the time given.
+     - open, not attempted
+   * - D112.96
+     - In lane 6 the layer parity register is also written in bubble cycles (``ldpc_lane.sv`` line 88,
+       ``sub_valid`` stuck at 1 for ``parity_q``), so a bubble inside a layer would change the parity that
+       layer_bad checks at the layer's last slot.
+     - none
+     - None needed. layer_bad reads the parity only while a layer's last slot is in the sub stage. Without a
+       failed scoreboard lookup, issue stops only in the hold after an iteration's last slot, at a kill and
+       between runs. Every bubble therefore reaches the sub stage ahead of a layer's first slot, which takes its
+       parity from the sign of its APP alone, or after the last slot of a run.
+     - Proved in make prove-mutants on tests/proofs/datapath_lane_parity.sv, under the no-stall result of M6.90.
+       The mutant lane sits beside lane 6 of the lane array, both driven by the issue control and the sequencer,
+       with lookups, layer_bad and all lane data free. The accumulator, fifo_data, the sign buffers and app_new
+       agree in every cycle, and the layer parity agrees in every cycle in which layer_bad takes it. k-induction
+       of 2 steps in SBY (about 10 s). The invariants state that every bubble from slot B to the sub stage is
+       followed by a layer's first slot or by no valid slot, that valid slots are consecutive in the run, and
+       that the slots issued after an iteration's last slot are fresh, so that a kill drops them all. A bounded
+       search of 10 cycles shows the parity registers differing. Without the no-stall assumption the induction
+       fails. A control copy that does not take the parity at a layer's first slot fails the induction, and a
+       bounded search of 40 cycles shows its layer_bad input differing.
+     - covered, proved equivalent under no failed scoreboard lookup
+   * - D112.100
+     - The issue control's active leaves out its pending slots and stages 0 to 2 (``ldpc_issue.sv`` line 340,
+       the first six terms stuck at 0), so write_idle can rise while a run starts.
+     - none
+     - None needed. The issue control is active only in the sequencer's state of its own run (decode, parity
+       or ranking), where the sequencer does not read write_idle. It leaves that state at done, when a kill
+       has dropped every slot after the decision or none was issued.
+     - Proved by ``make prove-mutants`` (wrapper ``tests/proofs/survivors_issue_active.sv``): inside the loop of
+       M4.5, a second sequencer fed by the mutant's write_idle gives the same outputs as the design's in every
+       cycle, every other input free, by k-induction of one step in SBY. The wrapper also proves that the issue
+       control is active only in its run's state and that slots follow an iteration's last slot only in a decode
+       that may go on. A bounded search first shows the mutant's active differing. On a control that holds
+       active at 1, a bounded search of 6 cycles finds cmd_ready differing.
+     - covered, proved equivalent
+   * - D112.110
+     - In lane 66 the index of the minimum is not cleared at a new layer (``ldpc_lane.sv`` line 117,
+       ``new_layer`` stuck at 0 in ``base_index``), so it starts from the previous layer's index.
+     - none
+     - None needed. An edge below MAG_TOP writes its own edge index, so the kept index survives only while
+       every edge of the layer so far is at MAG_TOP. Both minima are 15 then, and R is the same whichever
+       minimum the index selects. The register file and the state memory only move the state, and the lanes
+       read it only through R and the sign product.
+     - Proved in make prove-mutants on tests/proofs/datapath_lane_index.sv. The design's and the mutant's lane
+       run side by side with every input free, so the proof holds for lane 66 and every other lane. fifo_data,
+       the sign buffers, app_new and the layer parity agree in every cycle. The accumulators agree in both minima
+       and the sign product, and in the index wherever the two minima differ. k-induction of 4 steps (under a
+       second). A bounded search of 4 cycles shows the indices differing. A control copy that also clears the
+       index when no new layer starts fails the induction, and a bounded search of 6 cycles shows its state
+       differing.
+     - covered, proved equivalent
+   * - D230.4
+     - The fresh flag of stage 1 is held at 1 (``ldpc_issue.sv`` line 197, bit 298 of the stage register, read
+       from the check's netlist as stage[1].fresh, since both its readers are ``kill & stage[1].fresh``).
+     - none
+     - None needed, by the argument of M4.2. Only a kill reads the flag, and every valid slot in stage 1 at a
+       kill was issued after the decision.
+     - The same change as the fourth issue mutant of ``make prove-mutants`` (fresh flag of stage 1 held at 1),
+       whose copy sets the flag at every edge and differs from the stuck register only at the zero start,
+       where stage 1 is empty.
+     - covered, proved equivalent
+   * - D102.106
+     - The dclk half's crossing_hold is cleared by a dclk reset instead of set (``crossing_reset.sv`` line 48,
+       bit 0 of the constant inverted), so crossing_rst falls in the first cycle after the reset ends, one
+       cycle before pending and request set it again.
+     - not assessed
+     - Not assessed at the ports. This is the control of M13.28, not its mutant.
+     - Not covered by crossing_hold.sv, whose proof fails on exactly this change. A bounded search with the
+       wrapper of M13.28 finds crossing_rst 0 instead of 1 in the first cycle after a two-edge reset (request
+       1 in both). Whether the crossing's receiver or sender can act in that cycle was not examined.
+     - open, not equivalent at the crossing reset

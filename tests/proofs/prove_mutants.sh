@@ -235,7 +235,24 @@ grep -q 'Induction step proven: SUCCESS' "$out/crossing_hold.log" || {
 echo "PROOF crossing hold set only from pending in reset: equivalent for resets of two edges or more"
 
 # FURTHER GROUPS
-for group in scoreboard issue_lanes memories; do
+# The groups run side by side, each in a folder of its own, and each must end with status 0.
+groups="scoreboard issue_lanes memories schedule survivors datapath draw110"
+for group in $groups; do
   test -s "tests/proofs/prove_$group.sh" || { echo "FAIL: tests/proofs/prove_$group.sh is missing"; exit 1; }
-  source "tests/proofs/prove_$group.sh"
+  mkdir -p "$out/$group"
+  ( out="$out/$group"; source "tests/proofs/prove_$group.sh" ) > "$out/$group/group.log" 2>&1 &
+  eval "pid_$group=$!"
 done
+
+status=0
+for group in $groups; do
+  pid_name="pid_$group"
+  if wait "${!pid_name}"; then
+    cat "$out/$group/group.log"
+  else
+    cat "$out/$group/group.log"
+    echo "FAIL: proof group $group, log $out/$group/group.log"
+    status=1
+  fi
+done
+exit $status

@@ -5,8 +5,8 @@ It decodes the quasi-cyclic code of 12 x 100 circulants of size 96 (1,056 bytes 
 min-sum with 96 update lanes, and when a decode fails it ranks the oscillating bits in unsatisfied checks
 and retries with up to three of them pinned, each trial from a replay of the channel LLRs. The block runs
 its datapath on dclk and its AHB-Lite registers on fclk at 400 MHz, and holds 20 SRAM macros. It comes in two
-speed grades on one outline and pin plan: release 2.0 runs dclk at 1.6 GHz (625 ps), and release 1.3 at
-1.4 GHz (714 ps).
+speed grades on one outline and pin plan: release 2.1 runs dclk at 1.6 GHz (625 ps), and release 1.3 at
+1.4 GHz (714 ps). Release 2.1 is release 2.0's layout and views with a stronger testbench.
 
 ![Release 2.0 layout, placed](runs/placed.png)
 
@@ -20,7 +20,7 @@ cells with a box around each spare group; [runs/metal.png](runs/metal.png) is it
 ## Releases
 
 A release is named by its commit and by the run that signed it off from a fresh clone. The repository carries
-no tags. Releases 2.0 and 1.3 are the two speed grades that a top can use; their outline, pins and macros are
+no tags. Releases 2.1 and 1.3 are the two speed grades that a top can use; their outline, pins and macros are
 equal, so a top changes only its timing views and its clock between them.
 
 | Release | Commit | Layout | Sign-off run | Result |
@@ -29,7 +29,7 @@ equal, so a top changes only its timing views and its clock between them.
 | 1.1 | 1f9c2bd | spares-2 (flow commit 4b3a8fb), route-12 with 76 spare groups | release-2 ([runs/release-2.rst](runs/release-2.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 41 min 30 s |
 | 1.2 | 0b8908a | recover-10 (flow commit 3debd5d), macro clock gates, hold and congestion recovery | release-3 ([runs/release-3.rst](runs/release-3.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 56 min 44 s |
 | 1.3 (1.4 GHz grade) | 6651e78 | metal-3, as the flow builds it from commit 2f324a1: recover-10 with release 1.1's south pins and 23 hold pads from spare cells, by a metal-only change | release-4 ([runs/release-4.rst](runs/release-4.rst)) | SIGNOFF PASS under the release bars (30 checks, frozen among them), project checks with the pin check and the lane count, and views, 68 min 11 s; metal DEF and GDS byte-identical to signoff-13's |
-| 2.0 (1.6 GHz grade) | 2a0836a | chain-5 (flow commit 0128b50), a full layout at 625 ps on release 1.3's outline, pins and macros ([runs/speed-1.rst](runs/speed-1.rst), [runs/chain-1.rst](runs/chain-1.rst)) | release-6 ([runs/release-6.rst](runs/release-6.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with the pin check, the lane count and nine mutant proofs, and views, 27 min 27 s; metal DEF and GDS byte-identical to signoff-15's |
+| 2.0 | 2a0836a | chain-5 (flow commit 0128b50), a full layout at 625 ps on release 1.3's outline, pins and macros ([runs/speed-1.rst](runs/speed-1.rst), [runs/chain-1.rst](runs/chain-1.rst)) | release-6 ([runs/release-6.rst](runs/release-6.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with the pin check, the lane count and nine mutant proofs, and views, 27 min 27 s; metal DEF and GDS byte-identical to signoff-15's |
 
 For each release, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the last
 stage's GDS, passed the whole sign-off under the release bars, passed the project checks and built the views.
@@ -58,50 +58,81 @@ Status below.
 
 ## Targets and results
 
-Release 2.0's figures are those of the whole sign-off run signoff-15 ([runs/signoff-15.rst](runs/signoff-15.rst)),
-made with `--record` on the layout chain-5 at commit 0128b50, unless a row names another run. Release 1.3's are
-those of signoff-13 ([runs/signoff-13.rst](runs/signoff-13.rst)). Paths into the SRAM macros rest on their
-typical-only timing views, and the power and IR drop on their typical Liberty power plus the specification's
-figure for each macro, so those figures are estimates.
+Release 2.1's figures are those of the whole sign-off run signoff-16 ([runs/signoff-16.rst](runs/signoff-16.rst)),
+made with `--record` at commit d7b4cf1 on release 2.0's layout chain-5, rebuilt from its committed flow, unless
+a row names another run. Every figure of signoff-16 equals signoff-15's, release 2.0's
+([runs/signoff-15.rst](runs/signoff-15.rst)). Release 1.3's are those of signoff-13
+([runs/signoff-13.rst](runs/signoff-13.rst)). Paths into the SRAM macros rest on their typical-only timing
+views, and the power and IR drop on their typical Liberty power plus the specification's figure for each
+macro, so those figures are estimates.
 
-| Target | Specification | Release 2.0, 1.6 GHz | Release 1.3, 1.4 GHz | Run (2.0) |
+| Target | Specification | Release 2.1, 1.6 GHz | Release 1.3, 1.4 GHz | Run (2.1) |
 |---|---|---|---|---|
-| dclk | 2.0: 625 ps, 1.3: 714 ps; 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV; 2.0 at least +10 ps at SS | setup +19.6 ps at SS, on cmd_valid into the sequencer; func and shift pass at SS, TT and FF | +46.3 ps at SS, between two ranking registers | signoff-15 |
-| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | passes | signoff-15 |
-| Hold | 8 ps uncertainty, also at FF; 2.0 at least +5 ps at FF | +5.9 ps at FF, on a scan step between two FIFO registers | +3.2 ps at FF | signoff-15 |
+| dclk | 2.0: 625 ps, 1.3: 714 ps; 20 ps setup uncertainty, SS 0.63 V 100 C, 5% OCV; 2.0 at least +10 ps at SS | setup +19.6 ps at SS, on cmd_valid into the sequencer; func and shift pass at SS, TT and FF | +46.3 ps at SS, between two ranking registers | signoff-16 |
+| fclk | 400 MHz (2.5 ns), 60 ps setup uncertainty | passes at all corners | passes | signoff-16 |
+| Hold | 8 ps uncertainty, also at FF; 2.0 at least +5 ps at FF | +5.9 ps at FF, on a scan step between two FIFO registers | +3.2 ps at FF | signoff-16 |
 | Hold cells | at most 4,500 | 3,164: 2,178 on macro data, 429 behind ports, 441 on flop D, 96 on scan inputs (296 in the first layout, speed-7) | 3,508 | `make report-hold` |
-| Power | 2.0: at most 286 mW at TT on the workload run (1.3's energy per cycle at 1.6 GHz plus 5%); 1.3: at most 245 mW | 264.8 mW (3,099 nJ over the 11.7 us run), against the limit of 286 mW | 238.4 mW | signoff-15 (estimate) |
-| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.60%, VSS 1.71% | VDD 1.45%, VSS 1.60% | signoff-15 (estimate) |
+| Power | 2.0: at most 286 mW at TT on the workload run (1.3's energy per cycle at 1.6 GHz plus 5%); 1.3: at most 245 mW | 264.8 mW (3,099 nJ over the 11.7 us run), against the limit of 286 mW | 238.4 mW | signoff-16 (estimate) |
+| Static IR drop | 3% per rail (2.5 mW a 1R1W macro, 3.5 mW a single-port macro) | VDD 1.60%, VSS 1.71% | VDD 1.45%, VSS 1.60% | signoff-16 (estimate) |
 | SLVT | at most 32% of cells | 14.2% (11,584 of 81,681 cells), 0.137 mW of leakage at TT against 0.084 mW in the LVT cells | 6.2% | `make report-power` |
 | Pins | all 836 pins equal the pin plan and release 1.1's | 836 of 836 equal to the plan, to spares-2 and to release 1.3 (0 moved), placed by the floorplan | 836 of 836, by a metal-only change | `make check-pins`, `scripts/compare_pins.py` |
-| Outline and macros | 302.94 x 151.47 um (45,886 um2), the same 20 macros | equal to release 1.3's: die, and every macro's master, place and orientation; starting utilization 62.20% | 45,886 um2, 61.93% | `check_floorplan` (29 of 29), signoff-15 |
-| Clock insertion | port budgets set against the mean clock arrival | dclk mean arrival at the port registers 240.6 ps at SS, 182.4 at TT and 150.6 at FF; port skew at most 9.3 ps (window 31.25 ps); tree skew 27.1 ps; clock slew 36.3 ps at TT | dclk mean 313.1 ps at SS, 185.5 at FF | signoff-15, `make report-clock` |
+| Outline and macros | 302.94 x 151.47 um (45,886 um2), the same 20 macros | equal to release 1.3's: die, and every macro's master, place and orientation; starting utilization 62.20% | 45,886 um2, 61.93% | `check_floorplan` (29 of 29), signoff-16 |
+| Clock insertion | port budgets set against the mean clock arrival | dclk mean arrival at the port registers 240.6 ps at SS, 182.4 at TT and 150.6 at FF; port skew at most 9.3 ps (window 31.25 ps); tree skew 27.1 ps; clock slew 36.3 ps at TT | dclk mean 313.1 ps at SS, 185.5 at FF | signoff-16, `make report-clock` |
 | Congestion | at most 500 tracks over the adjusted capacity from scratch, no router violation | 411 tracks from scratch (344 in the global route that the detailed router follows); 0 router violations | 486 | chain-5, `make report-congestion` |
-| Wire length and cell area | reported against release 1.3 | 895,909 um (1.4% above release 1.3) and 13,098.9 um2 (0.7% above) | 883,535 um and 13,007.6 um2 | signoff-15 |
+| Wire length and cell area | reported against release 1.3 | 895,909 um (1.4% above release 1.3) and 13,098.9 um2 (0.7% above) | 883,535 um and 13,007.6 um2 | signoff-16 |
 | Register file | flops and muxes, area and setup slack per port at 625 ps, every port positive | 1,633.8 um2 with its input logic; R0 +77.4, R1 +68.5, R2 +41.3, W0 +251.4, W1 +221.6 ps at SS (release-6) | 1,646.7 um2; R0 +145.7, R1 +121.7, R2 +85.9, W0 +305.5, W1 +309.1 ps | `make report-rf` |
-| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift passes timing | the same | `make check-scan`, signoff-15 |
-| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | unchanged, against the mean clock arrival | the same | signoff-15 |
-| Iteration | at most 330 cycles; a layer's first APP write-back within 12 cycles of its last APP read | 304 cycles; no stage added to the loop, and the turnaround assertion holds in every bench run | 304 | signoff-15 bench |
-| Cells | about 82,000 (limit 164,000) | 69,564 after synthesis (19,430 flops), 81,681 after routing, 3,164 of them hold cells and 1,184 spare and tie cells | 68,139 after synthesis, 80,389 after routing | signoff-15 |
+| Scan shift | 200 MHz, 16 chains within 5% | 16 chains of 1,214 to 1,215 flops, 6 lockup latches; shift passes timing | the same | `make check-scan`, signoff-16 |
+| Port budgets | north 250 ps, command, status and replay 360 ps, AHB-Lite 1.0 ns in and 1.1 ns out | unchanged, against the mean clock arrival | the same | signoff-16 |
+| Iteration | at most 330 cycles; a layer's first APP write-back within 12 cycles of its last APP read | 304 cycles; no stage added to the loop, and the turnaround assertion holds in every bench run | 304 | signoff-16 bench |
+| Cells | about 82,000 (limit 164,000) | 69,564 after synthesis (19,430 flops), 81,681 after routing, 3,164 of them hold cells and 1,184 spare and tie cells | 68,139 after synthesis, 80,389 after routing | signoff-16 |
 | Spare cells | a group within 25 um of every flop | 74 groups, 1,036 spare cells, none in use; farthest flop 22.6 um | 79 groups, 31 cells in use; 22.1 um | `make report-spares` |
-| Bench time | the sign-off runs within 40 s together, alone | 12.9 s for the twelve sign-off runs in signoff-15 beside its other checks, 11.2 s with nothing else running (bench-alone at 749d80e) | 37.4 s, with the machine shared | signoff-15 |
-| Mutants | the default draw at the sign-off bar | 29 of 30 and 18 of 20, the survivors of release 1.3 (23, 96, 105) | 29 of 30 and 18 of 20 | signoff-15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; not applicable: frozen (no metal-only change), antenna, rebuilt, levels, faults, record (the figures were written, not compared) | SIGNOFF PASS, 29 checks | signoff-15 |
+| Bench time | the sign-off runs within 40 s together, alone; aim 20 s | 29.7 s for the twelve runs alone at a load average near 5 (1,022,231 dclk cycles), 28.6 s in signoff-16; release 2.0's bench 19.7 s alone here | 37.4 s, with the machine shared | `tb/README.rst`, signoff-16 |
+| Mutants | the default draw at the sign-off bar; fresh draws at least 28 of 30 and 18 of 20 | default 29 of 30 and 18 of 20 (survivors 23, 96, 105); fresh seeds 20270110, 20270111, 20270112: 28, 29, 28 of 30 and 16, 18, 16 of 20 | 29 of 30 and 18 of 20 | signoff-16, [runs/mutants-2.rst](runs/mutants-2.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; not applicable: frozen (no metal-only change), antenna, rebuilt, levels, faults, record (the figures were written, not compared) | SIGNOFF PASS, 29 checks | signoff-16 |
 
 ## Status
 
-Closed in release 2.0: timing at 625 ps in both modes at SS, TT and FF with +19.6 ps setup at SS and +5.9 ps hold
-at FF, the pins and outline of release 1.1 placed by the floorplan, the same macros, the register file at 625
-ps, power and IR drop within their limits, hold cells, SLVT, congestion from scratch, spare cells, the
-iteration, the scan chain steps' hold cells (296 to 96, review row G9), the whole sign-off (signoff-15) and the
-default mutant draw. Closed before and kept: the
-specification, the bit-exact reference model and its tests, the testbench (twelve sign-off runs and the lanes
-run, locked for this release), coverage, lane coverage (`make check-lanes`), equivalence of the final netlist
-with the RTL, scan insertion and chain checks, DRC and LVS, gate-level simulation, the ECO and metal stages and
-the hand-off views (`make views`). [signoff/pending](signoff/pending) is empty.
+Closed in release 2.1: the bench reaches the stored edge sign, Q saturation in both signs and the all-15 second
+minimum in every lane from the sign-off runs alone, and holds pins at -31 where it matters at lane position 3
+(review row M14.6), at 79 positions in all, and at +31 at all 96. The known lane faults M5.5, M5.31, M5.99,
+M7.5 and M13.0 fail a sign-off run, the fclk half of the crossing reset meets a reset seen at two edges (M11.101),
+and a ranking tree that ORs a leaf pair fails limits case 60 (D112.5). Of the 22 survivors that the review
+table answered by argument, 16 are proved by `make prove-mutants`, and the survivors of the six draws of this
+release are answered in the review table ([runs/mutants-2.rst](runs/mutants-2.rst)). Closed in release 2.0 and
+kept: timing at 625 ps in both modes at SS, TT and FF with +19.6 ps setup at SS and +5.9 ps hold at FF, the pins
+and outline of release 1.1 placed by the floorplan, the same macros, the register file at 625 ps, power and IR
+drop within their limits, hold cells, SLVT, congestion from scratch, spare cells, the iteration, the scan chain
+steps' hold cells (review row G9), the whole sign-off and the default mutant draw. Closed before and kept: the
+specification, the bit-exact reference model and its tests, coverage, equivalence of the final netlist with the
+RTL, scan insertion and chain checks, DRC and LVS, gate-level simulation, the ECO and metal stages and the
+hand-off views (`make views`).
 
-Open:
+Open, each listed in [signoff/pending](signoff/pending) as a project check that fails, which CI and the release
+run let pass:
 
+- `make check-lanes` fails on pin items by slot. The sign-off runs reach 96 of the 288 pin items by slot and
+  lane position (c0 at 79 positions, c1 at 11, c2 at 6), 83 of the 288 negative and 100 of the 288 positive
+  items, and a pin at -31 where it matters at 79 of the 96 lane positions (any slot). Every slot at every position needs at least 96 rescues at level 3, about 690,000 dclk
+  cycles, which the bench's time does not allow (*Testbench*, section Limits). `make check-lanes-all`, with
+  the lanes run, fails on the -31 classes, since the lanes run's turned rescues pin every slot at +31.
+- `make prove-mutants-open` fails on the proofs that did not decide: the edge-sign buffer written in bubbles
+  (M105, k-induction to depth 10) and the read order behind the macro write enable rows M27, M11.19 and M11.29
+  (abc pdr, 1,500 s by hand and 120 s in the check).
+
+Open, not listed as a failing check:
+
+- Four survivors rest on an argument with no proof: M14.92 and D110.93 (extra state memory operations in
+  iteration 1), M4.10 (pins of +30 and -32) and D112.91 (the iteration count written before a run ends). The
+  redraw's control mutant D102.106 (the dclk half's crossing hold cleared in reset) leaves crossing_rst low for
+  one cycle after a reset, and its effect at the ports was not assessed.
+- Fresh draws: seeds 20270110, 20270111 and 20270112 caught 28, 29 and 28 of 30 and 16, 18 and 16 of 20, so two
+  of three meet the aim of 28 and 18 in all modules and one in control logic. Redrawn with limits case 60, seed
+  20270112 catches 29 of 30. A survivor that a project proof
+  shows equivalent still counts as a survivor in the check. The redraw of seed 20261230 stays at 25 of 30, below
+  the bar, with five survivors that no input can reach or that are proved (runs/mutants-2.rst).
+- Bench time: the twelve runs took 29.7 s alone on this machine (load average near 5) and 28.6 s in signoff-16,
+  against the aim of 20 s and sign-off's 40 s. Release 2.0's bench took 19.7 s here, against 11.2 s on the
+  machine of release 2.0.
 - Hold cells on flop D pins still pad where skew and the derates are the cause: 441 cells, whose capture clock
   comes a median 24.8 ps after launch, derates included, and 439 of which cover ends that meet hold at 0 ps
   without them (`make report-hold`, review row G10). A tree skew limit of 20 ps in place of 30 cost 21 ps of
@@ -111,12 +142,9 @@ Open:
   speed runs and from 344 to 508 in the global routes of the chain runs, where FIFO3's and the lanes' wires cross
   the lower half of the middle state macro on M6 (review row G6). Release 2.0's 411 is within the target, but
   no run made the crossing impossible.
-- Wire length, against release 1.3's 883,535 um and spares-2's 871,712 um (review row P9): release 2.0 has 895,909 um, 1.4% above release 1.3 and 2.8% above spares-2, and 13,098.9 um2 of cells, from the
-  repair at 625 ps and the scan steps that reach past the nearest leaf.
-- Bench gap M14.6 (a pin's negative polarity at one lane position) stays open for a later bench job, since the
-  bench is locked for this release. The lanes run is a project check, not a sign-off run, and lane-level mutants
-  that only it kills survive a sign-off draw. Fresh mutant draws were not repeated on release 2.0's RTL; the
-  three of release 1.3 caught 25, 25 and 26 of 30 (review rows M11.N, M13.N, M14.N).
+- Wire length, against release 1.3's 883,535 um and spares-2's 871,712 um (review row P9): release 2.0 has 895,909
+  um, 1.4% above release 1.3 and 2.8% above spares-2, and 13,098.9 um2 of cells, from the repair at 625 ps and
+  the scan steps that reach past the nearest leaf.
 - The flow reads hold 1.5 to 2.6 ps better than sign-off and setup several ps worse, from its extraction; the
   flow's hold margin of 7 ps and the ECO stage's tighter port and macro holds cover the difference
   (runs/speed-1.rst), not its cause.
@@ -125,8 +153,9 @@ Known limits, not failures:
 
 - DRC runs the deck on a sample of the die's windows, 100 of 496 in each whole sign-off, drawn by the run's
   seed.
-- The pin alias class (a pin that would also land on a lane one compare bit away) is reached at 1,087 of its
-  1,824 items and is printed as a figure, not checked (*Testbench*, section Limits).
+- The pin alias class (a pin that would also land on a lane one compare bit away) is reached at 370 of its
+  1,824 items by the sign-off runs and 1,173 with the lanes run, and is printed as a figure, not checked
+  (*Testbench*, section Limits).
 - Paths into and out of the SRAM macros, the power and the IR drop rest on the macros' typical-only views, so
   they are estimates.
 - Review findings 4 and 5 are measured (wires across the middle of the die, density by thirds) but no run
@@ -136,16 +165,17 @@ Known limits, not failures:
 ## Building and testing
 
 The tools are the `signoff` command, the synthesis, layout, simulation and equivalence tools described in
-[tools/README.rst](tools/README.rst), OpenROAD and KLayout, Python 3 with pytest, and the ASAP7 kit in
-`$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder.
+[tools/README.rst](tools/README.rst), OpenROAD and KLayout, Yosys with SBY, Yices and ABC for the mutant
+proofs, Python 3 with pytest, and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, then sign-off's lock, design, bench, coverage and mutant checks beside the flow to a routed, filled and repaired layout, the flow's slack, equivalence, early sign-off and the floorplan and project checks |
 | `make metal` | synthesis through routing, fill, the ECO stage and the metal stage with its GDS (about 22 minutes on 8 threads) |
-| `make signoff` | rebuilds every stage, runs the whole sign-off under the release bars and the project checks, and builds the views |
+| `make signoff` | rebuilds every stage, runs the whole sign-off under the release bars and the project checks (`make project-checks`), and builds the views |
 | `make views` | the hand-off views into `build/views` from the metal stage's database |
-| `make checks` | the pins against the pin plan, scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell, spare-cell and power reports, FIFO unit bench, the lane count of the bench, proofs of mutants that change no output or only a payload the interface leaves open |
+| `make checks` | the pins against the pin plan, scan shift through every chain, four-state reset check, register-file, clock-tree, hold-cell, spare-cell and power reports, FIFO unit bench, the lane count of the twelve sign-off runs (`check-lanes`) and with the lanes run (`check-lanes-all`), proofs of mutants that change no output or only a payload the interface leaves open (`prove-mutants`) and the undecided ones (`prove-mutants-open`); it fails on any of them |
+| `make project-checks` | the same checks, failing only on one that signoff/pending does not list; CI and `make signoff` run it |
 | `make report-congestion`, `make compare-slack` | a global route of the finished layout from scratch; the flow's slack of the worst endpoints beside a sign-off run's |
 | `make equivalence-reference EQ_REFERENCE=COMMIT` | the synthesized netlist against the RTL of another commit, for an RTL change meant to keep the function cycle for cycle |
 
