@@ -30,6 +30,7 @@ equal, so a top changes only its timing views and its clock between them.
 | 1.2 | 0b8908a | recover-10 (flow commit 3debd5d), macro clock gates, hold and congestion recovery | release-3 ([runs/release-3.rst](runs/release-3.rst)) | SIGNOFF PASS under the release bars (29 checks), project checks and views, 56 min 44 s |
 | 1.3 (1.4 GHz grade) | 6651e78 | metal-3, as the flow builds it from commit 2f324a1: recover-10 with release 1.1's south pins and 23 hold pads from spare cells, by a metal-only change | release-4 ([runs/release-4.rst](runs/release-4.rst)) | SIGNOFF PASS under the release bars (30 checks, frozen among them), project checks with the pin check and the lane count, and views, 68 min 11 s; metal DEF and GDS byte-identical to signoff-13's |
 | 2.0 | 2a0836a | chain-5 (flow commit 0128b50), a full layout at 625 ps on release 1.3's outline, pins and macros ([runs/speed-1.rst](runs/speed-1.rst), [runs/chain-1.rst](runs/chain-1.rst)) | release-6 ([runs/release-6.rst](runs/release-6.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with the pin check, the lane count and nine mutant proofs, and views, 27 min 27 s; metal DEF and GDS byte-identical to signoff-15's |
+| 2.1 (1.6 GHz grade) | d14f763 | chain-5, release 2.0's layout rebuilt from the same flow; views from the same layout, scripts and constraints | release-7 ([runs/release-7.rst](runs/release-7.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with 40 mutant proofs (check-lanes, check-lanes-all and prove-mutants-open failing as signoff/pending lists them), and views, 47 min 18 s; metal DEF and GDS byte-identical to signoff-16's |
 
 For each release, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the last
 stage's GDS, passed the whole sign-off under the release bars, passed the project checks and built the views.
@@ -41,14 +42,20 @@ outline and pins placed by the floorplan from the pin plan and the same 20 macro
 changes three things, each named by a report or a failing run: the ranking tree compares every pair at once
 and the sequencer chooses a port handshake's state last (both equivalent to release 1.3's RTL cycle for cycle,
 `make equivalence-reference`), and the command port closes two dclk edges earlier in an fclk reset, which the
-bench's reset_f and test_mode runs need at 625 ps (review row G4). The bench is release 1.3's. Release 1.3 stays
+bench's reset_f and test_mode runs need at 625 ps (review row G4). Its bench was release 1.3's. Release 1.3 stays
 buildable from its commit and stays the 1.4 GHz grade's hand-off; it was not rebuilt in this release. Release
 2.0's clock tree stage orders each scan chain's leaves by the tree, so that its steps need 96 hold cells in place
 of 296 (review row G9); its first candidate, commit 2148ad4 with layout speed-7 (release-5), passed too and was
 replaced by it. A DRC draw of 100 other windows with seed 20261222 on release 2.0's GDS found no violation
-([runs/release-6.rst](runs/release-6.rst)). After release 2.0's commit, main adds only the records of the
-release run; its flow, RTL and constraints are the release's. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed on commit 1f49410, which holds release 2.0's flow, RTL and constraints, in 11 min 28 s.
+([runs/release-6.rst](runs/release-6.rst)). Release 2.1 keeps release 2.0's RTL, constraints, flow and layout and
+strengthens the testbench: the sign-off runs reach every lane of the stored edge sign, Q saturation and the
+all-15 second minimum, pins at -31 at lane position 3, and 40 mutants are proved equivalent
+([runs/mutants-2.rst](runs/mutants-2.rst)). It is the 1.6 GHz grade's hand-off, with views built from release
+2.0's layout, and release 1.3 stays the 1.4 GHz grade's; release 2.1's bench also passes on release 1.3's RTL
+at 714 ps (run grade-1). A DRC draw with seed 20261223 beside release-7 found no violation. After release 2.1's commit, main adds only the
+records of the release run and CI; its flow, RTL, bench, proofs and constraints are the release's. CI (`.ci/run` in a fresh
+clone with an empty HOME) last passed on commit 1f49410, release 2.0's, in 11 min 28 s; its run on commit
+d14f763 had not ended when this was written.
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
@@ -86,7 +93,7 @@ macro, so those figures are estimates.
 | Iteration | at most 330 cycles; a layer's first APP write-back within 12 cycles of its last APP read | 304 cycles; no stage added to the loop, and the turnaround assertion holds in every bench run | 304 | signoff-16 bench |
 | Cells | about 82,000 (limit 164,000) | 69,564 after synthesis (19,430 flops), 81,681 after routing, 3,164 of them hold cells and 1,184 spare and tie cells | 68,139 after synthesis, 80,389 after routing | signoff-16 |
 | Spare cells | a group within 25 um of every flop | 74 groups, 1,036 spare cells, none in use; farthest flop 22.6 um | 79 groups, 31 cells in use; 22.1 um | `make report-spares` |
-| Bench time | the sign-off runs within 40 s together, alone; aim 20 s | 29.7 s for the twelve runs alone at a load average near 5 (1,022,231 dclk cycles), 28.6 s in signoff-16; release 2.0's bench 19.7 s alone here | 37.4 s, with the machine shared | `tb/README.rst`, signoff-16 |
+| Bench time | the sign-off runs within 40 s together, alone; aim 20 s | 29.7 s for the twelve runs alone at a load average near 5 (1,022,231 dclk cycles), 28.6 s in signoff-16 and 34.2 s in release-7, each beside other checks; release 2.0's bench 19.7 s alone here | 37.4 s, with the machine shared | `tb/README.rst`, signoff-16 |
 | Mutants | the default draw at the sign-off bar; fresh draws at least 28 of 30 and 18 of 20 | default 29 of 30 and 18 of 20 (survivors 23, 96, 105); fresh seeds 20270110, 20270111, 20270112: 28, 29, 28 of 30 and 16, 18, 16 of 20 | 29 of 30 and 18 of 20 | signoff-16, [runs/mutants-2.rst](runs/mutants-2.rst) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; not applicable: frozen (no metal-only change), antenna, rebuilt, levels, faults, record (the figures were written, not compared) | SIGNOFF PASS, 29 checks | signoff-16 |
 
@@ -130,8 +137,8 @@ Open, not listed as a failing check:
   20270112 catches 29 of 30. A survivor that a project proof
   shows equivalent still counts as a survivor in the check. The redraw of seed 20261230 stays at 25 of 30, below
   the bar, with five survivors that no input can reach or that are proved (runs/mutants-2.rst).
-- Bench time: the twelve runs took 29.7 s alone on this machine (load average near 5) and 28.6 s in signoff-16,
-  against the aim of 20 s and sign-off's 40 s. Release 2.0's bench took 19.7 s here, against 11.2 s on the
+- Bench time: the twelve runs took 29.7 s alone on this machine (load average near 5), 28.6 s in signoff-16 and
+  34.2 s in release-7, against the aim of 20 s and sign-off's 40 s, so a heavily loaded machine can pass 40 s. Release 2.0's bench took 19.7 s here, against 11.2 s on the
   machine of release 2.0.
 - Hold cells on flop D pins still pad where skew and the derates are the cause: 441 cells, whose capture clock
   comes a median 24.8 ps after launch, derates included, and 439 of which cover ends that meet hold at 0 ps
@@ -148,6 +155,9 @@ Open, not listed as a failing check:
 - The flow reads hold 1.5 to 2.6 ps better than sign-off and setup several ps worse, from its extraction; the
   flow's hold margin of 7 ps and the ECO stage's tighter port and macro holds cover the difference
   (runs/speed-1.rst), not its cause.
+
+The figures in this README come from the runs that each names: signoff-16 at commit d7b4cf1, release-7 at
+commit d14f763, and the draws of runs/mutants-2.rst at commits d7b4cf1 and 88e4dcc.
 
 Known limits, not failures:
 
