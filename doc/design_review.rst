@@ -1748,3 +1748,39 @@ the mutant's own signal differing and a control copy that the same proof rejects
        wrapper of M13.28 finds crossing_rst 0 instead of 1 in the first cycle after a two-edge reset (request
        1 in both). Whether the crossing's receiver or sender can act in that cycle was not examined.
      - open, not equivalent at the crossing reset
+
+Findings of release 2.1's bench
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - The pin classes by slot cannot be complete in the sign-off runs. c2 is pinned only at level 3 and a case
+       shows one lane position for each slot, so every slot at every position needs at least 96 rescues at
+       level 3 of about 7,200 dclk cycles each, some 690,000 cycles, and both polarities of every slot need
+       rescues at trial 14 or pairs of rescues, about 1.2 million. A fault of the pin compare or polarity of c1
+       or c2 at a position that no case holds passes every sign-off run.
+     - medium
+     - The sign-off runs hold every lane at +31 and 79 lanes at -31 (any slot), c0 at 79 positions, and the
+       positions of the known faults (M7.5, M13.0, M14.6). The lanes run holds every slot at every position at
+       +31.
+     - ``make check-lanes``, which fails on the 192 pin items, 205 negative and 188 positive items by slot that
+       no sign-off case reaches, as signoff/pending lists.
+     - open
+   * - T2
+     - The twelve sign-off runs take 29.7 s alone on this machine at a load average near 5 and 34.2 s in the
+       release run beside its other checks, against the aim of 20 s and the 40 s that sign-off allows. Release
+       2.0's bench took 19.7 s here and 11.2 s on release 2.0's machine.
+     - low
+     - None in this release. The additions are 305,000 dclk cycles, most of them the 60 turned rescues of pins
+       cases 12 to 71 (*Testbench*, section Running).
+     - The bench check of each whole sign-off run, and the per-run times in *Testbench*.
+     - open
