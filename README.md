@@ -54,8 +54,8 @@ all-15 second minimum, pins at -31 at lane position 3, and 40 mutants are proved
 2.0's layout, and release 1.3 stays the 1.4 GHz grade's; release 2.1's bench also passes on release 1.3's RTL
 at 714 ps (run grade-1). A DRC draw with seed 20261223 beside release-7 found no violation. After release 2.1's commit, main adds only the
 records of the release run and CI; its flow, RTL, bench, proofs and constraints are the release's. CI (`.ci/run` in a fresh
-clone with an empty HOME) last passed on commit 1f49410, release 2.0's, in 11 min 28 s; its run on commit
-d14f763 had not ended when this was written.
+clone with an empty HOME) passed on the release commit d14f763 in 23 min 57 s, with the three failing project
+checks let pass as signoff/pending lists them.
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
