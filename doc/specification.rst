@@ -584,7 +584,10 @@ The one exception is the second cycle of an AHB-Lite ERROR response whose first 
 the reset, which completes because it touches no register.
 
 Each domain's synchronized reset is synchronized again into the other domain, where it resets that side's
-half of every crossing. A reset of one domain alone does the following:
+half of every crossing, and the other domain acknowledges it. A sending half clears its request toggle only
+while the receiving half is held in that crossing reset: at a reset of the receiving domain, and at a reset of
+the sending domain once the receiving side has acknowledged it. A reset of the sending domain therefore never
+lands a held copy a second time. A reset of one domain alone does the following:
 
 * dclk alone returns the dclk side to idle. The active codeword is abandoned without a status, counters
   and the candidate list clear, and the configuration returns to defaults until the fclk side's copy has

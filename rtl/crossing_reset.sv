@@ -7,7 +7,8 @@ module crossing_reset (
   output logic request,
   output logic acknowledge,
   output logic peer_in_reset,
-  output logic crossing_rst
+  output logic crossing_rst,
+  output logic request_clear
 );
 
   logic peer_acknowledge_sync;
@@ -55,5 +56,11 @@ module crossing_reset (
   end
 
   assign crossing_rst = crossing_hold | !rst_n;
+
+  // REQUEST CLEAR
+  // A sending half clears its request toggle only while the other half holds its crossing reset: at a reset of
+  // the other domain, and at a reset of this domain once the other half has acknowledged it. A toggle cleared at
+  // the reset's first edge would reach the other half ahead of the reset request and land the held copy again.
+  assign request_clear = (crossing_hold & peer_in_reset) | (request & peer_acknowledge_sync);
 
 endmodule

@@ -5,6 +5,7 @@ module crossing_send #(
   input  logic             clk,
   input  logic             scan_en,
   input  logic             crossing_rst,
+  input  logic             request_clear,
   input  logic             start,
   input  logic [WIDTH-1:0] data,
   input  logic             acknowledge,   // other domain, not synchronized
@@ -28,7 +29,7 @@ module crossing_send #(
 
   // REQUEST TOGGLE
   always_ff @(posedge clk) begin
-    if (crossing_rst)
+    if (request_clear)
       request <= 1'b0;
     else if (sent)
       request <= !request;

@@ -44,9 +44,11 @@ module engine_registers
   logic dclk_request;
   logic dclk_acknowledge;
   logic dclk_crossing_rst;
+  logic dclk_request_clear;
   logic fclk_request;
   logic fclk_acknowledge;
   logic fclk_crossing_rst;
+  logic fclk_request_clear;
   logic dclk_in_reset;
   logic fclk_in_reset;
 
@@ -58,7 +60,8 @@ module engine_registers
     .request          (dclk_request),
     .acknowledge      (dclk_acknowledge),
     .peer_in_reset    (fclk_in_reset),
-    .crossing_rst     (dclk_crossing_rst)
+    .crossing_rst     (dclk_crossing_rst),
+    .request_clear    (dclk_request_clear)
   );
 
   crossing_reset u_crossing_reset_fclk (
@@ -69,7 +72,8 @@ module engine_registers
     .request          (fclk_request),
     .acknowledge      (fclk_acknowledge),
     .peer_in_reset    (dclk_in_reset),
-    .crossing_rst     (fclk_crossing_rst)
+    .crossing_rst     (fclk_crossing_rst),
+    .request_clear    (fclk_request_clear)
   );
 
   // COUNTERS
@@ -124,16 +128,17 @@ module engine_registers
   crossing_send #(
     .WIDTH (CONFIG_BITS)
   ) u_config_send (
-    .clk          (fclk),
-    .scan_en      (scan_en),
-    .crossing_rst (fclk_crossing_rst),
-    .start        (config_pending),
-    .data         ({clear_request, trial_limit}),
-    .acknowledge  (config_acknowledge),
-    .sent         (config_sent),
-    .busy         (config_busy),
-    .request      (config_request),
-    .held_data    (config_held)
+    .clk           (fclk),
+    .scan_en       (scan_en),
+    .crossing_rst  (fclk_crossing_rst),
+    .request_clear (fclk_request_clear),
+    .start         (config_pending),
+    .data          ({clear_request, trial_limit}),
+    .acknowledge   (config_acknowledge),
+    .sent          (config_sent),
+    .busy          (config_busy),
+    .request       (config_request),
+    .held_data     (config_held)
   );
 
   crossing_receive #(
@@ -186,16 +191,17 @@ module engine_registers
   crossing_send #(
     .WIDTH (SNAPSHOT_BITS)
   ) u_snapshot_send (
-    .clk          (dclk),
-    .scan_en      (scan_en),
-    .crossing_rst (dclk_crossing_rst),
-    .start        (1'b1),
-    .data         (snapshot),
-    .acknowledge  (snapshot_acknowledge),
-    .sent         (),
-    .busy         (),
-    .request      (snapshot_request),
-    .held_data    (snapshot_held)
+    .clk           (dclk),
+    .scan_en       (scan_en),
+    .crossing_rst  (dclk_crossing_rst),
+    .request_clear (dclk_request_clear),
+    .start         (1'b1),
+    .data          (snapshot),
+    .acknowledge   (snapshot_acknowledge),
+    .sent          (),
+    .busy          (),
+    .request       (snapshot_request),
+    .held_data     (snapshot_held)
   );
 
   crossing_receive #(

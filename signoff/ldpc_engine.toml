@@ -77,3 +77,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/crossing_toggle_clear.patch"
+fails = "bench"
