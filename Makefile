@@ -12,8 +12,8 @@ include tools/tools.mk
 
 # STAGES
 # Each layout stage reads the database of the one before it. The ECO stage repairs what the filled layout still
-# misses on extracted wires. The metal stage changes only wires of that layout, from release 1.3 on to put the
-# pins where the pin plan has them, and writes the outputs.
+# misses on extracted wires. The metal stage changes only wires of that layout, to put the pins where the pin
+# plan has them and to connect spare cells for a change of function, and writes the outputs.
 LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch spares resize cts route final eco metal
 previous.pdn := floorplan
 previous.scan_swap := pdn
@@ -30,18 +30,29 @@ previous.metal := eco
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 database = $(BUILD)/$(1)/$(TOP).odb
 
-inputs.synth := $(RTL) $(FUNC_SDC) tools/synth.tcl
+# BASE LAYOUT
+# The stages from synthesis to the ECO stage rebuild release 2.1's layout from its RTL, which is the design's
+# with the change in eco/crossing.patch taken out. The metal stage makes that change from spare cells, and
+# sign-off and the equivalence checks compare the result with the design's own RTL and its synthesis.
+BASE_PATCH := eco/crossing.patch
+BASE_RTL := $(addprefix $(BUILD)/base/,$(RTL))
+RESYNTH_NETLIST := $(BUILD)/resynth/$(TOP).v
+
+inputs.synth := $(RTL) $(BASE_PATCH) $(FUNC_SDC) tools/synth.tcl
 command.synth = $(SYNTHESIS)
+inputs.resynth := $(RTL) $(FUNC_SDC) tools/synth.tcl
+command.resynth = $(RESYNTHESIS)
 inputs.floorplan := $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES)),\
   $(eval inputs.$(stage) := $(call database,$(previous.$(stage))) flow/settings.tcl flow/$(stage).tcl $(FUNC_SDC) $(SHIFT_SDC)))
 inputs.metal += flow/pin_plan.txt
 $(foreach stage,$(LAYOUT_STAGES),$(eval command.$(stage) = $$(LAYOUT)))
 
-.PHONY: all synth $(LAYOUT_STAGES) picture check check_routed early flow_slack signoff ci FORCE
+.PHONY: all synth resynth $(LAYOUT_STAGES) picture check check_routed early flow_slack signoff ci FORCE
 all: metal
 
 synth: $(SYNTH_NETLIST)
+resynth: $(RESYNTH_NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(call database,$(stage))))
 
 # CONTENT STAMPS
@@ -55,7 +66,14 @@ $(BUILD)/stamps/%.sha256: $$(inputs.$$*) FORCE
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha256
 	@mkdir -p $(@D)
+	@rm -rf $(BUILD)/base && mkdir -p $(BUILD)/base && cp --parents $(RTL) $(BUILD)/base
+	patch -R -s -p1 -d $(BUILD)/base < $(BASE_PATCH)
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@$(SYNTHESIS_SUMMARY) $(@D)/synth.log
+
+$(RESYNTH_NETLIST): $(BUILD)/stamps/resynth.sha256
+	@mkdir -p $(@D)
+	$(RESYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@$(SYNTHESIS_SUMMARY) $(@D)/synth.log
 
 $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%.sha256
@@ -115,7 +133,7 @@ flow_slack: $(call database,metal)
 	   END { print "flow slack:" (missed == "" ? " none negative" : missed); if (missed != "" && pending + 0 == 0) exit 1 }'
 
 # The whole sign-off under the release bars, the project's own checks of what it does not measure, and the views.
-signoff: $(call database,metal)
+signoff: $(call database,metal) $(RESYNTH_NETLIST)
 	$(SIGNOFF_RUN) --release
 	$(MAKE) check_routed
 	$(MAKE) project-checks
@@ -190,6 +208,9 @@ ci-layout:
 	$(MAKE) metal
 	$(MAKE) flow_slack
 	$(MAKE) equivalence
+	$(MAKE) resynth
+	$(MAKE) equivalence-synth
+	$(SIGNOFF_RUN) --only equiv,rtl --out $(BUILD)/signoff/equiv
 	$(MAKE) early
 	$(MAKE) check_routed
 	$(MAKE) check

@@ -404,24 +404,31 @@ except for the spare cells used and the flops behind them, each listed by name. 
 pin to the plan. Run metal-1 shows why a pin move needs timing care: the longer clock root cost 0.8 ps of hold
 on the north inputs, which the pads repaired (runs/metal-1.rst).
 
-Release 2.0 is a new layout, so its configuration has no ``[frozen]`` table, and its metal stage moves no pin
-and lists no pad. The procedure stays usable on it. A metal-only change to release 2.0 lists its flops in the
-stage's ``hold_pads`` (or its pin moves in the plan), and adds a ``[frozen]`` table whose start is release
-2.0's ECO DEF, with the same keep list and the changed spares and flops under ``except``. Release 2.0 holds its
-own spare groups, placed for its layout (``make report-spares``). A trial of the procedure on release 2.0's first
-layout (run metal-4 on speed-7, a scratch copy of the stage and of the configuration, not kept) padded two flops, beat_data[2] and
-the sequencer's tag_q[0], from spare buffers 12.0 and 4.5 um away, routed 4 nets again with no violation and
-no cell added or moved, and passed sign-off's frozen check, 9 of 9 with the 4 listed changes. The final
-layout (chain-5) differs from speed-7 only from the clock tree on and has the same spare groups, and the trial
-was not repeated on it.
+Release 2.0 is a new layout, and its metal stage moves no pin and lists no pad. Release 2.0 holds its own spare
+groups, placed for its layout (``make report-spares``). A trial of the procedure on release 2.0's first layout
+(run metal-4 on speed-7, a scratch copy of the stage and of the configuration, not kept) padded two flops,
+beat_data[2] and the sequencer's tag_q[0], from spare buffers 12.0 and 4.5 um away, routed 4 nets again with no
+violation and no cell added or moved, and passed sign-off's frozen check, 9 of 9 with the 4 listed changes.
 
-A functional fix would add two steps that release 1.3 did not need. The RTL change is synthesized, and the
-changed registers' fan-in cones are read off the new netlist (register names match) and mapped onto spare gates
-of the groups nearest the logic they join, connected by the same query and rewiring. Sign-off's ``files.synth``
-then names the resynthesized netlist, so that the equivalence check compares the layout with it. A spare flop
-for an fclk register needs its clock pin moved to the leaf net of a nearby fclk flop. A patch that the groups
-within reach cannot hold needs a base-layer change instead. The stage does not handle a detailed route that stops
-on pin access of an untouched net; that was not met in release 1.3.
+Release 2.2 is release 2.1's layout (chain-5) with a change of function made the same way. The design's RTL
+differs from release 2.1's in the two crossings' request toggles, and ``eco/crossing.patch`` holds that
+difference. ``make`` synthesizes the base layout from the RTL with the patch taken out again, so the stages up
+to the ECO stage rebuild release 2.1's layout byte for byte, and the metal stage then:
+
+#. Builds, for each changed flop, the new D logic from the free spares of the nearest group that holds all of
+   it (``logic_changes`` in ``flow/metal.tcl``). Each gate input joins the net of a named register or cell pin,
+   the output of an earlier gate, or the group's tie level. The flop's D pin moves onto the last gate's output.
+#. Routes again only the nets that gained or lost a pin, as for a pad, and stops on anything but spare cells.
+
+Each request toggle takes six spares (an inverter, XOR2, two NOR2, AOI21 and AO22) that compute
+!request_clear & (request ^ sent) from the QN pins of the toggle and of four flops of its crossing reset, and
+from the enable of the held data's clock gate (run crossing-1). Sign-off's ``files.synth`` names a synthesis of
+the design's own RTL (``make resynth``), so that the equivalence and gate-level checks compare the layout with
+the RTL as it now stands, and its ``[frozen]`` table, whose start is the ECO stage's DEF, lets only the twelve
+spares and the two flops differ. A spare flop for an fclk register would need its clock pin moved to the leaf
+net of a nearby fclk flop, and a change that the groups within reach cannot hold needs a base-layer change
+instead. The stage does not handle a detailed route that stops on pin access of an untouched net; that was not
+met in releases 1.3 and 2.2.
 
 Partners
 ========

@@ -204,6 +204,141 @@ foreach name $hold_pads {
 }
 puts "METAL [llength $padded] hold pads from spare cells"
 
+# LOGIC CHANGES FROM SPARE CELLS
+# A change of function gives, for each flop whose D input it drives anew, a cone of spare gates. Each gate gives
+# its master and the source of each input pin: a pin of the layout (register or cell, slash, pin) whose net the
+# input joins, the output of an earlier gate of the cone (its index), or the group's tie level (high or low). The last gate drives the flop's D pin. A cone takes its gates from the nearest spare group within the
+# spares' reach of the flop that has every master free.
+#
+# Release 2.2: each sending half of the configuration and snapshot crossings clears its request toggle only on
+# request_clear of its own crossing reset, crossing_hold & peer_in_reset | request & peer_acknowledge_sync, so
+# the toggle's D input is !request_clear & (request ^ sent), with sent on the enable of the held data's clock
+# gate. Every flop gives the complement of its register on QN.
+proc toggle_cone {send reset} {
+  return [list \
+    [list INVx2_ASAP7_75t_L A $send.request/QN] \
+    [list XOR2x1_ASAP7_75t_L A 0 B $send.u_gate.u_icg/ENA] \
+    [list NOR2x1_ASAP7_75t_L A $reset.crossing_hold/QN B $reset.u_sync_request.q/QN] \
+    [list NOR2x1_ASAP7_75t_L A $reset.request/QN B $reset.u_sync_acknowledge.q/QN] \
+    [list AOI21x1_ASAP7_75t_L A1 2 A2 high B 3] \
+    [list AO22x1_ASAP7_75t_L A1 4 A2 1 B1 low B2 low]]
+}
+set logic_changes [list \
+  u_registers.u_config_send.request [toggle_cone u_registers.u_config_send u_registers.u_crossing_reset_fclk] \
+  u_registers.u_snapshot_send.request [toggle_cone u_registers.u_snapshot_send u_registers.u_crossing_reset_dclk]]
+
+# A register is found by its name in the RTL, which synthesis extends after a dollar sign.
+proc register_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { return $inst }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string first "$name\$" [$inst getName]] == 0} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "[llength $found] cells match the register $name" }
+  return [lindex $found 0]
+}
+
+proc source_net {source} {
+  set slash [string last / $source]
+  set inst [register_cell [string range $source 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $source [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on $source" }
+  return [$iterm getNet]
+}
+
+# Free spares of the nearest group that holds a whole cone.
+proc pick_cone {cone x y limit} {
+  set wanted {}
+  foreach gate $cone { dict incr wanted [lindex $gate 0] }
+  set best {}
+  set groups {}
+  dict for {master count} $wanted {
+    dict for {group entries} [free_spares $master $x $y $limit] {
+      if {[llength $entries] < $count} continue
+      dict set groups $group $master [lsort -real -index 0 $entries]
+    }
+  }
+  dict for {group masters} $groups {
+    if {[dict size $masters] != [dict size $wanted]} continue
+    set distance [lindex [dict get $masters [lindex $cone end 0]] 0 0]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $group $masters] }
+  }
+  return $best
+}
+
+proc connect_input {iterm net rerouted_name} {
+  upvar $rerouted_name rerouted
+  set tie [$iterm getNet]
+  if {$tie eq $net} return
+  set kept [$tie isDoNotTouch]
+  $tie setDoNotTouch 0
+  $iterm disconnect
+  $tie setDoNotTouch $kept
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+  dict set rerouted [$tie getName] $tie
+  dict set rerouted [$net getName] $net
+}
+
+set changed_flops {}
+set used_spares {}
+set cone_index 0
+foreach {register cone} $logic_changes {
+  set flop [register_cell $register]
+  set d [$flop findITerm D]
+  lassign [cell_centre $flop] x y
+  set pick [pick_cone $cone $x $y $spare_limit]
+  if {![llength $pick]} { error "no spare group within $spare_reach um of $register holds its cone" }
+  lassign $pick distance group masters
+  set stem [string range $group 0 end-1]
+  set outputs {}
+  set names {}
+  foreach gate $cone {
+    set master [lindex $gate 0]
+    set entries [dict get $masters $master]
+    set inst [lindex $entries 0 1]
+    dict set masters $master [lrange $entries 1 end]
+    $inst setDoNotTouch 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] }
+    }
+    set inputs [lsort $inputs]
+    if {$inputs ne [lsort [dict keys [lrange $gate 1 end]]]} { error "the cone of $register gives $master the inputs [dict keys [lrange $gate 1 end]]" }
+    foreach {pin source} [lrange $gate 1 end] {
+      set iterm [$inst findITerm $pin]
+      if {$source in {high low}} {
+        set net [$block findNet ${stem}_$source]
+      } elseif {[string is integer -strict $source]} {
+        set net [lindex $outputs $source]
+      } else {
+        set net [source_net $source]
+      }
+      if {$net eq "NULL" || $net eq ""} { error "no net for $source of $master in the cone of $register" }
+      connect_input $iterm $net rerouted
+    }
+    set output [odb::dbNet_create $block "spare_logic_[incr cone_index]"]
+    [$inst findITerm Y] connect $output
+    dict set rerouted [$output getName] $output
+    $inst setDoNotTouch 1
+    lappend outputs $output
+    lappend names "[$inst getName] ($master)"
+    lappend used_spares [$inst getName]
+  }
+  set data [$d getNet]
+  $d disconnect
+  $d connect [lindex $outputs end]
+  dict set rerouted [$data getName] $data
+  lappend changed_flops [$flop getName]
+  puts [format "METAL logic change on %s from group %s, %.1f um from the flop: %s" $register $stem \
+    [expr {$distance / double($dbu)}] [join $names ", "]]
+}
+puts "METAL [llength $changed_flops] flops driven by [llength $used_spares] spare cells"
+
 # ROUTE THE CHANGED NETS
 # Only the nets of moved pins and of the pads lose their wires, the tie nets that the spares left among them.
 # The incremental global route gives them new guides, and the detailed router connects them among the existing

@@ -48,11 +48,11 @@ check-reset-x:
 	$(RUN_BENCH) --log $(CHECKS_BUILD)/reset_x/rtl.log --show RESET_X -- \
 	  $(call simulate,$(RTL) $(MACRO_MODELS) sim/ICGx2_ASAP7_75t_L.v sim/INVx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v tb/reset_x_tb.sv,reset_x_tb)
 
-check-reset-x-gates: $(CELL_LIST)
+check-reset-x-gates: $(CELL_LIST) $(RESYNTH_NETLIST)
 	@mkdir -p $(CHECKS_BUILD)/reset_x
-	@test -f $(SYNTH_NETLIST) || { echo "FAIL: no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
+	@test -f $(RESYNTH_NETLIST) || { echo "FAIL: no synthesized netlist $(RESYNTH_NETLIST)"; exit 1; }
 	$(RUN_BENCH) --log $(CHECKS_BUILD)/reset_x/gates.log --show RESET_X -- \
-	  $(call simulate_gates,-f $(CELL_LIST) $(MACRO_MODELS) $(SYNTH_NETLIST) tb/reset_x_tb.sv,reset_x_tb)
+	  $(call simulate_gates,-f $(CELL_LIST) $(MACRO_MODELS) $(RESYNTH_NETLIST) tb/reset_x_tb.sv,reset_x_tb)
 
 # REGISTER FILE
 report-rf: check-database

@@ -6,9 +6,22 @@ design = "design.json"
 build = "build"
 
 [files]
-synth = "$build/synth/ldpc_engine.v"
+synth = "$build/resynth/ldpc_engine.v"
 def = "$build/metal/ldpc_engine.def"
 gds = "$build/metal/ldpc_engine.gds"
+
+# METAL-ONLY CHANGE
+# The base is the ECO stage's layout of release 2.1, read as DEF, since sign-off's tools cannot read the
+# router's database. The metal stage drives the D inputs of the two crossings' request toggles from spare cells.
+[frozen]
+start = "$build/eco/ldpc_engine.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+except = [
+  "u_registers.u_config_send.request$_SDFFE_PP0P_", "u_registers.u_snapshot_send.request$_SDFFE_PP0P_",
+  "spare_0_4_2", "spare_0_4_6", "spare_0_4_7", "spare_0_4_8", "spare_0_4_9", "spare_0_4_10",
+  "spare_0_3_2", "spare_0_3_6", "spare_0_3_7", "spare_0_3_8", "spare_0_3_10", "spare_0_3_13",
+]
+reason = "the request toggles of the configuration and snapshot crossings take their new D logic from the spare cells of the nearest groups"
 
 # MODES
 [[mode]]
