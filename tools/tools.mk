@@ -4,12 +4,17 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-# Synthesis reads its settings from the environment.
 # The line of synthesis's log that gives the cell count and the estimated slack.
 SYNTHESIS_SUMMARY = grep -h 'FLOW-040'
 
-SYNTHESIS = SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(abspath $(BUILD))/synth \
+# Synthesis reads its settings from the environment.
+synthesis = SYNTH_TOP=$(TOP) SYNTH_RTL="$(1)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(abspath $(2)) \
   SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) tools/synth.tcl
+
+# The layout's base netlist comes from the base RTL, and the netlist that sign-off compares with the layout from
+# the design's RTL.
+SYNTHESIS = $(call synthesis,$(BASE_RTL),$(BUILD)/synth)
+RESYNTHESIS = $(call synthesis,$(RTL),$(BUILD)/resynth)
 
 # Layout stages, one Tcl script each, in the router's OpenROAD-compatible shell.
 LAYOUT = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) FLOW_THREADS=$(THREADS) $(LAYPNR) -exit
