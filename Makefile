@@ -218,7 +218,7 @@ ci-layout:
 
 # Project checks whose failure CI and the release run let pass only where signoff/pending lists them by target
 # name. make checks runs the same list and fails on any of them.
-PROJECT_CHECKS := check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all prove-mutants prove-mutants-open
+PROJECT_CHECKS := check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all prove-mutants prove-mutants-open prove-crossing
 
 .PHONY: project-checks
 project-checks:

@@ -1784,3 +1784,58 @@ Findings of release 2.1's bench
        cases 12 to 71 (*Testbench*, section Running).
      - The bench check of each whole sign-off run, and the per-run times in *Testbench*.
      - open
+
+Findings after release 2.1
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 21 32 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - X1
+     - After a COUNTER_CLEAR whose copy has landed and four clean decodes, frst_n alone for 8 to 80 ns leaves
+       DECODED_COUNT at 0 instead of 4 whenever the clear ends an odd number of copies since the last crossing
+       reset (the copy sent after a reset included). The fclk half cleared its request toggle at the first edge of its own
+       reset, the dclk half saw the toggle fall one edge before its crossing reset rose, and it landed the held
+       copy, clear bit included, a second time. Gating the clear with the synchronized reset request would not
+       mend it, since the two synchronizers can resolve an edge apart. A dclk reset alone lands the last
+       snapshot again in the same way.
+     - high
+     - A sending half clears its request toggle only on request_clear of its crossing reset, while the
+       receiving half is held in crossing reset (``crossing_reset.sv``, section REQUEST CLEAR). Release 2.2 makes
+       the change in the metal layers from 12 spare cells (*Integration notes*, section Metal-only changes).
+     - reset_f's counter clears before an fclk reset, after three and after two copies: the run fails on
+       release 2.1's RTL at 625 and 714 ps (DECODED_COUNT reads 0, expected 4) and passes on the design's RTL,
+       on release 2.2's final netlist and in sign-off's gate-level check. Sign-off's faults check plants release
+       2.1's toggle clear and sees the bench fail. ``make prove-crossing`` proves that neither crossing lands a
+       copy twice or one that was not sent (abc pdr), and its control with release 2.1's toggle clear fails.
+     - covered
+   * - X2
+     - Resets of the two domains that follow each other within a few cycles can end a crossing reset round on
+       the acknowledge of the round before. In the proof's trace, a dclk reset begins again as its first round
+       ends, while an fclk reset is under way. The fclk half, back out of reset, still sees the first round's
+       request and raises its acknowledge again, and that ends the second round before the fclk half has seen
+       it. The dclk half leaves crossing reset while the fclk half clears its toggle under a copy it has just
+       sent, and that copy lands twice.
+     - medium
+     - None in this release. ``make prove-crossing`` assumes that a domain's reset begins again only after both
+       resets have ended and both halves have left crossing reset. The interface sets no spacing between
+       resets.
+     - ``tests/proofs/crossing_copy.sv`` with its parameter RESET_SPACING at 0, whose proof fails on the design's
+       RTL in 13 to 30 s in both directions.
+     - open
+   * - X3
+     - Under the proof's synchronizer model, in which a change can be taken one edge late at any edge, a
+       power-up whose fclk reset is seen at two edges only, with every flop in any state, can end with the
+       halves disagreeing. The model is more pessimistic than a real synchronizer, which resolves late only
+       for a change near the edge.
+     - low
+     - None. The proof holds the fclk reset at power-up for three edges.
+     - ``make prove-crossing``, under that assumption.
+     - open

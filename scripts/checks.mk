@@ -10,8 +10,8 @@ RUN_BENCH := python3 scripts/run_bench.py
 STITCHED_STAGES := metal eco final route cts resize spares scan_stitch
 CHECK_DATABASE ?= $(firstword $(wildcard $(foreach stage,$(STITCHED_STAGES),$(call database,$(stage)))))
 
-.PHONY: checks check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all check-database prove-mutants prove-mutants-open compare-slack report-congestion
-checks: check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all prove-mutants prove-mutants-open
+.PHONY: checks check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all check-database prove-mutants prove-mutants-open prove-crossing compare-slack report-congestion
+checks: check-pins check-scan check-reset-x check-reset-x-gates report-rf report-clock report-hold report-spares report-power check-fifo check-lanes check-lanes-all prove-mutants prove-mutants-open prove-crossing
 
 check-database:
 	@test -n "$(CHECK_DATABASE)" || { echo "FAIL: no stitched database under $(BUILD)"; exit 1; }
@@ -214,6 +214,11 @@ prove-mutants:
 OPEN_PROOF_SECONDS ?= 120
 prove-mutants-open:
 	YOSYS=$(YOSYS) PROOFS_OPEN=1 PDR_SECONDS=$(OPEN_PROOF_SECONDS) bash tests/proofs/prove_mutants.sh $(CHECKS_BUILD)/proofs_open
+
+# HELD-DATA CROSSINGS
+# Neither crossing lands a copy twice or one that was not sent, under resets of either domain or both.
+prove-crossing:
+	YOSYS=$(YOSYS) bash tests/proofs/prove_crossing.sh $(CHECKS_BUILD)/crossing
 
 # GLOBAL ROUTE OF THE FINISHED LAYOUT
 # Not among the checks: a figure for comparing layouts, each routed globally from scratch on its placement.
