@@ -121,7 +121,8 @@ Column order
 ~~~~~~~~~~~~
 
 Each layer reads its block columns in the order below, position 0 first.
-A block column shared with layer l + 2 is read early in layer l and late in layer l + 2,
+A block column shared with layer l + 2 is read there at a position no earlier than in layer l
+(at most three earlier in layers 0 and 1, after the iteration boundary's hold),
 so its write-back from layer l has landed before layer l + 2 reads it and the pipeline never waits.
 
 =====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==

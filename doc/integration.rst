@@ -437,16 +437,18 @@ The block assumes the following of the chip around it:
 
 * The buffer manager abuts the north edge with its pins in the order above, and closes its side of the
   north paths within the same budgets.
-* It offers a codeword's LLR beats only after the previous codeword's status has been transferred, sends
-  exactly 100 beats of the command's tag per load in any column order, and resends them all for each
-  replay request. It may offer stale beats of other tags.
+* It offers a codeword's LLR beats only after the previous codeword's status has been transferred, and
+  withdraws by then any beat it offered ahead of a replay request that did not come. It sends exactly 100
+  beats of the command's tag per load in any column order, and resends them all for each replay request.
+  It may offer stale beats of other tags.
 * After a dclk reset of the engine, the scheduler does not reuse the tag of the abandoned codeword while
   the buffer manager may still offer beats of it.
 * The scheduler issues one command at a time and takes every status. It treats a codeword without a
   status after a dclk reset as abandoned.
-* The AHB-Lite master uses word accesses, waits on ahb_hreadyout, and accepts the ERROR response. Firmware
-  reads SYNC_STATUS.config_pending as 0 before it relies on a new trial limit, and treats the counters and
-  lists as snapshots up to 2 us old.
+* The AHB-Lite master uses word accesses, waits on ahb_hreadyout, and accepts the ERROR response. If it is
+  reset with the engine, it shows IDLE at the first fclk edge after frst_n falls, as one reset by frst_n
+  itself does. Firmware reads SYNC_STATUS.config_pending as 0 before it relies on a new trial limit, and
+  treats the counters and lists as snapshots up to 2 us old.
 * The AHB-Lite interconnect drives ahb_hready high whenever no data phase is under way, during the first
   reset too. The flops of the engine's address phase have no reset and no defined state at power-up. A
   single-slave system that loops ahb_hreadyout straight back into ahb_hready can therefore see one

@@ -370,10 +370,10 @@ Load rules
   dropped without being counted (a stale beat). Stale and counted beats may come in any interleaving.
 * Columns may come in any order. A counted beat with llr_col above 99, or with a column already seen in
   this load, marks a load error. It still counts as one of the 100 and is not written.
-* The load closes on its 100th counted beat. After the transfer of the 99th counted beat, every transfer
-  is followed by a cycle with llr_ready low, so the engine never takes a beat in the cycle after the
-  100th, and a stale beat taken at that point costs one cycle. From the 100th counted beat on, llr_ready
-  stays low until the next load opens.
+* The load closes on its 100th counted beat. llr_ready is high in the cycle after the transfer of the
+  99th counted beat, and every later transfer is followed by a cycle with llr_ready low, so the engine
+  never takes a beat in the cycle after the 100th, and a stale beat taken at that point costs one cycle.
+  From the 100th counted beat on, llr_ready stays low until the next load opens.
 * A load with an error ends the codeword with LOAD_ERROR after its 100th counted beat, with no decode and
   no data. This holds for a trial's replay too.
 * In a replay, the buffer manager resends the same 100 beats of the active tag, in any column order. The
@@ -382,7 +382,7 @@ Load rules
   a write-back on the APP write port.
 
 The buffer manager offers a codeword's beats only after the previous codeword's status has been
-transferred.
+transferred, and withdraws by then any beat it offered ahead of a replay request that did not come.
 
 Unload format
 =============
@@ -410,7 +410,8 @@ Requests that meet
      - outcome
    * - LLR beats offered before the command or replay transfer that opens their load, including beats of
        the next codeword's tag
-     - they wait at the port until a load opens
+     - they wait at the port until a load opens. A beat still offered when its codeword ends is taken by
+       the next load, and counted there if that load has its tag.
    * - a command offered while a codeword is active
      - it waits until the status has been transferred and the write-backs have drained
    * - a load against a pending APP write-back
@@ -713,8 +714,10 @@ CANDIDATE_COUNT (0x060)
      - 0
      -
 
-The list changes only at a ranking (*Athyrium-LDPC engine specification*, section End of an attempt),
-and a dclk reset clears it.
+A ranking empties the list when it starts and appends one entry at the end of each pass that picks a
+candidate, so a read during a ranking can return a partial list (*Athyrium-LDPC engine specification*,
+sections End of an attempt and Ranking and trials). Between rankings only a dclk reset changes the list,
+and it clears it.
 
 Crossings
 =========
@@ -796,8 +799,11 @@ frst_n alone
        the default registers and a read returns the value after the reset. Any other access completes
        with the two-cycle ERROR response after the reset. An ERROR response whose first cycle was already
        shown when the reset took effect completes its second cycle inside the reset, since it touches no
-       register. With no data phase pending ahb_hreadyout is high. After the reset CONFIG reads 14, and a
-       read of a snapshot register waits for the first snapshot (see Registers).
+       register. With no data phase pending ahb_hreadyout is high. A master that is reset with the engine
+       must show IDLE at the first fclk edge after frst_n falls, as one reset by frst_n itself does. If it
+       does not, a write it leaves held completes after the reset with the ahb_hwdata then driven. After
+       the reset CONFIG reads 14, unless a held write has changed it, and a read of a snapshot register
+       waits for the first snapshot (see Registers).
    * - scheduler, command
      - cmd_ready is low from the cycle the fclk reset reaches dclk until the default configuration copy
        has landed.

@@ -184,7 +184,9 @@ After the base decode's failed parity pass, a candidate is a variable with osc(v
 least one unsatisfied check of the parity pass. The candidates are ranked by (\|APP_final\|, v)
 ascending, where APP_final is the APP value after the base decode, and the first 8 are kept, so ties go
 to the lower variable index and each variable appears once. The list (a count of 0 to 8 and 8 entries)
-stays readable over AHB-Lite until the next ranking or a dclk reset.
+is readable over AHB-Lite. A ranking empties it when it starts and fills it pass by pass (below), so a
+read during a ranking can return a partial list. The finished list stays until the next ranking or a
+dclk reset.
 
 The ranking runs as a series of passes, each reading all 12 layers with updates off in about 300 issue
 cycles, and each pass picks one candidate. The passes end after 8 picks or with the first pass that finds
@@ -401,9 +403,11 @@ The first write of a layer reaches the macros in cycle 35, 11 cycles after the l
 against the 12 allowed. One stage is spare. The RTL assertion ``turnaround`` checks the bound.
 
 A column is never in two cyclically adjacent layers, so the next layer never waits for the current one's
-write-back. A column shared by layers l and l + 2 comes early in l and late in l + 2 in the code table's
-order. With that order every such read follows the write from l by at least 15 cycles, and would still
-follow it by 14 with the spare stage in use.
+write-back. In the code table's order, a column shared by layers l and l + 2 is read in l + 2 at a
+position no earlier than in l. Where l + 2 is layer 0 or 1 of the next iteration it can be up to three
+positions earlier, which the four hold cycles at the iteration boundary cover. Every such read therefore
+follows the write from l by at least 15 cycles, and would still follow it by 14 with the spare stage in
+use.
 
 A scoreboard of columns with a pending write holds issue on any read-after-write hazard that the schedule
 leaves. A read sets its column's bit in cycle 1, and the write-back clears it in cycle 33 + k, two cycles
