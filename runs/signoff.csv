@@ -8,8 +8,8 @@ ldpc_engine,exceptions,11
 ldpc_engine,hold_slack_ns,0.00591
 ldpc_engine,max_delays_ns,0.625
 ldpc_engine,period_ns,0.625
-ldpc_engine,power_mw,264.775
-ldpc_engine,setup_slack_ns,0.01956
-ldpc_engine,synth_cells,69564
+ldpc_engine,power_mw,264.776
+ldpc_engine,setup_slack_ns,0.019639
+ldpc_engine,synth_cells,69857
 ldpc_engine,timed_endpoints,83390
-ldpc_engine,wire_length_um,895909
+ldpc_engine,wire_length_um,896171
