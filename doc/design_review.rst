@@ -1839,3 +1839,13 @@ Findings after release 2.1
      - None. The proof holds the fclk reset at power-up for three edges.
      - ``make prove-crossing``, under that assumption.
      - open
+   * - X4
+     - Mutant 23 of sign-off's default draw holds the term request & peer_acknowledge_sync of the dclk half's
+       request_clear at 0. The snapshot toggle then stays set through a dclk reset alone, and the fclk half can
+       take the last snapshot again once its crossing reset ends. No bench run reads a snapshot register in the
+       few cycles where that copy stands.
+     - low
+     - None in the RTL.
+     - ``make prove-crossing`` with the term held at 0 in both halves finds a counterexample in each crossing
+       (run by hand, 109 s). The bench does not catch it.
+     - open

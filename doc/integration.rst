@@ -5,16 +5,18 @@ Athyrium-LDPC engine integration notes
 The engine is delivered as a hard macro, ``ldpc_engine``, of 302.94 x 151.47 um in ASAP7 with its long
 edge north. The controller places four of them, each abutting a buffer manager on its north edge. The block
 holds its own 20 SRAM macros, clock trees and scan chains, routes its signals on M1 to M7 and brings its
-supply out on M9. It comes in two speed grades. Release 2.1 runs dclk at 625 ps (1.6 GHz). It is release
+supply out on M9. It comes in two speed grades. Release 2.2 runs dclk at 625 ps (1.6 GHz). It is release
 2.0's layout (run chain-5), a full layout of every stage that passed the whole sign-off in runs signoff-15 and
-signoff-16, with a stronger testbench. Its RTL, constraints, flow scripts and view scripts are those of release
-2.0's commit, and its views are built from the same layout, so a top that took release 2.0's views keeps them. Release 1.3 runs
+signoff-16, with a change of metal only that mends the crossings' reset (run crossing-1, whole sign-off
+signoff-17). Its outline, pins, cells, placement and clock tree are release 2.0's; 30 nets and 12 spare cells
+differ, so a top that took release 2.0's views takes release 2.2's GDS, netlist, SPEF and LEF. Release 1.3 runs
 dclk at 714 ps (1.4 GHz); its layout (run metal-3) is release 1.2's with a change of metal only and passed in
 run signoff-13. Both have release 1.1's outline and pins, and the same 20 macros at the same places and
 orientations, so a top that has placed one takes the other by changing only its timing views and its clock
 (see Clocks and resets). fclk, scan shift and every port budget are the same in both. Each holds its own groups
 of spare cells for metal-only changes (see Metal-only changes). Figures below are release 2.0's unless they
-name release 1.3. Release 2.1's figures are release 2.0's.
+name release 1.3. Release 2.2's sign-off figures equal release 2.0's but for 262 um more wire. Release 1.3 does
+not carry release 2.2's mend.
 
 The ports and their behaviour are specified in *Athyrium-LDPC engine interface*. These notes cover what
 the chip team needs to place, connect, time and test the block.

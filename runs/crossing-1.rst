@@ -69,7 +69,15 @@ design's RTL (25 s). On the metal stage's netlist against the design's RTL it ga
 in mode replace with the base synthesis's stages and after 815 s with the design synthesis's stages, unmatched
 registers in mode strict, and a spent budget after 778 s in mode settled. Mode replace follows synthesis's
 stages, which the spare logic does not come from. Sign-off's equiv and rtl checks, which compare register by
-register, prove it instead (below).
+register, prove it instead.
 
 The bench's reset_f and reset_d runs also passed on the metal stage's netlist in the four-state simulator with
 the kit's cell models, reset_f in 47,212 dclk cycles with its two counter clears before an fclk reset.
+
+Sign-off
+--------
+
+The whole sign-off signoff-17 passed on crossing-1 with 30 checks ([frozen] 10 of 10, equiv and rtl 6 of 6
+each, gatesim 24 of 24, faults 1 of 1), setup +19.6 ps at SS and hold +5.9 ps at FF (runs/signoff-17.rst).
+Not checked here: the project checks and views on this layout, which the release run makes, and the mend on
+release 1.3's layout, which was not made.
