@@ -79,5 +79,5 @@ Sign-off
 
 The whole sign-off signoff-17 passed on crossing-1 with 30 checks ([frozen] 10 of 10, equiv and rtl 6 of 6
 each, gatesim 24 of 24, faults 1 of 1), setup +19.6 ps at SS and hold +5.9 ps at FF (runs/signoff-17.rst).
-Not checked here: the project checks and views on this layout, which the release run makes, and the mend on
-release 1.3's layout, which was not made.
+The release run release-8 rebuilt the same layout from a fresh clone and passed with the project checks and
+views (runs/release-8.rst). The mend was not made on release 1.3's layout.

@@ -60,3 +60,4 @@ signoff-15,0128b50,metal,17.5,0.0,7.1,344,0,13098.9,81681,whole sign-off of chai
 release-6,2a0836a,metal,17.5,0.0,7.1,344,0,13098.9,81681,fresh clone of the release 2.0 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to signoff-15's
 respin-1,5623a28*,metal,15.1,0.0,7.1,1122,0,13268.9,84014,a full layout of the RTL with the crossing toggle change; 1856 tracks over from scratch; sign-off setup +20.9 ps; hold +4.6 ps; not taken further
 crossing-1,e5df049,metal,17.5,0.0,7.1,344,0,13098.9,81681,release 2.1's layout rebuilt from the base RTL with the toggles' D logic from 12 spare cells in the metal stage; 30 nets routed again
+release-8,ded372d,metal,17.5,0.0,7.1,344,0,13098.9,81681,fresh clone of the release 2.2 commit; make signoff under the release bars; SIGNOFF PASS, layout equal to signoff-17's

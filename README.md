@@ -32,9 +32,9 @@ equal, so a top changes only its timing views and its clock between them.
 | 1.3 (1.4 GHz grade) | 6651e78 | metal-3, as the flow builds it from commit 2f324a1: recover-10 with release 1.1's south pins and 23 hold pads from spare cells, by a metal-only change | release-4 ([runs/release-4.rst](runs/release-4.rst)) | SIGNOFF PASS under the release bars (30 checks, frozen among them), project checks with the pin check and the lane count, and views, 68 min 11 s; metal DEF and GDS byte-identical to signoff-13's |
 | 2.0 | 2a0836a | chain-5 (flow commit 0128b50), a full layout at 625 ps on release 1.3's outline, pins and macros ([runs/speed-1.rst](runs/speed-1.rst), [runs/chain-1.rst](runs/chain-1.rst)) | release-6 ([runs/release-6.rst](runs/release-6.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with the pin check, the lane count and nine mutant proofs, and views, 27 min 27 s; metal DEF and GDS byte-identical to signoff-15's |
 | 2.1 | d14f763 | chain-5, release 2.0's layout rebuilt from the same flow; views from the same layout, scripts and constraints | release-7 ([runs/release-7.rst](runs/release-7.rst)) | SIGNOFF PASS under the release bars (29 checks, record among them), project checks with 40 mutant proofs (check-lanes, check-lanes-all and prove-mutants-open failing as signoff/pending lists them), and views, 47 min 18 s; metal DEF and GDS byte-identical to signoff-16's |
-| 2.2 (1.6 GHz grade) | ded372d | crossing-1, release 2.1's layout with the crossings' request toggles driven from 12 spare cells by the metal stage ([runs/crossing-1.rst](runs/crossing-1.rst)) | signoff-17 (`--record` in the working build, [runs/signoff-17.rst](runs/signoff-17.rst)); a release run from a fresh clone was started and is not recorded | SIGNOFF PASS (30 checks, frozen and faults among them) |
+| 2.2 (1.6 GHz grade) | ded372d | crossing-1, release 2.1's layout with the crossings' request toggles driven from 12 spare cells by the metal stage ([runs/crossing-1.rst](runs/crossing-1.rst)) | release-8 ([runs/release-8.rst](runs/release-8.rst)), after signoff-17 ([runs/signoff-17.rst](runs/signoff-17.rst)) | SIGNOFF PASS under the release bars (30 checks, frozen and faults among them), project checks with prove-crossing, and views, 94 min 18 s; metal DEF and GDS byte-identical to signoff-17's |
 
-For each release up to 2.1, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the last
+For each release, `make signoff` in a fresh clone with an empty `build/` rebuilt every stage to the last
 stage's GDS, passed the whole sign-off under the release bars, passed the project checks and built the views.
 Release 1.1 adds spare cells for metal-only changes and three bench runs to release 1.0, with the RTL
 unchanged. Release 1.2 recovers power and area on release 1.1's outline. Release 1.3 is release 1.2's layout
@@ -61,9 +61,8 @@ ECO stage rebuild release 2.1's layout from its RTL, the design's RTL with `eco/
 and the metal stage drives the two request toggles from 12 spare cells; sign-off compares the result with the
 design's own RTL and synthesis and holds everything else to the base with its `[frozen]` table. It is the
 1.6 GHz grade's hand-off, and its views come from the metal stage of crossing-1. Its whole sign-off, signoff-17,
-ran in the working build with `--record`. A release run (`make signoff` in a fresh clone of ded372d) was
-started but its result is not recorded here, and the project checks and views of release 2.2 were not run
-outside it. Release 1.3 stays the 1.4 GHz grade's hand-off and does not carry the mend.
+ran in the working build with `--record`, and its release run release-8 (`make signoff` in a fresh clone of
+ded372d) passed with the project checks and views. CI had not run on it when this was written. Release 1.3 stays the 1.4 GHz grade's hand-off and does not carry the mend.
 
 The hand-off views are built by `make views` into `build/views`: the GDS of the metal stage with fill, the
 abstract LEF with the M9 supply pins, the sign-off netlist, SPEF, the SDC of the func and shift modes, and
@@ -187,7 +186,7 @@ Open, not listed as a failing check:
   (runs/speed-1.rst), not its cause.
 
 The figures in this README come from the runs that each names: signoff-17 at commit 2348d0d (its figures
-committed in ded372d), signoff-16 at commit d7b4cf1, release-7 at commit d14f763, and the draws of
+committed in ded372d), release-8 at commit ded372d, signoff-16 at commit d7b4cf1, release-7 at commit d14f763, and the draws of
 runs/mutants-2.rst at commits d7b4cf1 and 88e4dcc.
 
 Known limits, not failures:
